@@ -25,6 +25,10 @@ package lsync_pkg;
   localparam int RD_DELAY = 5;
   localparam int RELEASE_LATENCY = 6;
 
+  // link pipeline, in core cycles
+  localparam int ALIGN_DELAY = 3;
+  localparam int DECODE_DELAY = 2;
+
   // release
   localparam int RELEASE_GAP_MIN = 28;
   localparam int DEPTH_BITS = 5;
