@@ -58,4 +58,15 @@ package lsync_pkg;
   localparam logic [31:0] CRC_POLY = 32'hEDB88320;
   localparam logic [31:0] CRC_PRESET = 32'hF0958F65;
 
+  // top level: ring commands and status
+  localparam logic [7:0] RING_COMMAND_NONE = 8'h00;
+  localparam logic [7:0] RING_COMMAND_WRITE = 8'h01;
+  localparam logic [7:0] RING_COMMAND_READ = 8'h02;
+  localparam logic [7:0] RING_STATUS_NONE = 8'h00;
+  localparam logic [7:0] RING_STATUS_WRITE_OK = 8'h01;
+  localparam logic [7:0] RING_STATUS_BUSY = 8'h02;
+  localparam logic [7:0] RING_STATUS_IN_RESET = 8'h03;
+  localparam logic [7:0] RING_STATUS_READ_OK = 8'h04;
+  localparam logic [7:0] RING_STATUS_PENDING = 8'h05;
+
 endpackage
