@@ -29,6 +29,11 @@ package lsync_pkg;
   localparam int ALIGN_DELAY = 3;
   localparam int DECODE_DELAY = 2;
 
+  // comma alignment and lock
+  localparam int LOCK_COMMAS = 3;
+  localparam int LOCK_MISSES = 3;
+  localparam int LOCK_IDLE_CYCLES = 72;
+
   // release
   localparam int RELEASE_GAP_MIN = 28;
   localparam int DEPTH_BITS = 5;
@@ -58,6 +63,31 @@ package lsync_pkg;
   localparam logic [31:0] CRC_POLY = 32'hEDB88320;
   localparam logic [31:0] CRC_PRESET = 32'hF0958F65;
 
+  // top level: error report delay, from the link input register to the partition's err_* register
+  localparam int ERROR_DELAY = 1 + ALIGN_DELAY + DECODE_DELAY;
+
+  // top level: register reset values
+  localparam logic [DEPTH_BITS-1:0] RELEASE_DEPTH_RESET = DEPTH_BITS'(8);
+  localparam logic [TOTAL_BITS-1:0] THRESH_RESET = TOTAL_BITS'(2047);
+
+  // top level: register addresses
+  localparam logic [7:0] ADDR_RELEASE_CYCLE = 8'h00;
+  localparam logic [7:0] ADDR_RELEASE_DEPTH = 8'h01;
+  localparam logic [7:0] ADDR_ORBIT_BUNCH_LO = 8'h02;
+  localparam logic [7:0] ADDR_ORBIT_BUNCH_HI = 8'h03;
+  localparam logic [7:0] ADDR_THRESH_CODE = 8'h04;
+  localparam logic [7:0] ADDR_THRESH_CRC = 8'h06;
+  localparam logic [7:0] ADDR_THRESH_BUNCH = 8'h08;
+  localparam logic [7:0] ADDR_MASK_FORCE = 8'h10;
+  localparam logic [7:0] ADDR_MASK_OVERRIDE = 8'h18;
+  localparam logic [7:0] ADDR_MASK_STATUS = 8'h20;
+  localparam logic [7:0] ADDR_STATUS = 8'h26;
+  localparam logic [7:0] ADDR_COUNT_LINK = 8'h28;
+  localparam logic [7:0] ADDR_COUNT_KIND = 8'h29;
+  localparam logic [7:0] ADDR_COUNT_TOTAL_LO = 8'h2A;
+  localparam logic [7:0] ADDR_COUNT_TOTAL_HI = 8'h2B;
+  localparam logic [7:0] ADDR_COUNT_ORBIT = 8'h2C;
+
   // top level: ring commands and status
   localparam logic [7:0] RING_COMMAND_NONE = 8'h00;
   localparam logic [7:0] RING_COMMAND_WRITE = 8'h01;
@@ -68,5 +98,16 @@ package lsync_pkg;
   localparam logic [7:0] RING_STATUS_IN_RESET = 8'h03;
   localparam logic [7:0] RING_STATUS_READ_OK = 8'h04;
   localparam logic [7:0] RING_STATUS_PENDING = 8'h05;
+
+  // link group
+  localparam int OFFSET_BITS = 6;
+  localparam int FRAME_PAIRS = 32;
+  localparam int CRC_PAIRS = 30;
+  localparam int WRITE_STAGE_WORDS = 3;
+  localparam int ARRIVAL_DELAY = ALIGN_DELAY + DECODE_DELAY - BX_DELAY;
+  localparam logic [CYCLE_BITS-1:0] ARRIVAL_PHASE_RESET = 6'd63;
+  localparam logic [7:0] GROUP_REG_OFFSET = 8'h00;
+  localparam logic [7:0] GROUP_REG_LOCK_STATUS = 8'h08;
+  localparam logic [7:0] GROUP_REG_ARRIVAL_PHASE = 8'h10;
 
 endpackage
