@@ -1,0 +1,657 @@
+Erfurt-LSYNC plan
+=================
+
+Erfurt-LSYNC is the link front end of a calorimeter trigger processor. It
+receives 48 serial links from SerDes outside the block, aligns every link to
+the local bunch-crossing (BX) time base, holds 32 BX of each link in an SRAM
+and releases the frames of one BX from all 48 links on the same eight cycles
+to the clustering engine. It is built on ASAP7 as six copies of one hardened
+partition, ``link_group`` (instances ``u_group0`` to ``u_group5``), and a top
+level, ``lsync_top``, which holds the shared logic and the output stage. The
+core clock ``core_clk`` runs at 36 times the 40.079 MHz BX clock, which is
+1,442.8 MHz or a period of 693 ps. The register ring runs on ``ring_clk``
+with a period of 10 ns, asynchronous to the core. The block has two modes,
+``func`` and ``shift``.
+
+What is seen at the ports and in the registers is specified in
+*Erfurt-LSYNC interface*. This document gives the implementation and derives
+its sizes and margins. Figures that rest on estimates, or on the typical-only
+timing view of the SRAM, are marked as estimates. The floorplan
+sizes are resized from the trial synthesis, and measured figures are entered
+from the runs that produce them.
+
+Levels and names
+----------------
+
+=============================================== ==========================================
+item                                            name
+=============================================== ==========================================
+partition, eight links and eight SRAMs          ``link_group``, ``u_group0`` to ``u_group5``
+top level, shared logic and output stage        ``lsync_top``
+core clock, 693 ps                              ``core_clk``
+register-ring clock, 10 ns, asynchronous        ``ring_clk``
+modes                                           ``func``, ``shift``
+design package                                  ``lsync_pkg``
+SRAM, clock gate and synchronizer wrappers      ``sram_256x64``, ``clock_gate``, ``sync_cell``
+=============================================== ==========================================
+
+The partition size is set by ``LINKS_PER_GROUP`` in the design package. It is
+8, which gives six partitions. The accepted range is 5 to 8, and within it
+only 8 and 6 divide 48, so the only other value is 6 (eight partitions). The
+top derives the partition count as 48 / ``LINKS_PER_GROUP`` and instantiates
+the partition without a parameter override, so every copy is the same
+hardened block.
+
+Link pipeline
+-------------
+
+Each link delivers 20 raw bits on 32 of every 36 cycles, 640 bits a BX or
+25.65 Gb/s. After decoding this is 16 bits a valid cycle, a 64-bit word every
+four valid cycles and eight words a frame. Every stage advances on every
+cycle and carries its valid bit, so the pipeline depth is the same for every
+comma offset, every link and every partition.
+
+=============== ================ ===========================================================
+unit            module           function
+=============== ================ ===========================================================
+input register  ``link_rx``      registers ``lnk_data`` and ``lnk_valid`` next to the west pins
+comma aligner   ``comma_align``  40-bit window, K28.5 search at shift positions 1 to 20, lock and loss of lock, barrel shift to the locked offset
+decoder         ``dec_8b10b``    two symbols a cycle, running disparity carried across symbols and cycles, 0 to 2 code violations a cycle
+frame checker   ``frame_check``  CRC-32 over 16 bits a valid cycle, bunch count against the expected count
+gearbox         ``gearbox``      16-bit symbol pairs to 64-bit words, word index 0 to 7
+elastic buffer  ``elastic_buf``  write stage, slot valid bits, ``sram_256x64``, read address register, masked read register
+=============== ================ ===========================================================
+
+Shift positions 1 to 20 are used so that every selected group ends in the
+newest input word, which keeps the latency the same at every bit offset. The
+aligner's search and its shift are in separate pipeline stages, so no
+comparator drives the 20-way selection in the same cycle. The lock, miss and
+idle rules, the CRC preset and the slot valid-bit rules are those of the
+"Link format" and "Elastic buffer" sections of *Erfurt-LSYNC interface*. The
+slot valid bits are 32 flip-flops a link and lie in the link's own logic.
+
+Elastic buffer schedule
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM is single-port. The release window takes 8 fixed cycles of every 36
+for reads, and the link's eight words a BX are written in the other 28, at
+the link's own phase. A word that the write stage accepts is written in the
+next cycle unless that cycle is a read.
+
+The worst wait is that of a word accepted in the cycle before a window
+starts. It waits through the eight reads and is written 9 cycles after its
+acceptance. Words are at least four cycles apart, so two more words are
+accepted during the window, four and eight cycles after the first. Three
+words then wait when the window ends, so the write stage holds three words.
+They are written in the first three free cycles, and the next word is
+accepted four cycles after the last one, so three cycles after a window the
+stage again holds at most one word.
+
+The release controller never starts a window less than 28 cycles after the
+previous one started, which leaves at least 20 free cycles between windows.
+The drain needs 3 of them, and the rest is margin, so the bounds of three
+words and 9 cycles hold for every window, including the first one after a
+change of release cycle, depth or phase. A window that would come earlier is
+dropped, and since windows are otherwise 36 cycles apart, a change drops at
+most one window.
+
+Depth and offset range
+~~~~~~~~~~~~~~~~~~~~~~
+
+A frame that arrives in BX ``q`` with offset ``O`` is released by the window
+of BX ``q + D + O``, where ``D`` is the release depth. With the window at
+release cycle ``c_r`` and the arrival sample at cycle ``c_a`` of its BX, the
+window starts 36(D + O) + c_r - c_a cycles after the arrival sample. The
+worst arrival phase is c_a = 35 with c_r = 0, which makes the distance
+36(D + O) - 35 cycles.
+
+The frame must be in the array, with its valid bit set, before the window's
+first read. Its last symbol is sampled 31 valid cycles after the arrival
+sample, because the frame spans 32 valid cycles, and with the valid pattern
+these take up to 36 cycles, so the last sample comes at most 35 cycles after
+the arrival sample. The input latency to the write stage is at most 16
+cycles and the write waits at most 9 cycles, so the last word is in the array
+at most 35 + 16 + 9 = 60 cycles after the arrival sample.
+
+======== ================================ ===========================
+D + O    window start after arrival       against 60 cycles
+======== ================================ ===========================
+2        72 - 35 = 37 cycles              23 cycles short
+3        108 - 35 = 73 cycles             13 cycles of margin
+======== ================================ ===========================
+
+The lower bound is therefore 3. The first read reaches the SRAM three cycles
+after the window starts, which adds to the margin and is left out here.
+
+The upper bound comes from the next frame to the same slot, which arrives
+32 BX (1,152 cycles) after the first. With D + O = 31 and the latest window
+phase (c_r - c_a = 35), the window starts 36 x 31 + 35 = 1,151 cycles after
+the first arrival, one cycle before the next frame's arrival sample. Word
+``w`` is read 3 + w cycles after the window starts, while the next frame's
+word ``w`` cannot reach the write stage before 4w + 3 cycles after its own
+arrival sample, so every word is read before it is overwritten. With
+D + O = 32 the window falls in the BX in which the next frame arrives, and
+its words can be overwritten before they are read. The legal range of
+depth plus offset is therefore 3 to 31.
+
+Shared logic
+------------
+
+=================== ================== ==========================================================
+unit                module             function
+=================== ================== ==========================================================
+time base           ``bx_counter``     cycle in BX, bunch count, 5-bit BX sequence, orbit count, alignment by ``orb_reset``
+time-base broadcast ``bx_counter``     cycle, bunch count and sequence to every partition through the same number of registers
+release controller  ``release_ctrl``   eight reads of slot (sequence minus depth) at the release cycle, bunch tag, 28-cycle window spacing
+link masking        ``link_mask``      mask per link from force, threshold, override, lock and alignment, fixed for each window
+error accounting    ``error_acct``     48 lanes of three counters, 8-orbit history, running totals and thresholds
+register ring       ``ring_node``      top node for the shared registers, one node in every partition
+output stage        ``out_stage``      one register per output bit next to the east pins
+=================== ================== ==========================================================
+
+The history of each counter is a shift register of eight 8-bit entries that
+a clock gate advances once an orbit. The total is updated as total plus
+entering minus leaving, the moving sum of the reference document
+"Programming FPGA using Haskell" (section "There is better"), so each total
+needs one 11-bit adder instead of a sum over eight entries. The largest total
+is 8 x 255 = 2,040, which fits in 11 bits.
+
+Release latency
+~~~~~~~~~~~~~~~
+
+Release to output pins takes 6 core cycles for every link, one less than the
+limit of 7.
+
+===== ============================================ ==========================================
+edge  register                                     place
+===== ============================================ ==========================================
+0     release command (``release_ctrl``)           top, middle of the east strip
+1     release input register                       every partition, east edge
+2     read address register, one per SRAM          beside the SRAM pins, in the pair channel
+3     SRAM array captures the address              SRAM
+4     masked read register                         beside the SRAM pins, in the pair channel
+5     partition output register                    every partition, east edge
+6     output register (``out_stage``)              top, at the east pins
+===== ============================================ ==========================================
+
+The release command travels up to about 210 um from the middle of the strip
+to the farthest partition between edges 0 and 1, and up to about 226 um
+across the partition to the eight read address registers between edges 1
+and 2. Each hop has a whole cycle of 577 ps. The top drives one pin on each of the
+six partitions, and each partition fans the command out to its eight SRAMs
+after its own input register.
+
+The bunch tag and ``out_valid`` pass through a delay line of the same length
+in the top, so they reach the pins with their words. The seventh cycle that
+the limit allows is kept for one repeater register on the release command in
+the top, in case placement shows that the strobe needs it. Spending it moves
+every output one cycle later and must be entered in *Erfurt-LSYNC interface*
+(section "Release") first.
+
+Timing budget
+-------------
+
+Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF. The usable logic
+time of a core register-to-register path at SS is the period less the fixed
+costs.
+
+======================================== ==========
+item                                     ps
+======================================== ==========
+period                                   693
+setup uncertainty                        -21
+setup time                               -20
+clock to output                          -55
+local skew                               -20
+left for derated logic and wire          577
+the same before the 10% late derate      525
+======================================== ==========
+
+The late derate at SS is 10%, made of 5% OCV and 5% aging, so a path may
+hold about 577 / 1.10 = 525 ps of library delay and wire. The aging derate
+alone costs about 35 ps of a full-period path (5% of 693 ps).
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+The path from edge 3 to edge 4 holds the SRAM access, the wire to the masked
+read register and the mask AND. The access is 218 ps in the typical-only
+view. With the 10% typical-view derate and the 5% aging derate it is
+218 x 1.15 = 251 ps (estimate). The SRAM's access replaces a flip-flop's
+clock-to-output time, so the path has 693 - 21 - 20 - 20 = 632 ps, and
+632 - 251 = 381 ps remain for the wire and the AND, about 345 ps before the
+late derate. The mask is held for the whole window and the slot's valid bit
+is selected and registered by edge 3, so only the data input of the AND is
+on this path.
+
+The SRAM's inputs have a setup and a hold time of 50 ps in the typical view.
+The hold time needs hold buffers on every input pin, and they cost setup time
+on the path from edge 2 to edge 3. That path has
+693 - 21 - 55 - 20 - 50 x 1.15 = 539 ps (estimate), which leaves room for
+them.
+
+One-cycle loops
+~~~~~~~~~~~~~~~
+
+Three loops must close in one cycle because their state feeds itself on
+every update. Their depth is estimated with about 40 ps a stage, which is an
+XOR2 or a 2:1 select of the SS LVT library at 20 ps input transition and a
+few fF of load. These figures are estimates before placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 10 10
+
+   * - loop
+     - logic in the loop
+     - stages
+     - ps (est.)
+   * - CRC-32, 16 bits a cycle
+     - preset select, parity of up to 20 state and data bits with at most 10 state bits, hold select
+     - 7
+     - 280
+   * - running disparity, two symbols
+     - four sub-block steps, each a select of the next disparity, hold select
+     - 5
+     - 200
+   * - running total, 11 bits
+     - total + entering - leaving as a carry-save stage and an 11-bit prefix adder, orbit-boundary select
+     - 8
+     - 340
+
+Each CRC next-state bit is one parity of state and data bits, at most 20 of
+them and at most 10 of them state bits. The data bits come from the
+decoder's output register, so a balanced XOR tree takes the state through at
+most five XOR2 levels. In the
+disparity chain each sub-block's effect (force positive, force negative or
+keep) is decoded from its bits in parallel, so only the four selects are in
+the loop, and the error checks that use the chained disparity are outside
+it. The running total is computed as total + entering + NOT leaving + 1.
+Every loop stays under the 525 ps budget, the running total with the least
+margin. The per-orbit error count is a shorter loop (8-bit saturating add of
+0 to 2).
+
+Port budgets
+~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival of the port registers. Every
+port is driven by ``BUFx4_ASAP7_75t_L`` and loaded with 5 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 26 34
+
+   * - ports
+     - edge
+     - budget
+     - left for the pin's wire
+   * - ``lnk_data``, ``lnk_valid``
+     - west
+     - input 245 ps
+     - 693 - 245 - 21 - 20 = 407 ps
+   * - ``out_data``, ``out_flag``, ``out_bunch``, ``out_valid``
+     - east
+     - output 310 ps
+     - 693 - 310 - 21 - 55 - 15 = 292 ps
+   * - ``orb_reset``
+     - north
+     - input 280 ps
+     - 693 - 280 - 21 - 20 = 372 ps
+   * - ring ports
+     - north
+     - 50% of the 10 ns period
+     - about 5 ns
+   * - ``core_rst_n``, ``ring_rst_n``
+     - north
+     - asynchronous
+     - synchronizer in the top
+   * - scan ports
+     - north
+     - ``shift`` mode only
+     - 10 ns period
+
+The output figure takes off half of the 30 ps spread allowed within the
+output group (see `Clock skew budget`_). The link inputs are captured by
+``link_rx`` inside the partitions, which stand 4 um from the west edge.
+The time base lies about 250 um from the ``orb_reset`` pin, in the middle of
+the east strip, so its input register is placed next to the north pin and
+the following cycle (577 ps) carries the pulse to the time base.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The first floorplan assumes 0.12 um2 a placed instance. A partition of about
+42,000 instances then holds 42,000 x 0.12 = 5,040 um2 of cells, about
+5,000 um2. Its eight SRAMs (``fakeram_256x64``, 16.72 x 42.0 um) cover
+8 x 702 = 5,620 um2. At 62% utilization (cells, taps and macros over the
+core) the core is (5,040 + 5,620) / 0.62 = 17,200 um2.
+
+The height is chosen so that the die comes out about twice as tall as wide.
+With six partitions of height ``H`` stacked with five 8 um channels and 6 um
+at the north and south edges, and a width of 4 + 17,200 / H + 28 um, a 2:1
+outline needs H of about 77 um. The partition is made 76 um tall, the 42 um
+SRAM row and a 34 um link band, and 17,200 / 76 = 226 um wide. These are
+estimates, resized from the trial synthesis.
+
+Inside a partition data flows from west to east. The SRAMs stand along the
+north edge, flush with the core, in four facing pairs with one of each pair
+mirrored, so that the pin edges of a pair face a shared 12 um channel. Four
+pairs take 4 x (2 x 16.72 + 12) = 182 um of the 226 um width. The east end
+holds the port registers over the full height. The link logic lies in the
+band below the SRAMs, each link and its write stage under its own SRAM, with
+the input registers and aligners near the west edge.
+
+Pair channel
+~~~~~~~~~~~~
+
+The channel holds the read address and masked read registers, the mask AND,
+the hold buffers for the SRAM input pins and the local clock buffers. The
+write stage lies in the link band. After the 2 um halo of each macro the
+channel has 12 - 2 x 2 = 8 um of rows, 8 x 42 = 336 um2.
+
+================================================ ===== =========
+cells of one pair channel (estimate)             count um2
+================================================ ===== =========
+read address registers (8 a SRAM, scan)          16    5.8
+masked read registers (64 a SRAM, scan)          128   46.7
+mask AND (``AND2x2``)                            128   11.2
+hold buffers, one for each SRAM input pin        148   8.6
+clock buffers and gates                                about 5
+total                                                  about 78
+================================================ ===== =========
+
+A pair has 2 x (64 + 8 + 2) = 148 SRAM input pins. The cells fill about a
+quarter of the rows (78 / 336 = 23%), which leaves room for a second hold
+buffer on every pin and for timing repair within a third of the rows.
+The 8 um channel first planned had only 8 - 4 = 4 um of rows, 168 um2, for
+586 scan flip-flops (214 um2), the write queue select, the mask AND, the hold
+buffers for 148 SRAM input pins and clock buffers, about 278 um2 in all, so
+the write stage moved into the link band and the channel was widened to
+12 um.
+
+Track budget
+~~~~~~~~~~~~
+
+The SRAMs block M1 to M4 and M5 is vertical, so only M6 runs east over the
+SRAM row. All 520 read-data and flag wires (8 x 64 + 8) must reach the east
+edge, and at the easternmost SRAM they all cross the row. The row's 42 um hold
+42 / 0.064 = 656 M6 tracks, about 420 of them usable after the power straps
+and the router's capacity adjustment, so all 520 wires would need 124% of
+them. About half of the read data therefore runs east over the SRAM row on
+M6, and the rest goes down the pair channels on M5 and east through the link
+band on M4 and M6.
+
+The table takes 64% of every layer's tracks as usable, the ratio assumed
+over the SRAM row, and counts the wires that pass through each cut at its most
+loaded point. The 68 status, time-base and reset wires of the link band are
+split evenly between M4 and M6. The link band's remaining tracks serve the link logic's own
+routing. All figures are estimates until the partition's global route.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 8 8 42 8
+
+   * - cut
+     - layer
+     - tracks
+     - usable
+     - wires
+     - through wires
+     - use
+   * - SRAM row, 42 um
+     - M6
+     - 656
+     - 420
+     - 277
+     - 260 read data and flags east, 17 release and mask west
+     - 66%
+   * - pair channel, 12 um
+     - M5
+     - 250
+     - 160
+     - 85
+     - 65 read data and flags south, 20 write address and enables north
+     - 53%
+   * - pair channel, 12 um
+     - M3
+     - 333
+     - 210
+     - 128
+     - 128 write data north
+     - 61%
+   * - link band, 34 um
+     - M4
+     - 708
+     - 450
+     - 164
+     - 130 read data and flags east, 34 status, time base and resets
+     - 36%
+   * - link band, 34 um
+     - M6
+     - 531
+     - 340
+     - 164
+     - 130 read data and flags east, 34 status, time base and resets
+     - 48%
+
+Partition pins
+~~~~~~~~~~~~~~
+
+North and south pins are on M5, and east and west pins on M4 and M6. The
+partition's ports are listed in *Erfurt-LSYNC interface* (section "Partition
+boundary"), and every one is registered next to its pin. The east edge
+carries 607 pins (47 in, 560 out) on 76 um. Split between M4 (1,583 tracks)
+and M6 (1,187 tracks) they take one track in five on M4 and one in four on
+M6. On M6 alone they would take every second track, which the M6 power
+straps do not leave. The west edge carries 168 link pins along the link band.
+The north edge has 14 pins and the south edge 13, aligned so that
+neighbouring partitions join straight across the channel.
+
+Top level and die
+~~~~~~~~~~~~~~~~~
+
+The top's cells are mostly flip-flops, so its strip is sized from them and
+not from the instance estimate (33,000 x 0.12 = 3,960 um2 would undersize
+it).
+
+=================================================== =========== ===========
+top cells (estimate)                                flip-flops  um2
+=================================================== =========== ===========
+error accounting, 48 x 3 x (8 + 64 + 11)            11,952
+output stage, 3,072 + 48 + 12 + 1                   3,133
+time base, release, masking, ring node, delay lines about 400
+flip-flops at 0.3645 um2 (``SDFHx1``)               15,500      5,650
+logic                                                           1,400
+total                                                           7,050
+=================================================== =========== ===========
+
+At 50% the strip needs 7,050 / 0.5 = 14,100 um2, which over the die height of
+508 um is 28 um wide. The die is 4 + 226 + 28 = 258 um wide and
+6 + 6 x 76 + 5 x 8 + 6 = 508 um tall, 1.97 times its width. The six
+partitions are stacked from north to south, 4 um from the west edge, with
+8 um plain routing channels between them that hold no cells, within the
+10 um limit. The strip holds the output stage at the east pins, each error
+accounting lane beside the partition that feeds it, and the release
+controller, time base and top ring node spread over the two middle bands.
+
+The top's west edge carries 1,008 link pins in line with the partitions'
+west pins, and its east edge 3,133 output pins and the two clock pins over
+508 um, one track in seven on M4 and one in five on M6. These pins are on M4
+and M6, and the 34 north pins on M5.
+
+Routing layers and power
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Partitions route signals on M1 to M6 and the top on M1 to M7. M8 and M9
+carry power only.
+
+A partition's grid uses M1 and M2 for the rails and M5 and M6 for straps,
+with its power pins on M6. The top's grid adds M7, M8 and M9 over the whole
+die and joins the partitions' M6 pins from above. The feed points are on M9
+in a 40 um array for each rail, about 80 a rail over the die, standing for
+the chip's bump array.
+
+The static drop limit of 3% a rail is shared between the levels, because a
+partition's drop is measured from its own pins and adds to the top's drop
+to those pins. The partition takes 1% and the top 2%. Each SRAM is taken as
+3 mW, 24 mW a partition and 144 mW for all 48.
+
+Clocking
+--------
+
+Each partition's clock tree starts at its clock pin on the east edge and has
+its trunk on M5 and M6. The top's tree starts at the ``core_clk`` pin at
+mid-height of the east edge, runs north and south along the strip with its
+trunk on M6 and M7, and is balanced to the partitions' clock pins with the
+latency of their timing views. The root at mid-height keeps the farthest
+partition clock pin about 210 um away (measured from the south edge, from
+254 um to the centres of ``u_group0`` and ``u_group5`` at 464 um and 44 um).
+M7 is vertical, so the top's trunk runs along the strip on M7 and branches
+to the partitions' clock pins on M6. The output pins route on M4 and M6, so
+the trunk takes M6 only at its branches. ``ring_clk`` enters beside
+``core_clk`` and follows the same structure. At 10 ns its skew matters only
+for hold, so it is not balanced to ``core_clk``, but it keeps the transition
+limit and the trunk layers.
+
+Latency targets
+~~~~~~~~~~~~~~~
+
+The output registers and the partition flip-flops have the same latency
+target, about 300 ps at SS. The output registers form one balanced group,
+because the port budgets count from their mean arrival and sign-off limits
+their spread around it. Two targets (200 ps at the output registers and
+300 ps at partition flip-flops) would give arrivals of 300 x 1.10 = 330 ps
+and 200 x 0.95 = 190 ps, 140 ps apart before any real spread, against a
+skew limit of 120 ps.
+
+Clock skew budget
+~~~~~~~~~~~~~~~~~
+
+The skew within the core is limited to 120 ps through the hierarchy. It is
+divided before the partition is hardened, so that the partition's tree is
+built to its own share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - component
+     - ps
+   * - spread of the flip-flops within a partition
+     - 30
+   * - spread within the output register group
+     - 30
+   * - spread between the partition clock pins and the output group, as seen through the partitions' view latencies
+     - 30
+   * - late and early derate difference on the uncommon clock path
+     - 30
+   * - total
+     - 120
+
+On the part of a clock path that launch and capture do not share, setup at
+SS takes the launch late by 10% and the capture early by 5%, which costs
+0.15 U for an uncommon length U. Hold at FF takes the launch early by 10% and
+the capture late by 5%, which costs the same share. The common part cancels
+by common path pessimism removal. A share of 30 ps allows U = 30 / 0.15 =
+200 ps, so of the 300 ps insertion at least 100 ps (the clock pin's driver
+and the root stages at mid-height) must be common to every sink. If the whole
+300 ps were uncommon the derates alone would take 45 ps. The partition's
+insertion from its clock pin and the top's branch from the root to that pin
+together must therefore stay within 200 ps. The sum of the four shares is an
+upper bound for any pair of sinks. The top-level sign-off counts only the
+top's own registers, so the project's flat timing check measures skew across
+the hierarchy.
+
+Transitions and trunks
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every pin of a clock tree (buffers, gates, muxes and clock pins) keeps a
+transition of at most 40 ps at every corner, and the trees are built to meet
+it at SS. At least 90% of the trunk wire above the last buffer level is on
+the named layers, M5 and M6 in the partitions and M6 and M7 in the top.
+
+Resets and modes
+----------------
+
+``core_rst_n`` and ``ring_rst_n`` are asynchronous, active-low inputs. Each
+is synchronized once in the top (``sync_cell``) and then distributed as a
+synchronous reset through the same number of registers to every partition,
+so every partition enters and leaves reset on the same cycle. ASAP7 scan
+flip-flops have no asynchronous reset, so the logic uses synchronous resets
+only. The rules that a reset of one domain follows, and the minimum lengths,
+are given in *Erfurt-LSYNC interface* (section "Resets").
+
+When ``core_rst_n`` is sampled low the top raises ``core_busy`` to every ring
+node, and the core domain enters reset 96 core cycles later. The delay
+covers the last write that a node can accept. A node sees ``core_busy``
+through its two-stage ring-clock synchronizer and refuses within two ring
+cycles (20 ns). A write that it accepted just before raises its request one
+ring cycle later, and the core side writes it about five core cycles after
+that. With about four core cycles for the top's synchronizer and the
+distribution registers, the write lands about 30 ns (43 core cycles) plus
+9 core cycles, about 52 core cycles, after ``core_rst_n`` is sampled low.
+The 96 cycles leave about 44 core cycles of margin. Of the minimum core
+reset length of 160 core cycles, the remaining 64 keep the core domain in
+reset, far more than the distribution registers need. The ring reset's
+minimum of 8 ring cycles covers its synchronizer and distribution registers
+with margin.
+
+In the ``func`` mode ``scan_en`` is 0. In the ``shift`` mode ``scan_en`` is 1
+and both clocks run at 10 ns.
+
+Scan
+~~~~
+
+Full scan covers both clock domains. Chains never mix clocks and never end on
+a synchronizer's first stage. Every partition has three core-domain chains
+and one ring-domain chain, and the top joins them as given in
+*Erfurt-LSYNC interface* (section "Scan"). Clock gates are ASAP7 ICG cells
+behind the ``clock_gate`` wrapper with the test enable on ``scan_en``, so the
+gated history registers shift with the rest of the chain. Chains are stitched
+after placement.
+
+Library and derates
+-------------------
+
+LVT is the main flavour and is used for every flip-flop and clock buffer.
+SLVT is used only where a path needs it and stays at or below 32% of cells.
+
+The block is built to a long-life grade, because it serves a fifteen-year
+run without replacement. On top of the 5% OCV, setup at SS takes an extra 5%
+late derate and hold at FF an extra 5% early derate. The SRAM, which has only
+a typical view, takes its 10% typical-view derate and the aging derate on top.
+The maximum transition is 60 ps on data nets and 40 ps on clock nets. Setup
+uncertainty is 21 ps and hold uncertainty 8 ps. All of these are set in the
+constraints by corner from the installed kit.
+
+Sizing
+------
+
+``LINKS_PER_GROUP`` is set from the first full-size synthesis, to the value
+(8 or 6) whose partition comes nearest 42,000 placed instances. The floorplan
+sizes above are then resized from the measured area. Should a partition of
+eight links exceed what sign-off can handle in one level (about 110,000
+synthesized cells), the parameter may go below the accepted range.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 15 15 30
+
+   * - level
+     - logic cells
+     - flops
+     - area (um2)
+     - run
+   * - ``link_group``
+     -
+     -
+     -
+     - not yet synthesized
+   * - ``lsync_top``
+     -
+     -
+     -
+     - not yet synthesized
