@@ -131,13 +131,17 @@ sample. Its local time is the frame's arrival time.
 A valid cycle count modulo 32 gives each comma a frame position. The link
 locks on the third of three commas at the same bit offset and the same frame
 position, each 32 valid words after the one before. A comma at another
-offset or position while not locked starts the count again at one. The frame
-of the third comma is the first one stored.
+offset or position while not locked starts the count again at one. Where one
+window holds commas at several offsets, the one at the counted offset and
+position is taken, and otherwise the one earliest on the wire. The frame of
+the third comma is the first one stored.
 
 While locked, each expected comma position that holds no comma is a miss,
 and a comma resets the miss count. The third miss in a row loses lock, and
-so do 72 consecutive core cycles with ``lnk_valid`` low. Errors are counted
-only while the link is locked.
+so do 72 consecutive core cycles with ``lnk_valid`` low. A comma in the word
+that brings the third miss does not count towards a new lock, because the
+link is still locked in that word. Errors are counted only while the link is
+locked.
 
 Frame checks
 ~~~~~~~~~~~~
@@ -426,6 +430,7 @@ high with the first value of a new phase. For a window that starts at edge
 ``m + 1 + w``, with ``msk_link`` held for the window, and its output
 register holds word ``w`` on ``rd_data`` and ``rd_flag`` after edge
 ``m + 5 + w``. ``rd_data`` and ``rd_flag`` are zero at other cycles. A
-dropped window sends ``rel_clear`` alone at edge ``m + 1``. The partition's
+dropped window sends ``rel_clear`` alone at edge ``m + 1``, or after the
+last read of a window still in progress. The partition's
 internal delays are its own, and it compensates them so that the behaviour
 at the top's ports holds.
