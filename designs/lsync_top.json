@@ -1,0 +1,93 @@
+{
+  "top": "lsync_top",
+  "files": [
+    "rtl/lsync_pkg.sv",
+    "rtl/sync_cell.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/ring_node.sv",
+    "rtl/group_regs.sv",
+    "rtl/link_rx.sv",
+    "rtl/comma_align.sv",
+    "rtl/dec_8b10b.sv",
+    "rtl/frame_check.sv",
+    "rtl/gearbox.sv",
+    "rtl/elastic_buf.sv",
+    "rtl/link_lane.sv",
+    "rtl/link_group.sv",
+    "rtl/clock_gate.sv",
+    "rtl/reset_ctrl.sv",
+    "rtl/bx_counter.sv",
+    "rtl/release_ctrl.sv",
+    "rtl/link_mask.sv",
+    "rtl/error_lane.sv",
+    "rtl/error_acct.sv",
+    "rtl/top_regs.sv",
+    "rtl/out_stage.sv",
+    "rtl/lsync_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.693,
+      "target_ns": 0.693
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "lsync_tb",
+    "files": [
+      "tb/lsync_tb_pkg.sv",
+      "tb/lsync_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/enc8b10b.hex",
+      "tests/cases/frames.hex"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=wrap",
+      "+test=lock",
+      "+test=release",
+      "+test=reset_mid",
+      "+test=ring",
+      "+test=errors",
+      "+test=reset_min"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/block.py",
+  "macros": [
+    "fakeram_256x64",
+    "link_group"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/lsync_top/config.mk",
+    "sdc": [
+      "constraints/lsync_top.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
