@@ -1,0 +1,118 @@
+include = "signoff/lsync_top.limits.toml"
+design = "designs/lsync_top.json"
+
+[files]
+synth = "build/synth/lsync_top/synth.v"
+def = "build/flow/lsync_top/final.def"
+gds = "build/flow/lsync_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lsync_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lsync_top_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "link_group"
+lef = "build/flow/link_group/link_group.lef"
+gds = "build/flow/link_group/final.gds"
+lib = { slow = "build/flow/link_group/link_group_slow.lib", typical = "build/flow/link_group/link_group_typical.lib", fast = "build/flow/link_group/link_group_fast.lib" }
+
+# the functional budgets hold in shift mode too, where they are easily met at 10 ns
+[[timing.port]]
+name = "lnk_*"
+modes = ["shift"]
+input_ns = [0.0, 0.245]
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+output_ns = [0.0, 0.310]
+
+[[timing.port]]
+name = "orb_*"
+modes = ["shift"]
+input_ns = [0.0, 0.280]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_pct = [0, 50]
+
+# scan ports take half the period of their chain's clock
+[[timing.port]]
+name = "scan_in"
+modes = ["func", "shift"]
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func", "shift"]
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "scan_out"
+modes = ["func", "shift"]
+output_pct = [0, 50]
+
+# asynchronous resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "the core reset pin, which reaches only its two-stage synchronizer in the reset controller"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+modes = ["func"]
+reason = "the ring reset pin, which reaches only its two-stage synchronizer in the reset controller"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "while shifting, the synchronizer flops take their scan inputs and the reset pins reach only the unused data inputs"
+
+# the top's ring node
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request_q"]
+reason = "the ring node's request for a register write or fetch, brought into the core clock by two stages"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.held_address_q", "u_ring_node.held_data_q", "u_ring_node.request_write_q"]
+reason = "held address, data and command, which change only while the request is idle and are taken on the synchronized request's rising edge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.acknowledge_q"]
+reason = "the core side's acknowledge, brought back into the ring clock by two stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_ctrl.core_busy"]
+reason = "core reset pending or active, brought into the ring clock by two stages so that the node refuses transfers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.fetch_value_q"]
+reason = "the fetched register value, loaded before the acknowledge rises and held until the next request"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after placement, so the RTL ties the scan outputs low"
