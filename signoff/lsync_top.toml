@@ -66,6 +66,59 @@ name = "scan_out"
 modes = ["func", "shift"]
 output_pct = [0, 50]
 
+# feed points for the chip's bump array: each rail's M9 straps stand 40 um apart (VSS from
+# x = 8.54 um, VDD 20 um east of it), and the points on them 40 um apart, staggered by 20 um
+# between the rails
+[power]
+sources.VDD = [
+  ["M9", 28.54, 12.864], ["M9", 28.54, 52.864], ["M9", 28.54, 92.864], ["M9", 28.54, 132.864],
+  ["M9", 28.54, 172.864], ["M9", 28.54, 212.864], ["M9", 28.54, 252.864], ["M9", 28.54, 292.864],
+  ["M9", 28.54, 332.864], ["M9", 28.54, 372.864], ["M9", 28.54, 412.864], ["M9", 28.54, 452.864],
+  ["M9", 28.54, 492.864], ["M9", 68.54, 12.864], ["M9", 68.54, 52.864], ["M9", 68.54, 92.864],
+  ["M9", 68.54, 132.864], ["M9", 68.54, 172.864], ["M9", 68.54, 212.864], ["M9", 68.54, 252.864],
+  ["M9", 68.54, 292.864], ["M9", 68.54, 332.864], ["M9", 68.54, 372.864], ["M9", 68.54, 412.864],
+  ["M9", 68.54, 452.864], ["M9", 68.54, 492.864], ["M9", 108.54, 12.864], ["M9", 108.54, 52.864],
+  ["M9", 108.54, 92.864], ["M9", 108.54, 132.864], ["M9", 108.54, 172.864], ["M9", 108.54, 212.864],
+  ["M9", 108.54, 252.864], ["M9", 108.54, 292.864], ["M9", 108.54, 332.864], ["M9", 108.54, 372.864],
+  ["M9", 108.54, 412.864], ["M9", 108.54, 452.864], ["M9", 108.54, 492.864], ["M9", 148.54, 12.864],
+  ["M9", 148.54, 52.864], ["M9", 148.54, 92.864], ["M9", 148.54, 132.864], ["M9", 148.54, 172.864],
+  ["M9", 148.54, 212.864], ["M9", 148.54, 252.864], ["M9", 148.54, 292.864], ["M9", 148.54, 332.864],
+  ["M9", 148.54, 372.864], ["M9", 148.54, 412.864], ["M9", 148.54, 452.864], ["M9", 148.54, 492.864],
+  ["M9", 188.54, 12.864], ["M9", 188.54, 52.864], ["M9", 188.54, 92.864], ["M9", 188.54, 132.864],
+  ["M9", 188.54, 172.864], ["M9", 188.54, 212.864], ["M9", 188.54, 252.864], ["M9", 188.54, 292.864],
+  ["M9", 188.54, 332.864], ["M9", 188.54, 372.864], ["M9", 188.54, 412.864], ["M9", 188.54, 452.864],
+  ["M9", 188.54, 492.864], ["M9", 228.54, 12.864], ["M9", 228.54, 52.864], ["M9", 228.54, 92.864],
+  ["M9", 228.54, 132.864], ["M9", 228.54, 172.864], ["M9", 228.54, 212.864], ["M9", 228.54, 252.864],
+  ["M9", 228.54, 292.864], ["M9", 228.54, 332.864], ["M9", 228.54, 372.864], ["M9", 228.54, 412.864],
+  ["M9", 228.54, 452.864], ["M9", 228.54, 492.864], ["M9", 268.54, 12.864], ["M9", 268.54, 52.864],
+  ["M9", 268.54, 92.864], ["M9", 268.54, 132.864], ["M9", 268.54, 172.864], ["M9", 268.54, 212.864],
+  ["M9", 268.54, 252.864], ["M9", 268.54, 292.864], ["M9", 268.54, 332.864], ["M9", 268.54, 372.864],
+  ["M9", 268.54, 412.864], ["M9", 268.54, 452.864], ["M9", 268.54, 492.864],
+]
+sources.VSS = [
+  ["M9", 8.54, 32.864], ["M9", 8.54, 72.864], ["M9", 8.54, 112.864], ["M9", 8.54, 152.864],
+  ["M9", 8.54, 192.864], ["M9", 8.54, 232.864], ["M9", 8.54, 272.864], ["M9", 8.54, 312.864],
+  ["M9", 8.54, 352.864], ["M9", 8.54, 392.864], ["M9", 8.54, 432.864], ["M9", 8.54, 472.864],
+  ["M9", 48.54, 32.864], ["M9", 48.54, 72.864], ["M9", 48.54, 112.864], ["M9", 48.54, 152.864],
+  ["M9", 48.54, 192.864], ["M9", 48.54, 232.864], ["M9", 48.54, 272.864], ["M9", 48.54, 312.864],
+  ["M9", 48.54, 352.864], ["M9", 48.54, 392.864], ["M9", 48.54, 432.864], ["M9", 48.54, 472.864],
+  ["M9", 88.54, 32.864], ["M9", 88.54, 72.864], ["M9", 88.54, 112.864], ["M9", 88.54, 152.864],
+  ["M9", 88.54, 192.864], ["M9", 88.54, 232.864], ["M9", 88.54, 272.864], ["M9", 88.54, 312.864],
+  ["M9", 88.54, 352.864], ["M9", 88.54, 392.864], ["M9", 88.54, 432.864], ["M9", 88.54, 472.864],
+  ["M9", 128.54, 32.864], ["M9", 128.54, 72.864], ["M9", 128.54, 112.864], ["M9", 128.54, 152.864],
+  ["M9", 128.54, 192.864], ["M9", 128.54, 232.864], ["M9", 128.54, 272.864], ["M9", 128.54, 312.864],
+  ["M9", 128.54, 352.864], ["M9", 128.54, 392.864], ["M9", 128.54, 432.864], ["M9", 128.54, 472.864],
+  ["M9", 168.54, 32.864], ["M9", 168.54, 72.864], ["M9", 168.54, 112.864], ["M9", 168.54, 152.864],
+  ["M9", 168.54, 192.864], ["M9", 168.54, 232.864], ["M9", 168.54, 272.864], ["M9", 168.54, 312.864],
+  ["M9", 168.54, 352.864], ["M9", 168.54, 392.864], ["M9", 168.54, 432.864], ["M9", 168.54, 472.864],
+  ["M9", 208.54, 32.864], ["M9", 208.54, 72.864], ["M9", 208.54, 112.864], ["M9", 208.54, 152.864],
+  ["M9", 208.54, 192.864], ["M9", 208.54, 232.864], ["M9", 208.54, 272.864], ["M9", 208.54, 312.864],
+  ["M9", 208.54, 352.864], ["M9", 208.54, 392.864], ["M9", 208.54, 432.864], ["M9", 208.54, 472.864],
+  ["M9", 248.54, 32.864], ["M9", 248.54, 72.864], ["M9", 248.54, 112.864], ["M9", 248.54, 152.864],
+  ["M9", 248.54, 192.864], ["M9", 248.54, 232.864], ["M9", 248.54, 272.864], ["M9", 248.54, 312.864],
+  ["M9", 248.54, 352.864], ["M9", 248.54, 392.864], ["M9", 248.54, 432.864], ["M9", 248.54, 472.864],
+]
+
 # asynchronous resets
 [[crossing]]
 scheme = "reset"
