@@ -20,8 +20,9 @@ module error_acct
 );
 
   // errors reach the lanes ERROR_DELAY + 1 edges after their link sample,
-  // so the orbit start and the aligned bit are delayed to match
-  localparam int TIME_STAGES = ERROR_DELAY + 1;
+  // so the orbit start and the aligned bit are delayed to match; the last
+  // of those registers sits in each lane
+  localparam int TIME_STAGES = ERROR_DELAY;
   localparam int BLOCK_LINKS = 8;
   localparam int BLOCKS = (LINKS + BLOCK_LINKS - 1) / BLOCK_LINKS;
 

@@ -26,10 +26,21 @@ module error_lane
   logic [ERROR_TYPES-1:0][COUNT_BITS:0]               count_sum;
   logic [ERROR_TYPES-1:0][HISTORY_ORBITS-1:0][COUNT_BITS-1:0] history_q;
   logic                                               history_clk;
+  logic                                               lane_reset_q;
+  logic                                               lane_orbit_q;
+  logic                                               lane_aligned_q;
+
+  // local copies of the shared controls, which would otherwise fan out to
+  // every counter bit of 48 lanes from one register
+  always_ff @(posedge core_clk) begin
+    lane_reset_q <= core_reset;
+    lane_orbit_q <= orbit_start;
+    lane_aligned_q <= aligned;
+  end
 
   // input register
   always_ff @(posedge core_clk) begin
-    if (core_reset) begin
+    if (lane_reset_q) begin
       code_q <= '0;
       crc_q <= 1'b0;
       bunch_q <= 1'b0;
@@ -42,12 +53,12 @@ module error_lane
 
   assign errors[KIND_CODE] = code_q;
   assign errors[KIND_CRC] = {1'b0, crc_q};
-  assign errors[KIND_BUNCH] = {1'b0, bunch_q && aligned};
+  assign errors[KIND_BUNCH] = {1'b0, bunch_q && lane_aligned_q};
 
   // history clock, running once an orbit and through the reset
   clock_gate u_history_gate (
     .clk     (core_clk),
-    .enable  (orbit_start || core_reset),
+    .enable  (lane_orbit_q || lane_reset_q),
     .scan_en (scan_en),
     .gclk    (history_clk)
   );
@@ -58,9 +69,9 @@ module error_lane
     assign count_sum[k] = {1'b0, count_q[k]} + (COUNT_BITS + 1)'(errors[k]);
 
     always_ff @(posedge core_clk) begin
-      if (core_reset) begin
+      if (lane_reset_q) begin
         count_q[k] <= '0;
-      end else if (orbit_start) begin
+      end else if (lane_orbit_q) begin
         count_q[k] <= COUNT_BITS'(errors[k]);
       end else if (count_sum[k][COUNT_BITS]) begin
         count_q[k] <= '1;
@@ -71,7 +82,7 @@ module error_lane
 
     // history and running total
     always_ff @(posedge history_clk) begin
-      if (core_reset) begin
+      if (lane_reset_q) begin
         history_q[k] <= '0;
         total_q[k] <= '0;
       end else begin
@@ -81,7 +92,7 @@ module error_lane
     end
 
     always_ff @(posedge core_clk) begin
-      if (core_reset) begin
+      if (lane_reset_q) begin
         over_q[k] <= 1'b0;
       end else begin
         over_q[k] <= (total_q[k] > threshold[k]);
