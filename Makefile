@@ -1,0 +1,6 @@
+.DEFAULT_GOAL := all
+
+include tools/*.mk
+
+.PHONY: all
+all: ci-flow

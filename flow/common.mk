@@ -1,0 +1,33 @@
+export PLATFORM = asap7
+export FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# libraries: LVT first, so that taps, fill and repair buffers are LVT
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/outline.tcl
+export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/tap.tcl
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export TAP_DISTANCE = 25
+export TAP_REACH = 30
+export SCAN_EN_PORT = scan_en
+
+# placement
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan_stitch.tcl
+export SCAN_ENABLE_BUFFERS = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export SCAN_ENABLE_FANOUT = 24 12 8
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export DONT_BUFFER_PORTS = 1
+export SKIP_REPORT_METRICS = 1
+export OR_SEED = 1

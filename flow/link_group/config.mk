@@ -1,0 +1,32 @@
+export DESIGN_NAME = link_group
+export DESIGN_NICKNAME = link_group
+export LEVEL_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+include $(LEVEL_DIR)/../common.mk
+
+export SDC_FILE = $(PROJECT_DIR)/constraints/link_group_func.sdc
+export ADDITIONAL_LEFS = $(SRAM_LEF)
+export ADDITIONAL_LIBS = $(SRAM_LIB)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB)
+
+# floorplan
+export CORE_UTIL_TARGET = 62
+export CORE_ASPECT = 3.0
+export DIE_MARGIN = 0.54
+export SRAM_PAIR_CHANNEL = 12
+export SRAM_EAST_MARGIN = 14
+export SRAM_WEST_MARGIN = 4
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M6
+
+# scan: chains 0 to 2 on core_clk, chain 3 on ring_clk
+export SCAN_CHAINS = core_clk 0 1 2 ring_clk 3
+
+# placement
+export PLACE_DENSITY = 0.68
+
+# timing views of the placed partition, one corner a session
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIB)

@@ -1,0 +1,37 @@
+export DESIGN_NAME = lsync_top
+export DESIGN_NICKNAME = lsync_top
+export LEVEL_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+include $(LEVEL_DIR)/../common.mk
+
+# the partition enters as its abstract and its timing views
+export PARTITION = link_group
+export PARTITION_VIEWS ?= $(PROJECT_DIR)/build/flow/link_group/views
+export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/link_group.lef
+export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/link_group_ss.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/link_group_ss.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/link_group_ff.lib
+
+# floorplan: partitions stacked north to south, the east strip at 50%
+export STRIP_UTIL_TARGET = 50
+export PARTITION_WEST = 4
+export PARTITION_EDGE = 4
+export PARTITION_CHANNEL = 8
+export DIE_MARGIN = 0.54
+export PRE_TAPCELL_TCL = $(LEVEL_DIR)/rows.tcl
+# the pin script places the partitions first, since the link pins line up with theirs
+export MACRO_PLACEMENT_TCL =
+export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/layer_rc.tcl
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# scan: chains 0 to 3 pass through the partitions, chain 3 then takes the
+# top's ring registers, chains 4 and 5 the top's core registers
+export SCAN_PARTITION_CHAINS = 0 1 2 3
+export SCAN_CHAINS = core_clk 4 5 ring_clk 3
+export SCAN_ASYNC_PORTS = core_rst_n ring_rst_n
+
+# placement
+export PLACE_DENSITY = 0.60

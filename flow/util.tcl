@@ -1,0 +1,85 @@
+proc um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc dbu {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc box_um {box} {
+  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {um $value}]
+}
+
+# the least distance on the track grids of M4 to M7 together, so that a
+# block placed on it keeps its pins on the tracks of the level above
+proc track_quantum {} {
+  set tech [[ord::get_db] getTech]
+  set quantum 1
+  foreach layer {M4 M5 M6 M7} {
+    set pitch [[$tech findLayer $layer] getPitch]
+    set a $quantum
+    set b $pitch
+    while {$b} {
+      set t [expr {$a % $b}]
+      set a $b
+      set b $t
+    }
+    set quantum [expr {$quantum * $pitch / $a}]
+  }
+  return $quantum
+}
+
+proc snap_up {value step} {
+  return [expr {int(ceil(double($value) / $step - 1e-9)) * $step}]
+}
+
+proc site {} {
+  foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite $::env(PLACE_SITE)]
+    if {$site ne "NULL"} {
+      return $site
+    }
+  }
+  utl::error FLW 900 "no site $::env(PLACE_SITE)"
+}
+
+proc master_area {master} {
+  return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+# standard-cell area of the design, each register counted as the scan
+# twin it becomes
+proc scan_cell_area {} {
+  set db [ord::get_db]
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    set twin [scan_twin [$master getName]]
+    if {$twin ne ""} {
+      set master [$db findMaster $twin]
+    }
+    set area [expr {$area + [master_area $master]}]
+  }
+  return $area
+}
+
+proc scan_twin {master_name} {
+  if {![regexp {^DFF([HL])QNx([0-9]+)(_ASAP7_75t_[A-Z]+)$} $master_name -> edge drive suffix]} {
+    return ""
+  }
+  return "SDF${edge}x${drive}${suffix}"
+}
+
+proc macros {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend names [$inst getName]
+    }
+  }
+  set block [ord::get_db_block]
+  return [lmap name [lsort -dictionary $names] {$block findInst $name}]
+}
