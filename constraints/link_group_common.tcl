@@ -55,7 +55,7 @@ set_output_delay {*}$ring -min 0 $ring_outputs
 # scan, north and south edges
 # chains 0 to 2 are on the core clock and chain 3 on the ring clock. neighbouring partitions
 # chain straight across the channel, so each side takes half the period.
-set core_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2]}]
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
 set_input_delay {*}$core -max [expr {$core_period / 2}] $core_scan_inputs
 set_input_delay {*}$core -min 0 $core_scan_inputs
 set_input_delay {*}$ring -max [expr {$ring_period / 2}] [get_ports {scan_in[3]}]
@@ -65,6 +65,16 @@ set_output_delay {*}$core -max [expr {$core_period / 2}] $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
 set_output_delay {*}$ring -max [expr {$ring_period / 2}] [get_ports {scan_out[3]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[3]}]
+
+# scan enable
+# sign-off times it while shifting, with half the 10 ns period outside. the layout form
+# runs on the functional clock, where that share would leave the enable's tree too little,
+# so it sets scan_enable_delay to 0 and the tree gets the whole cycle.
+if {![info exists scan_enable_delay]} {
+  set scan_enable_delay [expr {$core_period / 2}]
+}
+set_input_delay {*}$core -max $scan_enable_delay [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
 
 # clock crossings
 # the clocks are asynchronous, and every path between them ends at a synchronizer's first

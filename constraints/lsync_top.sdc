@@ -3,7 +3,10 @@ set ring_period 10000
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 
-# the scan enable stays free here, so that layout repairs the shift paths for hold too
+# the scan enable stays free here, so that layout repairs the shift paths for hold too, and
+# its tree takes the whole functional cycle
+set scan_enable_delay 0
+
 # the flow reads a copy of this file from its results folder, so the shared part may lie elsewhere
 set constraints_dir [file dirname [info script]]
 if {![file exists [file join $constraints_dir lsync_top_common.tcl]]} {

@@ -43,7 +43,7 @@ set_output_delay {*}$ring -min 0 $ring_outputs
 # scan, north edge
 # chains 0 to 2, 4 and 5 are on the core clock and chain 3 on the ring clock, and each
 # port takes half the period of its chain's clock
-set core_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[4] scan_in[5]}]
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[4] scan_in[5]}]
 set_input_delay {*}$core -max [expr {$core_period / 2}] $core_scan_inputs
 set_input_delay {*}$core -min 0 $core_scan_inputs
 set_input_delay {*}$ring -max [expr {$ring_period / 2}] [get_ports {scan_in[3]}]
@@ -53,6 +53,16 @@ set_output_delay {*}$core -max [expr {$core_period / 2}] $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
 set_output_delay {*}$ring -max [expr {$ring_period / 2}] [get_ports {scan_out[3]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[3]}]
+
+# scan enable
+# sign-off times it while shifting, with half the 10 ns period outside. the layout form
+# runs on the functional clock, where that share would leave the enable's tree too little,
+# so it sets scan_enable_delay to 0 and the tree gets the whole cycle.
+if {![info exists scan_enable_delay]} {
+  set scan_enable_delay [expr {$core_period / 2}]
+}
+set_input_delay {*}$core -max $scan_enable_delay [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
 
 # asynchronous resets
 # each reset pin reaches only its synchronizer's first stage. the bound of one core cycle
