@@ -3,8 +3,8 @@ design = "designs/link_group.json"
 
 [files]
 synth = "build/synth/link_group/synth.v"
-def = "build/flow/link_group/final.def"
-gds = "build/flow/link_group/final.gds"
+def = "build/flow/link_group/results/asap7/link_group/base/6_final.def"
+gds = "build/flow/link_group/results/asap7/link_group/base/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -3,8 +3,8 @@ design = "designs/lsync_top.json"
 
 [files]
 synth = "build/synth/lsync_top/synth.v"
-def = "build/flow/lsync_top/final.def"
-gds = "build/flow/lsync_top/final.gds"
+def = "build/flow/lsync_top/results/asap7/lsync_top/base/6_final.def"
+gds = "build/flow/lsync_top/results/asap7/lsync_top/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -20,9 +20,9 @@ model = ["tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "link_group"
-lef = "build/flow/link_group/link_group.lef"
-gds = "build/flow/link_group/final.gds"
-lib = { slow = "build/flow/link_group/link_group_slow.lib", typical = "build/flow/link_group/link_group_typical.lib", fast = "build/flow/link_group/link_group_fast.lib" }
+lef = "build/flow/link_group/views/link_group.lef"
+gds = "build/flow/link_group/results/asap7/link_group/base/6_final.gds"
+lib = { slow = "build/flow/link_group/views/link_group_ss.lib", typical = "build/flow/link_group/views/link_group_tt.lib", fast = "build/flow/link_group/views/link_group_ff.lib" }
 
 # the functional budgets hold in shift mode too, where they are easily met at 10 ns
 [[timing.port]]
