@@ -13,3 +13,9 @@ if {![file exists [file join $constraints_dir lsync_top_common.tcl]]} {
   set constraints_dir [file join $::env(PROJECT_DIR) constraints]
 }
 source [file join $constraints_dir lsync_top_common.tcl]
+
+# the scan enable switches only around shifts at 10 ns, and the chains end in the southmost
+# partition, 500 um from the north pins, so neither has setup to meet on the functional clock.
+# the shift paths keep their hold, and the enable's tree its transition limit.
+set_false_path -setup -from [get_ports scan_en]
+set_false_path -setup -to [get_ports scan_out*]

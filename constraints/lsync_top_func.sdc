@@ -12,3 +12,16 @@ if {![file exists [file join $constraints_dir lsync_top_common.tcl]]} {
   set constraints_dir [file join $::env(PROJECT_DIR) constraints]
 }
 source [file join $constraints_dir lsync_top_common.tcl]
+
+# no one samples the scan outputs in functional mode, and the chains end in the southmost
+# partition, 500 um from the north pins, so their setup is timed only while shifting. until
+# the chains are stitched the outputs are tied low and there is no path to cut.
+set chain_ends {}
+foreach pin [get_fanin -to [get_ports scan_out*] -startpoints_only] {
+  if {![string match scan_out* [get_full_name $pin]]} {
+    lappend chain_ends $pin
+  }
+}
+if {[llength $chain_ends]} {
+  set_false_path -setup -to [get_ports scan_out*]
+}
