@@ -1,0 +1,294 @@
+module elastic_buf
+  import lsync_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      reset,
+  input  logic [WORD_BITS-1:0]      word_data,
+  input  logic                      word_valid,
+  input  logic [2:0]                word_index,
+  input  logic                      arrival,
+  input  logic [SEQ_BITS-1:0]       arrival_seq,
+  input  logic                      arrival_clear,
+  input  logic                      lock_clear,
+  input  logic                      phase_clear,
+  input  logic [SEQ_BITS-1:0]       offset,
+  input  logic                      rel_read,
+  input  logic                      rel_clear,
+  input  logic [SRAM_ADDR_BITS-1:0] rel_addr,
+  input  logic                      mask,
+  output logic [WORD_BITS-1:0]      rd_data,
+  output logic                      rd_flag,
+  output logic                      frame_stored
+);
+
+  localparam int ENTRIES = WRITE_STAGE_WORDS;
+  localparam int POINTER_BITS = $clog2(ENTRIES);
+
+  // frame slot and state
+  // a phase change or loss of lock seen after a frame's arrival keeps that frame from setting
+  // its valid bit, also while its last word waits in the write stage.
+  logic [SEQ_BITS-1:0] arrival_seq_q;
+  logic                arrival_q;
+  logic [SEQ_BITS-1:0] frame_slot;
+  logic                frame_ok;
+  logic                frame_kill;
+
+  assign frame_kill = lock_clear || arrival_clear;
+
+  always_ff @(posedge clk) begin
+    if (arrival) begin
+      arrival_seq_q <= arrival_seq;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      arrival_q <= 1'b0;
+    end else begin
+      arrival_q <= arrival;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (arrival_q) begin
+      frame_slot <= arrival_seq_q + offset;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      frame_ok <= 1'b0;
+    end else if (arrival) begin
+      frame_ok <= !lock_clear;
+    end else if (frame_kill) begin
+      frame_ok <= 1'b0;
+    end
+  end
+
+  // write stage
+  logic [ENTRIES-1:0]                     entry_busy;
+  logic [ENTRIES-1:0]                     entry_set;
+  logic [ENTRIES-1:0][WORD_BITS-1:0]      entry_data;
+  logic [ENTRIES-1:0][SRAM_ADDR_BITS-1:0] entry_address;
+  logic [POINTER_BITS-1:0]                head;
+  logic [POINTER_BITS-1:0]                tail;
+  logic                                   push;
+  logic                                   push_set;
+  logic                                   pop;
+
+  function automatic logic [POINTER_BITS-1:0] next_entry(input logic [POINTER_BITS-1:0] index);
+    next_entry = (index == POINTER_BITS'(ENTRIES - 1)) ? '0 : index + POINTER_BITS'(1);
+  endfunction
+
+  assign push = word_valid;
+  assign push_set = word_index == 3'(WORDS_PER_FRAME - 1) && frame_ok && !frame_kill;
+  assign pop = !rel_read && entry_busy[head];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      entry_busy <= '0;
+      head <= '0;
+      tail <= '0;
+    end else begin
+      if (pop) begin
+        entry_busy[head] <= 1'b0;
+        head <= next_entry(head);
+      end
+      if (push) begin
+        entry_busy[tail] <= 1'b1;
+        tail <= next_entry(tail);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry_data[tail] <= word_data;
+      entry_address[tail] <= {frame_slot, word_index};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (reset) begin
+        entry_set[i] <= 1'b0;
+      end else if (push && tail == POINTER_BITS'(i)) begin
+        entry_set[i] <= push_set;
+      end else if (frame_kill) begin
+        entry_set[i] <= 1'b0;
+      end
+    end
+  end
+
+  // sram pin registers
+  // reads have the port during the window and the write stage drains in every other cycle.
+  logic                      sram_enable;
+  logic                      sram_write;
+  logic [SRAM_ADDR_BITS-1:0] sram_address;
+  logic [WORD_BITS-1:0]      sram_wdata;
+  logic [WORD_BITS-1:0]      sram_rdata;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sram_enable <= 1'b0;
+      sram_write <= 1'b0;
+    end else begin
+      sram_enable <= rel_read || pop;
+      sram_write <= pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rel_read) begin
+      sram_address <= rel_addr;
+    end else if (pop) begin
+      sram_address <= entry_address[head];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      sram_wdata <= entry_data[head];
+    end
+  end
+
+  sram_256x64 u_sram (
+    .clk    (clk),
+    .enable (sram_enable),
+    .write  (sram_write),
+    .addr   (sram_address),
+    .wdata  (sram_wdata),
+    .rdata  (sram_rdata)
+  );
+
+  // release stage
+  logic                release_first;
+  logic                release_clear;
+  logic [SEQ_BITS-1:0] release_slot;
+  logic                window_mask;
+  logic                window_flag;
+  logic                read_done;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      release_first <= 1'b0;
+      release_clear <= 1'b0;
+    end else begin
+      release_first <= rel_read && rel_addr[2:0] == 3'd0;
+      release_clear <= rel_clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    release_slot <= rel_addr[SRAM_ADDR_BITS-1:3];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rel_read && rel_addr[2:0] == 3'd0) begin
+      window_mask <= mask;
+    end
+  end
+
+  // slot valid bits
+  logic [SLOTS-1:0] slot_valid;
+  logic             clear_all;
+  logic             first_word;
+  logic             last_written;
+
+  assign clear_all = lock_clear || phase_clear || arrival_clear;
+  assign first_word = push && word_index == 3'd0;
+  assign last_written = pop && entry_set[head];
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (reset || clear_all) begin
+        slot_valid[s] <= 1'b0;
+      end else if (release_clear && release_slot == SEQ_BITS'(s)) begin
+        slot_valid[s] <= 1'b0;
+      end else if (first_word && frame_slot == SEQ_BITS'(s)) begin
+        slot_valid[s] <= 1'b0;
+      end else if (last_written && entry_address[head][SRAM_ADDR_BITS-1:3] == SEQ_BITS'(s)) begin
+        slot_valid[s] <= 1'b1;
+      end
+    end
+  end
+
+  // window flag
+  // the bit is taken one cycle after the release stage so that a phase change that comes
+  // with the window's first cycle still flags it; the slot's own clear lands on the same edge.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      window_flag <= 1'b1;
+    end else if (release_first) begin
+      window_flag <= window_mask || !slot_valid[release_slot] || phase_clear;
+    end
+  end
+
+  // masked read register
+  // loads only in the cycle after a read, because the macro's output is not defined otherwise.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_done <= 1'b0;
+    end else begin
+      read_done <= sram_enable && !sram_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rd_data <= '0;
+      rd_flag <= 1'b0;
+    end else begin
+      rd_data <= sram_rdata & {WORD_BITS{read_done && !window_flag}};
+      rd_flag <= read_done && window_flag;
+    end
+  end
+
+  // arrival phase strobe
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      frame_stored <= 1'b0;
+    end else begin
+      frame_stored <= push && push_set;
+    end
+  end
+
+  // read meeting a write
+  // only words of frames that can still set their valid bit count: a phase change can shorten
+  // a bx enough for a legal depth to read the slot of a frame that it has already dropped.
+  logic [ENTRIES-1:0]  entry_live;
+  logic                sram_live;
+  logic                push_live;
+  logic [SEQ_BITS-1:0] read_slot;
+  logic                slot_pending;
+
+  assign push_live = frame_ok && !frame_kill;
+  assign read_slot = rel_addr[SRAM_ADDR_BITS-1:3];
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (push && tail == POINTER_BITS'(i)) begin
+        entry_live[i] <= push_live;
+      end else if (frame_kill) begin
+        entry_live[i] <= 1'b0;
+      end
+    end
+    sram_live <= pop && entry_live[head] && !frame_kill;
+  end
+
+  always_comb begin
+    slot_pending = push && push_live && frame_slot == read_slot;
+    slot_pending = slot_pending || (sram_live && sram_address[SRAM_ADDR_BITS-1:3] == read_slot);
+    for (int i = 0; i < ENTRIES; i++) begin
+      slot_pending = slot_pending || (entry_busy[i] && entry_live[i] && entry_address[i][SRAM_ADDR_BITS-1:3] == read_slot);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      read_write_conflict : assert (!(rel_read && slot_pending));
+      write_stage_overflow : assert (!(push && entry_busy[tail] && !pop));
+    end
+  end
+
+endmodule
