@@ -38,7 +38,7 @@ endef
 
 FLOW_COMMON := $(CURDIR)/flow/common.mk $(CURDIR)/flow/cells.mk $(CURDIR)/tools/flow.mk
 FLOW_FLOORPLAN_SCRIPTS := util.tcl scan.tcl pins.tcl scan_swap.tcl tap.tcl report.tcl report_floorplan.tcl write_def.tcl
-FLOW_PLACE_SCRIPTS := scan.tcl scan_enable_tree.tcl report.tcl report_place.tcl write_def.tcl
+FLOW_PLACE_SCRIPTS := scan.tcl port_registers.tcl repair_place.tcl pins.tcl scan_enable_tree.tcl report.tcl report_place.tcl write_def.tcl
 FLOW_FLOORPLAN_LEVEL := outline.tcl pins.tcl macros.tcl rows.tcl pdn.tcl layer_rc.tcl
 FLOW_PLACE_LEVEL := scan_stitch.tcl regions.tcl
 
@@ -112,10 +112,15 @@ doc/images/%_placed.png: $(call flow_stamps,%)/place.done $(CURDIR)/flow/save_im
 .PHONY: pictures ci-flow check-floorplan
 pictures: $(foreach level,$(FLOW_LEVELS),doc/images/$(level)_placed.png)
 
+FLOW_CELL_LEFS := $(foreach flavour,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+FLOW_CHECK_LEFS_link_group := $(FLOW_CELL_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+FLOW_CHECK_LEFS_lsync_top := $(FLOW_CELL_LEFS) $(FLOW_VIEWS)/link_group.lef
+
 check-floorplan: $(foreach level,$(FLOW_LEVELS),$(call flow_stamps,$(level))/place.done)
 	$(foreach level,$(FLOW_LEVELS),python3 scripts/check_floorplan.py --level $(level) \
 	  --def $(call flow_results,$(level))/3_place.def \
 	  --floorplan-def $(call flow_results,$(level))/2_floorplan.def \
-	  --settings $(call flow_results,$(level))/settings.txt &&) true
+	  --settings $(call flow_results,$(level))/settings.txt \
+	  $(addprefix --lef ,$(FLOW_CHECK_LEFS_$(level))) &&) true
 
 ci-flow: place-link_group place-lsync_top check-floorplan
