@@ -23,7 +23,10 @@ export TAP_REACH = 30
 export SCAN_EN_PORT = scan_en
 
 # placement
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_registers.tcl
+export PORT_REGISTER_DENSITY = 0.7
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/repair_place.tcl
 export SCAN_ENABLE_BUFFERS = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export SCAN_ENABLE_FANOUT = 24 12 8
 export GPL_TIMING_DRIVEN = 1

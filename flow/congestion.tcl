@@ -12,7 +12,7 @@ global_route -allow_congestion -guide_file $guides \
 # the easternmost SRAM, which every read wire going east passes
 set summary [open $::env(RESULTS_DIR)/$::env(STAGE).congestion w]
 set srams [lsort -real -index 0 [lmap inst [macros] {list [um [[$inst getBBox] xMin]] $inst}]]
-if {[llength $srams]} {
+if {[info exists ::env(SRAM_PAIR_CHANNEL)]} {
   lassign [box_um [[lindex $srams end 1] getBBox]] x1 y1 x2 y2
   set cut [expr {($x1 + $x2) / 2}]
   set crossing [dict create]

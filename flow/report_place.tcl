@@ -9,6 +9,18 @@ summary_put $summary cells [dict get $figures cell_count]
 summary_put $summary cell_um2 [format %.1f [dict get $figures cells]]
 summary_put $summary utilization_pct [format %.2f [dict get $figures utilization]]
 
+# threshold voltage mix of the standard cells, taps left out
+set flavours [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[inst_kind $inst] eq "cell" && [regexp {_ASAP7_75t_([A-Z]+)$} [[$inst getMaster] getName] -> flavour]} {
+    dict incr flavours $flavour
+  }
+}
+set total [tcl::mathop::+ {*}[dict values $flavours]]
+dict for {flavour count} $flavours {
+  summary_put $summary "cells $flavour pct" [format %.1f [expr {100.0 * $count / $total}]]
+}
+
 # timing: setup at the slow corner, hold at both
 summary_put $summary setup_wns_ps [format %.1f [worst_slack -max -scene slow]]
 summary_put $summary setup_tns_ps [format %.1f [total_negative_slack -max -scene slow]]

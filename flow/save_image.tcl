@@ -9,8 +9,10 @@ if {$::env(LEVEL) eq "lsync_top"} {
 }
 read_def $::env(DEF_FILE)
 
-# cells, macros and pins; the supply grid would cover them
-save_image -width 1000 \
+# macros, pins and the placement density; at this size single cells are
+# not drawn, and the supply grid would cover them
+save_image -width 800 \
+  -display_option {{Heat Maps/Placement Density} true} \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Names false} \

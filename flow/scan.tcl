@@ -50,8 +50,11 @@ proc scan_clock_root {inst} {
 # source of a data pin seen through buffers and inverters: a register,
 # a port, a block's pin or a logic gate
 proc scan_data_source {iterm} {
+  return [net_source [$iterm getNet]]
+}
+
+proc net_source {net} {
   for {set depth 0} {$depth < 8} {incr depth} {
-    set net [$iterm getNet]
     if {$net eq "NULL"} {
       return [list none ""]
     }
@@ -74,7 +77,7 @@ proc scan_data_source {iterm} {
     if {![regexp {^(BUF|INV|HB)} $master]} {
       return [list logic $cell]
     }
-    set iterm [$cell findITerm A]
+    set net [[$cell findITerm A] getNet]
   }
   return [list none ""]
 }

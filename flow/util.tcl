@@ -34,6 +34,10 @@ proc snap_up {value step} {
 }
 
 proc site {} {
+  set rows [[ord::get_db_block] getRows]
+  if {[llength $rows]} {
+    return [[lindex $rows 0] getSite]
+  }
   foreach lib [[ord::get_db] getLibs] {
     set site [$lib findSite $::env(PLACE_SITE)]
     if {$site ne "NULL"} {

@@ -27,6 +27,7 @@ export SCAN_CHAINS = core_clk 0 1 2 ring_clk 3
 
 # placement
 export PLACE_DENSITY = 0.68
+export PORT_REGISTER_SIDES = west east
 
 # timing views of the placed partition, one corner a session
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIB)

@@ -35,3 +35,5 @@ export SCAN_ASYNC_PORTS = core_rst_n ring_rst_n
 
 # placement
 export PLACE_DENSITY = 0.60
+# the output stage finds the east pins unaided, and a band would crowd the strip
+export PORT_REGISTER_SIDES =
