@@ -1,0 +1,810 @@
+#!/usr/bin/env python3
+"""Hold a placed level and the flow's settings to the floorplan and scan targets."""
+
+import argparse
+import math
+import re
+import sys
+from collections import defaultdict
+
+# targets of the plan, section "Floorplan", and of the design review
+TARGETS = {
+    "link_group": {
+        "utilization_pct": 62.0,
+        "utilization_tolerance": 1.0,
+        "placed_utilization_max": 75.0,
+        "sram_pair_channel": 12.0,
+        "halo": 2.0,
+        "max_routing_layer": "M6",
+        "supply_layers": {"M1", "M2", "M5", "M6"},
+        "chains": 4,
+    },
+    "lsync_top": {
+        "strip_utilization_pct": 50.0,
+        "utilization_tolerance": 2.0,
+        "placed_strip_utilization_max": 75.0,
+        "partition_west": 4.0,
+        "partition_channel": 8.0,
+        "channel_max": 10.0,
+        "grid_tolerance": 0.2,
+        "max_routing_layer": "M7",
+        "supply_layers": {"M1", "M2", "M5", "M6", "M7", "M8", "M9"},
+        "chains": 6,
+    },
+}
+
+# pin sides and layers, by port name, first match wins
+PIN_RULES = {
+    "link_group": [
+        (r"lnk_", "west", {"M4", "M6"}),
+        (r"(rd_|err_|sts_|rel_|msk_|bx_|core_reset|ring_reset|core_busy|core_clk|ring_clk)",
+         "east", {"M4", "M6"}),
+        (r"(ring_in_|scan_in|scan_en)", "north", {"M5"}),
+        (r"(ring_out_|scan_out)", "south", {"M5"}),
+    ],
+    "lsync_top": [
+        (r"lnk_", "west", {"M4", "M6"}),
+        (r"(out_|core_clk|ring_clk)", "east", {"M4", "M6"}),
+        (r"(orb_reset|core_rst_n|ring_rst_n|ring_|scan_)", "north", {"M5"}),
+    ],
+}
+
+LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
+
+
+class CheckError(Exception):
+    pass
+
+
+class Report:
+    def __init__(self):
+        self.failures = []
+
+    def check(self, condition, message):
+        if not condition:
+            self.failures.append(message)
+        return condition
+
+    def note(self, message):
+        print(f"check_floorplan: {message}")
+
+
+def read_settings(path):
+    settings = {}
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            if not line.strip():
+                continue
+            match = re.match(r"^([A-Z0-9_]+) = (.*)$", line.rstrip("\n"))
+            if not match:
+                raise CheckError(f"{path}:{number}: cannot parse '{line.strip()}'")
+            settings[match.group(1)] = match.group(2).strip()
+    return settings
+
+
+def read_lef(paths):
+    masters = {}
+    for path in paths:
+        name = None
+        pin = None
+        properties = False
+        with open(path) as stream:
+            for line in stream:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "PROPERTYDEFINITIONS":
+                    properties = True
+                elif properties:
+                    properties = words[:2] != ["END", "PROPERTYDEFINITIONS"]
+                elif words[0] == "MACRO" and len(words) >= 2:
+                    name = words[1]
+                    masters[name] = {"size": None, "class": None, "pins": {}}
+                elif name is None:
+                    continue
+                elif words[0] == "SIZE" and len(words) >= 4 and words[2] == "BY":
+                    masters[name]["size"] = (float(words[1]), float(words[3].rstrip(";")))
+                elif words[0] == "CLASS" and pin is None:
+                    masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
+                elif words[0] == "PIN" and len(words) >= 2:
+                    pin = words[1]
+                    masters[name]["pins"][pin] = None
+                elif words[0] == "DIRECTION" and pin is not None:
+                    masters[name]["pins"][pin] = words[1]
+                elif words[0] == "END" and len(words) >= 2:
+                    if words[1] == pin:
+                        pin = None
+                    elif words[1] == name:
+                        name = None
+    for name, master in masters.items():
+        if master["size"] is None:
+            raise CheckError(f"LEF macro {name} has no SIZE")
+    return masters
+
+
+def statements(tokens):
+    """Split a token list into statements: those ending in ';' and END lines."""
+    statement = []
+    index = 0
+    while index < len(tokens):
+        token = tokens[index]
+        index += 1
+        if token == "END" and not statement and index < len(tokens):
+            yield ["END", tokens[index]]
+            index += 1
+        elif token == ";":
+            yield statement
+            statement = []
+        elif token.endswith(";") and not token.startswith("\\"):
+            statement.append(token[:-1])
+            yield statement
+            statement = []
+        else:
+            statement.append(token)
+    if statement:
+        raise CheckError("DEF ends inside a statement")
+
+
+def read_def(path):
+    with open(path) as stream:
+        text = re.sub(r"(^|\s)#[^\n]*", " ", stream.read())
+    tokens = text.split()
+    design = {"units": None, "die": None, "rows": [], "components": {}, "pins": {},
+              "nets": {}, "special_layers": set(), "signal_layers": set()}
+    section = None
+    section_names = {"COMPONENTS", "PINS", "NETS", "SPECIALNETS", "VIAS", "PROPERTYDEFINITIONS",
+                     "NONDEFAULTRULES", "BLOCKAGES", "REGIONS", "GROUPS", "FILLS", "SCANCHAINS",
+                     "GCELLGRID"}
+    for statement in statements(tokens):
+        if not statement:
+            continue
+        head = statement[0]
+        if section is None:
+            if head in section_names:
+                section = head
+            elif head == "END" and len(statement) > 1 and statement[1] in section_names:
+                raise CheckError(f"DEF: END {statement[1]} outside its section")
+            elif head == "UNITS":
+                design["units"] = int(statement[3])
+            elif head == "DIEAREA":
+                numbers = [int(value) for value in statement if re.fullmatch(r"-?\d+", value)]
+                if len(numbers) != 4:
+                    raise CheckError("DEF: DIEAREA is not a rectangle")
+                design["die"] = numbers
+            elif head == "ROW":
+                design["rows"].append(parse_row(statement))
+            elif head in {"VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "TRACKS", "GCELLGRID"}:
+                pass
+            elif head == "END" and statement[1:] == ["DESIGN"]:
+                pass
+            else:
+                raise CheckError(f"DEF: cannot parse statement '{' '.join(statement[:6])}'")
+            continue
+        if head == "END" and len(statement) > 1 and statement[1] == section:
+            section = None
+            continue
+        if head != "-":
+            raise CheckError(f"DEF: cannot parse '{' '.join(statement[:6])}' in {section}")
+        if section == "COMPONENTS":
+            name, component = parse_component(statement)
+            design["components"][name] = component
+        elif section == "PINS":
+            name, pin = parse_pin(statement)
+            design["pins"][name] = pin
+        elif section == "NETS":
+            name, net = parse_net(statement, design["signal_layers"])
+            design["nets"][name] = net
+        elif section == "SPECIALNETS":
+            parse_special(statement, design["special_layers"])
+    if section is not None:
+        raise CheckError(f"DEF: section {section} has no END")
+    for key in ("units", "die"):
+        if design[key] is None:
+            raise CheckError(f"DEF: no {key.upper()}")
+    if not design["components"] or not design["rows"] or not design["pins"] or not design["nets"]:
+        raise CheckError("DEF: COMPONENTS, ROW, PINS or NETS missing")
+    return design
+
+
+def parse_row(statement):
+    # ROW name site x y orient DO n BY 1 STEP sx 0
+    try:
+        x, y = int(statement[3]), int(statement[4])
+        count = int(statement[statement.index("DO") + 1])
+        step = int(statement[statement.index("STEP") + 1])
+    except (ValueError, IndexError):
+        raise CheckError(f"DEF: cannot parse row '{' '.join(statement)}'")
+    return {"name": statement[1], "x1": x, "y": y, "x2": x + count * step}
+
+
+def parse_component(statement):
+    name, master = statement[1], statement[2]
+    component = {"master": master, "status": "UNPLACED", "x": None, "y": None, "orient": None}
+    index = 3
+    while index < len(statement):
+        word = statement[index]
+        if word == "+" and index + 1 < len(statement):
+            key = statement[index + 1]
+            if key in {"PLACED", "FIXED", "COVER"}:
+                if statement[index + 2] != "(" or statement[index + 5] != ")":
+                    raise CheckError(f"DEF: cannot parse the place of {name}")
+                component.update(status=key, x=int(statement[index + 3]), y=int(statement[index + 4]),
+                                 orient=statement[index + 6])
+                index += 7
+                continue
+            if key == "UNPLACED":
+                index += 2
+                continue
+            if key in {"SOURCE", "WEIGHT", "REGION", "HALO", "EEQMASTER", "ROUTEHALO", "PROPERTY"}:
+                index += 2
+                while index < len(statement) and statement[index] != "+":
+                    index += 1
+                continue
+            raise CheckError(f"DEF: unknown component field {key} of {name}")
+        raise CheckError(f"DEF: cannot parse component {name} at '{word}'")
+    return name, component
+
+
+def parse_pin(statement):
+    name = statement[1]
+    pin = {"net": None, "direction": None, "layer": None, "box": None, "x": None, "y": None,
+           "orient": None, "status": None, "use": None}
+    index = 2
+    while index < len(statement):
+        if statement[index] != "+":
+            raise CheckError(f"DEF: cannot parse pin {name} at '{statement[index]}'")
+        key = statement[index + 1]
+        if key == "NET":
+            pin["net"] = statement[index + 2]
+            index += 3
+        elif key == "DIRECTION":
+            pin["direction"] = statement[index + 2]
+            index += 3
+        elif key == "USE":
+            pin["use"] = statement[index + 2]
+            index += 3
+        elif key == "SPECIAL":
+            index += 2
+        elif key == "PORT":
+            index += 2
+        elif key == "LAYER":
+            if pin["layer"] is None:
+                pin["layer"] = statement[index + 2]
+                values = statement[index + 3:index + 11]
+                if values[0] == "MASK":
+                    values = statement[index + 5:index + 13]
+                pin["box"] = [int(values[1]), int(values[2]), int(values[5]), int(values[6])]
+            index += 3
+            while index < len(statement) and statement[index] != "+":
+                index += 1
+        elif key in {"PLACED", "FIXED", "COVER"}:
+            pin.update(status=key, x=int(statement[index + 3]), y=int(statement[index + 4]),
+                       orient=statement[index + 6])
+            index += 7
+        else:
+            raise CheckError(f"DEF: unknown pin field {key} of {name}")
+    return name, pin
+
+
+def parse_net(statement, layers):
+    name = statement[1]
+    connections = []
+    index = 2
+    while index < len(statement) and statement[index] == "(":
+        connections.append((statement[index + 1], statement[index + 2]))
+        if statement[index + 3] != ")":
+            raise CheckError(f"DEF: cannot parse net {name}")
+        index += 4
+    while index < len(statement):
+        word = statement[index]
+        if word in {"ROUTED", "NEW", "FIXED", "COVER"} and index + 1 < len(statement):
+            layers.add(statement[index + 1])
+        index += 1
+    return name, connections
+
+
+def parse_special(statement, layers):
+    """Layers of the supply wires. A via of a stack is written on its lower layer, and the patches
+    that pad a stack's landings (SHAPE DRCFILL) are no wires, so both are left out."""
+    starts = [index for index, word in enumerate(statement) if word in {"ROUTED", "NEW", "FIXED", "COVER"}]
+    for number, start in enumerate(starts):
+        end = starts[number + 1] if number + 1 < len(starts) else len(statement)
+        segment = statement[start + 1:end]
+        if not segment:
+            continue
+        if "DRCFILL" in segment:
+            continue
+        points = segment.count("(")
+        if points >= 2:
+            layers.add(segment[0])
+        elif "RECT" in segment or "POLYGON" in segment:
+            layers.add(segment[0])
+    for index, word in enumerate(statement):
+        if word == "LAYER" and index + 1 < len(statement):
+            layers.add(statement[index + 1])
+
+
+class Netlist:
+    def __init__(self, design, masters):
+        self.design = design
+        self.masters = masters
+        self.net_of = {}
+        self.pins_of = design["nets"]
+        for net, connections in design["nets"].items():
+            for inst, pin in connections:
+                self.net_of[(inst, pin)] = net
+        for name, component in design["components"].items():
+            if component["master"] not in masters:
+                raise CheckError(f"master {component['master']} of {name} is in no LEF")
+
+    def master(self, inst):
+        return self.masters[self.design["components"][inst]["master"]]
+
+    def direction(self, inst, pin):
+        if inst == "PIN":
+            return "OUTPUT" if self.design["pins"][pin]["direction"] == "INPUT" else "INPUT"
+        direction = self.master(inst)["pins"].get(pin)
+        if direction is None:
+            raise CheckError(f"pin {pin} of {inst} is not in its LEF")
+        return direction
+
+    def driver(self, net):
+        for inst, pin in self.pins_of.get(net, []):
+            if self.direction(inst, pin) == "OUTPUT":
+                return inst, pin
+        return None
+
+    def source(self, inst, pin):
+        """Drive of an input pin seen through buffers and inverters."""
+        for _ in range(64):
+            net = self.net_of.get((inst, pin))
+            if net is None:
+                return None
+            driver = self.driver(net)
+            if driver is None:
+                return None
+            inst, pin = driver
+            if inst == "PIN":
+                return driver
+            if PASS_THROUGH.match(self.design["components"][inst]["master"]):
+                pin = "A"
+                continue
+            return driver
+        return None
+
+    def clock_root(self, inst):
+        pin = "CLK"
+        for _ in range(64):
+            net = self.net_of.get((inst, pin))
+            if net is None:
+                return None
+            driver = self.driver(net)
+            if driver is None:
+                return None
+            inst, out = driver
+            if inst == "PIN":
+                return out
+            master = self.design["components"][inst]["master"]
+            if master.startswith("ICG"):
+                pin = "CLK"
+            elif PASS_THROUGH.match(master):
+                pin = "A"
+            else:
+                return None
+        return None
+
+
+def side_of(box, die):
+    x1, y1, x2, y2 = box
+    if x1 <= die[0]:
+        return "west"
+    if x2 >= die[2]:
+        return "east"
+    if y1 <= die[1]:
+        return "south"
+    if y2 >= die[3]:
+        return "north"
+    return "inside"
+
+
+def pin_box(pin):
+    if pin["box"] is None or pin["x"] is None:
+        return None
+    x1, y1, x2, y2 = pin["box"]
+    ox, oy, orient = pin["x"], pin["y"], pin["orient"]
+    corners = []
+    for x, y in ((x1, y1), (x2, y2)):
+        if orient in ("N", "FN"):
+            corners.append((ox + (-x if orient == "FN" else x), oy + y))
+        elif orient in ("S", "FS"):
+            corners.append((ox + (x if orient == "FS" else -x), oy - y))
+        elif orient in ("E", "FE"):
+            corners.append((ox + y, oy + (x if orient == "FE" else -x)))
+        elif orient in ("W", "FW"):
+            corners.append((ox - y, oy + (-x if orient == "FW" else x)))
+        else:
+            raise CheckError(f"pin orientation {orient}")
+    xs = [corner[0] for corner in corners]
+    ys = [corner[1] for corner in corners]
+    return [min(xs), min(ys), max(xs), max(ys)]
+
+
+def component_box(component, master, units):
+    width, height = master["size"]
+    width, height = round(width * units), round(height * units)
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return [component["x"], component["y"], component["x"] + width, component["y"] + height]
+
+
+def kind_of(master_name, master):
+    if master["class"] is not None and master["class"].startswith("BLOCK"):
+        return "macro"
+    if master["class"] in ("CORE WELLTAP", "ENDCAP PRE", "ENDCAP POST") or master_name.startswith("TAPCELL"):
+        return "tap"
+    if re.match(r"^(FILLER|DECAP)", master_name):
+        return "fill"
+    return "cell"
+
+
+def area_figures(design, masters):
+    units = design["units"]
+    area = defaultdict(float)
+    for component in design["components"].values():
+        master = masters[component["master"]]
+        width, height = master["size"]
+        area[kind_of(component["master"], master)] += width * height
+    rows = design["rows"]
+    core = [min(row["x1"] for row in rows), min(row["y"] for row in rows),
+            max(row["x2"] for row in rows), max(row["y"] for row in rows)]
+    row_height = min(masters[c["master"]]["size"][1] for c in design["components"].values()
+                     if kind_of(c["master"], masters[c["master"]]) == "tap")
+    core[3] += round(row_height * units)
+    core_area = (core[2] - core[0]) * (core[3] - core[1]) / units ** 2
+    return area, core, core_area
+
+
+def check_settings(level, settings, report):
+    target = TARGETS[level]
+    report.check(settings.get("MAX_ROUTING_LAYER") == target["max_routing_layer"],
+                 f"MAX_ROUTING_LAYER is {settings.get('MAX_ROUTING_LAYER')}, not {target['max_routing_layer']}")
+    report.check(settings.get("MIN_ROUTING_LAYER") == "M2",
+                 f"MIN_ROUTING_LAYER is {settings.get('MIN_ROUTING_LAYER')}")
+    report.check("DFFHQx4_" in settings.get("DONT_USE_CELLS", ""),
+                 "DONT_USE_CELLS leaves DFFHQx4, which has no scan twin, free")
+    report.check(settings.get("GPL_TIMING_DRIVEN") == "1", "global placement is not timing-driven")
+    report.check(settings.get("CORNERS") == "slow fast", f"CORNERS is '{settings.get('CORNERS')}'")
+    if level == "link_group":
+        report.check(float(settings.get("CORE_UTIL_TARGET", "nan")) == target["utilization_pct"],
+                     f"CORE_UTIL_TARGET is {settings.get('CORE_UTIL_TARGET')}")
+        report.check(float(settings.get("SRAM_PAIR_CHANNEL", "nan")) == target["sram_pair_channel"],
+                     f"SRAM_PAIR_CHANNEL is {settings.get('SRAM_PAIR_CHANNEL')}")
+        report.check(float(settings.get("MACRO_ROWS_HALO_X", "nan")) >= target["halo"],
+                     f"MACRO_ROWS_HALO_X is {settings.get('MACRO_ROWS_HALO_X')}")
+    else:
+        report.check(float(settings.get("STRIP_UTIL_TARGET", "nan")) == target["strip_utilization_pct"],
+                     f"STRIP_UTIL_TARGET is {settings.get('STRIP_UTIL_TARGET')}")
+        report.check(float(settings.get("PARTITION_CHANNEL", "nan")) == target["partition_channel"],
+                     f"PARTITION_CHANNEL is {settings.get('PARTITION_CHANNEL')}")
+        report.check(float(settings.get("PARTITION_WEST", "nan")) == target["partition_west"],
+                     f"PARTITION_WEST is {settings.get('PARTITION_WEST')}")
+
+
+def check_macros_partition(design, masters, core, report):
+    units = design["units"]
+    target = TARGETS["link_group"]
+    halo = round(target["halo"] * units)
+    srams = sorted(((name, c) for name, c in design["components"].items()
+                    if kind_of(c["master"], masters[c["master"]]) == "macro"),
+                   key=lambda item: item[1]["x"] if item[1]["x"] is not None else -1)
+    if not report.check(srams and len(srams) % 2 == 0, f"{len(srams)} SRAMs, not pairs"):
+        return []
+    boxes = []
+    for name, component in srams:
+        if not report.check(component["status"] in ("FIXED", "PLACED", "COVER"), f"{name} is not placed"):
+            return []
+        box = component_box(component, masters[component["master"]], units)
+        boxes.append(box)
+        report.check(box[3] == core[3], f"{name} is not flush with the core's north edge")
+    channels = []
+    for index in range(0, len(srams), 2):
+        left, right = srams[index][1], srams[index + 1][1]
+        report.check(left["orient"] == "FN" and right["orient"] == "N",
+                     f"pair {index // 2}: orientations {left['orient']} and {right['orient']}, "
+                     "not mirrored then plain, so the pin edges do not face")
+        channel = (boxes[index + 1][0] - boxes[index][2]) / units
+        report.check(abs(channel - target["sram_pair_channel"]) <= 0.05,
+                     f"pair {index // 2}: channel {channel:.3f} um, not {target['sram_pair_channel']}")
+        channels.append([boxes[index][2], min(boxes[index][1], boxes[index + 1][1]),
+                         boxes[index + 1][0], core[3]])
+        if index + 2 < len(srams):
+            gap = (boxes[index + 2][0] - boxes[index + 1][2]) / units
+            report.check(gap >= 2 * target["halo"], f"pairs {index // 2} and {index // 2 + 1} stand {gap:.3f} um apart")
+    report.note(f"{len(srams)} SRAMs in {len(srams) // 2} facing pairs, channels "
+                + ", ".join(f"{(c[2] - c[0]) / units:.2f}" for c in channels) + " um")
+
+    # keep-outs: no cell within the halo of a macro
+    intruders = 0
+    for name, component in design["components"].items():
+        master = masters[component["master"]]
+        if kind_of(component["master"], master) in ("macro",) or component["x"] is None:
+            continue
+        box = component_box(component, master, units)
+        for sram in boxes:
+            if box[0] < sram[2] + halo and box[2] > sram[0] - halo and box[1] < sram[3] + halo and box[3] > sram[1] - halo:
+                intruders += 1
+                break
+    report.check(intruders == 0, f"{intruders} cells inside the {target['halo']} um SRAM keep-out")
+    return channels
+
+
+def check_macros_top(design, masters, report):
+    units = design["units"]
+    target = TARGETS["lsync_top"]
+    die = design["die"]
+    partitions = sorted(((name, c) for name, c in design["components"].items()
+                         if kind_of(c["master"], masters[c["master"]]) == "macro"),
+                        key=lambda item: -(item[1]["y"] or 0))
+    if not report.check(partitions, "no partitions"):
+        return None
+    boxes = []
+    for name, component in partitions:
+        report.check(component["status"] in ("FIXED", "PLACED", "COVER"), f"{name} is not placed")
+        report.check(component["orient"] == "N", f"{name} is turned ({component['orient']})")
+        box = component_box(component, masters[component["master"]], units)
+        boxes.append(box)
+        west = (box[0] - die[0]) / units
+        report.check(abs(west - target["partition_west"]) <= target["grid_tolerance"],
+                     f"{name} stands {west:.3f} um from the west edge")
+    report.check(len({box[0] for box in boxes}) == 1, "partitions are not in one column")
+    for upper, lower, (name, _) in zip(boxes, boxes[1:], partitions[1:]):
+        channel = (upper[1] - lower[3]) / units
+        report.check(abs(channel - target["partition_channel"]) <= target["grid_tolerance"]
+                     and channel <= target["channel_max"],
+                     f"channel above {name} is {channel:.3f} um")
+    report.note(f"{len(partitions)} partitions stacked at x {boxes[0][0] / units:.3f} um")
+
+    # plain channels and west margin: no cell west of the strip
+    strip_x1 = max(box[2] for box in boxes)
+    stray = 0
+    for name, component in design["components"].items():
+        master = masters[component["master"]]
+        if kind_of(component["master"], master) == "macro" or component["x"] is None:
+            continue
+        if component["x"] < strip_x1:
+            stray += 1
+    report.check(stray == 0, f"{stray} cells west of the strip, in the channels or the margin")
+    return strip_x1
+
+
+def check_pins(level, design, report):
+    die = design["die"]
+    units = design["units"]
+    rules = [(re.compile(pattern), side, layers) for pattern, side, layers in PIN_RULES[level]]
+    counts = defaultdict(int)
+    where = {}
+    for name, pin in design["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        box = pin_box(pin)
+        if not report.check(box is not None, f"pin {name} is not placed"):
+            continue
+        side = side_of(box, die)
+        where[name] = (side, pin["layer"], (box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+        counts[(side, pin["layer"])] += 1
+        for pattern, expected_side, layers in rules:
+            if pattern.match(name):
+                report.check(side == expected_side and pin["layer"] in layers,
+                             f"pin {name} on {side} {pin['layer']}, wants {expected_side} {'/'.join(sorted(layers))}")
+                break
+        else:
+            report.check(False, f"pin {name} has no rule")
+    report.note("pins: " + ", ".join(f"{side} {layer} {count}" for (side, layer), count in sorted(counts.items())))
+
+    if level == "link_group":
+        pairs = [(name, name.replace("ring_in_", "ring_out_").replace("scan_in", "scan_out"))
+                 for name in where if name.startswith(("ring_in_", "scan_in"))]
+        for north, south in pairs:
+            if report.check(south in where, f"{south} is missing"):
+                report.check(where[north][2] == where[south][2],
+                             f"{south} is not straight below {north}")
+    else:
+        middle = (die[1] + die[3]) / 2
+        for clock in ("core_clk", "ring_clk"):
+            if report.check(clock in where, f"{clock} is missing"):
+                report.check(abs(where[clock][3] - middle) <= 5 * units, f"{clock} is not at mid-height")
+
+
+def check_layers(level, design, report):
+    target = TARGETS[level]
+    top = LAYER_ORDER.index(target["max_routing_layer"])
+    for name, pin in design["pins"].items():
+        if pin["use"] in ("POWER", "GROUND") or pin["layer"] is None:
+            continue
+        report.check(LAYER_ORDER.index(pin["layer"]) <= top, f"pin {name} on {pin['layer']}")
+    for layer in design["signal_layers"]:
+        report.check(layer in LAYER_ORDER and LAYER_ORDER.index(layer) <= top, f"signal wiring on {layer}")
+    report.check(design["special_layers"] == target["supply_layers"],
+                 f"supply grid on {sorted(design['special_layers'])}, wants {sorted(target['supply_layers'])}")
+
+
+def check_taps(design, masters, settings, report):
+    units = design["units"]
+    reach = float(settings.get("TAP_REACH", "nan")) * units
+    report.check(not math.isnan(reach), "TAP_REACH is not set")
+    taps = defaultdict(list)
+    for component in design["components"].values():
+        if kind_of(component["master"], masters[component["master"]]) == "tap" and component["x"] is not None:
+            taps[component["y"]].append(component["x"])
+    bare = 0
+    far_rows = 0
+    for row in design["rows"]:
+        xs = sorted(x for x in taps.get(row["y"], []) if row["x1"] <= x < row["x2"])
+        if not xs:
+            bare += 1
+            continue
+        far = max(xs[0] - row["x1"], row["x2"] - xs[-1],
+                  max((b - a) / 2 for a, b in zip(xs, xs[1:])) if len(xs) > 1 else 0)
+        if far > reach:
+            far_rows += 1
+    report.check(bare == 0, f"{bare} rows have no tap")
+    report.check(far_rows == 0, f"{far_rows} rows have sites beyond {reach / units:.0f} um of a tap")
+
+
+def check_scan(level, design, masters, settings, report):
+    netlist = Netlist(design, masters)
+    components = design["components"]
+    scan_cells = [name for name, c in components.items() if re.match(r"^SDF[HL]", c["master"])]
+    plain = [name for name, c in components.items() if re.match(r"^(DFF|DHL|DLL)", c["master"])]
+    report.check(not plain, f"{len(plain)} registers are not scan registers")
+    report.check(scan_cells, "no scan registers")
+
+    clock = {name: netlist.clock_root(name) for name in scan_cells}
+    unclocked = [name for name, root in clock.items() if root is None]
+    report.check(not unclocked, f"{len(unclocked)} scan registers reach no clock port")
+
+    # scan enable: every register's enable comes from the port, through buffers only
+    enable = settings.get("SCAN_EN_PORT", "scan_en")
+    stray = [name for name in scan_cells if netlist.source(name, "SE") != ("PIN", enable)]
+    report.check(not stray, f"{len(stray)} scan enables do not come from {enable}")
+    loads = max((len(c) - 1 for n, c in design["nets"].items()
+                 if n == enable or any(p == "SE" for _, p in c)), default=0)
+    report.check(loads <= 32, f"a scan enable net drives {loads} pins")
+
+    # synchronizer first stages
+    asynchronous = set(settings.get("SCAN_ASYNC_PORTS", "").split())
+    first = set()
+    for name in scan_cells:
+        source = netlist.source(name, "D")
+        if source is None:
+            continue
+        if source[0] == "PIN" and source[1] in asynchronous:
+            first.add(name)
+        elif source[0] in clock and clock[source[0]] != clock[name]:
+            first.add(name)
+
+    # chains: each scan input is driven by the element before it
+    following = {}
+    for name in scan_cells:
+        source = netlist.source(name, "SI")
+        if not report.check(source is not None, f"{name} has an open scan input"):
+            continue
+        if not report.check(source not in following, f"{source[0]} feeds two scan inputs"):
+            continue
+        following[source] = name
+
+    spec = {}
+    current = None
+    for word in settings.get("SCAN_CHAINS", "").split():
+        if word.isdigit():
+            spec[int(word)] = current
+        else:
+            current = word
+    partition_chains = {int(word) for word in settings.get("SCAN_PARTITION_CHAINS", "").split()}
+    blocks = sorted((name for name, c in components.items()
+                     if kind_of(c["master"], masters[c["master"]]) == "macro"),
+                    key=lambda name: -(components[name]["y"] or 0))
+
+    seen = set()
+    for chain in range(TARGETS[level]["chains"]):
+        port_in, port_out = f"scan_in[{chain}]", f"scan_out[{chain}]"
+        if not report.check(port_in in design["pins"] and port_out in design["pins"],
+                            f"chain {chain} has no ports"):
+            continue
+        node = ("PIN", port_in)
+        if chain in partition_chains:
+            for block in blocks:
+                source = netlist.source(block, port_in)
+                report.check(source == node, f"chain {chain} enters {block} from {source}")
+                node = (block, port_out)
+        elements = []
+        while node in following:
+            name = following[node]
+            if not report.check(name not in seen, f"chain {chain} runs into {name} twice"):
+                break
+            seen.add(name)
+            elements.append(name)
+            node = (name, "QN")
+        end = netlist.source("PIN", port_out)
+        report.check(end == node, f"chain {chain} does not end on {port_out}: {end}")
+
+        clocks = {clock[name] for name in elements}
+        report.check(len(clocks) <= 1, f"chain {chain} mixes clocks {sorted(str(c) for c in clocks)}")
+        if elements:
+            report.check(clocks == {spec.get(chain)}, f"chain {chain} is on {sorted(str(c) for c in clocks)}, "
+                         f"not {spec.get(chain)}")
+            report.check(elements[-1] not in first, f"chain {chain} ends on synchronizer stage {elements[-1]}")
+        for name, successor in zip(elements, elements[1:]):
+            if name in first:
+                report.check(netlist.source(successor, "D") == (name, "QN"),
+                             f"chain {chain}: first stage {name} is followed by {successor}, not its second stage")
+        report.note(f"chain {chain}: {len(elements)} registers of this level"
+                    + (f" on {next(iter(clocks))}" if len(clocks) == 1 else ""))
+    missing = set(scan_cells) - seen
+    report.check(not missing, f"{len(missing)} scan registers are in no chain")
+    report.note(f"{len(scan_cells)} scan registers, {len(first)} synchronizer first stages")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", required=True, choices=sorted(TARGETS))
+    parser.add_argument("--def", dest="placed", required=True, help="placed DEF")
+    parser.add_argument("--floorplan-def", required=True, help="DEF after the floorplan")
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    args = parser.parse_args()
+
+    report = Report()
+    try:
+        settings = read_settings(args.settings)
+        masters = read_lef(args.lef)
+        floorplan = read_def(args.floorplan_def)
+        placed = read_def(args.placed)
+        level = args.level
+        target = TARGETS[level]
+
+        check_settings(level, settings, report)
+        area, core, core_area = area_figures(floorplan, masters)
+        placed_area, _, _ = area_figures(placed, masters)
+        units = floorplan["units"]
+        if level == "link_group":
+            utilization = 100 * (area["cell"] + area["tap"] + area["macro"]) / core_area
+            placed_utilization = 100 * (placed_area["cell"] + placed_area["tap"] + placed_area["macro"]) / core_area
+            report.note(f"utilization {utilization:.2f}% at the floorplan, {placed_utilization:.2f}% placed")
+            report.check(abs(utilization - target["utilization_pct"]) <= target["utilization_tolerance"],
+                         f"utilization {utilization:.2f}% at the floorplan, target {target['utilization_pct']}%")
+            report.check(placed_utilization <= target["placed_utilization_max"],
+                         f"placed utilization {placed_utilization:.2f}% over {target['placed_utilization_max']}%")
+            check_macros_partition(placed, masters, core, report)
+        else:
+            strip_x1 = check_macros_top(placed, masters, report)
+            rows = (core[2] - core[0]) * (core[3] - core[1]) / units ** 2
+            strip = 100 * area["cell"] / rows
+            placed_strip = 100 * placed_area["cell"] / rows
+            report.note(f"strip utilization {strip:.2f}% at the floorplan, {placed_strip:.2f}% placed")
+            report.check(abs(strip - target["strip_utilization_pct"]) <= target["utilization_tolerance"],
+                         f"strip utilization {strip:.2f}%, target {target['strip_utilization_pct']}%")
+            report.check(placed_strip <= target["placed_strip_utilization_max"],
+                         f"placed strip utilization {placed_strip:.2f}%")
+            if strip_x1 is not None:
+                report.check(core[0] >= strip_x1, "rows reach west of the strip")
+        check_pins(level, placed, report)
+        check_layers(level, placed, report)
+        check_taps(placed, masters, settings, report)
+        check_scan(level, placed, masters, settings, report)
+    except (CheckError, OSError, ValueError, KeyError, IndexError) as error:
+        print(f"check_floorplan: FAIL: cannot check: {error}")
+        return 1
+
+    for failure in report.failures:
+        print(f"check_floorplan: FAIL: {failure}")
+    if report.failures:
+        print(f"check_floorplan: {args.level}: {len(report.failures)} failures")
+        return 1
+    print(f"check_floorplan: {args.level}: PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

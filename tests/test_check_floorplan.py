@@ -1,0 +1,248 @@
+import copy
+import json
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[1]
+CASE = ROOT / "tests" / "cases" / "floorplan_partition.json"
+CHECK = ROOT / "scripts" / "check_floorplan.py"
+
+LEF = """VERSION 5.8 ;
+MACRO TESTRAM
+  CLASS BLOCK ;
+  SIZE 4.0 BY 8.0 ;
+  PIN clk
+    DIRECTION INPUT ;
+  END clk
+END TESTRAM
+MACRO TAPCELL_ASAP7_75t_L
+  CLASS CORE WELLTAP ;
+  SIZE 0.108 BY 0.27 ;
+END TAPCELL_ASAP7_75t_L
+MACRO LOGICx16_TEST
+  CLASS CORE ;
+  SIZE 4.32 BY 0.27 ;
+  PIN A
+    DIRECTION INPUT ;
+  END A
+  PIN Y
+    DIRECTION OUTPUT ;
+  END Y
+END LOGICx16_TEST
+MACRO BUFx2_ASAP7_75t_L
+  CLASS CORE ;
+  SIZE 0.216 BY 0.27 ;
+  PIN A
+    DIRECTION INPUT ;
+  END A
+  PIN Y
+    DIRECTION OUTPUT ;
+  END Y
+END BUFx2_ASAP7_75t_L
+MACRO SDFHx1_ASAP7_75t_L
+  CLASS CORE ;
+  SIZE 1.35 BY 0.27 ;
+  PIN CLK
+    DIRECTION INPUT ;
+  END CLK
+  PIN D
+    DIRECTION INPUT ;
+  END D
+  PIN SE
+    DIRECTION INPUT ;
+  END SE
+  PIN SI
+    DIRECTION INPUT ;
+  END SI
+  PIN QN
+    DIRECTION OUTPUT ;
+  END QN
+END SDFHx1_ASAP7_75t_L
+END LIBRARY
+"""
+
+SIZES = {"TAPCELL_ASAP7_75t_L": 108, "LOGICx16_TEST": 4320, "BUFx2_ASAP7_75t_L": 216,
+         "SDFHx1_ASAP7_75t_L": 1350}
+
+
+def render(case, folder):
+    """Write the case as a placed DEF, its LEF and the flow's settings."""
+    x1, y1, x2, y2 = case["core"]
+    row_height, halo = case["row_height"], case["halo"]
+    macro_y = y2 - 8000
+    pieces = []
+    for index, y in enumerate(range(y1, y2, row_height)):
+        edges = [x1]
+        if y + row_height > macro_y - halo:
+            for macro in case["macros"]:
+                edges += [macro["x"] - halo, macro["x"] + 4000 + halo]
+        edges.append(x2)
+        for start, end in zip(edges[::2], edges[1::2]):
+            pieces.append((index, y, start, end))
+
+    components, rows = [], []
+    free = []
+    for number, (index, y, start, end) in enumerate(pieces):
+        sites = (end - start) // case["site_width"]
+        rows.append(f"ROW ROW_{number} asap7sc7p5t {start} {y} N DO {sites} BY 1 STEP 54 0 ;")
+        components.append(f"- TAP_{number}_0 TAPCELL_ASAP7_75t_L + FIXED ( {start} {y} ) N ;")
+        components.append(f"- TAP_{number}_1 TAPCELL_ASAP7_75t_L + FIXED ( {end - 108} {y} ) N ;")
+        free.append([start + 108, end - 108, y])
+
+    def place(master):
+        for slot in free:
+            if slot[1] - slot[0] >= SIZES[master]:
+                x = slot[0]
+                slot[0] += SIZES[master]
+                return x, slot[2]
+        raise AssertionError("the case is too full")
+
+    def add(name, master):
+        x, y = place(master)
+        components.append(f"- {name} {master} + PLACED ( {x} {y} ) N ;")
+
+    nets = {}
+    port_net = {}
+
+    def connect(net, inst, pin):
+        nets.setdefault(net, []).append(f"( {inst} {pin} )")
+        if inst == "PIN":
+            port_net[pin] = net
+
+    for macro in case["macros"]:
+        components.append(f"- {macro['name']} TESTRAM + FIXED ( {macro['x']} {macro_y} ) {macro['orient']} ;")
+        connect("core_clk", macro["name"], "clk")
+    add("u_scan_buffer", "BUFx2_ASAP7_75t_L")
+    connect("scan_en", "PIN", "scan_en")
+    connect("scan_en", "u_scan_buffer", "A")
+    add("u_logic_0", "LOGICx16_TEST")
+    connect("lnk_valid[0]", "PIN", "lnk_valid[0]")
+    connect("lnk_valid[0]", "u_logic_0", "A")
+    connect("data", "u_logic_0", "Y")
+
+    registers = 0
+    for chain, clock in sorted(case["chains"].items()):
+        previous = ("PIN", f"scan_in[{chain}]")
+        connect(f"scan_in[{chain}]", *previous)
+        net = f"scan_in[{chain}]"
+        for index in range(case["registers_per_chain"]):
+            name = f"u_chain{chain}_reg_{index}"
+            add(name, "SDFHx1_ASAP7_75t_L")
+            registers += 1
+            connect(clock, name, "CLK")
+            connect("data", name, "D")
+            connect("scan_en_buffered", name, "SE")
+            connect(net, name, "SI")
+            net = f"{name}_q"
+            connect(net, name, "QN")
+        connect(net, "PIN", f"scan_out[{chain}]")
+    connect("scan_en_buffered", "u_scan_buffer", "Y")
+    connect("core_clk", "PIN", "core_clk")
+    connect("ring_clk", "PIN", "ring_clk")
+
+    core_area = (x2 - x1) * (y2 - y1)
+    used = 2 * 4000 * 8000 + len(pieces) * 2 * 108 * 270 + 216 * 270 + 4320 * 270 + registers * 1350 * 270
+    count = 1
+    while used + 4320 * 270 < case["utilization_pct"] / 100 * core_area:
+        add(f"u_logic_{count}", "LOGICx16_TEST")
+        connect("data", f"u_logic_{count}", "A")
+        used += 4320 * 270
+        count += 1
+
+    pins = []
+    die = case["die"]
+    for name, direction, side, layer, position in case["pins"]:
+        x, y = {"west": (die[0] + 12, position), "east": (die[2] - 12, position),
+                "north": (position, die[3] - 12), "south": (position, die[1] + 12)}[side]
+        if name not in port_net:
+            connect(name, "PIN", name)
+        pins.append(f"- {name} + NET {port_net[name]} + DIRECTION {direction} + USE SIGNAL "
+                    f"+ PORT + LAYER {layer} ( -12 -12 ) ( 12 12 ) + FIXED ( {x} {y} ) N ;")
+    pins.append("- VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER "
+                f"+ PORT + LAYER M6 ( 0 -144 ) ( 40000 144 ) + FIXED ( 540 6000 ) N ;")
+
+    special = []
+    for net, offset in (("VDD", 0), ("VSS", 270)):
+        special.append(f"- {net} ( * {net} ) + USE {'POWER' if net == 'VDD' else 'GROUND'}\n"
+                       f"  + ROUTED M1 18 + SHAPE FOLLOWPIN ( {x1} {y1 + offset} ) ( {x2} * )\n"
+                       f"  NEW M2 18 + SHAPE FOLLOWPIN ( {x1} {y1 + offset} ) ( {x2} * )\n"
+                       f"  NEW M2 0 + SHAPE STRIPE ( {x1 + 300 + offset} {y1 + offset} ) VIA25\n"
+                       f"  NEW M3 34 + SHAPE DRCFILL ( {x1 + 280} {y1} ) ( {x1 + 320} {y1} )\n"
+                       f"  NEW M5 120 + SHAPE STRIPE ( {x1 + 300 + offset} {y1} ) ( * {y2} )\n"
+                       f"  NEW M6 288 + SHAPE STRIPE ( {x1} {y1 + 600 + offset} ) ( {x2} * ) ;")
+
+    net_lines = [f"- {net} {' '.join(pins_)} + USE SIGNAL ;" for net, pins_ in nets.items()]
+    text = "\n".join(
+        ["# test case", "VERSION 5.8 ;", "DIVIDERCHAR \"/\" ;", "BUSBITCHARS \"[]\" ;",
+         f"DESIGN {case['level']} ;", f"UNITS DISTANCE MICRONS {case['units']} ;",
+         f"DIEAREA ( {die[0]} {die[1]} ) ( {die[2]} {die[3]} ) ;"]
+        + rows
+        + [f"COMPONENTS {len(components)} ;"] + components + ["END COMPONENTS"]
+        + [f"PINS {len(pins)} ;"] + pins + ["END PINS"]
+        + [f"SPECIALNETS {len(special)} ;"] + special + ["END SPECIALNETS"]
+        + [f"NETS {len(net_lines)} ;"] + net_lines + ["END NETS", "END DESIGN", ""])
+    (folder / "placed.def").write_text(text)
+    (folder / "cells.lef").write_text(LEF)
+    (folder / "settings.txt").write_text("".join(f"{k} = {v}\n" for k, v in case["settings"].items()))
+
+
+def run_check(folder, level="link_group"):
+    result = subprocess.run(
+        [sys.executable, str(CHECK), "--level", level, "--def", str(folder / "placed.def"),
+         "--floorplan-def", str(folder / "placed.def"), "--settings", str(folder / "settings.txt"),
+         "--lef", str(folder / "cells.lef")],
+        capture_output=True, text=True, timeout=60)
+    return result.returncode, result.stdout + result.stderr
+
+
+@pytest.fixture
+def case():
+    return json.loads(CASE.read_text())
+
+
+def test_good_case_passes(case, tmp_path):
+    render(case, tmp_path)
+    code, output = run_check(tmp_path)
+    assert code == 0, output
+    assert "link_group: PASS" in output
+
+
+def test_pair_not_facing_fails(case, tmp_path):
+    bad = copy.deepcopy(case)
+    bad["macros"][1]["orient"] = "FN"
+    render(bad, tmp_path)
+    code, output = run_check(tmp_path)
+    assert code == 1
+    assert "not mirrored then plain" in output
+
+
+def test_misaligned_scan_pin_fails(case, tmp_path):
+    bad = copy.deepcopy(case)
+    for pin in bad["pins"]:
+        if pin[0] == "scan_out[1]":
+            pin[4] += 960
+    render(bad, tmp_path)
+    code, output = run_check(tmp_path)
+    assert code == 1
+    assert "scan_out[1] is not straight below scan_in[1]" in output
+
+
+def test_broken_chain_fails(case, tmp_path):
+    bad = copy.deepcopy(case)
+    bad["chains"]["3"] = "core_clk"
+    render(bad, tmp_path)
+    code, output = run_check(tmp_path)
+    assert code == 1
+    assert "chain 3 is on ['core_clk'], not ring_clk" in output
+
+
+def test_unreadable_def_fails(case, tmp_path):
+    render(case, tmp_path)
+    path = tmp_path / "placed.def"
+    path.write_text(path.read_text().replace("END COMPONENTS", "END COMPONENT"))
+    code, output = run_check(tmp_path)
+    assert code == 1
+    assert "cannot check" in output
