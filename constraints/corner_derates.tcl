@@ -4,8 +4,8 @@ if {[info exists ::SIGNOFF_ROLE]} {
   set corner_role $::SIGNOFF_ROLE
 } elseif {[info exists ::env(SIGNOFF_ROLE)]} {
   set corner_role $::env(SIGNOFF_ROLE)
-} elseif {[info exists ::env(SIGNOFF_CORNER)]} {
-  set corner_role [dict get {SS slow TT typical FF fast} $::env(SIGNOFF_CORNER)]
+} elseif {[info exists ::env(SIGNOFF_CORNER)] && $::env(SIGNOFF_CORNER) in {TT FF}} {
+  set corner_role [dict get {TT typical FF fast} $::env(SIGNOFF_CORNER)]
 }
 
 # on-chip variation

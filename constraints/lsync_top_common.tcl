@@ -65,8 +65,8 @@ set_input_delay {*}$core -max $scan_enable_delay [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 
 # asynchronous resets
-# each reset pin reaches only its synchronizer's first stage. the bound of one core cycle
-# keeps the pin's skew across both domains small, and hold means nothing on a pin with no clock.
+# each reset pin reaches only its synchronizer's first stage, which it must reach within one
+# core cycle, and hold means nothing on a pin with no clock
 set resets [get_ports {core_rst_n ring_rst_n}]
 set_max_delay 693 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
