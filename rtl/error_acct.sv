@@ -33,7 +33,10 @@ module error_acct
   logic [LINKS-1:0][ERROR_TYPES-1:0][TOTAL_BITS-1:0] total;
   logic [BLOCKS-1:0][TOTAL_BITS-1:0]                 block_total_q;
   logic [BLOCKS-1:0][COUNT_BITS-1:0]                 block_count_q;
+  logic [BLOCKS-1:0][2:0]                            block_link_q;
+  logic [BLOCKS-1:0][1:0]                            block_kind_q;
   logic [2:0]                                        block_select_q;
+  logic [2:0]                                        block_select_next_q;
 
   // time alignment with the error reports
   always_ff @(posedge core_clk) begin
@@ -68,19 +71,29 @@ module error_acct
     );
   end
 
+  // readout select, copied beside each block because the lanes span the
+  // whole strip; a ring fetch comes many core cycles after a select write
+  always_ff @(posedge core_clk) begin
+    for (int b = 0; b < BLOCKS; b++) begin
+      block_link_q[b] <= count_link[2:0];
+      block_kind_q[b] <= count_kind;
+    end
+    block_select_next_q <= count_link[5:3];
+  end
+
   // readout, first within blocks of eight links, then across blocks
   always_ff @(posedge core_clk) begin
     for (int b = 0; b < BLOCKS; b++) begin
       block_total_q[b] <= '0;
       block_count_q[b] <= '0;
       for (int j = 0; j < BLOCK_LINKS; j++) begin
-        if (b * BLOCK_LINKS + j < LINKS && count_link[2:0] == 3'(j) && count_kind < 2'(ERROR_TYPES)) begin
-          block_total_q[b] <= total[b * BLOCK_LINKS + j][count_kind];
-          block_count_q[b] <= count[b * BLOCK_LINKS + j][count_kind];
+        if (b * BLOCK_LINKS + j < LINKS && block_link_q[b] == 3'(j) && block_kind_q[b] < 2'(ERROR_TYPES)) begin
+          block_total_q[b] <= total[b * BLOCK_LINKS + j][block_kind_q[b]];
+          block_count_q[b] <= count[b * BLOCK_LINKS + j][block_kind_q[b]];
         end
       end
     end
-    block_select_q <= count_link[5:3];
+    block_select_q <= block_select_next_q;
   end
 
   always_ff @(posedge core_clk) begin
