@@ -39,7 +39,7 @@ edge ``n``, and each edge at which the bunch count wraps from 3563 to 0.
 Ports of ``lsync_top``
 ----------------------
 
-Link ``i`` (0 to 47) lies in partition ``u_group(i / 8)`` as its local link
+Link ``i`` (0 to 47) lies in partition ``g_group[i / 8].u_group`` as its local link
 ``i mod 8``.
 
 ============================ ===== ====== =========================================================
@@ -242,7 +242,8 @@ Register ring
 -------------
 
 The ring is an 8-bit chain on ``ring_clk``: the pins feed the top node (hop
-0), which feeds partition ``u_group0`` (hop 1) and so on to ``u_group5``
+0), which feeds partition ``g_group[0].u_group`` (hop 1) and so on to
+``g_group[5].u_group``
 (hop 6), whose output drives the ring output pins. Every node delays the
 ring by two ring cycles, so a byte sampled on ``ring_in_*`` at ring edge
 ``t`` is sampled from ``ring_out_*`` at ring edge ``t + 14``. A node drives

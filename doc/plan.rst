@@ -6,7 +6,8 @@ receives 48 serial links from SerDes outside the block, aligns every link to
 the local bunch-crossing (BX) time base, holds 32 BX of each link in an SRAM
 and releases the frames of one BX from all 48 links on the same eight cycles
 to the clustering engine. It is built on ASAP7 as six copies of one hardened
-partition, ``link_group`` (instances ``u_group0`` to ``u_group5``), and a top
+partition, ``link_group`` (instances ``g_group[0].u_group`` to ``g_group[5].u_group``, made by a
+generate loop over the partition count), and a top
 level, ``lsync_top``, which holds the shared logic and the output stage. The
 core clock ``core_clk`` runs at 36 times the 40.079 MHz BX clock, which is
 1,442.8 MHz or a period of 693 ps. The register ring runs on ``ring_clk``
@@ -26,7 +27,7 @@ Levels and names
 =============================================== ==========================================
 item                                            name
 =============================================== ==========================================
-partition, eight links and eight SRAMs          ``link_group``, ``u_group0`` to ``u_group5``
+partition, eight links and eight SRAMs          ``link_group``, ``g_group[0..5].u_group``
 top level, shared logic and output stage        ``lsync_top``
 core clock, 693 ps                              ``core_clk``
 register-ring clock, 10 ns, asynchronous        ``ring_clk``
@@ -508,7 +509,7 @@ mid-height of the east edge, runs north and south along the strip with its
 trunk on M6 and M7, and is balanced to the partitions' clock pins with the
 latency of their timing views. The root at mid-height keeps the farthest
 partition clock pin about 210 um away (measured from the south edge, from
-254 um to the centres of ``u_group0`` and ``u_group5`` at 464 um and 44 um).
+254 um to the centres of ``g_group[0].u_group`` and ``g_group[5].u_group`` at 464 um and 44 um).
 M7 is vertical, so the top's trunk runs along the strip on M7 and branches
 to the partitions' clock pins on M6. The output pins route on M4 and M6, so
 the trunk takes M6 only at its branches. ``ring_clk`` enters beside
