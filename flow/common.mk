@@ -24,7 +24,7 @@ export SCAN_EN_PORT = scan_en
 
 # placement
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_registers.tcl
-export PORT_REGISTER_DENSITY = 0.7
+export PORT_REGISTER_DENSITY = 0.5
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/repair_place.tcl
 export SCAN_ENABLE_BUFFERS = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L

@@ -4,7 +4,7 @@ source $::env(FLOW_DIR)/pins.tcl
 # every port is registered next to its pin: the registers that a port
 # drives, and those that drive a port, are kept in a band along its edge.
 # Placement keeps other cells out of the band, so it is made just deep
-# enough for its registers at the given density.
+# enough for its registers at the given density, with room to size them up.
 set block [ord::get_db_block]
 lassign [box_um [$block getCoreArea]] core_x1 core_y1 core_x2 core_y2
 lassign [die_box] die_x1 die_y1 die_x2 die_y2

@@ -50,39 +50,16 @@ place_edge [lrange $east $half end] east {M4 M6} [expr {$middle - 0.5}] $core_y1
 place_pin -pin_name core_clk -layer M6 -location [list $core_x2 [expr {$middle + 0.192}]] -force_to_die_boundary
 place_pin -pin_name ring_clk -layer M6 -location [list $core_x2 [expr {$middle - 0.192}]] -force_to_die_boundary
 
-# north and south: ring and scan, each output straight below its input
-# so that stacked copies join across the channel. The ring and its chain
-# stand at the east end; each core chain has its pins over the middle of
-# the third of the width that it covers, and the scan enable is central.
+# north and south: ring and scan at the east end, near the top's strip,
+# each output straight below its input so that stacked copies join across
+# the channel; the top's north and south margins hold no cells to buffer
+# longer wires
+set north [concat [port_bits ring_in_data] [port_bits ring_in_frame] [port_bits scan_in] [port_bits scan_en]]
+set south [concat [port_bits ring_out_data] [port_bits ring_out_frame] [port_bits scan_out] {{}}]
 set east_end [expr {$core_x2 - $halo}]
-set ring_in [concat [port_bits ring_in_data] [port_bits ring_in_frame]]
-set ring_out [concat [port_bits ring_out_data] [port_bits ring_out_frame]]
-set core_chains {}
-set clock ""
-foreach word $::env(SCAN_CHAINS) {
-  if {![string is integer -strict $word]} {
-    set clock $word
-  } elseif {$clock eq "ring_clk"} {
-    lappend ring_in "scan_in\[$word\]"
-    lappend ring_out "scan_out\[$word\]"
-  } else {
-    lappend core_chains $word
-  }
-}
-set east_start [expr {$east_end - 0.96 * [llength $ring_in]}]
-place_edge $ring_in north {M5} $east_start $east_end
-place_edge $ring_out south {M5} $east_start $east_end
-
-set span [expr {($core_x2 - $core_x1) / [llength $core_chains]}]
-set index 0
-foreach chain $core_chains {
-  set x [expr {$core_x1 + ($index + 0.5) * $span}]
-  place_edge [list "scan_in\[$chain\]"] north {M5} $x [expr {$x + 0.96}]
-  place_edge [list "scan_out\[$chain\]"] south {M5} $x [expr {$x + 0.96}]
-  incr index
-}
-set middle_x [expr {($core_x1 + $core_x2) / 2.0 + 2.0}]
-place_edge [port_bits scan_en] north {M5} $middle_x [expr {$middle_x + 0.96}]
+set east_start [expr {$east_end - 0.96 * [llength $north]}]
+place_edge $north north {M5} $east_start $east_end
+place_edge $south south {M5} $east_start $east_end
 
 if {[pins_unplaced]} {
   utl::error FLW 931 "pins left unplaced"
