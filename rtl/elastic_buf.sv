@@ -22,7 +22,6 @@ module elastic_buf
 );
 
   localparam int ENTRIES = WRITE_STAGE_WORDS;
-  localparam int POINTER_BITS = $clog2(ENTRIES);
 
   // frame slot and state
   // a phase change or loss of lock seen after a frame's arrival keeps that frame from setting
@@ -66,45 +65,70 @@ module elastic_buf
   end
 
   // write stage
+  // head and tail are one-hot, so no pointer value lies outside the three entries
   logic [ENTRIES-1:0]                     entry_busy;
   logic [ENTRIES-1:0]                     entry_set;
   logic [ENTRIES-1:0][WORD_BITS-1:0]      entry_data;
   logic [ENTRIES-1:0][SRAM_ADDR_BITS-1:0] entry_address;
-  logic [POINTER_BITS-1:0]                head;
-  logic [POINTER_BITS-1:0]                tail;
+  logic [ENTRIES-1:0]                     head;
+  logic [ENTRIES-1:0]                     tail;
+  logic                                   head_busy;
+  logic                                   head_set;
+  logic [WORD_BITS-1:0]                   head_data;
+  logic [SRAM_ADDR_BITS-1:0]              head_address;
   logic                                   push;
   logic                                   push_set;
   logic                                   pop;
 
-  function automatic logic [POINTER_BITS-1:0] next_entry(input logic [POINTER_BITS-1:0] index);
-    next_entry = (index == POINTER_BITS'(ENTRIES - 1)) ? '0 : index + POINTER_BITS'(1);
-  endfunction
+  always_comb begin
+    head_busy = 1'b0;
+    head_set = 1'b0;
+    head_data = '0;
+    head_address = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      head_busy = head_busy | (entry_busy[i] & head[i]);
+      head_set = head_set | (entry_set[i] & head[i]);
+      head_data = head_data | (entry_data[i] & {WORD_BITS{head[i]}});
+      head_address = head_address | (entry_address[i] & {SRAM_ADDR_BITS{head[i]}});
+    end
+  end
 
   assign push = word_valid;
   assign push_set = word_index == 3'(WORDS_PER_FRAME - 1) && frame_ok && !frame_kill;
-  assign pop = !rel_read && entry_busy[head];
+  assign pop = !rel_read && head_busy;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      entry_busy <= '0;
-      head <= '0;
-      tail <= '0;
+      head <= ENTRIES'(1);
+      tail <= ENTRIES'(1);
     end else begin
       if (pop) begin
-        entry_busy[head] <= 1'b0;
-        head <= next_entry(head);
+        head <= {head[ENTRIES-2:0], head[ENTRIES-1]};
       end
       if (push) begin
-        entry_busy[tail] <= 1'b1;
-        tail <= next_entry(tail);
+        tail <= {tail[ENTRIES-2:0], tail[ENTRIES-1]};
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (push) begin
-      entry_data[tail] <= word_data;
-      entry_address[tail] <= {frame_slot, word_index};
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (reset) begin
+        entry_busy[i] <= 1'b0;
+      end else if (push && tail[i]) begin
+        entry_busy[i] <= 1'b1;
+      end else if (pop && head[i]) begin
+        entry_busy[i] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (push && tail[i]) begin
+        entry_data[i] <= word_data;
+        entry_address[i] <= {frame_slot, word_index};
+      end
     end
   end
 
@@ -112,7 +136,7 @@ module elastic_buf
     for (int i = 0; i < ENTRIES; i++) begin
       if (reset) begin
         entry_set[i] <= 1'b0;
-      end else if (push && tail == POINTER_BITS'(i)) begin
+      end else if (push && tail[i]) begin
         entry_set[i] <= push_set;
       end else if (frame_kill) begin
         entry_set[i] <= 1'b0;
@@ -128,13 +152,17 @@ module elastic_buf
   logic [WORD_BITS-1:0]      sram_wdata;
   logic [WORD_BITS-1:0]      sram_rdata;
 
+  logic                      sram_last;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       sram_enable <= 1'b0;
       sram_write <= 1'b0;
+      sram_last <= 1'b0;
     end else begin
       sram_enable <= rel_read || pop;
       sram_write <= pop;
+      sram_last <= pop && head_set && !frame_kill;
     end
   end
 
@@ -142,13 +170,13 @@ module elastic_buf
     if (rel_read) begin
       sram_address <= rel_addr;
     end else if (pop) begin
-      sram_address <= entry_address[head];
+      sram_address <= head_address;
     end
   end
 
   always_ff @(posedge clk) begin
     if (pop) begin
-      sram_wdata <= entry_data[head];
+      sram_wdata <= head_data;
     end
   end
 
@@ -190,14 +218,14 @@ module elastic_buf
   end
 
   // slot valid bits
+  // a frame's bit is set from the pin registers, in the cycle in which the macro writes its
+  // last word.
   logic [SLOTS-1:0] slot_valid;
   logic             clear_all;
   logic             first_word;
-  logic             last_written;
 
   assign clear_all = lock_clear || phase_clear || arrival_clear;
   assign first_word = push && word_index == 3'd0;
-  assign last_written = pop && entry_set[head];
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
@@ -207,7 +235,7 @@ module elastic_buf
         slot_valid[s] <= 1'b0;
       end else if (first_word && frame_slot == SEQ_BITS'(s)) begin
         slot_valid[s] <= 1'b0;
-      end else if (last_written && entry_address[head][SRAM_ADDR_BITS-1:3] == SEQ_BITS'(s)) begin
+      end else if (sram_last && sram_address[SRAM_ADDR_BITS-1:3] == SEQ_BITS'(s)) begin
         slot_valid[s] <= 1'b1;
       end
     end
@@ -267,13 +295,13 @@ module elastic_buf
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
-      if (push && tail == POINTER_BITS'(i)) begin
+      if (push && tail[i]) begin
         entry_live[i] <= push_live;
       end else if (frame_kill) begin
         entry_live[i] <= 1'b0;
       end
     end
-    sram_live <= pop && entry_live[head] && !frame_kill;
+    sram_live <= pop && |(entry_live & head) && !frame_kill;
   end
 
   always_comb begin
@@ -287,7 +315,7 @@ module elastic_buf
   always_ff @(posedge clk) begin
     if (!reset) begin
       read_write_conflict : assert (!(rel_read && slot_pending));
-      write_stage_overflow : assert (!(push && entry_busy[tail] && !pop));
+      write_stage_overflow : assert (!(push && |(entry_busy & tail) && !pop));
     end
   end
 

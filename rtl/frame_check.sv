@@ -42,17 +42,31 @@ module frame_check
 
   localparam logic [31:0][CRC_INPUTS-1:0] CRC_TAPS = crc_taps();
 
-  logic [31:0] crc;
-  logic [31:0] crc_start;
-  logic [31:0] crc_next;
+  // the preset's share of the first cycle is a constant, so dec_first selects it after the
+  // state's parity trees rather than in front of them
+  function automatic logic [31:0] preset_part();
+    logic [31:0] part;
+    for (int i = 0; i < 32; i++) begin
+      part[i] = ^(CRC_PRESET & CRC_TAPS[i][31:0]);
+    end
+    return part;
+  endfunction
 
-  assign crc_start = dec_first ? CRC_PRESET : crc;
+  localparam logic [31:0] CRC_PRESET_PART = preset_part();
+
+  logic [31:0] crc;
+  logic [31:0] state_part;
+  logic [31:0] data_part;
+  logic [31:0] crc_next;
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      crc_next[i] = ^({dec_data, crc_start} & CRC_TAPS[i]);
+      state_part[i] = ^(crc & CRC_TAPS[i][31:0]);
+      data_part[i] = ^(dec_data & CRC_TAPS[i][CRC_INPUTS-1:32]);
     end
   end
+
+  assign crc_next = data_part ^ (dec_first ? CRC_PRESET_PART : state_part);
 
   // frame position
   logic       start;
@@ -109,43 +123,69 @@ module frame_check
 
   assign bunch_received = {bunch_high, bunch_low};
 
-  // expected bunch count: arrival bunch plus offset, wrapped into the orbit
-  logic [BUNCH_BITS-1:0] arrival_bunch_q;
-  logic                  start_q;
-  logic                  sum_valid;
-  logic signed [13:0]    bunch_sum;
-  logic [BUNCH_BITS-1:0] bunch_expected;
+  // expected bunch count
+  // the arrival bunch plus the offset is built in short steps, low six bits first, and then
+  // wrapped into the orbit; every step ends long before the frame does.
+  logic [BUNCH_BITS-1:0]  arrival_bunch_q;
+  logic [OFFSET_BITS-1:0] arrival_offset;
+  logic [3:0]             step;
+  logic signed [7:0]      low_sum;
+  logic signed [13:0]     bunch_sum;
+  logic signed [7:0]      high_sum;
+  logic [BUNCH_BITS-1:0]  bunch_same;
+  logic [BUNCH_BITS-1:0]  bunch_up;
+  logic [BUNCH_BITS-1:0]  bunch_down;
+  logic                   sum_negative;
+  logic                   sum_over;
+  logic [BUNCH_BITS-1:0]  bunch_expected;
 
   always_ff @(posedge clk) begin
     if (start) begin
       arrival_bunch_q <= arrival_bunch;
+      arrival_offset <= offset;
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      start_q <= 1'b0;
-      sum_valid <= 1'b0;
+      step <= '0;
     end else begin
-      start_q <= start;
-      sum_valid <= start_q;
+      step <= {step[2:0], start};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (start_q) begin
-      bunch_sum <= $signed({2'b00, arrival_bunch_q}) + $signed({{(14 - OFFSET_BITS){offset[OFFSET_BITS-1]}}, offset});
+    if (step[0]) begin
+      low_sum <= $signed({2'b00, arrival_bunch_q[5:0]}) + $signed({{(8 - OFFSET_BITS){arrival_offset[OFFSET_BITS-1]}}, arrival_offset});
+    end
+  end
+
+  assign high_sum = $signed({2'b00, arrival_bunch_q[BUNCH_BITS-1:6]}) + $signed({{6{low_sum[7]}}, low_sum[7:6]});
+
+  always_ff @(posedge clk) begin
+    if (step[1]) begin
+      bunch_sum <= {high_sum, low_sum[5:0]};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (sum_valid) begin
-      if (bunch_sum[13]) begin
-        bunch_expected <= BUNCH_BITS'(bunch_sum + 14'(BUNCHES_PER_ORBIT));
-      end else if (bunch_sum >= 14'(BUNCHES_PER_ORBIT)) begin
-        bunch_expected <= BUNCH_BITS'(bunch_sum - 14'(BUNCHES_PER_ORBIT));
+    if (step[2]) begin
+      bunch_same <= BUNCH_BITS'(bunch_sum);
+      bunch_up <= BUNCH_BITS'(bunch_sum + 14'(BUNCHES_PER_ORBIT));
+      bunch_down <= BUNCH_BITS'(bunch_sum - 14'(BUNCHES_PER_ORBIT));
+      sum_negative <= bunch_sum[13];
+      sum_over <= !bunch_sum[13] && bunch_sum[12:0] >= 13'(BUNCHES_PER_ORBIT);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step[3]) begin
+      if (sum_negative) begin
+        bunch_expected <= bunch_up;
+      end else if (sum_over) begin
+        bunch_expected <= bunch_down;
       end else begin
-        bunch_expected <= BUNCH_BITS'(bunch_sum);
+        bunch_expected <= bunch_same;
       end
     end
   end

@@ -41,10 +41,10 @@ module gearbox
   end
 
   // word assembly
-  // pair k of a word lands in bits 16k+15:16k and the word is handed on with its last pair.
+  // the data slices are written on every valid pair, because only word_valid needs the lock
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      if (take && place[1:0] == 2'(k)) begin
+      if (dec_valid && (dec_first ? k == 0 : pair[1:0] == 2'(k))) begin
         word_data[16*k +: 16] <= dec_data;
       end
     end
