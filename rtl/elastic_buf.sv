@@ -151,7 +151,6 @@ module elastic_buf
   logic [SRAM_ADDR_BITS-1:0] sram_address;
   logic [WORD_BITS-1:0]      sram_wdata;
   logic [WORD_BITS-1:0]      sram_rdata;
-
   logic                      sram_last;
 
   always_ff @(posedge clk) begin
@@ -242,8 +241,8 @@ module elastic_buf
   end
 
   // window flag
-  // the bit is taken one cycle after the release stage so that a phase change that comes
-  // with the window's first cycle still flags it; the slot's own clear lands on the same edge.
+  // the bit is taken one cycle after the release stage, so that a phase change that comes with
+  // the window's first cycle still flags it. The slot's own clear lands on the same edge.
   always_ff @(posedge clk) begin
     if (reset) begin
       window_flag <= 1'b1;
@@ -282,8 +281,8 @@ module elastic_buf
   end
 
   // read meeting a write
-  // only words of frames that can still set their valid bit count: a phase change can shorten
-  // a bx enough for a legal depth to read the slot of a frame that it has already dropped.
+  // only words of frames that can still set their valid bit count, because a phase change can
+  // shorten a bx enough for a legal depth to read the slot of a frame that it has dropped.
   logic [ENTRIES-1:0]  entry_live;
   logic                sram_live;
   logic                push_live;
