@@ -1,0 +1,17 @@
+run,level,stage reached,WNS ps (setup at SS),TNS ps (setup at SS),hold ps (FF before the clock tree),overflow (trial global route),DRC count,cell area um2 (placed),commit
+R01,link_group,placement,-324.9,-716092.9,-9.9,not run,not run,6428.4,working tree on 8631897
+R02,link_group,placement,-352.2,-959531.9,-18.1,not run,not run,6270.1,working tree on 8631897
+R03,link_group,placement,-248.8,-641246.9,-18.5,not run,not run,6293.4,working tree on 55fcf98
+R04,link_group,placement,1.5,0.0,-18.5,4 edges 4 tracks,not run,6291.2,working tree on 65b86be
+R05,lsync_top,placement,-1427.5,-4664792.0,-9.8,not run,not run,11563.6,working tree on c9e66fe
+R06,lsync_top,placement,-1036.2,-772202.9,-10.4,not run,not run,11701.8,working tree on 932942d
+R07,link_group,placement,-60.5,-193.7,-18.2,not run,not run,6361.2,working tree on 932942d
+R08,link_group,placement,29.7,0.0,-18.3,not run,not run,6649.1,working tree on 932942d
+R09,lsync_top,placement,4.5,0.0,-9.6,155 edges 156 tracks,not run,13126.2,working tree on 932942d
+R10,link_group,placement,38.4,0.0,-18.4,not run,not run,6687.3,91bf0b6
+R11,lsync_top,placement,2.0,0.0,-10.0,not run,not run,12441.5,91bf0b6
+R12,lsync_top,placement,-4.5,-8.7,-10.3,not run,not run,12398.7,working tree on fcdd459
+R13,lsync_top,placement,-155.8,-4170.9,-10.6,not run,not run,12001.4,working tree on 4203830
+R14,lsync_top,placement,26.6,0.0,-9.4,not run,not run,12490.1,d5a8546
+R15,link_group,placement,41.0,0.0,-18.4,6 edges 7 tracks,not run,7032.2,2833b4b
+R16,lsync_top,placement,26.5,0.0,-10.2,6 edges 6 tracks,not run,12503.7,2833b4b
