@@ -77,13 +77,29 @@ module link_lane
 
   assign err_code = dec_errors & {2{dec_locked}};
 
+  // comma at the frame position
+  // while locked the aligner marks the frame position also where the comma is missing, so the
+  // comma is checked here and carried along the decoder's delay. A position without a comma
+  // starts no frame.
+  logic                    al_comma;
+  logic [DECODE_DELAY-1:0] comma_delay;
+  logic                    dec_frame;
+
+  assign al_comma = al_data[9:0] == COMMA_NEG || al_data[9:0] == COMMA_POS;
+
+  always_ff @(posedge clk) begin
+    comma_delay <= {comma_delay[DECODE_DELAY-2:0], al_comma};
+  end
+
+  assign dec_frame = dec_first && comma_delay[DECODE_DELAY-1];
+
   // frame checks
   frame_check u_check (
     .clk           (clk),
     .reset         (reset),
     .dec_data      (dec_data),
     .dec_valid     (dec_valid),
-    .dec_first     (dec_first),
+    .dec_first     (dec_frame),
     .dec_locked    (dec_locked),
     .arrival_bunch (arrival_bunch),
     .offset        (offset),
@@ -101,7 +117,7 @@ module link_lane
     .reset      (reset),
     .dec_data   (dec_data),
     .dec_valid  (dec_valid),
-    .dec_first  (dec_first),
+    .dec_first  (dec_frame),
     .dec_locked (dec_locked),
     .word_data  (word_data),
     .word_valid (word_valid),
@@ -114,7 +130,7 @@ module link_lane
   logic arrival;
   logic lock_clear;
 
-  assign arrival = dec_valid && dec_first && dec_locked;
+  assign arrival = dec_valid && dec_frame && dec_locked;
   assign lock_clear = lock_lost || !dec_locked;
 
   elastic_buf u_buffer (
