@@ -21,7 +21,6 @@ flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(FLOW_EXE) \
   NUM_CORES=$(FLOW_THREADS) \
   SYNTH_NETLIST_FILES=$(abspath $(SYNTH_BUILD)/$(1)/synth.v) \
-  SDC_FILE=$(FLOW_BUILD)/$(1)/flow.sdc \
   DONT_USE_CELLS='$(FLOW_DONT_USE_CELLS)' \
   PARTITION_VIEWS=$(FLOW_BUILD)/link_group/views \
   $(ORFS_ARGS)
@@ -53,7 +52,6 @@ $(call flow_stamps,$(1))/floorplan.hash: FORCE $(SYNTH_BUILD)/$(1)/synth.v $(2)
 	  $(addprefix $(CURDIR)/flow/,$(FLOW_FLOORPLAN_SCRIPTS)) $(2))
 
 $(call flow_stamps,$(1))/floorplan.done: $(call flow_stamps,$(1))/floorplan.hash
-	@echo "source $(CURDIR)/constraints/$(1).sdc" > $(FLOW_BUILD)/$(1)/flow.sdc
 	$(call flow_make,$(1)) do-yosys do-1_synth do-floorplan
 	$(call flow_run,$(1),write_def.tcl,2_def) STAGE=2_floorplan
 	$(call flow_run,$(1),report_floorplan.tcl,2_report) STAGE=2_floorplan
