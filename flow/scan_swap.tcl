@@ -2,11 +2,10 @@ source $::env(FLOW_DIR)/util.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-# swap every plain register for its scan twin; the twin has other pins,
-# so a new instance of the same name takes over the nets. Scan enable and
-# scan input stay open until the chains are stitched after global
-# placement, so that timing-driven placement sees the functional netlist
-# alone.
+
+# a scan twin has more pins, so a new instance of the same name takes over
+# the nets; its scan pins stay open until the chains are stitched after
+# global placement, so that placement sees the functional netlist alone
 set swapped 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

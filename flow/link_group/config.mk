@@ -3,7 +3,7 @@ export DESIGN_NICKNAME = link_group
 export LEVEL_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(LEVEL_DIR)/../common.mk
 
-export SDC_FILE = $(PROJECT_DIR)/constraints/link_group_func.sdc
+export SDC_FILE = $(PROJECT_DIR)/constraints/link_group.sdc
 export ADDITIONAL_LEFS = $(SRAM_LEF)
 export ADDITIONAL_LIBS = $(SRAM_LIB)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB)

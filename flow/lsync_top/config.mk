@@ -3,6 +3,8 @@ export DESIGN_NICKNAME = lsync_top
 export LEVEL_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(LEVEL_DIR)/../common.mk
 
+export SDC_FILE = $(PROJECT_DIR)/constraints/lsync_top.sdc
+
 # the partition enters as its abstract and its timing views
 export PARTITION = link_group
 export PARTITION_VIEWS ?= $(PROJECT_DIR)/build/flow/link_group/views
