@@ -83,13 +83,15 @@ module link_group
   end
 
   // release input register
-  logic                       rel_read_q;
+  // the read strobe is registered once for each lane, because it steers the write stage and the
+  // pin registers of every SRAM in the same cycle
+  logic [LINKS_PER_GROUP-1:0] rel_read_q;
   logic                       rel_clear_q;
   logic [SRAM_ADDR_BITS-1:0]  rel_addr_q;
   logic [LINKS_PER_GROUP-1:0] msk_link_q;
 
   always_ff @(posedge core_clk) begin
-    rel_read_q <= rel_read;
+    rel_read_q <= {LINKS_PER_GROUP{rel_read}};
     rel_clear_q <= rel_clear;
     rel_addr_q <= rel_addr;
     msk_link_q <= msk_link;
@@ -156,7 +158,7 @@ module link_group
       .arrival_clear (clear_delay[ARRIVAL_DELAY-1]),
       .phase_clear   (bx_clear_q),
       .offset        (offset[k]),
-      .rel_read      (rel_read_q),
+      .rel_read      (rel_read_q[k]),
       .rel_clear     (rel_clear_q),
       .rel_addr      (rel_addr_q),
       .mask          (msk_link_q[k]),
