@@ -75,6 +75,23 @@ lsync_top                   east M4 / M6                 1,567 / 1,568
 lsync_top                   north M5                     34
 =========================== ============================ =====================
 
+Repeat on the final scripts
+---------------------------
+
+R17 and R18 repeat ``make ci-flow`` on commit 1d61b4b, which names the layout
+constraints in the configurations, with a partition netlist of 32,806 cells
+from newer RTL. The partition placed at +54.7 ps and the top at +26.5 ps,
+both with no negative slack; the top kept 10 slew violations. The early
+sign-off (``signoff run --early`` on each placed DEF) passed lock, placement
+(taps), sdc, constrained and exceptions at both levels.
+
+In R18 the error accounting lanes stand beside the partitions that feed
+them (lanes 0 to 7 at y 436 to 517 um, beside the northmost partition at 436
+to 514 um; lanes 40 and 47 at 66 to 83 and 1 to 28 um, beside the southmost
+at 4 to 83 um), found by placement alone. The release controller and the
+time base stand at y 328 to 349 um, at the north edge of the two middle
+bands (177 to 342 um) rather than at mid-height (259 um); their paths meet.
+
 Not checked
 -----------
 
@@ -82,4 +99,4 @@ The clock tree, routing, detailed-route DRC, hold repair, IR drop and
 sign-off were not run on these layouts. The partition views are written
 from the placed partition with ideal clocks, so the top sees no partition
 insertion delay yet. The five slew violations left at the top were not
-examined.
+examined, nor were the 10 left in R18.

@@ -15,3 +15,5 @@ R13,lsync_top,placement,-155.8,-4170.9,-10.6,not run,not run,12001.4,working tre
 R14,lsync_top,placement,26.6,0.0,-9.4,not run,not run,12490.1,d5a8546
 R15,link_group,placement,41.0,0.0,-18.4,6 edges 7 tracks,not run,7032.2,2833b4b
 R16,lsync_top,placement,26.5,0.0,-10.2,6 edges 6 tracks,not run,12503.7,2833b4b
+R17,link_group,placement,54.7,0.0,-18.0,not run,not run,7010.2,1d61b4b
+R18,lsync_top,placement,26.5,0.0,-10.5,not run,not run,12473.1,1d61b4b
