@@ -95,8 +95,8 @@ bands (177 to 342 um) rather than at mid-height (259 um); their paths meet.
 Not checked
 -----------
 
-The clock tree, routing, detailed-route DRC, hold repair, IR drop and
-sign-off were not run on these layouts. The partition views are written
+The clock tree, routing, detailed-route DRC, hold repair, IR drop and the
+full sign-off were not run on these layouts. The partition views are written
 from the placed partition with ideal clocks, so the top sees no partition
 insertion delay yet. The five slew violations left at the top were not
 examined, nor were the 10 left in R18.
