@@ -4,7 +4,7 @@
 BENCH_BUILD ?= build/bench
 BENCH_JOBS ?= 4
 BENCH_PERIOD ?= 0.693
-BENCH_RUNS ?= workload wrap lock release reset_mid ring errors reset_min
+BENCH_RUNS ?= workload wrap lock release reset_mid ring errors reset_min reset_random cut_ring cut_core
 BENCH_POPPY_RUN ?= reset_min
 
 BENCH_RTL = rtl/lsync_pkg.sv $(filter-out rtl/lsync_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -22,16 +22,19 @@ $(BENCH_BINARY): $(BENCH_FILES)
 	  --top-module lsync_tb --Mdir $(BENCH_BUILD)/verilator $(BENCH_FILES) > $(BENCH_BUILD)/verilator.log 2>&1 \
 	  || (tail -20 $(BENCH_BUILD)/verilator.log; exit 1)
 
+# plusargs of each run; reset_random starts Verilator from a random state
+bench_args = $(if $(filter reset_random,$(1)),+test=reset_min +verilator+rand+reset+2 +verilator+seed+7,+test=$(1))
+
 # each run from the project root, +period_ns last as in sign-off; a run passes
 # when its last line other than the simulator's own trailer is BENCH PASS
 bench-verilator: $(BENCH_BINARY) $(BENCH_DATA)
-	@printf '%s\n' $(BENCH_RUNS) | xargs -P $(BENCH_JOBS) -I RUN sh -c \
-	  '/usr/bin/time -f %e -o $(BENCH_BUILD)/RUN.seconds $(BENCH_BINARY) +test=RUN +period_ns=$(BENCH_PERIOD) \
-	   > $(BENCH_BUILD)/RUN.log 2>&1; true'
+	@printf '%s\n' $(foreach run,$(BENCH_RUNS),"$(run) $(call bench_args,$(run))") | xargs -P $(BENCH_JOBS) -L 1 sh -c \
+	  '/usr/bin/time -f %e -o $(BENCH_BUILD)/$$0.seconds $(BENCH_BINARY) "$$@" +period_ns=$(BENCH_PERIOD) \
+	   > $(BENCH_BUILD)/$$0.log 2>&1; true'
 	@failed=0; total=0; \
 	for run in $(BENCH_RUNS); do \
 	  last=$$(grep -v '^- ' $(BENCH_BUILD)/$$run.log | tail -1); \
-	  seconds=$$(cat $(BENCH_BUILD)/$$run.seconds 2>/dev/null || echo 0); \
+	  seconds=$$(tail -1 $(BENCH_BUILD)/$$run.seconds 2>/dev/null || echo 0); \
 	  total=$$(echo "$$total + $$seconds" | bc); \
 	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(BENCH_BUILD)/$$run.log; then \
 	    verdict=pass; else verdict=FAIL; failed=$$((failed + 1)); fi; \
