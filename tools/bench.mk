@@ -51,7 +51,7 @@ $(BENCH_BUILD)/poppy.f: $(BENCH_FILES)
 bench-poppy: $(BENCH_BUILD)/poppy.f $(BENCH_DATA)
 	poppy sim -f $(BENCH_BUILD)/poppy.f --top lsync_tb --seed 1 \
 	  +test=$(BENCH_POPPY_RUN) +period_ns=$(BENCH_PERIOD) > $(BENCH_BUILD)/poppy.log 2>&1; \
-	status=$$?; last=$$(grep -v '^- ' $(BENCH_BUILD)/poppy.log | tail -1); \
+	status=$$?; last=$$(grep -v '^- \|^poppy: ' $(BENCH_BUILD)/poppy.log | tail -1); \
 	echo "four-state $(BENCH_POPPY_RUN): exit $$status, last line: $$last"; \
 	test $$status -eq 0 && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(BENCH_BUILD)/poppy.log
 
