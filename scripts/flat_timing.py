@@ -1,0 +1,240 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import os
+import re
+import shlex
+import subprocess
+import sys
+import time
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+HERE = Path(__file__).resolve().parent
+ROLES = {"ss": "slow", "ff": "fast"}
+
+
+class CheckError(Exception):
+    pass
+
+
+def pairs(entries, what):
+    result = {}
+    for entry in entries:
+        if "=" not in entry:
+            raise CheckError(f"--{what} {entry}: expected NAME=VALUE")
+        name, value = entry.split("=", 1)
+        result[name] = value
+    return result
+
+
+def need(path, what):
+    if not Path(path).is_file():
+        raise CheckError(f"missing {what}: {path}")
+    return str(Path(path).resolve())
+
+
+def run_timer(timer, script, environment, log, timeout):
+    command = shlex.split(timer) + [str(script)]
+    try:
+        with open(log, "w") as stream:
+            done = subprocess.run(command, env=os.environ | environment, stdout=stream,
+                                  stderr=subprocess.STDOUT, timeout=timeout)
+    except subprocess.TimeoutExpired:
+        raise CheckError(f"{log.name}: no end within {timeout} s")
+    if done.returncode != 0:
+        raise CheckError(f"the timer ended with {done.returncode}; see {log}")
+    return Path(log).read_text()
+
+
+# a level's netlist and estimated SPEF, both from its placed database in one
+# session, so that their net names agree
+def estimate(args, level, odb, build):
+    netlist = build / f"{level}_placed.v"
+    spef = build / f"{level}_estimated.spef"
+    environment = {"ODB": odb, "NETLIST": str(netlist), "ESTIMATED_SPEF": str(spef),
+                   "RC_SCRIPT": need(args.rc_script, "RC script"), "LIBS": " ".join(args.corner_libs["ss"])}
+    run_timer(args.timer, HERE / "flat_timing_export.tcl", environment, build / f"{level}_estimated.log",
+              args.timeout)
+    return need(netlist, f"placed netlist of {level}"), need(spef, f"estimated SPEF of {level}")
+
+
+def figures_of(text, clocks):
+    figures = {}
+    for name, pattern in (("setup_wns_ps", r"^worst slack max (\S+)"),
+                          ("hold_wns_ps", r"^worst slack min (\S+)"),
+                          ("block_copies", r"^flat: block_copies (\d+)"),
+                          ("unannotated_drivers", r"^Found (\d+) unannotated drivers"),
+                          ("partly_annotated_drivers", r"^Found (\d+) partially unannotated drivers")):
+        match = re.search(pattern, text, re.M)
+        if match:
+            try:
+                figures[name] = float(match.group(1))
+            except ValueError:
+                raise CheckError(f"cannot read {name} from '{match.group(0)}'")
+    if clocks == "propagated":
+        for block in re.finditer(r"^Clock \S+\n(.*?)^-+\n\s*(-?[\d.]+) (setup|hold) skew", text, re.M | re.S):
+            parts = {label: float(value) for value, label in
+                     re.findall(r"^\s*(-?[\d.]+) (source latency|target latency|clock uncertainty|CRPR)",
+                                block.group(1), re.M)}
+            if len(parts) == 4:
+                figures[f"{block.group(3)}_skew_ps"] = abs(float(block.group(2)) - parts["clock uncertainty"])
+        spread = re.search(r"^\s*(-?[\d.]+) skew$", text, re.M)
+        if spread:
+            figures["latency_spread_ps"] = float(spread.group(1))
+    return figures
+
+
+def session(args, corner, mode, sdc, netlists, spefs, build):
+    environment = {
+        "FLAT_LIBS": " ".join(args.corner_libs[corner]),
+        "FLAT_NETLISTS": " ".join(netlists),
+        "FLAT_TOP": args.top,
+        "FLAT_SDC": sdc,
+        "FLAT_CLOCKS": args.clocks,
+        "FLAT_CLOCK": args.skew_clock,
+        "FLAT_TOP_SPEF": spefs[args.top],
+        "FLAT_BLOCK": args.block,
+        "FLAT_BLOCK_SPEF": spefs[args.block],
+        "SIGNOFF_ROLE": ROLES[corner],
+    }
+    started = time.time()
+    text = run_timer(args.timer, HERE / "flat_timing.tcl", environment, build / f"{corner}_{mode}.log",
+                     args.timeout)
+    figures = figures_of(text, args.clocks)
+    # a warning that names a SPEF means that it does not fit the netlist
+    spef_names = [Path(spefs[level]).name for level in (args.top, args.block)]
+    figures["spef_warnings"] = sum(1 for line in text.splitlines()
+                                   if "warning" in line.lower() and any(name in line for name in spef_names))
+    figures["seconds"] = round(time.time() - started, 1)
+    return corner, mode, figures
+
+
+def readme(path, verdict, estimated, clocks, rows, limit):
+    parasitics = "estimated from the placement" if estimated else "extracted"
+    skew = "measured on the built clock trees" if clocks == "propagated" else \
+        "not measured, because the clocks are ideal"
+    lines = ["Flat timing", "===========", "",
+             f"Verdict: {verdict}.", "",
+             f"Parasitics are {parasitics}, and the core-clock skew is {skew}. "
+             f"The skew is the largest between registers joined by a path, with derates and CRPR, "
+             f"less the clock uncertainty, and its limit is {limit:g} ps.", "",
+             "====== ====== ========== ========= ========== ========= ==========",
+             "corner mode   setup ps   hold ps   skew ps    spread ps copies",
+             "====== ====== ========== ========= ========== ========= =========="]
+    for row in rows:
+        figures = row["figures"]
+        value = lambda name: f"{figures[name]:.1f}" if name in figures else "-"
+        skew = max((figures[name] for name in ("setup_skew_ps", "hold_skew_ps") if name in figures), default=None)
+        lines.append(f"{row['corner']:<6} {row['mode']:<6} {value('setup_wns_ps'):<10} {value('hold_wns_ps'):<9} "
+                     f"{(f'{skew:.1f}' if skew is not None else '-'):<10} {value('latency_spread_ps'):<9} "
+                     f"{figures.get('block_copies', 0):.0f}")
+    lines += ["====== ====== ========== ========= ========== ========= ==========", ""]
+    Path(path).write_text("\n".join(lines))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="timing of the whole hierarchy at SS and FF in both modes")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--block", required=True, help="master of the hardened block")
+    parser.add_argument("--netlist", action="append", default=[], metavar="LEVEL=FILE")
+    parser.add_argument("--spef", action="append", default=[], metavar="LEVEL=FILE", help="extracted parasitics")
+    parser.add_argument("--placement", action="append", default=[], metavar="LEVEL=ODB",
+                        help="placed database, from which the netlist is written and the parasitics estimated")
+    parser.add_argument("--rc-script", help="layer resistance and capacitance for the estimate")
+    parser.add_argument("--liberty", nargs=2, action="append", required=True, metavar=("CORNER", "FILE"))
+    parser.add_argument("--mode", action="append", required=True, metavar="MODE=SDC")
+    parser.add_argument("--clocks", choices=["propagated", "ideal"], default="propagated")
+    parser.add_argument("--skew-clock", default="core_clk")
+    parser.add_argument("--skew-limit", type=float, default=120.0, help="ps")
+    parser.add_argument("--estimated", action="store_true",
+                        help="accept estimated parasitics or ideal clocks as a qualified pass")
+    parser.add_argument("--timer", default=os.environ.get("CHECKS_TIMER"), help="default $CHECKS_TIMER")
+    parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--timeout", type=int, default=1800, help="seconds a session")
+    parser.add_argument("--build", required=True)
+    args = parser.parse_args()
+
+    build = Path(args.build).resolve()
+    build.mkdir(parents=True, exist_ok=True)
+    try:
+        if not args.timer:
+            raise CheckError("no timer command: give --timer or set CHECKS_TIMER")
+        levels = [args.top, args.block]
+        netlists = pairs(args.netlist, "netlist")
+        spefs = pairs(args.spef, "spef")
+        placements = pairs(args.placement, "placement")
+        modes = pairs(args.mode, "mode")
+        args.corner_libs = {}
+        for corner, path in args.liberty:
+            args.corner_libs.setdefault(corner, []).append(need(path, f"Liberty of {corner}"))
+        if set(args.corner_libs) != set(ROLES):
+            raise CheckError(f"Liberty is needed for the corners {', '.join(ROLES)}")
+        for level in levels:
+            if level in placements:
+                if level in netlists or level in spefs:
+                    raise CheckError(f"{level}: a placement brings its own netlist and parasitics")
+            elif level not in netlists or level not in spefs:
+                raise CheckError(f"{level} needs a netlist and extracted parasitics, or a placement")
+            else:
+                netlists[level] = need(netlists[level], f"netlist of {level}")
+                spefs[level] = need(spefs[level], f"SPEF of {level}")
+        modes = {mode: need(sdc, f"constraints of mode {mode}") for mode, sdc in modes.items()}
+
+        estimated = bool(placements)
+        for level, odb in placements.items():
+            netlists[level], spefs[level] = estimate(args, level, need(odb, f"placement of {level}"), build)
+
+        jobs = [(corner, mode, sdc) for corner in ROLES for mode, sdc in modes.items()]
+        with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+            results = list(pool.map(lambda job: session(args, *job, [netlists[level] for level in levels],
+                                                          spefs, build), jobs))
+    except CheckError as error:
+        print(f"flat_timing: FAIL: {error}")
+        return 1
+
+    rows = []
+    faults = []
+    for corner, mode, figures in results:
+        rows.append({"corner": corner, "mode": mode, "figures": figures})
+        wanted = ["setup_wns_ps", "hold_wns_ps", "block_copies", "partly_annotated_drivers"]
+        if args.clocks == "propagated":
+            wanted += ["setup_skew_ps", "hold_skew_ps"]
+        for name in wanted:
+            if name not in figures:
+                faults.append(f"{corner} {mode}: no {name} in the log")
+        if figures.get("spef_warnings", 0) or figures.get("partly_annotated_drivers", 0):
+            faults.append(f"{corner} {mode}: the parasitics do not fit the netlists")
+        if figures.get("block_copies", 0) < 1:
+            faults.append(f"{corner} {mode}: no instance of {args.block} took its parasitics")
+        for name in ("setup_wns_ps", "hold_wns_ps"):
+            if figures.get(name, 0) < 0:
+                faults.append(f"{corner} {mode}: {name} {figures[name]:.1f}")
+        for name in ("setup_skew_ps", "hold_skew_ps"):
+            if figures.get(name, 0) > args.skew_limit:
+                faults.append(f"{corner} {mode}: {name} {figures[name]:.1f} over {args.skew_limit:g}")
+        shown = ", ".join(f"{name} {value:g}" for name, value in figures.items())
+        print(f"flat_timing: {corner} {mode}: {shown}")
+
+    qualified = []
+    if estimated:
+        qualified.append("parasitics estimated from the placement")
+    if args.clocks == "ideal":
+        qualified.append("ideal clocks, skew not measured")
+    if faults:
+        verdict = "FAIL: " + "; ".join(faults)
+    elif qualified and not args.estimated:
+        verdict = "FAIL: no pass on " + " and ".join(qualified) + " without --estimated"
+    elif qualified:
+        verdict = "PASS as an estimate (" + ", ".join(qualified) + ")"
+    else:
+        verdict = "PASS"
+    readme(build / "README.rst", verdict, estimated, args.clocks, rows, args.skew_limit)
+    (build / "result.json").write_text(json.dumps({"verdict": verdict, "estimated": estimated,
+                                                   "clocks": args.clocks, "rows": rows}, indent=1) + "\n")
+    print(f"flat_timing: {verdict}")
+    return 0 if verdict.startswith("PASS") else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,5 @@
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+set_clock_uncertainty -setup 21 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+set_input_delay 100 -clock core_clk [get_ports din]
+set_output_delay 100 -clock core_clk [get_ports dout]

@@ -1,0 +1,116 @@
+import json
+import os
+import shlex
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[1]
+SCRIPT = ROOT / "scripts" / "flat_timing.py"
+CASES = ROOT / "tests" / "cases" / "flat_timing"
+PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
+LIBS = {corner: [PLATFORM / "lib" / "NLDM" / name.format(corner.upper()) for name in
+                 ("asap7sc7p5t_INVBUF_RVT_{}_nldm_220122.lib.gz", "asap7sc7p5t_SEQ_RVT_{}_nldm_220123.lib",
+                  "asap7sc7p5t_SIMPLE_RVT_{}_nldm_211120.lib.gz")] for corner in ("ss", "ff")}
+
+
+# the timer command is set in the make include of the tools
+def timer():
+    command = os.environ.get("CHECKS_TIMER")
+    if not command:
+        command = subprocess.run(["make", "-s", "--no-print-directory", "-C", str(ROOT), "print-CHECKS_TIMER"],
+                                 capture_output=True, text=True, check=True).stdout.strip()
+    return command
+
+
+def run(tmp_path, *levels, top="top", modes=None, extra=()):
+    arguments = [sys.executable, str(SCRIPT), "--top", "tiny_top", "--block", "blk", "--timer", timer(),
+                 "--build", str(tmp_path / "build"), *levels, *extra]
+    for corner, paths in LIBS.items():
+        for path in paths:
+            arguments += ["--liberty", corner, str(path)]
+    for mode, sdc in (modes or {"func": CASES / "func.sdc", "shift": CASES / "shift.sdc"}).items():
+        arguments += ["--mode", f"{mode}={sdc}"]
+    return subprocess.run(arguments, capture_output=True, text=True, timeout=600)
+
+
+def extracted(top="top", top_spef=None):
+    return ["--netlist", f"tiny_top={CASES / (top + '.v')}", "--netlist", f"blk={CASES / 'blk.v'}",
+            "--spef", f"tiny_top={top_spef or CASES / (top + '.spef')}", "--spef", f"blk={CASES / 'blk.spef'}"]
+
+
+def test_extracted_levels_pass(tmp_path):
+    result = run(tmp_path, *extracted())
+    assert result.returncode == 0, result.stdout
+    assert result.stdout.splitlines()[-1] == "flat_timing: PASS"
+    rows = json.loads((tmp_path / "build" / "result.json").read_text())["rows"]
+    assert {(row["corner"], row["mode"]) for row in rows} == {("ss", "func"), ("ss", "shift"),
+                                                             ("ff", "func"), ("ff", "shift")}
+    for row in rows:
+        assert row["figures"]["block_copies"] == 2
+        assert 0 < row["figures"]["setup_skew_ps"] < 120
+    assert "Parasitics are extracted" in (tmp_path / "build" / "README.rst").read_text()
+
+
+def test_skew_over_limit_fails(tmp_path):
+    result = run(tmp_path, *extracted("top_skewed"))
+    assert result.returncode == 1
+    assert "setup_skew_ps" in result.stdout and "over 120" in result.stdout
+
+
+def test_negative_setup_fails(tmp_path):
+    tight = tmp_path / "tight.sdc"
+    tight.write_text((CASES / "func.sdc").read_text().replace("-period 693", "-period 60"))
+    result = run(tmp_path, *extracted(), modes={"func": tight})
+    assert result.returncode == 1
+    assert "ss func: setup_wns_ps -" in result.stdout
+
+
+def test_missing_spef_fails(tmp_path):
+    result = run(tmp_path, *extracted(top_spef=tmp_path / "absent.spef"))
+    assert result.returncode == 1
+    assert "missing SPEF of tiny_top" in result.stdout
+
+
+def test_spef_of_another_netlist_fails(tmp_path):
+    result = run(tmp_path, *extracted(top_spef=CASES / "top_skewed.spef"))
+    assert result.returncode == 1
+    assert "do not fit the netlists" in result.stdout
+
+
+def test_ideal_clocks_need_the_estimate_flag(tmp_path):
+    result = run(tmp_path, *extracted(), extra=["--clocks", "ideal"])
+    assert result.returncode == 1
+    assert "without --estimated" in result.stdout
+    result = run(tmp_path, *extracted(), extra=["--clocks", "ideal", "--estimated"])
+    assert result.returncode == 0, result.stdout
+    assert "PASS as an estimate" in result.stdout
+
+
+@pytest.fixture
+def placements(tmp_path):
+    lefs = [PLATFORM / "lef" / "asap7_tech_1x_201209.lef", PLATFORM / "lef" / "asap7sc7p5t_28_R_1x_220121a.lef"]
+    script = tmp_path / "database.tcl"
+    script.write_text("foreach lef $::env(LEFS) { read_lef $lef }\nread_def $::env(DEF)\nwrite_db $::env(ODB)\n")
+    found = {}
+    for level, name, extra in (("blk", "blk", []), ("tiny_top", "top", [CASES / "blk.lef"])):
+        odb = tmp_path / f"{name}.odb"
+        environment = os.environ | {"LEFS": " ".join(str(path) for path in lefs + extra),
+                                    "DEF": str(CASES / f"{name}.def"), "ODB": str(odb)}
+        subprocess.run(shlex.split(timer()) + [str(script)], env=environment, check=True, capture_output=True)
+        found[level] = odb
+    return found
+
+
+def test_estimated_parasitics_need_the_estimate_flag(tmp_path, placements):
+    levels = [f"--placement={level}={odb}" for level, odb in placements.items()]
+    levels += ["--rc-script", str(PLATFORM / "setRC.tcl")]
+    result = run(tmp_path, *levels, extra=["--clocks", "propagated"])
+    assert result.returncode == 1
+    assert "parasitics estimated from the placement without --estimated" in result.stdout
+    result = run(tmp_path, *levels, extra=["--clocks", "propagated", "--estimated"])
+    assert result.returncode == 0, result.stdout
+    assert "PASS as an estimate (parasitics estimated from the placement)" in result.stdout
+    assert "estimated from the placement" in (tmp_path / "build" / "README.rst").read_text()
