@@ -1,0 +1,75 @@
+import os
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[1]
+SCRIPT = ROOT / "scripts" / "reset_sim.py"
+CASES = ROOT / "tests" / "cases" / "reset_sim"
+
+
+# the simulator command is set in the make include of the tools
+def simulator():
+    command = os.environ.get("CHECKS_RTL_SIMULATOR")
+    if not command:
+        command = subprocess.run(["make", "-s", "--no-print-directory", "-C", str(ROOT), "print-CHECKS_RTL_SIMULATOR"],
+                                 capture_output=True, text=True, check=True).stdout.strip()
+    return command
+
+
+def run(tmp_path, top=None, command=None, *extra):
+    arguments = [sys.executable, str(SCRIPT), "--simulator", command or simulator(),
+                 "--build", str(tmp_path / "build"), "--source", str(CASES / "lsync_pkg.sv"),
+                 "--source", str(top or CASES / "lsync_top.sv"), *extra]
+    return subprocess.run(arguments, capture_output=True, text=True, timeout=300)
+
+
+def variant(tmp_path, old, new):
+    text = (CASES / "lsync_top.sv").read_text()
+    assert old in text
+    path = tmp_path / "lsync_top.sv"
+    path.write_text(text.replace(old, new))
+    return path
+
+
+def test_reset_outputs_known(tmp_path):
+    result = run(tmp_path)
+    assert result.returncode == 0, result.stdout
+    assert "0 unknown bits: pass" in result.stdout
+    assert "core 693.0 ps low 160 cycles, ring 10000.0 ps low 8 cycles" in result.stdout
+
+
+def test_register_without_reset_fails(tmp_path):
+    top = variant(tmp_path, "      sts_lock <= '0;\n", "")
+    result = run(tmp_path, top)
+    assert result.returncode == 1
+    assert "SIGNAL sts_lock: " in result.stdout and "unknown bits: FAIL" in result.stdout
+    assert "UNKNOWN rd_flag[0]" in result.stdout
+
+
+def test_ring_output_without_reset_fails(tmp_path):
+    top = variant(tmp_path, "ring_out_frame <= 1'b0;", "ring_out_frame <= ring_out_frame;")
+    top.write_text(top.read_text().replace("ring_out_frame <= ring_in_frame;", "ring_out_frame <= ring_out_frame ^ ring_in_frame;"))
+    result = run(tmp_path, top)
+    assert result.returncode == 1
+    assert "SIGNAL ring_out_frame" in result.stdout
+
+
+def test_harness_timeout_fails(tmp_path):
+    top = variant(tmp_path, "always_ff @(posedge core_clk) core_sync", "initial #1 $finish;\n  always_ff @(posedge core_clk) core_sync")
+    result = run(tmp_path, top)
+    assert result.returncode == 1
+    assert "did not reach its end" in result.stdout
+
+
+def test_broken_source_fails(tmp_path):
+    top = variant(tmp_path, "endmodule", "")
+    result = run(tmp_path, top)
+    assert result.returncode == 1
+    assert "the simulator ended with" in result.stdout
+
+
+def test_missing_source_fails(tmp_path):
+    result = run(tmp_path, tmp_path / "absent.sv")
+    assert result.returncode == 1
+    assert "missing source" in result.stdout
