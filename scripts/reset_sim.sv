@@ -95,15 +95,40 @@ module reset_sim;
     end
   endtask
 
+  // partition outputs; a netlist keeps them only at the partitions' ports
+`ifdef NETLIST
+  wire [LINKS-1:0] rd_flag = {dut.\g_group[5].u_group .rd_flag, dut.\g_group[4].u_group .rd_flag,
+    dut.\g_group[3].u_group .rd_flag, dut.\g_group[2].u_group .rd_flag, dut.\g_group[1].u_group .rd_flag,
+    dut.\g_group[0].u_group .rd_flag};
+  wire [LINKS-1:0] sts_lock = {dut.\g_group[5].u_group .sts_lock, dut.\g_group[4].u_group .sts_lock,
+    dut.\g_group[3].u_group .sts_lock, dut.\g_group[2].u_group .sts_lock, dut.\g_group[1].u_group .sts_lock,
+    dut.\g_group[0].u_group .sts_lock};
+  wire [2*LINKS-1:0] err_code = {dut.\g_group[5].u_group .err_code, dut.\g_group[4].u_group .err_code,
+    dut.\g_group[3].u_group .err_code, dut.\g_group[2].u_group .err_code, dut.\g_group[1].u_group .err_code,
+    dut.\g_group[0].u_group .err_code};
+  wire [LINKS-1:0] err_crc = {dut.\g_group[5].u_group .err_crc, dut.\g_group[4].u_group .err_crc,
+    dut.\g_group[3].u_group .err_crc, dut.\g_group[2].u_group .err_crc, dut.\g_group[1].u_group .err_crc,
+    dut.\g_group[0].u_group .err_crc};
+  wire [LINKS-1:0] err_bunch = {dut.\g_group[5].u_group .err_bunch, dut.\g_group[4].u_group .err_bunch,
+    dut.\g_group[3].u_group .err_bunch, dut.\g_group[2].u_group .err_bunch, dut.\g_group[1].u_group .err_bunch,
+    dut.\g_group[0].u_group .err_bunch};
+`else
+  wire [LINKS-1:0]   rd_flag = dut.rd_flag;
+  wire [LINKS-1:0]   sts_lock = dut.sts_lock;
+  wire [2*LINKS-1:0] err_code = dut.err_code;
+  wire [LINKS-1:0]   err_crc = dut.err_crc;
+  wire [LINKS-1:0]   err_bunch = dut.err_bunch;
+`endif
+
   always @(negedge core_clk) begin
     if (checking) begin
       sample("out_valid", out_valid, 1);
       sample("out_flag", out_flag, LINKS);
-      sample("rd_flag", dut.rd_flag, LINKS);
-      sample("sts_lock", dut.sts_lock, LINKS);
-      sample("err_code", dut.err_code, 2 * LINKS);
-      sample("err_crc", dut.err_crc, LINKS);
-      sample("err_bunch", dut.err_bunch, LINKS);
+      sample("rd_flag", rd_flag, LINKS);
+      sample("sts_lock", sts_lock, LINKS);
+      sample("err_code", err_code, 2 * LINKS);
+      sample("err_crc", err_crc, LINKS);
+      sample("err_bunch", err_bunch, LINKS);
     end
   end
 

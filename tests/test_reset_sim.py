@@ -73,3 +73,35 @@ def test_missing_source_fails(tmp_path):
     result = run(tmp_path, tmp_path / "absent.sv")
     assert result.returncode == 1
     assert "missing source" in result.stdout
+
+
+KIT_MODELS = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "verilog" / "stdcell"
+
+
+def run_netlist(tmp_path, netlist, *extra):
+    arguments = [sys.executable, str(SCRIPT), "--simulator", simulator(), "--build", str(tmp_path / "build"),
+                 "--source", str(CASES / "lsync_pkg.sv"), "--netlist", str(netlist), *extra]
+    return subprocess.run(arguments, capture_output=True, text=True, timeout=300)
+
+
+def test_netlist_outputs_known(tmp_path):
+    result = run_netlist(tmp_path, CASES / "netlist.v", "--kit-models", str(KIT_MODELS))
+    assert result.returncode == 0, result.stdout
+    assert "0 unknown bits: pass" in result.stdout
+
+
+def test_netlist_register_without_reset_fails(tmp_path):
+    text = (CASES / "netlist.v").read_text()
+    old = "lock_reg (.CLK(core_clk), .D(run), .QN(lock_q));"
+    assert old in text
+    netlist = tmp_path / "netlist.v"
+    netlist.write_text(text.replace(old, "lock_reg (.CLK(core_clk), .D(lock_q), .QN(lock_q));"))
+    result = run_netlist(tmp_path, netlist, "--kit-models", str(KIT_MODELS))
+    assert result.returncode == 1
+    assert "SIGNAL sts_lock: " in result.stdout
+
+
+def test_netlist_without_cell_models_fails(tmp_path):
+    result = run_netlist(tmp_path, CASES / "netlist.v")
+    assert result.returncode == 1
+    assert "needs --kit-models" in result.stdout
