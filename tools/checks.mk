@@ -22,8 +22,8 @@ export CHECKS_SIMULATOR ?= poppy sim -nospecify --threads $(CHECKS_THREADS) --to
 export CHECKS_TIMER ?= laypnr -exit -no_init -threads $(CHECKS_TIMER_THREADS)
 export CHECKS_RTL_SIMULATOR ?= poppy sim --threads $(CHECKS_THREADS) --seed 1 --top {top} {files}
 
-.PHONY: own-checks check-scan-shift check-reset-sim check-vt-mix check-utilization \
-  check-flat-timing check-ir-share checks-netlists print-CHECKS_SIMULATOR print-CHECKS_TIMER \
+.PHONY: own-checks check-scan-shift check-reset-sim check-reset-sim-rtl check-reset-sim-synth check-vt-mix \
+  check-utilization check-flat-timing check-ir-share checks-netlists print-CHECKS_SIMULATOR print-CHECKS_TIMER \
   print-CHECKS_RTL_SIMULATOR
 
 print-CHECKS_SIMULATOR:
@@ -58,12 +58,19 @@ check-scan-shift: checks-netlists
 	python3 scripts/scan_shift.py --top lsync_top --netlist $(call checks_netlist,lsync_top) \
 	  --block $(call checks_netlist,link_group) $(CHECKS_SCAN_ARGS) --build $(CHECKS_BUILD)/scan_shift/lsync_top
 
-# reset of the RTL in four states
+# reset in four states, of the RTL and of the synthesized levels
 CHECKS_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/lsync_top.json"))["files"]))')
 
-check-reset-sim:
-	python3 scripts/reset_sim.py --simulator '$(CHECKS_RTL_SIMULATOR)' --build $(CHECKS_BUILD)/reset_sim \
+check-reset-sim: check-reset-sim-rtl check-reset-sim-synth
+
+check-reset-sim-rtl:
+	python3 scripts/reset_sim.py --simulator '$(CHECKS_RTL_SIMULATOR)' --build $(CHECKS_BUILD)/reset_sim/rtl \
 	  $(addprefix --source ,$(CHECKS_RTL) tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram_256x64.sv)
+
+check-reset-sim-synth:
+	python3 scripts/reset_sim.py --simulator '$(CHECKS_RTL_SIMULATOR)' --build $(CHECKS_BUILD)/reset_sim/synth \
+	  --source rtl/lsync_pkg.sv --netlist build/synth/lsync_top/synth.v --netlist build/synth/link_group/synth.v \
+	  --kit-models $(CHECKS_PLATFORM)/verilog/stdcell --model tb/models/fakeram_256x64.sv
 
 # threshold flavours of each level, and of the top with its six partitions
 checks_def = $(call checks_results,$(1))/$(checks_stem).def
@@ -118,7 +125,7 @@ check-ir-share:
 # every check runs, and the target fails if any failed
 own-checks:
 	@failed=""; \
-	for check in scan-shift reset-sim vt-mix utilization flat-timing ir-share; do \
+	for check in scan-shift reset-sim-rtl reset-sim-synth vt-mix utilization flat-timing ir-share; do \
 	  $(MAKE) --no-print-directory check-$$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks: failed:$$failed"; exit 1; fi; \
