@@ -351,9 +351,11 @@ Core reset
 makes every ring node refuse transfers with ``in_reset``, and 96 core
 cycles after it samples ``core_rst_n`` low it resets the core domain of the
 top and of every partition on the same cycle. The core domain stays in reset
-while ``core_rst_n`` is low and leaves it everywhere on the same cycle. The
-ring nodes accept transfers again some ring cycles later, once they see the
-core side out of reset.
+while ``core_rst_n`` is low and leaves it everywhere on the same cycle, the
+fourth core edge after the one that first samples ``core_rst_n`` high (two
+synchronizer stages and two distribution registers). The ring nodes accept
+transfers again some ring cycles later, once they see the core side out of
+reset.
 
 Core reset returns every configuration register to its reset value, clears
 lock, slot valid bits, error counters and histories and the alignment of
@@ -372,7 +374,11 @@ ring side's packet and handshake state: a packet in flight is lost, a held
 read value is discarded, and a request in flight may or may not be written.
 A node that had a request in flight answers ``busy`` until its core side's
 acknowledge has returned low. Configuration, traffic and outputs are
-unchanged. The first packet after ring reset ends is handled normally.
+unchanged. The ring side leaves reset at the fourth ring edge after the one
+that first samples ``ring_rst_n`` high (two synchronizer stages and two
+distribution registers), and bytes sampled on ``ring_in_*`` before that edge
+are lost. A packet whose first byte is sampled at that edge or later is
+handled normally.
 
 Scan
 ----
