@@ -98,10 +98,15 @@ class Receiver:
         hit = None
         if self.previous is not None:
             window = self.previous | (word << WORD_BITS)
-            for shift in range(1, WORD_BITS + 1):
-                if (window >> shift) & 0x3FF in COMMAS:
-                    hit = shift
-                    break
+            hits = [s for s in range(1, WORD_BITS + 1) if (window >> s) & 0x3FF in COMMAS]
+            # the comma at the counted offset and position wins, else the earliest
+            counted = self.offset if self.locked else (self.candidate[0][0] if self.candidate else None)
+            position = self.position if self.locked else (self.candidate[0][1] if self.candidate else None)
+            preferred = [s for s in hits if s % WORD_BITS == counted and index % FRAME_WORDS == position]
+            if preferred:
+                hit = preferred[0]
+            elif hits:
+                hit = hits[0]
         self.previous = word
         self.stream.append(word)
         if len(self.stream) > 4:
