@@ -13,14 +13,13 @@ module reset_ctrl
   output logic ring_reset
 );
 
-  // the warning count ends two registers early, because the source and the
+  // the warning line ends two registers early, because the source and the
   // port register of each partition (or its copy in the top) follow it
-  localparam int WARN_LIMIT = CORE_RESET_WARN_CYCLES - 2;
-  localparam int WARN_BITS = $clog2(WARN_LIMIT + 1);
+  localparam int WARN_STAGES = CORE_RESET_WARN_CYCLES - 2;
 
   logic                 core_rst_sync_n;
   logic                 ring_rst_sync_n;
-  logic [WARN_BITS-1:0] warn_count_q;
+  logic [WARN_STAGES-1:0] warn_line_q;
 
   // synchronizers
   sync_cell u_sync_core (
@@ -35,18 +34,20 @@ module reset_ctrl
     .q   (ring_rst_sync_n)
   );
 
-  // warning count, saturating so that any power-up value ends in reset
+  // warning line: a shift register rather than a counter, so that it fills
+  // with ones from any power-up state, unknown states of a four-state
+  // simulation included
   always_ff @(posedge core_clk) begin
     if (core_rst_sync_n) begin
-      warn_count_q <= '0;
-    end else if (warn_count_q < WARN_BITS'(WARN_LIMIT)) begin
-      warn_count_q <= warn_count_q + WARN_BITS'(1);
+      warn_line_q <= '0;
+    end else begin
+      warn_line_q <= {warn_line_q[WARN_STAGES-2:0], 1'b1};
     end
   end
 
   // core sources
   always_ff @(posedge core_clk) begin
-    group_core_reset <= !core_rst_sync_n && warn_count_q >= WARN_BITS'(WARN_LIMIT);
+    group_core_reset <= !core_rst_sync_n && warn_line_q[WARN_STAGES-1];
     group_core_busy <= !core_rst_sync_n || group_core_reset;
   end
 
