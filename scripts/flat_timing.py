@@ -79,9 +79,12 @@ def figures_of(text, clocks):
                                 block.group(1), re.M)}
             if len(parts) == 4:
                 figures[f"{block.group(3)}_skew_ps"] = abs(float(block.group(2)) - parts["clock uncertainty"])
-        spread = re.search(r"^\s*(-?[\d.]+) skew$", text, re.M)
-        if spread:
-            figures["latency_spread_ps"] = float(spread.group(1))
+        sinks = re.search(r"^flat: sinks (\d+)$", text, re.M)
+        early = re.search(r"^flat: sink_early (\S+) ", text, re.M)
+        late = re.search(r"^flat: sink_late (\S+) ", text, re.M)
+        if sinks and early and late:
+            figures["sinks"] = int(sinks.group(1))
+            figures["sink_skew_ps"] = float(late.group(1)) - float(early.group(1))
     return figures
 
 
@@ -114,22 +117,28 @@ def readme(path, verdict, estimated, clocks, rows, limit):
     parasitics = "estimated from the placement" if estimated else "extracted"
     skew = "measured on the built clock trees" if clocks == "propagated" else \
         "not measured, because the clocks are ideal"
+    rule = "====== ====== ========= ========= ========= ========= ======"
     lines = ["Flat timing", "===========", "",
              f"Verdict: {verdict}.", "",
              f"Parasitics are {parasitics}, and the core-clock skew is {skew}. "
-             f"The skew is the largest between registers joined by a path, with derates and CRPR, "
-             f"less the clock uncertainty, and its limit is {limit:g} ps.", "",
-             "====== ====== ========== ========= ========== ========= ==========",
-             "corner mode   setup ps   hold ps   skew ps    spread ps copies",
-             "====== ====== ========== ========= ========== ========= =========="]
+             "The judged skew is the spread of the clock's arrival over the flip-flops of every level, "
+             "the latest late arrival less the earliest early one, derates included and no common path "
+             "credited, so it bounds the skew of any pair. Macros and clock gates are no sinks and are "
+             f"left out. Its limit is {limit:g} ps. The path skew is the timer's largest skew between "
+             "registers joined by a path, with CRPR and less the uncertainty, and counts the clock gates' "
+             "enable checks too. It is reported, not judged.", "",
+             rule,
+             "corner mode   setup ps  hold ps   skew ps   path skew copies",
+             rule]
     for row in rows:
         figures = row["figures"]
         value = lambda name: f"{figures[name]:.1f}" if name in figures else "-"
-        skew = max((figures[name] for name in ("setup_skew_ps", "hold_skew_ps") if name in figures), default=None)
-        lines.append(f"{row['corner']:<6} {row['mode']:<6} {value('setup_wns_ps'):<10} {value('hold_wns_ps'):<9} "
-                     f"{(f'{skew:.1f}' if skew is not None else '-'):<10} {value('latency_spread_ps'):<9} "
+        path_skew = max((figures[name] for name in ("setup_skew_ps", "hold_skew_ps") if name in figures),
+                        default=None)
+        lines.append(f"{row['corner']:<6} {row['mode']:<6} {value('setup_wns_ps'):<9} {value('hold_wns_ps'):<9} "
+                     f"{value('sink_skew_ps'):<9} {(f'{path_skew:.1f}' if path_skew is not None else '-'):<9} "
                      f"{figures.get('block_copies', 0):.0f}")
-    lines += ["====== ====== ========== ========= ========== ========= ==========", ""]
+    lines += [rule, ""]
     Path(path).write_text("\n".join(lines))
 
 
@@ -199,7 +208,7 @@ def main():
         rows.append({"corner": corner, "mode": mode, "figures": figures})
         wanted = ["setup_wns_ps", "hold_wns_ps", "block_copies", "partly_annotated_drivers"]
         if args.clocks == "propagated":
-            wanted += ["setup_skew_ps", "hold_skew_ps"]
+            wanted += ["sink_skew_ps", "setup_skew_ps", "hold_skew_ps"]
         for name in wanted:
             if name not in figures:
                 faults.append(f"{corner} {mode}: no {name} in the log")
@@ -210,9 +219,8 @@ def main():
         for name in ("setup_wns_ps", "hold_wns_ps"):
             if figures.get(name, 0) < 0:
                 faults.append(f"{corner} {mode}: {name} {figures[name]:.1f}")
-        for name in ("setup_skew_ps", "hold_skew_ps"):
-            if figures.get(name, 0) > args.skew_limit:
-                faults.append(f"{corner} {mode}: {name} {figures[name]:.1f} over {args.skew_limit:g}")
+        if figures.get("sink_skew_ps", 0) > args.skew_limit:
+            faults.append(f"{corner} {mode}: sink_skew_ps {figures['sink_skew_ps']:.1f} over {args.skew_limit:g}")
         shown = ", ".join(f"{name} {value:g}" for name, value in figures.items())
         print(f"flat_timing: {corner} {mode}: {shown}")
 

@@ -50,14 +50,15 @@ def test_extracted_levels_pass(tmp_path):
                                                              ("ff", "func"), ("ff", "shift")}
     for row in rows:
         assert row["figures"]["block_copies"] == 2
-        assert 0 < row["figures"]["setup_skew_ps"] < 120
+        assert 0 < row["figures"]["sink_skew_ps"] < 120
+        assert row["figures"]["sinks"] == 6
     assert "Parasitics are extracted" in (tmp_path / "build" / "README.rst").read_text()
 
 
 def test_skew_over_limit_fails(tmp_path):
     result = run(tmp_path, *extracted("top_skewed"))
     assert result.returncode == 1
-    assert "setup_skew_ps" in result.stdout and "over 120" in result.stdout
+    assert "sink_skew_ps" in result.stdout and "over 120" in result.stdout
 
 
 def test_negative_setup_fails(tmp_path):
