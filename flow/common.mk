@@ -34,3 +34,5 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export DONT_BUFFER_PORTS = 1
 export SKIP_REPORT_METRICS = 1
 export OR_SEED = 1
+
+include $(FLOW_DIR)/route.mk

@@ -43,7 +43,9 @@ while 1 {
     set y [expr {[tcl::mathop::+ {*}[lmap load $cluster {lindex $load 2}]] / [llength $cluster]}]
     set name "scan_en_tree_${level}_$count"
     set buffer [odb::dbInst_create $block $master $name]
-    set branch [odb::dbNet_create $block $name]
+    # the net takes a name of its own: a SPEF reader takes a node of a net
+    # named as an instance for a pin of that instance
+    set branch [odb::dbNet_create $block ${name}_net]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $branch
     foreach load $cluster {

@@ -10,13 +10,13 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 read_db $::env(RESULTS_DIR)/$::env(STAGE).odb
 
 # the view SDC leaves out the port drivers, which the model would
-# otherwise count into every arc; the derates are those of the corner
+# otherwise count into every arc, and the corner derates, which the top
+# applies to the partition's arcs itself
 set ::env(TIMING_VIEW) 1
-set ::env(SIGNOFF_ROLE) $corner
-read_sdc $::env(PROJECT_DIR)/constraints/$::env(DESIGN_NAME).sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
-set_clock_latency -source 0 [all_clocks]
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC)
+read_spef $::env(RESULTS_DIR)/$::env(STAGE).spef
+set_propagated_clock [all_clocks]
 
 write_timing_model -library_name $::env(DESIGN_NAME)_$tag $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$tag.lib
 if {$corner eq "slow"} {

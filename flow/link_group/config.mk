@@ -19,7 +19,7 @@ export SRAM_WEST_MARGIN = 4
 
 # routing
 export MIN_ROUTING_LAYER = M2
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M5
 export MAX_ROUTING_LAYER = M6
 
 # scan: chains 0 to 2 on core_clk, chain 3 on ring_clk
@@ -29,5 +29,8 @@ export SCAN_CHAINS = core_clk 0 1 2 ring_clk 3
 export PLACE_DENSITY = 0.68
 export PORT_REGISTER_SIDES = west east
 
-# timing views of the placed partition, one corner a session
+# views of the routed partition, one corner a session
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIB)
+
+# the SRAM has an abstract only, and is left empty in the GDS
+export GDS_ALLOW_EMPTY = fakeram_256x64

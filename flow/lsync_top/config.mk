@@ -12,6 +12,8 @@ export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/link_group.lef
 export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/link_group_ss.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/link_group_ss.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/link_group_ff.lib
+export ADDITIONAL_GDS = $(PARTITION_VIEWS)/link_group.gds
+export GDS_ALLOW_EMPTY = fakeram_256x64
 
 # floorplan: partitions stacked north to south, the east strip at 50%
 export STRIP_UTIL_TARGET = 50
@@ -26,7 +28,7 @@ export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/layer_rc.tcl
 
 # routing
 export MIN_ROUTING_LAYER = M2
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M6
 export MAX_ROUTING_LAYER = M7
 
 # scan: chains 0 to 3 pass through the partitions, chain 3 then takes the

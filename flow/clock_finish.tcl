@@ -1,0 +1,132 @@
+source $::env(FLOW_DIR)/util.tcl
+
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# buffers of a tree whose output reaches register clock pins, from its root net
+proc clock_leaf_buffers {net} {
+  set leaves {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || ![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+          continue
+        }
+        set load_net [$output getNet]
+        if {$load_net eq "NULL"} {
+          continue
+        }
+        foreach load [$load_net getITerms] {
+          if {[$load isInputSignal] && [[$load getMTerm] getName] eq "CLK"} {
+            lappend leaves $inst
+            break
+          }
+        }
+        lappend next $load_net
+      }
+    }
+    set nets $next
+  }
+  return [lsort -unique $leaves]
+}
+
+proc pin_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    return [list [$box xCenter] [$box yCenter]]
+  }
+  return [list $x $y]
+}
+
+# SRAM clock pins
+# each SRAM gets a buffer of its own, fed from the net one level above a
+# leaf buffer of the register tree, so it is clocked a stage ahead of the
+# flip-flops: its inputs need 50 ps of hold at every corner, and its read
+# and write paths have the setup slack to give. The new input slows that
+# net's edge, so of the leaves near the pin the one whose feeding net has
+# the sharpest edge is taken, as timed with the SRAMs hung so far, and the
+# buffer stands at that leaf, which the net already reaches.
+set block [ord::get_db_block]
+set reach [dbu $::env(CLOCK_LEAF_REACH)]
+set index 0
+foreach entry $::sram_clock_pins {
+  lassign $entry iterm root_name
+  set leaves [clock_leaf_buffers [$block findNet $root_name]]
+  lassign [pin_location $iterm] pin_x pin_y
+  set choice ""
+  set best ""
+  foreach leaf $leaves {
+    set box [$leaf getBBox]
+    set distance [expr {abs([$box xCenter] - $pin_x) + abs([$box yCenter] - $pin_y)}]
+    set upper [clock_driver [[$leaf findITerm A] getNet]]
+    if {$distance > $reach || $upper eq "" || [$upper findITerm A] eq "NULL"} {
+      continue
+    }
+    set slew [get_property [get_pins [$upper getName]/A] slew_max]
+    if {$best eq "" || $slew < $best} {
+      set best $slew
+      set choice $upper
+      set choice_leaf $leaf
+      set choice_distance $distance
+    }
+  }
+  if {$choice eq ""} {
+    utl::error FLW 990 "no leaf buffer of $root_name within $::env(CLOCK_LEAF_REACH) um of [[$iterm getInst] getName]"
+  }
+  set feed [[$choice findITerm A] getNet]
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  $iterm connect $feed
+  set box [$choice_leaf getBBox]
+  insert_buffer -buffer_cell $::env(CLOCK_LEAF_MACRO_BUFFER) -load_pins $pin \
+    -location [list [um [$box xCenter]] [um [$box yCenter]]] -buffer_name sram_clock_$index -net_name sram_clock_$index
+  puts [format "clock: %s hangs beside %s, %.1f um away, on the input of %s at %.1f ps" \
+    [[$iterm getInst] getName] [$choice_leaf getName] [um $choice_distance] [$choice getName] $best]
+  incr index
+}
+
+# a clock with ten registers or fewer may be left without a tree, and
+# sign-off wants a built tree on every clock
+foreach clock [all_clocks] {
+  foreach source [get_ports -quiet [get_full_name [lindex [get_property $clock sources] 0]]] {
+    set net [$block findNet [get_full_name $source]]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set direct 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        incr direct
+      }
+    }
+    if {$direct} {
+      insert_buffer -buffer_cell [lindex $::env(CLOCK_BUFFERS) 0] -net [get_nets [$net getName]] \
+        -buffer_name [$net getName]_root -net_name [$net getName]_root
+      puts "clock: [get_full_name $clock] drove $direct clock pins with no tree, now behind a buffer"
+    }
+  }
+}
+global_connect
+
+# port budgets follow the tree: the constraints give each port's delay
+# against the mean arrival at the registers once the tree is marked built
+set ::clock_tree_built 1
+source $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement

@@ -1,0 +1,22 @@
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_prepare.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/clock_finish.tcl
+export LAYOUT_SDC = $(SDC_FILE)
+export CLOCK_WIRE_LAYER = M5
+export CLOCK_TRUNK_LAYERS = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+export CLOCK_LEAF_MACROS = fakeram_256x64
+export CLOCK_LEAF_REACH = 25
+export CLOCK_LEAF_MACRO_BUFFER = BUFx16f_ASAP7_75t_L
+export CLOCK_BUFFERS = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export CLOCK_MAX_SLEW = 30
+export CLOCK_BUILD_SLEW = 34
+export CLOCK_MAX_SKEW = 30
+export CTS_ARGS = -buf_list {$(CLOCK_BUFFERS)} -root_buf BUFx24_ASAP7_75t_L \
+  -max_slew $(CLOCK_MAX_SLEW) -max_skew $(CLOCK_MAX_SKEW)
+export HOLD_SLACK_MARGIN = 10
+
+# detailed route
+# the routed design is repaired once more on its extracted wires
+export ROUTED_HOLD_MARGIN = 10
+export ROUTED_RCX_RULES = $(RCX_RULES)
