@@ -26,3 +26,12 @@ ci-early: ci-flow
 
 ci-slack: ci-flow
 	$(foreach level,$(CI_LEVELS),python3 scripts/check_slack.py $(level) place $(call ci_base,$(level),logs)/3_report.log &&) true
+
+# sign-off of the layout: both levels rebuilt to GDS as far as their inputs
+# changed, each level's sign-off in turn (the partition first, since the top
+# reads its result), then the project's own checks
+.PHONY: signoff-layout
+signoff-layout: gds-link_group gds-lsync_top
+	signoff run signoff/link_group.toml
+	signoff run signoff/lsync_top.toml
+	$(MAKE) --no-print-directory check-floorplan check-clocks own-checks
