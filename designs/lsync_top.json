@@ -61,6 +61,7 @@
       "tests/cases/enc8b10b.hex",
       "tests/cases/frames.hex"
     ],
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=wrap",
@@ -69,7 +70,10 @@
       "+test=reset_mid",
       "+test=ring",
       "+test=errors",
-      "+test=reset_min"
+      "+test=reset_min",
+      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=cut_ring",
+      "+test=cut_core"
     ]
   },
   "spec": "doc/interface.rst",
