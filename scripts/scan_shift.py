@@ -246,10 +246,6 @@ class Design:
     def join(self, first, second):
         first, second = self.find(first), self.find(second)
         if first != second:
-            # constants and ports stay the root, so that a chain can end on its port
-            if second.startswith("1'b") or second in self.module.directions or \
-                    second.split("[")[0] in self.module.directions:
-                first, second = second, first
             self.parent[second] = first
 
     def root(self, net):
@@ -279,7 +275,6 @@ class Design:
         if base == pin_bit:
             return self.root(bits[0])
         width = len(bits)
-        index = int(pin_bit[len(base) + 1:-1])
         names = self.blocks[cell].bits(base) if cell in self.blocks else \
             [f"{base}[{width - 1 - offset}]" for offset in range(width)]
         return self.root(bits[names.index(pin_bit)])
@@ -406,7 +401,7 @@ def write_harness(path, top, clocks, enable, half_period):
             raise CheckError(f"{top.name} has no input {name}")
     declare = lambda name: f"[{top.ranges[name][0]}:{top.ranges[name][1]}] " if name in top.ranges else ""
     width = len(top.bits("scan_in"))
-    text = [f"`timescale 1ns/1ps\n// written by scan_shift.py for one run\nmodule scan_shift_harness;\n"]
+    text = ["`timescale 1ns/1ps\n// written by scan_shift.py for one run\nmodule scan_shift_harness;\n"]
     text.append(f"  reg [{width - 1}:0] stimulus [0:`CYCLES-1];\n  integer cycle;\n")
     for name in inputs:
         text.append(f"  reg {declare(name)}{name} = 0;\n")
