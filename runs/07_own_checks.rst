@@ -100,6 +100,9 @@ FF     func   +160.1          +160.8          -20.4        -11.6
 FF     shift  +551.5          +568.9          -20.4        -11.6
 ====== ====== =============== =============== ============ ============
 
+Every net of both SPEFs found its netlist net, and the 4,010 drivers that
+have no parasitics at C2 are all CON and SN outputs of full and half adders.
+
 At C2 the spread of the core clock's arrival over the 64,270 flip-flops of
 all levels was 107.7 ps at SS and 66.3 ps at FF, within the 120 ps of the
 plan (section "Clock skew budget"). The earliest flip-flop is in a partition
