@@ -121,6 +121,32 @@ foreach clock [all_clocks] {
 }
 global_connect
 
+# ports
+# sign-off wants a buffer or an inverter at every port that switches; a
+# port that placement left on a gate or a register gets a buffer, kept from
+# later buffer removal. A partition's pin is a port of its own level.
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] && ![regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    set buffer [insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets [$net getName]] \
+      -buffer_name port_buffer -net_name port_net]
+    set_dont_touch $buffer
+    incr buffered
+  }
+}
+puts "clock: $buffered ports given a buffer"
+
 # port budgets follow the tree: the constraints give each port's delay
 # against the mean arrival at the registers once the tree is marked built
 set ::clock_tree_built 1

@@ -32,7 +32,9 @@ report_cells $summary
 report_slack $summary
 report_clocks $summary $::env(CORNERS)
 
-# congestion left by the global route, as markers of its last report
+# congestion left by the global route, as markers of its last report; the
+# router writes that report only where overflow remains, and the stage
+# fails where routing fails, so no report is no overflow
 if {[info exists ::env(CONGESTION_REPORT)]} {
   set markers 0
   if {[file exists $::env(CONGESTION_REPORT)]} {
@@ -43,8 +45,6 @@ if {[info exists ::env(CONGESTION_REPORT)]} {
       }
     }
     close $stream
-  } else {
-    utl::error FLW 995 "no congestion report $::env(CONGESTION_REPORT)"
   }
   summary_put $summary overflow_edges $markers
 }

@@ -15,6 +15,7 @@ export CLOCK_MAX_SKEW = 30
 export CTS_ARGS = -buf_list {$(CLOCK_BUFFERS)} -root_buf BUFx24_ASAP7_75t_L \
   -max_slew $(CLOCK_MAX_SLEW) -max_skew $(CLOCK_MAX_SKEW)
 export HOLD_SLACK_MARGIN = 10
+export PORT_BUFFER = BUFx4_ASAP7_75t_L
 
 # detailed route
 # the routed design is repaired once more on its extracted wires

@@ -19,7 +19,9 @@ set arguments {}
 foreach option $options {
   lappend arguments -display_option $option
 }
-save_image -width $::env(IMAGE_WIDTH) {*}$arguments $::env(IMAGE)
-if {[info exists ::env(IMAGE_AREA)]} {
-  save_image -width $::env(IMAGE_WIDTH) -area $::env(IMAGE_AREA) {*}$arguments $::env(IMAGE_DETAIL)
-}
+save_image -width 600 {*}$arguments $::env(IMAGE)
+
+# a few microns where cells show under their wires: the east end of the
+# partition's link band, and the middle of the top's strip
+set detail [dict get {link_group {196 31 202 35} lsync_top {250 256 256 260}} $::env(LEVEL)]
+save_image -width 500 -area $detail {*}$arguments $::env(IMAGE_DETAIL)
