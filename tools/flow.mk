@@ -174,14 +174,11 @@ doc/images/%_placed.png: $(call flow_stamps,%)/place.done $(CURDIR)/flow/save_im
 	  $(PICTURE_EXE) -no_init -exit $(CURDIR)/flow/save_image.tcl
 
 # pictures of the routed levels, whole and a detail of cells and wires
-FLOW_DETAIL_link_group := 190 28 204 38
-FLOW_DETAIL_lsync_top := 238 252 256 264
-
 doc/images/%_routed.png: $(call flow_stamps,%)/final.done $(CURDIR)/flow/save_image_routed.tcl
 	@mkdir -p $(dir $@)
 	QT_QPA_PLATFORM=offscreen LEVEL=$* DEF_FILE=$(call flow_results,$*)/6_final.def \
-	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEW_DIR=$(FLOW_VIEWS) IMAGE_WIDTH=800 \
-	  IMAGE=$(CURDIR)/$@ IMAGE_AREA="$(FLOW_DETAIL_$*)" IMAGE_DETAIL=$(CURDIR)/doc/images/$*_routed_detail.png \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEW_DIR=$(FLOW_VIEWS) \
+	  IMAGE=$(CURDIR)/$@ IMAGE_DETAIL=$(CURDIR)/doc/images/$*_routed_detail.png \
 	  $(PICTURE_EXE) -no_init -exit $(CURDIR)/flow/save_image_routed.tcl
 
 .PHONY: pictures ci-flow check-floorplan
