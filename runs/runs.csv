@@ -1,4 +1,4 @@
-run,level,stage reached,WNS ps (setup at SS),TNS ps (setup at SS),hold ps (FF before the clock tree),overflow (trial global route),DRC count,cell area um2 (placed),commit
+run,level,stage reached,WNS ps (setup at SS),TNS ps (setup at SS),hold ps (worst at FF; before the clock tree at placement),overflow (global route; a trial route at placement),DRC count (router markers),cell area um2 (at the stage reached),commit
 R01,link_group,placement,-324.9,-716092.9,-9.9,not run,not run,6428.4,working tree on 8631897
 R02,link_group,placement,-352.2,-959531.9,-18.1,not run,not run,6270.1,working tree on 8631897
 R03,link_group,placement,-248.8,-641246.9,-18.5,not run,not run,6293.4,working tree on 55fcf98
@@ -17,3 +17,10 @@ R15,link_group,placement,41.0,0.0,-18.4,6 edges 7 tracks,not run,7032.2,2833b4b
 R16,lsync_top,placement,26.5,0.0,-10.2,6 edges 6 tracks,not run,12503.7,2833b4b
 R17,link_group,placement,54.7,0.0,-18.0,not run,not run,7010.2,1d61b4b
 R18,lsync_top,placement,26.5,0.0,-10.5,not run,not run,12473.1,1d61b4b
+R19,link_group,clock tree,48.9,0.0,-45.7,not run,not run,not recorded,working tree on 843d337
+R20,link_group,final,53.8,0.0,9.3,6 edges 6 tracks,0,not recorded,working tree on 2f11487
+R21,link_group,detailed route and routed repair,38.2,0.0,11.6,2 edges 2 tracks,0,not recorded,working tree on f8976eb
+R22,lsync_top,final,7.8,0.0,10.5,2 edges 2 tracks,0,13340.4,working tree on 0bb9286 (repeated on 41b849d)
+R23,link_group,final and GDS,39.8,0.0,11.0,3 edges 3 tracks,0,7287.6,f74eff8
+R24,lsync_top,final and GDS,5.2,0.0,10.1,none,0,12968.2,f74eff8
+R25,lsync_top,final and GDS,4.9,0.0,17.1,none,0,13496.9,working tree on f74eff8
