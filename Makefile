@@ -25,12 +25,14 @@ ci-early: ci-flow
 	  -j 8 --out build/signoff/ci-$(level)-early &&) true
 
 ci-slack: ci-flow
-	$(foreach level,$(CI_LEVELS),python3 scripts/check_slack.py $(level) place $(call ci_base,$(level),logs)/3_report.log &&) true
+	$(foreach level,$(CI_LEVELS),python3 scripts/check_slack.py $(level) place $(call ci_base,$(level),logs)/3_report.log && \
+	  python3 scripts/check_slack.py $(level) final $(call ci_base,$(level),logs)/6_final_report.log &&) true
 
 # sign-off of the layout: both levels rebuilt to GDS as far as their inputs
 # changed, each level's sign-off in turn (the partition first, since the top
 # reads its result), then the project's own checks
-.PHONY: signoff-layout
+.PHONY: signoff signoff-layout
+signoff: signoff-layout
 signoff-layout: gds-link_group gds-lsync_top
 	signoff run signoff/link_group.toml
 	signoff run signoff/lsync_top.toml
