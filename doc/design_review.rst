@@ -13,8 +13,8 @@ plan. Each of them held for the plan and was fixed in the specification
 before design work.
 
 The last column names the testbench run, or the flow run and its run record,
-that covers the case. None of these runs has been made yet, and the table
-will name each result when it exists.
+that covers the case. Every testbench run named here passes on the RTL, and
+the run records in ``runs/`` give the layout figures.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +36,7 @@ will name each result when it exists.
        sequence plus the offset, and the expected count is the local count
        plus the offset wrapped into 0 to 3563. The legal range of depth plus
        offset (3 to 31) is specified.
-     - testbench run ``offsets`` (one link 1 BX early and one 1 BX late across
+     - testbench run ``wrap`` (one link 1 BX early and one 1 BX late across
        an orbit wrap, links at both ends of the legal range)
    * - 2
      - The platform's SRAM model ORs a write into the stored word and drives X
@@ -45,8 +45,9 @@ will name each result when it exists.
      - serious
      - The project's own overwrite model of the macro in every simulation.
        The masked read register loads only in the cycle after a read.
-     - testbench run ``sram`` (all ones then all zeros written to one address
-       and read back, defined ``out_data`` on idle cycles)
+     - testbench run ``wrap`` (all ones then all zeros written to one address
+       and read back), and every run's check of zero ``out_data`` on idle
+       cycles
    * - 3
      - With depth plus offset 6 and lock in BX 10, the release for BX 11 read
        the slot of BX 5, never written since reset, and released it unmasked.
@@ -56,7 +57,7 @@ will name each result when it exists.
      - One valid bit per slot, cleared by core reset and loss of lock, cleared
        by a frame's first word and set by its last word if the link stayed
        locked. It joins the mask for that release.
-     - testbench run ``stale`` (every release checked from the first window
+     - testbench run ``lock`` (every release checked from the first window
        after reset and lock, and again after a loss of lock and relock)
    * - 4
      - An ``orb_reset`` loading cycle 0 when the count stood at 8 with release
@@ -68,7 +69,7 @@ will name each result when it exists.
      - Window starts at least 28 cycles apart. Changes of release cycle,
        depth and phase take effect at a BX boundary and drop at most one
        window, with ``out_valid`` low.
-     - testbench run ``window`` (early ``orb_reset`` and a release-cycle change
+     - testbench run ``release`` (early ``orb_reset`` and a release-cycle change
        during a window, no word lost, at most one window dropped)
    * - 5
      - With the configuration held in the ring nodes and copied to the core,
@@ -79,7 +80,7 @@ will name each result when it exists.
      - Every configuration register exists once, in the core domain, cleared
        only by core reset and read back from there. Ring reset clears only
        the ring side's packet and handshake state.
-     - testbench run ``resets`` (core reset alone in mid-traffic followed by
+     - testbench run ``reset_mid`` (core reset alone in mid-traffic followed by
        readback and traffic, ring reset alone with traffic unchanged)
    * - 6
      - During a core reset, or with two writes to one node closer than the
@@ -103,8 +104,8 @@ will name each result when it exists.
      - The write stage moved into the link band under its SRAM, and the
        channel was widened to 12 um (336 um2 of rows for about 78 um2 of
        cells).
-     - run record of the first ``link_group`` placement, with the channel's
-       cell density, and the floorplan check
+     - run R15, record *Both levels placed at full size* (pair channels at
+       67% to 70% of their rows), and the floorplan check
    * - 8
      - The SRAMs block M1 to M4 and M5 is vertical, so only M6 runs east over
        the SRAM row, about 420 usable tracks in 42 um. All 520 read-data and
@@ -114,8 +115,11 @@ will name each result when it exists.
        down the pair channels on M5 and east through the link band on M4 and
        M6, with a per-layer track budget in *Erfurt-LSYNC plan* (section
        "Track budget").
-     - run record of the first ``link_group`` global route (no overflow,
-       congestion map), and the floorplan check of the routing layers
+     - runs R15 and R23, records *Both levels placed at full size* and
+       *Both levels routed to GDS* (206 nets over the SRAM row on M6 of its 656
+       tracks; the routed partition's global route ends 3 gcell edges one
+       track over the adjusted capacity, with free tracks left, and the
+       router finishes with no violation), and the floorplan check
    * - 9
      - With the clock root at the north pin, the southmost partition's
        flip-flops sat about 345 ps down the tree at SS. The difference
@@ -126,9 +130,9 @@ will name each result when it exists.
      - ``core_clk`` and ``ring_clk`` pins at mid-height of the east edge, and
        the output registers as one balanced group. The latency targets are
        those of finding 19.
-     - clock-tree run records of ``link_group`` and ``lsync_top`` (latency,
-       skew and port-register spread), and the flat timing across the
-       hierarchy
+     - runs R23 and R24, records *Top: the clock tree against the
+       partitions' views* and *Both levels routed to GDS* (port registers within
+       5.6 ps of the clock's mean), and the flat timing check
    * - 10
      - The first valid cycle holds the comma and symbol 1, so a 16-bit CRC
        engine preset to 0xFFFFFFFF sums the comma byte, fails every good
@@ -162,23 +166,23 @@ will name each result when it exists.
      - minor
      - An aligned bit set by the first ``orb_reset``. No bunch-count error is
        counted and every link is masked until then.
-     - testbench run ``errors`` (traffic before the first ``orb_reset``, no
-       bunch-count error counted)
+     - testbench run ``reset_mid`` (traffic before the first ``orb_reset``,
+       no bunch-count error counted)
    * - 14
      - Partition pins were all on M6. M6 is horizontal, so north and south
        pins cannot use it, and the east edge carries about 605 pins on 76 um.
      - minor
      - North and south pins on M5, east and west pins on M4 and M6.
-     - the floorplan check of pin sides and layers, and the run record of
-       the first ``link_group`` placement
+     - the floorplan check of pin sides and layers, and run R15, record
+       *Both levels placed at full size*
    * - 15
      - The east strip was sized at 0.12 um2 an instance, but the top is mostly
        flip-flops (about 15,500, 5,650 um2, about 7,050 um2 of cells in all).
      - minor
      - A strip about 28 um wide at 50%, a die of about 258 x 508 um, and the
        middle units spread over the two middle bands.
-     - run record of the first ``lsync_top`` placement, with the strip's
-       density, and the floorplan check
+     - run R16, record *Both levels placed at full size* (strip at 68% to
+       69% beside each partition, channels empty), and the floorplan check
    * - 16
      - A frame that never arrived left the slot's valid bit set from the frame
        32 BX earlier, which was then released as good. The same happened when
@@ -189,7 +193,7 @@ will name each result when it exists.
      - The release of a slot clears its valid bits, for windows that run and
        for dropped windows alike. 72 core cycles without ``lnk_valid`` lose
        lock.
-     - testbench run ``stale`` (a missing frame, a stop of ``lnk_valid``, an
+     - testbench run ``lock`` (a missing frame, a stop of ``lnk_valid``, an
        offset change)
    * - 17
      - After an ``orb_reset`` that moved the phase, frames buffered under the
@@ -198,7 +202,7 @@ will name each result when it exists.
      - serious
      - A phase change clears every slot valid bit in every partition, and a
        frame that arrived before it sets none.
-     - testbench run ``window`` (a phase-moving ``orb_reset`` with frames
+     - testbench run ``release`` (a phase-moving ``orb_reset`` with frames
        buffered)
    * - 18
      - The ring nodes saw a core reset only through a ring-clock
@@ -209,8 +213,8 @@ will name each result when it exists.
        every node refuses. The minimum core reset length of 160 core cycles
        includes that delay.
      - testbench run ``ring`` (a write sent in the first ring cycles after
-       ``core_rst_n`` falls), and testbench run ``reset_length`` (core reset
-       of 160 cycles)
+       ``core_rst_n`` falls), and testbench runs ``reset_min``, ``cut_core``
+       and ``cut_ring`` (resets of the least length)
    * - 19
      - Latency targets of 200 ps at the output registers and 300 ps at the
        partition flip-flops, with the 10% late and 5% early derates, gave
@@ -221,5 +225,8 @@ will name each result when it exists.
        among partition spread, top spread and the derate difference before
        the partition is hardened (*Erfurt-LSYNC plan*, section "Clock skew
        budget").
-     - the first clock-tree run at each level and the flat timing across the
-       hierarchy (not run yet)
+     - runs R23 and R24 and the flat timing check. Open: the tree reaches
+       the flip-flops of both levels at about 395 ps at SS rather than
+       300 ps, because the partition's own tree takes about 230 ps from its
+       pin, and flat hold at FF misses by 8.8 ps on the top's outputs
+       (``signoff/pending``)
