@@ -637,22 +637,33 @@ sizes above are then resized from the measured area. Should a partition of
 eight links exceed what sign-off can handle in one level (about 110,000
 synthesized cells), the parameter may go below the accepted range.
 
+The first full-size synthesis gave the counts below. Eight links place as
+46,275 cells (run R15), and six links would place as about 34,000 (scaled by
+the synthesis ratio of a trial with the parameter at 6, 23,200 cells and
+5,745 flip-flops), so ``LINKS_PER_GROUP`` stays at 8.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 20 15 15 30
 
    * - level
-     - logic cells
-     - flops
-     - area (um2)
+     - cells
+     - flip-flops
+     - cell area (um2)
      - run
    * - ``link_group``
-     -
-     -
-     -
-     - not yet synthesized
+     - 30,938 and 8 SRAMs
+     - 7,593
+     - 4,397 and 5,504 of SRAM
+     - first synthesis, working tree before commit 4203830
    * - ``lsync_top``
-     -
-     -
-     -
-     - not yet synthesized
+     - 50,872 and 6 partitions
+     - 16,299
+     - 7,957
+     - first synthesis, working tree before commit 4203830
+
+The outlines that 62% partition utilization gives, as the floorplan scripts
+derive them from the synthesized cell area, are 231.9 x 78.3 um for
+``link_group`` and 273.8 x 518.4 um for ``lsync_top`` (run R17 and R18, with
+an east strip of 35.3 um). Placement, scan, clock tree and hold repair raise
+the partition to 72.9% once routed (run R23).
