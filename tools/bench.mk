@@ -4,7 +4,7 @@
 BENCH_BUILD ?= build/bench
 BENCH_JOBS ?= 4
 BENCH_PERIOD ?= 0.693
-BENCH_RUNS ?= workload wrap lock release reset_mid ring errors reset_min reset_random cut_ring cut_core
+BENCH_RUNS ?= workload wrap lock release reset_mid ring errors reset_min reset_random cut_ring cut_core reset_exit
 BENCH_POPPY_RUN ?= reset_min
 
 BENCH_RTL = rtl/lsync_pkg.sv $(filter-out rtl/lsync_pkg.sv,$(sort $(wildcard rtl/*.sv)))
