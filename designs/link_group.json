@@ -73,7 +73,8 @@
       "+test=reset_min",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
       "+test=cut_ring",
-      "+test=cut_core"
+      "+test=cut_core",
+      "+test=reset_exit"
     ],
     "instance": "dut.g_group[0].u_group"
   },
