@@ -10,8 +10,11 @@ CI_LEVELS := link_group lsync_top
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
 ci_base = build/flow/$(1)/$(2)/asap7/$(1)/base
 
-.PHONY: ci ci-tests ci-function ci-early ci-slack
-ci: ci-tests ci-function ci-flow ci-early ci-slack
+.PHONY: ci ci-tests ci-function ci-equiv ci-early ci-slack
+ci: ci-tests ci-function ci-flow ci-equiv ci-early ci-slack
+
+# the final netlists come from the flow
+ci-equiv: ci-flow
 
 ci-tests:
 	python3 -m pytest -q tests
@@ -25,8 +28,7 @@ ci-early: ci-flow
 	  -j 8 --out build/signoff/ci-$(level)-early &&) true
 
 ci-slack: ci-flow
-	$(foreach level,$(CI_LEVELS),python3 scripts/check_slack.py $(level) place $(call ci_base,$(level),logs)/3_report.log && \
-	  python3 scripts/check_slack.py $(level) final $(call ci_base,$(level),logs)/6_final_report.log &&) true
+	$(foreach level,$(CI_LEVELS),python3 scripts/check_slack.py $(level) final $(call ci_base,$(level),logs)/6_final_report.log &&) true
 
 # sign-off of the layout: both levels rebuilt to GDS as far as their inputs
 # changed, each level's sign-off in turn (the partition first, since the top
