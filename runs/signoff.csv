@@ -1,0 +1,18 @@
+name,figure,value
+link_group,bench_input_latency_spread_cycles,0
+link_group,bench_link_words_per_bx,8
+link_group,bench_release_latency_cycles,6
+link_group,bench_release_latency_spread_cycles,0
+link_group,cell_area_um2,7287.57
+link_group,core_area_um2,17838.7
+link_group,die_area_um2,18184
+link_group,excepted_endpoints,104
+link_group,exceptions,6
+link_group,hold_slack_ns,0.009059
+link_group,max_delays_ns,0.693
+link_group,period_ns,0.693
+link_group,power_mw,95.5996
+link_group,setup_slack_ns,0.040862
+link_group,synth_cells,32758
+link_group,timed_endpoints,34618
+link_group,wire_length_um,263770
