@@ -61,7 +61,7 @@
       "tests/cases/enc8b10b.hex",
       "tests/cases/frames.hex"
     ],
-    "seconds": 20,
+    "seconds": 17,
     "plusargs": [
       "+test=workload",
       "+test=wrap",
