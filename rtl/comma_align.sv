@@ -17,6 +17,7 @@ module comma_align
   // the window is reset to keep unknown bits out of the lock state.
   logic [2*RAW_BITS-1:1] window;
   logic                  window_valid;
+  logic [1:0]            window_fill;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -34,6 +35,17 @@ module comma_align
     end
   end
 
+  // words in the window since reset; the cleared half left by reset can
+  // complete a comma (K28.5 starts with two zeros), so the search waits
+  // until both halves hold received words
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      window_fill <= '0;
+    end else if (rx_valid) begin
+      window_fill <= {window_fill[0], 1'b1};
+    end
+  end
+
   // comma search at shift positions 1 to 20
   logic [RAW_BITS-1:0] comma_at;
 
@@ -48,7 +60,7 @@ module comma_align
   logic                  search_valid;
 
   always_ff @(posedge clk) begin
-    hit <= comma_at;
+    hit <= comma_at & {RAW_BITS{window_fill[1]}};
     search_data <= window;
   end
 
