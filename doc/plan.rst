@@ -668,7 +668,7 @@ derive them from the synthesized cell area, are 231.9 x 78.3 um for
 an east strip of 35.3 um). Placement, scan, clock tree and hold repair raise
 the partition to 72.9% once routed (run R23).
 
-The RTL freeze candidate is commit 0bb9286, the last change to the RTL, with
+The RTL freeze candidate is commit 98961a4, the last change to the RTL, with
 these outlines: ``link_group`` 231.9 x 78.3 um and ``lsync_top`` 273.8 x
 518.4 um. Later RTL changes need a reason from a report, a review or a
 failing test.

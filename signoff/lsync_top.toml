@@ -132,12 +132,6 @@ from = ["ring_rst_n"]
 modes = ["func"]
 reason = "the ring reset pin, which reaches only its two-stage synchronizer in the reset controller"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "while shifting, the synchronizer flops take their scan inputs and the reset pins reach only the unused data inputs"
-
 # the top's ring node
 [[crossing]]
 scheme = "synchroniser"
