@@ -16,3 +16,20 @@ link_group,setup_slack_ns,0.040862
 link_group,synth_cells,32758
 link_group,timed_endpoints,34618
 link_group,wire_length_um,263770
+lsync_top,bench_input_latency_spread_cycles,0
+lsync_top,bench_link_words_per_bx,8
+lsync_top,bench_release_latency_cycles,6
+lsync_top,bench_release_latency_spread_cycles,0
+lsync_top,cell_area_um2,12968.2
+lsync_top,core_area_um2,18325.5
+lsync_top,die_area_um2,142133
+lsync_top,excepted_endpoints,130
+lsync_top,exceptions,9
+lsync_top,hold_slack_ns,0.008378
+lsync_top,max_delays_ns,0.693
+lsync_top,period_ns,0.693
+lsync_top,power_mw,595.66
+lsync_top,setup_slack_ns,0.00396
+lsync_top,synth_cells,50499
+lsync_top,timed_endpoints,74774
+lsync_top,wire_length_um,520439
