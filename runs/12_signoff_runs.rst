@@ -90,3 +90,14 @@ cleared, and K28.5 begins with two zeros, so a comma at bit offsets 0, 18
 and 19 was completed by reset's zeros. The aligner now searches only once
 both halves of the window hold received words, and all twelve runs and the
 shifted exits of -2, -1 and +1 pass on the changed RTL.
+
+Run S4 is the partition's whole sign-off again, with ``--record``, on the
+layout that ``make ci-flow`` built from the fixed RTL (commit 98961a4)::
+
+  SIGNOFF PASS link_group: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its setup slack at SS is +21.5 ps (against +40.9 ps in S2, from the new
+placement), hold at FF +9.3 ps, static IR drop 0.99% against the 1% share,
+clock pin slew 22.3 ps, lines and branches 100%, and 96.7% and 85% of the
+mutants caught. The top has not been run again on the new partition.
+

@@ -3,19 +3,19 @@ link_group,bench_input_latency_spread_cycles,0
 link_group,bench_link_words_per_bx,8
 link_group,bench_release_latency_cycles,6
 link_group,bench_release_latency_spread_cycles,0
-link_group,cell_area_um2,7287.57
-link_group,core_area_um2,17838.7
-link_group,die_area_um2,18184
+link_group,cell_area_um2,7236.96
+link_group,core_area_um2,17855.4
+link_group,die_area_um2,18199
 link_group,excepted_endpoints,104
 link_group,exceptions,6
-link_group,hold_slack_ns,0.009059
+link_group,hold_slack_ns,0.009263
 link_group,max_delays_ns,0.693
 link_group,period_ns,0.693
-link_group,power_mw,95.5996
-link_group,setup_slack_ns,0.040862
-link_group,synth_cells,32758
-link_group,timed_endpoints,34618
-link_group,wire_length_um,263770
+link_group,power_mw,94.6698
+link_group,setup_slack_ns,0.02154
+link_group,synth_cells,32872
+link_group,timed_endpoints,34682
+link_group,wire_length_um,262576
 lsync_top,bench_input_latency_spread_cycles,0
 lsync_top,bench_link_words_per_bx,8
 lsync_top,bench_release_latency_cycles,6
