@@ -165,10 +165,13 @@ module elastic_buf
     end
   end
 
+  // past rel_read, pop is head_busy; naming it so keeps the two arms from
+  // being taken as exclusive, which the equivalence reference writes with an
+  // x for neither
   always_ff @(posedge clk) begin
     if (rel_read) begin
       sram_address <= rel_addr;
-    end else if (pop) begin
+    end else if (head_busy) begin
       sram_address <= head_address;
     end
   end

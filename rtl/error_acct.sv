@@ -81,15 +81,19 @@ module error_acct
     block_select_next_q <= count_link[5:3];
   end
 
-  // readout, first within blocks of eight links, then across blocks
+  // readout, first within blocks of eight links, then across blocks; each
+  // kind is read by its own constant index, so no read passes the three
+  // kinds and a kind of 3 reads 0
   always_ff @(posedge core_clk) begin
     for (int b = 0; b < BLOCKS; b++) begin
       block_total_q[b] <= '0;
       block_count_q[b] <= '0;
       for (int j = 0; j < BLOCK_LINKS; j++) begin
-        if (b * BLOCK_LINKS + j < LINKS && block_link_q[b] == 3'(j) && block_kind_q[b] < 2'(ERROR_TYPES)) begin
-          block_total_q[b] <= total[b * BLOCK_LINKS + j][block_kind_q[b]];
-          block_count_q[b] <= count[b * BLOCK_LINKS + j][block_kind_q[b]];
+        for (int k = 0; k < ERROR_TYPES; k++) begin
+          if (b * BLOCK_LINKS + j < LINKS && block_link_q[b] == 3'(j) && block_kind_q[b] == 2'(k)) begin
+            block_total_q[b] <= total[b * BLOCK_LINKS + j][k];
+            block_count_q[b] <= count[b * BLOCK_LINKS + j][k];
+          end
         end
       end
     end

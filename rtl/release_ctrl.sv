@@ -64,13 +64,16 @@ module release_ctrl
   assign window_start = start_hit && gap_q == GAP_READY;
   assign window_drop = start_hit && !window_start;
 
+  // the count runs up to GAP_READY, where a start hit is a window start and
+  // clears it; the arms test gap_q and start_hit, since arms on exclusive
+  // conditions are written by the equivalence reference with an x for neither
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       gap_q <= GAP_READY;
-    end else if (window_start) begin
-      gap_q <= '0;
     end else if (gap_q != GAP_READY) begin
       gap_q <= gap_q + GAP_BITS'(1);
+    end else if (start_hit) begin
+      gap_q <= '0;
     end
   end
 

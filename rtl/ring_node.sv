@@ -51,6 +51,7 @@ module ring_node
   logic                 at_data;
   logic                 at_status;
   logic                 perform;
+  logic                 request_take;
 
   // core side
   logic                 request_core;
@@ -173,17 +174,18 @@ module ring_node
     end
   end
 
-  // request
+  // request; a write and a read are taken in one arm, since two arms on
+  // exclusive statuses are written by the equivalence reference with an x
+  // for neither
+  assign request_take = perform && (status_q == RING_STATUS_WRITE_OK || status_q == RING_STATUS_PENDING);
+
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
       request_q <= 1'b0;
       request_write_q <= 1'b0;
-    end else if (perform && status_q == RING_STATUS_WRITE_OK) begin
+    end else if (request_take) begin
       request_q <= 1'b1;
-      request_write_q <= 1'b1;
-    end else if (perform && status_q == RING_STATUS_PENDING) begin
-      request_q <= 1'b1;
-      request_write_q <= 1'b0;
+      request_write_q <= (status_q == RING_STATUS_WRITE_OK);
     end else if (request_q && acknowledge_ring) begin
       request_q <= 1'b0;
     end
