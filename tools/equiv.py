@@ -10,8 +10,14 @@ import subprocess
 import sys
 import time
 
-# kinds of reference findings under which an x of the RTL must count as any value
-X_FINDINGS = {"x", "undriven", "full_case", "parallel_case"}
+# kinds of reference findings that put an x into the reference: an x constant
+# or an out-of-range read (x), an undriven net, a z, or a case that its
+# full_case or parallel_case pragma leaves open. The proof takes no x of the
+# RTL as any value (golden_x is always free), so a reference with one of
+# these cannot be proved as the RTL stands, and the check fails before eqcheck
+X_FINDINGS = {"x", "z", "undriven", "full_case", "parallel_case"}
+# the warning that names the file and line of a read past the end of an array
+PAST_END = "can pass the end"
 
 
 def fail(message):
@@ -59,16 +65,21 @@ def write_reference(args, work):
         fail(f"reference not written (exit {status})")
 
     kinds = set()
+    x_lines = []
     with open(f"{work}/in/ref.findings") as findings:
         for line in findings:
-            if line.strip():
-                kinds.add(line.split()[0])
+            if not line.strip():
+                continue
+            kind = line.split()[0]
+            kinds.add(kind)
+            if kind in X_FINDINGS or (kind == "warning" and PAST_END in line):
+                x_lines.append(line.strip())
     if "stop" in kinds:
         fail("the reference findings hold a stop")
-    return kinds
+    return kinds, x_lines
 
 
-def job_text(args, x_kinds):
+def job_text(args):
     lines = [
         "input_paths:",
         "  - ['in/ref.v', 'in/ref.v.boxes']",
@@ -77,7 +88,7 @@ def job_text(args, x_kinds):
         f"verilog_design2_top: '{args.top}'",
         f"liberty_files: {quoted(args.lib)}",
         "mode: replace",
-        f"golden_x: {'dont_care' if x_kinds else 'free'}",
+        "golden_x: free",
         "coarse_cells: true",
         f"clock: {quoted(args.clock)}",
     ]
@@ -140,8 +151,25 @@ def main():
     shutil.rmtree(work, ignore_errors=True)
     os.makedirs(f"{work}/in")
 
-    # reference and netlist
-    kinds = write_reference(args, work)
+    # reference; an x in it fails the check, which then is not run
+    kinds, x_lines = write_reference(args, work)
+    x_kinds = sorted(kinds & X_FINDINGS)
+    if any(PAST_END in line for line in x_lines):
+        x_kinds.append("a read past an array's end")
+    if x_lines:
+        for line in x_lines:
+            print(f"equiv {args.top}: finding: {line}", file=sys.stderr)
+        with open(f"{work}/summary.txt", "w") as stream:
+            stream.write(
+                f"equiv {args.top}: FAIL (not run): the reference findings name {', '.join(x_kinds)}; "
+                f"see {args.work}/in/ref.findings\n"
+            )
+        fail(
+            f"{args.top} not proved: the reference findings name {', '.join(x_kinds)}, an x of the RTL "
+            f"that the proof would have to take as any value; remove it from the RTL"
+        )
+
+    # netlist
     with open(args.netlist) as source:
         netlist = source.read()
     with open(f"{work}/in/net.v", "w") as target:
@@ -149,11 +177,8 @@ def main():
     shutil.copytree(args.stages, f"{work}/in/stages")
 
     # job
-    x_kinds = sorted(kinds & X_FINDINGS)
-    if x_kinds:
-        print(f"equiv {args.top}: the reference findings name {', '.join(x_kinds)}, so golden_x is dont_care")
     with open(f"{work}/job.yaml", "w") as job:
-        job.write(job_text(args, x_kinds))
+        job.write(job_text(args))
 
     # proof; the timeout only catches a checker that overruns its own budget
     with open(f"{work}/eqcheck.out", "w") as output:
