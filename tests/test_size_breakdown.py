@@ -1,0 +1,91 @@
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[1]
+SCRIPT = ROOT / "scripts" / "size_breakdown.py"
+CASES = ROOT / "tests" / "cases" / "size_breakdown"
+
+
+def run(name, *args, level="case"):
+    return subprocess.run([sys.executable, str(SCRIPT), "--level", level, "--def", str(CASES / name),
+                           "--lef", str(CASES / "cells.lef"), *args], capture_output=True, text=True)
+
+
+def row(output, unit):
+    for line in output.splitlines():
+        if line.startswith(unit + " "):
+            return [int(value.replace(",", "")) for value in line[len(unit):].split()]
+    raise AssertionError(f"no row {unit} in\n{output}")
+
+
+def test_units_and_classes():
+    result = run("good.def")
+    assert result.returncode == 0, result.stdout
+    # flip-flops, logic, clock, hold, repair, port, scan enable, total
+    assert row(result.stdout, "u_b") == [1, 2, 1, 0, 1, 1, 0, 6]
+    assert row(result.stdout, "g_lane[*].u_lane.u_x") == [2, 1, 0, 0, 0, 0, 0, 3]
+    assert row(result.stdout, "g_lane[*].u_lane.u_x, to the pins") == [0, 1, 0, 1, 0, 0, 0, 2]
+    assert row(result.stdout, "shared by several units") == [0, 1, 0, 0, 0, 0, 0, 1]
+    assert row(result.stdout, "connected to no register") == [0, 1, 0, 0, 0, 0, 0, 1]
+    assert row(result.stdout, "clock trees") == [0, 0, 2, 0, 0, 0, 0, 2]
+    assert row(result.stdout, "scan enable tree") == [0, 0, 0, 0, 0, 0, 1, 1]
+    assert row(result.stdout, "case, all") == [4, 6, 3, 1, 1, 1, 1, 17]
+    assert "left out: DECAP 1, FILLER 1; blocks: ram x1" in result.stdout
+
+
+def test_blocks_count_once_a_copy():
+    result = run("top.def", "--block", f"grp={CASES / 'good.def'}", level="top")
+    assert result.returncode == 0, result.stdout
+    assert row(result.stdout, "g_group[*]") == [0, 1, 0, 0, 0, 0, 0, 1]
+    assert row(result.stdout, "top itself") == [1, 0, 0, 0, 0, 0, 0, 1]
+    assert "top with its blocks: 37 cells" in result.stdout
+
+
+def test_block_missing_from_level_fails():
+    result = run("good.def", "--block", f"grp={CASES / 'good.def'}")
+    assert result.returncode == 1
+    assert "no instance of grp" in result.stdout
+
+
+def test_component_count_mismatch_fails():
+    result = run("short.def")
+    assert result.returncode == 1
+    assert "20 components read, 21 declared" in result.stdout
+
+
+def test_master_without_lef_fails():
+    result = run("unknown_master.def")
+    assert result.returncode == 1
+    assert "no LEF for BUFx9_ASAP7_75t_R" in result.stdout
+
+
+def test_net_to_unknown_instance_fails():
+    result = run("unknown_instance.def")
+    assert result.returncode == 1
+    assert "unknown instance _17_" in result.stdout
+
+
+def test_net_with_two_drivers_fails():
+    result = run("two_drivers.def")
+    assert result.returncode == 1
+    assert "net n14 has 2 drivers" in result.stdout
+
+
+def test_missing_nets_fails():
+    result = run("no_nets.def")
+    assert result.returncode == 1
+    assert "no NETS section" in result.stdout
+
+
+def test_pin_without_direction_fails():
+    result = subprocess.run([sys.executable, str(SCRIPT), "--level", "case", "--def", str(CASES / "good.def"),
+                             "--lef", str(CASES / "no_direction.lef")], capture_output=True, text=True)
+    assert result.returncode == 1
+    assert "pin A of BUFx2_ASAP7_75t_R has no direction" in result.stdout
+
+
+def test_missing_file_fails():
+    result = run("absent.def")
+    assert result.returncode == 1
+    assert "FAIL" in result.stdout
