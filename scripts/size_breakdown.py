@@ -112,20 +112,24 @@ def read_def(path):
     return components, ports, nets
 
 
-def unit_of(name):
-    segments = name.replace("\\", "").split(".")[:-1]
+def unit_of(name, split=()):
+    segments = name.replace("\\", "").split(".")
+    register = re.sub(r"(\[\d+\])*(\$\w*)?$", "", segments.pop())
     if not segments:
         return None
     # a generate loop stands for all its copies, with the two instances below it
     if GENERATE.match(segments[0]):
         loop = re.sub(r"\[\d+\]$", "[*]", segments[0])
-        return ".".join([loop] + [re.sub(r"\[\d+\]$", "[*]", s) for s in segments[1:3]])
-    return segments[0]
+        unit = ".".join([loop] + [re.sub(r"\[\d+\]$", "[*]", s) for s in segments[1:3]])
+    else:
+        unit = segments[0]
+    return f"{unit}: {register}" if unit in split else unit
 
 
 class Level:
-    def __init__(self, path, macros, name="level"):
+    def __init__(self, path, macros, name="level", split=()):
         self.name = name
+        self.split = split
         self.components, self.ports, nets = read_def(path)
         self.macros = macros
         for name, master in self.components.items():
@@ -210,7 +214,7 @@ class Level:
             unit[name] = SCAN_TREE
         for name in self.components:
             if self.is_unit_cell(name) and name not in unit:
-                unit[name] = unit_of(name) or f"{self.name} itself"
+                unit[name] = unit_of(name, self.split) or f"{self.name} itself"
 
         # each other cell goes with the nearest unit that it feeds
         labels = {}
@@ -344,11 +348,16 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--block", action="append", default=[], metavar="MASTER=DEF",
                         help="a hardened block's DEF, counted once for each instance")
+    parser.add_argument("--split", action="append", default=[], metavar="UNIT",
+                        help="a unit whose rows are given for each register name")
     args = parser.parse_args()
 
     try:
         macros = read_lef(args.lef)
-        table, physical, blocks = Level(args.def_file, macros, args.level).breakdown()
+        table, physical, blocks = Level(args.def_file, macros, args.level, args.split).breakdown()
+        for unit in args.split:
+            if not any(key.startswith(unit + ": ") for key in table):
+                raise BreakdownError(f"{args.level} has no unit {unit}")
         cells = print_table(args.level, table)
         listed = ", ".join(f"{name} {count:,}" for name, count in sorted(physical.items()))
         print(f"size_breakdown: {args.level}: {cells:,} cells; left out: {listed or 'none'}; "

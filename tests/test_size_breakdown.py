@@ -42,6 +42,20 @@ def test_blocks_count_once_a_copy():
     assert "top with its blocks: 37 cells" in result.stdout
 
 
+def test_split_unit_by_register():
+    result = run("good.def", "--split", "u_b")
+    assert result.returncode == 0, result.stdout
+    assert row(result.stdout, "u_b: q") == [1, 1, 0, 0, 1, 1, 0, 4]
+    assert row(result.stdout, "u_b: u_icg") == [0, 1, 1, 0, 0, 0, 0, 2]
+    assert row(result.stdout, "case, all") == [4, 6, 3, 1, 1, 1, 1, 17]
+
+
+def test_split_of_unknown_unit_fails():
+    result = run("good.def", "--split", "u_z")
+    assert result.returncode == 1
+    assert "no unit u_z" in result.stdout
+
+
 def test_block_missing_from_level_fails():
     result = run("good.def", "--block", f"grp={CASES / 'good.def'}")
     assert result.returncode == 1
