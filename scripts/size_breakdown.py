@@ -321,11 +321,8 @@ def print_rule_table(header, rows):
     print(rule)
     print(line(header))
     print(rule)
-    for row in rows[:-1]:
+    for row in rows:
         print(line(row))
-    if len(rows) > 1:
-        print(rule)
-    print(line(rows[-1]))
     print(rule)
 
 
