@@ -617,8 +617,10 @@ after placement.
 Library and derates
 -------------------
 
-LVT is the main flavour and is used for every flip-flop and clock buffer.
-SLVT is used only where a path needs it and stays at or below 32% of cells.
+RVT is the main flavour of the logic and the flip-flops. Clock buffers and
+clock gates are LVT, timing repair uses LVT and SLVT cells where its paths
+need them, and SLVT stays at or below 32% of cells (see `Threshold
+flavours`_).
 
 The block is built to a long-life grade, because it serves a fifteen-year
 run without replacement. On top of the 5% OCV, setup at SS takes an extra 5%
@@ -627,6 +629,80 @@ a typical view, takes its 10% typical-view derate and the aging derate on top.
 The maximum transition is 60 ps on data nets and 40 ps on clock nets. Setup
 uncertainty is 21 ps and hold uncertainty 8 ps. All of these are set in the
 constraints by corner from the installed kit.
+
+Threshold flavours
+~~~~~~~~~~~~~~~~~~
+
+Synthesis reads the LVT, RVT and SLVT libraries at SS. It maps the logic
+mostly to RVT and every flip-flop to an LVT ``DFFHQN``, because the other
+flip-flop flavours and the scan flip-flops are kept from it. After the
+floorplan each flip-flop is swapped for its scan twin, the LVT ``SDFH`` of
+the same drive, and timing repair then sizes cells and changes their flavour
+by slack. The synthesized netlists of commit 98961a4 are 71.0% RVT
+(partition) and 59.0% RVT (top) by ``scripts/vt_mix.py``, with every
+flip-flop at LVT. After repair
+most flip-flops are RVT. Clock buffers, clock gates, port buffers and taps
+stay LVT, as the flow chooses them, and hold buffers are RVT.
+
+The shares below are the output of ``scripts/vt_leakage.py`` on the layouts
+of R23 (partition) and R24 (top), the same exports as in `Placed size`_,
+with the cells of each class and their flavours in percent. Taps, fill and
+decap are left out of the level's share.
+
+================= ========= ===== ===== ===== ========= ===== ===== =====
+class             partition LVT % RVT % SLVT% top       LVT % RVT % SLVT%
+================= ========= ===== ===== ===== ========= ===== ===== =====
+flip-flops            8,072  14.3  85.1   0.5    16,419  26.2  69.7   4.1
+logic                23,785   9.1  86.6   4.3    36,077  14.9  72.3  12.8
+clock                   355 100.0   0.0   0.0       788 100.0   0.0   0.0
+hold                  2,249   0.0 100.0   0.0     7,905   0.0 100.0   0.0
+repair               13,084  11.9  81.6   6.5    15,836   9.9  74.3  15.8
+port                    207 100.0   0.0   0.0         4 100.0   0.0   0.0
+scan enable           1,540  40.2  56.1   3.7     2,241  52.0  48.0   0.0
+level                49,292  12.3  83.7   4.0    79,270  16.7  73.5   9.8
+================= ========= ===== ===== ===== ========= ===== ===== =====
+
+The whole block, six partitions and the top, is 13.2% LVT, 81.6% RVT and
+5.2% SLVT of 375,022 cells, against the limit of 32% SLVT. The present build
+of commit 98961a4 gives 5.5%, and run C2 gave 5.6% on earlier layouts.
+
+The same script sums the leakage of the standard cells at SS (0.63 V,
+100 C) and TT (0.7 V, 25 C) from the kit's Liberty, for the build and for
+the same netlist with every cell moved to one flavour. The kit gives no
+``cell_leakage_power``, so each cell's ``leakage_power`` group without a
+state is taken, or the mean of its states where it has none. Taps, fill and
+decap have no Liberty and are not counted, nor are the SRAMs. The top alone
+gives 200.5 uW at TT, against 193 uW in the power check of S3, which weighs
+the states by the simulated activity.
+
+=================================== ======= ======= =======
+leakage of all levels, uW            build  all LVT all RVT
+=================================== ======= ======= =======
+SS, flip-flops                        875.4 2,942.9   430.9
+SS, every standard cell             4,157.8 7,472.2 1,095.0
+TT, flip-flops                         89.7   303.5    31.4
+TT, every standard cell               535.8   770.1    79.4
+=================================== ======= ======= =======
+
+SLVT cells are 5.2% of the cells but carry 52.6% of the build's leakage at
+SS and 67.1% at TT, and LVT cells, 13.2% of the cells, carry 26.1% at SS.
+With the flip-flops at LVT and every other cell as built, as the plan first
+had it, the leakage at SS would be 6,225 uW, 50% above the build, and the
+whole netlist at LVT would leak 7,472 uW.
+
+The flavour buys clock-to-output time. An ``SDFHx1`` at SS, with a 10 ps
+clock transition and 1.44 fF of load, takes about 60 ps from clock to QN at
+LVT and 81 ps at RVT in the kit's Liberty, so an RVT flip-flop costs about
+20 ps on each path that it launches. The build closes with RVT flip-flops
+where the slack allows it: the latest flow ends with +19.6 ps of setup slack
+at SS in the partition and +7.0 ps at the top (the present build of commit
+98961a4), and sign-off measured +21.5 ps (S4) and +4.0 ps (S3, on R24). LVT
+flip-flops throughout would add 2,068 uW at SS for clock-to-output time that
+the met paths do not need, so RVT stays the main flavour. The leakage is
+small beside the block's 595.7 mW at TT (S3), of which the 48 SRAMs take
+about 340 mW (S4), and it matters most at the hot slow corner. Neither the all-LVT nor the all-RVT netlist
+has been timed, so how much of the margin rests on the LVT and SLVT cells
+that repair chose is not known.
 
 Sizing
 ------
