@@ -1,0 +1,294 @@
+Erfurt-LSYNC integration
+========================
+
+Erfurt-LSYNC is placed on the chip as one hard block, ``lsync_top``, which
+holds the six ``link_group`` partitions and the shared logic. The 48 links
+from the SerDes enter at the west edge, the aligned frames leave for the
+clustering engine at the east edge, and the clocks enter at mid-height of the
+east edge. The timing system, the resets, the register ring and the scan
+ports are on the north edge. This document gives what the chip needs to
+place, connect, clock, reset, supply and test the block. Ports and registers
+are specified in *Erfurt-LSYNC interface*, and the sizes and budgets are
+derived in *Erfurt-LSYNC plan*.
+
+The figures are those of the last recorded layout of the top, run R24 with
+the partition of R23, and of the whole sign-off runs S3 (top, on R24) and S4
+(partition, on the present build of commit 98961a4). Both levels are being
+built again, so every figure below names its run and will be read again from
+the new layout.
+
+Outline
+-------
+
+================================ ==================================================
+item                             value
+================================ ==================================================
+die, origin at the lower left    274.176 x 518.4 um, (0, 0) to (274.176, 518.4) (R24)
+orientation                      N, as built
+placement grid                   0.192 um, the least common multiple of the M4 to
+                                 M7 pitches, on which the die and every pin lie
+signal layers used               M1 to M7
+supply layers                    M8 and M9 over the whole die
+partitions                       six, 4 um from the west edge, stacked from north
+                                 to south with channels of about 8 um
+standard cells of the top        in the east strip only, 35.4 um wide
+================================ ==================================================
+
+The block's tracks start at its own origin with the kit's offsets, so its
+origin must lie on a multiple of 0.192 um of the chip's grid to keep its pins
+on the chip's tracks. The present build of commit 98961a4, not yet recorded
+as a run, is 274.368 um wide with the same height and pin counts, and its
+east edge and north pins lie 0.192 um further east.
+
+Pins
+----
+
+The pins lie on the die edge. Each west pin stands straight across from the
+partition pin that it feeds, and the outputs of each partition's eight links
+lie on the east edge beside that partition, each link's ``out_flag`` bit
+followed by its 64 ``out_data`` bits. Neighbouring pins alternate between
+the two layers of their edge. Counts and places are those of the routed
+layout of R24.
+
+======= =================================================== ====== ============== ===================
+edge    ports                                               pins   layers         span (um)
+======= =================================================== ====== ============== ===================
+west    ``lnk_data``, ``lnk_valid`` (in)                    1,008  504 M4, 504 M6 y 4.688 to 469.692
+east    ``out_data``, ``out_flag``, ``out_bunch``,          3,133  1,567 M4,      y 4.112 to 514.284
+        ``out_valid`` (out)                                        1,566 M6
+east    ``core_clk`` (in)                                   1      M6             y 259.408
+east    ``ring_clk`` (in)                                   1      M6             y 259.024
+north   ``orb_reset``, ``core_rst_n``, ``ring_rst_n``,      19     M5             x 238.668 to 266.460
+        ``ring_in_data``, ``ring_in_frame``, ``scan_en``,
+        ``scan_in`` (in)
+north   ``ring_out_data``, ``ring_out_frame``,              15     M5             x 251.052 to 272.652
+        ``scan_out`` (out)
+south   none                                                0
+======= =================================================== ====== ============== ===================
+
+``out_bunch`` and ``out_valid`` lie around the two clock pins, between
+y 255.900 and 262.476 um. From west to east the north pins are
+``orb_reset``, ``core_rst_n``, ``ring_rst_n``, ``ring_in_data``,
+``ring_in_frame``, ``ring_out_data``, ``ring_out_frame``, ``scan_en``,
+``scan_in`` and ``scan_out``, about 1.06 um apart. A pin is
+0.084 x 0.024 um on M4, 0.024 x 0.084 um on M5 and 0.070 x 0.032 um on M6.
+The pins were counted on the DEF of R24 as sign-off run S3 exported it.
+
+Port timing
+-----------
+
+Port budgets count from the mean clock arrival at the block's own port
+registers, at every corner, and not from the clock pin. The mean arrival of
+``core_clk`` lies about 398 ps after the edge at the pin at SS, 298 ps at TT
+and 241 ps at FF (S3), so the chip's registers that exchange data with the
+block are clocked close to that arrival. A budget is the time that the chip
+may take outside the block. Every input is timed with a
+``BUFx4_ASAP7_75t_L`` driver and every output with a 5 fF load.
+
+=============================== ===== =========== ==================== =================
+ports                           edge  clock       setup, outside       hold, outside
+=============================== ===== =========== ==================== =================
+``lnk_data``, ``lnk_valid``     west  core_clk    input 245 ps         input 0 ps
+``out_*``                       east  core_clk    output 310 ps        output 0 ps
+``orb_reset``                   north core_clk    input 280 ps         input 0 ps
+``ring_in_*``                   north ring_clk    input 5 ns           input 0 ns
+``ring_out_*``                  north ring_clk    output 5 ns          output 0 ns
+``scan_in``, ``scan_out``       north chain's     half its clock's     0
+                                      clock       period
+``scan_en``                     north core_clk    half the period      0
+``core_rst_n``, ``ring_rst_n``  north none        asynchronous         none
+=============================== ===== =========== ==================== =================
+
+An input with a setup budget of 245 ps must be stable at its pin 245 ps
+after the mean arrival of the edge that launched it, and an input with a
+hold budget of 0 ps must not change at its pin before the mean arrival of
+that edge. An output with a budget of 310 ps leaves the chip 310 ps of the
+period for its wire and the capturing register's setup, and it may change
+at its pin as early as the mean arrival of the edge that launches it. The
+link inputs run inside the block to the partitions' input registers without
+a register or buffer of the top (see `Known limits`_). A reset pin reaches
+only its synchronizer, within one core cycle.
+
+Clocks
+------
+
+``core_clk`` (693 ps) and ``ring_clk`` (10 ns) are asynchronous to each other,
+and the block assumes no phase between them. Both enter at mid-height of the
+east edge, and each reaches every register of the block, the partitions'
+included, through one balanced tree.
+
+====================================== ========== ========== ========== ======
+figure                                 SS         TT         FF         run
+====================================== ========== ========== ========== ======
+``core_clk``, pin to mean arrival      398.1 ps   297.9 ps   240.6 ps   S3
+``ring_clk``, pin to mean arrival      279.6 ps   211.3 ps   171.9 ps   S3
+skew among the top's registers         18.6 ps                          S3
+port registers from the clock's mean   within 5.6 ps                    R24
+skew through the hierarchy             97.8 ps               62.0 ps    R23,
+                                                                        R24
+worst clock pin transition             35.4 ps                          R24
+====================================== ========== ========== ========== ======
+
+The skew of ``core_clk`` through the hierarchy is limited to 120 ps, and it
+was measured by flat timing of the layouts of R23 and R24. The chip's skew to
+the block's clock pin is not part of that budget. It enters the port budgets
+instead, because they count from the block's own mean arrival. Each clock is
+timed with 21 ps of setup and 8 ps of hold uncertainty, and no other
+allowance is made for jitter at the pin. Every pin of a clock tree keeps a
+transition of at most 40 ps. In the ``shift`` mode both clocks run at 10 ns.
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are asynchronous and active low, may be
+asserted at any time, alone or together, and are synchronized inside the
+block. The logic behind the synchronizers resets synchronously, so each
+clock must run for the whole time that its reset is low.
+
+============== =================== ==================================================
+reset          low for at least    sequence
+============== =================== ==================================================
+``core_rst_n`` 160 core cycles     the ring nodes refuse transfers within two ring
+                                   cycles; 96 core cycles after the first low
+                                   sample the core domain of every level enters
+                                   reset on one cycle; it leaves reset on the
+                                   fourth core edge after the first high sample
+``ring_rst_n`` 8 ring cycles       clears the ring's packet and handshake state; the
+                                   ring side leaves reset on the fourth ring edge
+                                   after the first high sample, and bytes sampled
+                                   on ``ring_in_*`` before that edge are lost
+============== =================== ==================================================
+
+After power-up both resets must be held low for their minimum lengths with
+the clocks running. Run C2 released them from an unknown start in four-state
+simulation of the RTL and the synthesized netlists and found every control
+output defined. After core reset the time base runs but is not aligned, and
+every link is masked until the first ``orb_reset``. The ring nodes accept
+transfers again some ring cycles after the core domain leaves reset, and
+``out_valid`` stays low while it is in reset.
+
+Power
+-----
+
+The block has one supply, VDD, and its ground, VSS, at 0.7 V nominal. Each
+rail's pin is seven straps on M9 over the whole height of the die, 1.6 um
+wide and 40 um apart, VSS at x = 8.54 um and every 40 um after it, and VDD
+20 um east of each VSS strap. The chip's bump array feeds them
+at the points that the sign-off configuration of the top lists as its power
+sources.
+
+===== ====== ===== ============================ ============================
+rail  points layer x (um)                       y (um)
+===== ====== ===== ============================ ============================
+VDD   91     M9    28.54 to 268.54, every 40    12.864 to 492.864, every 40
+VSS   84     M9    8.54 to 248.54, every 40     32.864 to 472.864, every 40
+===== ====== ===== ============================ ============================
+
+================================================ ===================== ======
+figure                                           value                 run
+================================================ ===================== ======
+power of the block, workload at TT               595.7 mW              S3
+current of each rail at 0.7 V                    851 mA                S3
+mean current a feed point, VDD and VSS           9.4 mA and 10.1 mA    S3
+largest current in one grid segment, VDD, VSS    22.4 mA, 28.3 mA      S3
+power of one partition, of which its SRAMs       94.7 mW, 56.6 mW      S4
+static drop of a partition, from its own pins    0.99%                 S4
+static drop of the top, VDD and VSS              19.9% and 19.2%       S3
+================================================ ===================== ======
+
+The static drop of each rail is limited to 3% in all, measured from ideal
+sources at the feed points: 1% inside a partition and 2% in the top's grid.
+The whole 3% is spent inside the block and none of it is left to the chip,
+so the bumps must hold the feed points at the nominal supply, and any drop in
+the package and the bumps comes on top. The top's drop is far over its share
+(see `Known limits`_). The power of the SRAMs is only what the kit's model
+and the sign-off configuration state, so the currents and drops are
+estimates.
+
+Scan
+----
+
+The block has six scan chains, stitched by location after placement. No
+chain mixes clocks or ends on a synchronizer's first stage.
+
+===== ========== =================================================== ========
+chain clock      content                                             length
+===== ========== =================================================== ========
+0     core_clk   the first core chain of every partition, in order   15,978
+1     core_clk   the second, likewise                                15,978
+2     core_clk   the third, likewise                                 15,984
+3     ring_clk   the ring chain of every partition, then 89 top      581
+                 registers
+4     core_clk   core registers of the top                           8,166
+5     core_clk   core registers of the top                           8,164
+===== ========== =================================================== ========
+
+The lengths are those that run C2 traced on the layouts of commit 50e30bf.
+They add up to the flip-flop counts of R23 and R24, but the partition of the
+present build holds 16 flip-flops more, so the chains will change. In the
+``shift`` mode ``scan_en`` is 1 and both clocks run at 10 ns. In the ``func``
+mode ``scan_en`` must be held at 0. The scan flip-flops have inverting
+outputs, so a chain's output polarity follows its stitching. C2 shifted every
+chain, in the polarity of each, with ones, zeros and a 64-bit pattern, and
+every chain passed.
+
+Views and corners
+-----------------
+
+The block is signed off at three corners of the kit, with one set of RC
+rules for all of them.
+
+====== ============= ============================================
+corner conditions    used for
+====== ============= ============================================
+SS     0.63 V, 100 C setup, with 10% late derate (5% OCV, 5%
+                     aging), and hold
+TT     0.7 V, 25 C   power, static drop, clock transition
+FF     0.77 V, 0 C   hold, with 10% early derate
+====== ============= ============================================
+
+The SRAMs have a typical view only and take a 10% derate for it with the
+aging derate on top, so every path through them is an estimate. The views
+that the chip reads, their files and the runs that wrote them are listed in
+*Erfurt-LSYNC hand-off views*.
+
+Known limits
+------------
+
+The block is not signed off. These items are open, each with its figure:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 30 14
+
+   * - item
+     - figure
+     - run
+   * - static drop of the top against its 2% share
+     - 19.9% VDD, 19.2% VSS
+     - S3
+   * - link inputs with no buffer of the top, which has no rows west of the
+       partitions for one
+     - 1,008 ports
+     - S3
+   * - flat hold at FF on the ``out_data`` outputs, which pass at the top
+       alone
+     - -8.8 ps flat, +10.1 ps at the top alone
+     - R23, R24
+   * - clock latency against the plan's target of about 300 ps
+     - about 395 ps at SS
+     - R23, R24
+   * - the top not signed off on the partition's fixed RTL
+     - ``levels`` check open
+     - S3
+   * - the reset crossing entry that failed, corrected after the top's run
+     - not run again
+     - S3
+
+The SRAM of the kit has no layout, so its cell is empty in the GDS of both
+levels, and the kit has no LVS deck and no antenna rules. The scan check
+shifts only, so capture and the scan paths' hold are left to timing, and the
+chains' polarities are not tabulated here. The hold budget of 0 ps at the
+ports costs 6,360 hold buffers, which the plan lists for recovery once chip
+integration confirms a larger budget (*Erfurt-LSYNC plan*, section "Placed
+size").
