@@ -640,9 +640,9 @@ floorplan each flip-flop is swapped for its scan twin, the LVT ``SDFH`` of
 the same drive, and timing repair then sizes cells and changes their flavour
 by slack. The synthesized netlists of commit 98961a4 are 71.0% RVT
 (partition) and 59.0% RVT (top) by ``scripts/vt_mix.py``, with every
-flip-flop at LVT. After repair
-most flip-flops are RVT. Clock buffers, clock gates, port buffers and taps
-stay LVT, as the flow chooses them, and hold buffers are RVT.
+flip-flop at LVT. After repair most flip-flops are RVT. Clock buffers, clock
+gates, port buffers and taps stay LVT, as the flow chooses them, and hold
+buffers are RVT.
 
 The shares below are the output of ``scripts/vt_leakage.py`` on the layouts
 of R23 (partition) and R24 (top), the same exports as in `Placed size`_,
@@ -663,8 +663,9 @@ level                49,292  12.3  83.7   4.0    79,270  16.7  73.5   9.8
 ================= ========= ===== ===== ===== ========= ===== ===== =====
 
 The whole block, six partitions and the top, is 13.2% LVT, 81.6% RVT and
-5.2% SLVT of 375,022 cells, against the limit of 32% SLVT. The present build
-of commit 98961a4 gives 5.5%, and run C2 gave 5.6% on earlier layouts.
+5.2% SLVT of 375,022 cells, against the limit of 32% SLVT. The same script
+gives 5.5% on the present build of commit 98961a4, and run C2 gave 5.6% on
+earlier layouts.
 
 The same script sums the leakage of the standard cells at SS (0.63 V,
 100 C) and TT (0.7 V, 25 C) from the kit's Liberty, for the build and for
@@ -700,9 +701,9 @@ at SS in the partition and +7.0 ps at the top (the present build of commit
 flip-flops throughout would add 2,068 uW at SS for clock-to-output time that
 the met paths do not need, so RVT stays the main flavour. The leakage is
 small beside the block's 595.7 mW at TT (S3), of which the 48 SRAMs take
-about 340 mW (S4), and it matters most at the hot slow corner. Neither the all-LVT nor the all-RVT netlist
-has been timed, so how much of the margin rests on the LVT and SLVT cells
-that repair chose is not known.
+about 340 mW (S4), and it matters most at the hot slow corner. Neither the
+all-LVT nor the all-RVT netlist has been timed, so how much of the margin
+rests on the LVT and SLVT cells that repair chose is not known.
 
 Sizing
 ------
@@ -822,11 +823,12 @@ lsync_top, all                16,419 36,077   788 7,905 15,836    4       2,241 
 Flip-flops, logic and clock cells, the cells that carry the function, are
 32,212 of a partition's cells (65%) and 53,284 of the top's (67%). Hold,
 repair and port buffers are 15,540 (32%) and 23,745 (30%), and the scan
-enable trees 1,540 and 2,241. The requirements' figure for the partition was
-short by about the repair buffers. The top's was short by the error
-accounting, which holds 52,368 of its 79,270 cells. Its register groups are
-given below, summed from the same script with ``--split u_error_acct`` on
-R24. Cells that lie equally near to two groups are counted apart.
+enable trees 1,540 and 2,241. The partition exceeds the requirements'
+estimate by 7,292 cells, about half of its repair buffers. The top exceeds
+it by 46,270 cells, most of them in the error accounting, which holds 52,368
+of the top's 79,270 cells. Its register groups are given below, summed from
+the same script with ``--split u_error_acct`` on R24. Cells that lie equally
+near to two groups are counted apart.
 
 =================================== ========== ====== ===== ===== ====== ======
 error accounting, R24               flip-flops  logic clock  hold repair  total
