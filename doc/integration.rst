@@ -31,7 +31,7 @@ signal layers used               M1 to M7
 supply layers                    M8 and M9 over the whole die
 partitions                       six, 4 um from the west edge, stacked from north
                                  to south with channels of about 8 um
-standard cells of the top        in the east strip only, 35.4 um wide
+standard cells of the top        in the east strip only, 35.4 um wide (S3)
 ================================ ==================================================
 
 The block's tracks start at its own origin with the kit's offsets, so its
@@ -170,10 +170,10 @@ transfers again some ring cycles after the core domain leaves reset, and
 Power
 -----
 
-The block has one supply, VDD, and its ground, VSS, at 0.7 V nominal. Each
-rail's pin is seven straps on M9 over the whole height of the die, 1.6 um
-wide and 40 um apart, VSS at x = 8.54 um and every 40 um after it, and VDD
-20 um east of each VSS strap. The chip's bump array feeds them
+The block has one supply, VDD, and its ground, VSS, at 0.7 V nominal. In
+the layout of R24 each rail's pin is seven straps on M9 over the whole
+height of the die, 1.6 um wide and 40 um apart, VSS at x = 8.54 um and every
+40 um after it, and VDD 20 um east of each VSS strap. The chip's bump array feeds them
 at the points that the sign-off configuration of the top lists as its power
 sources.
 
