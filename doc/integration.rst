@@ -250,7 +250,7 @@ FF     0.77 V, 0 C   hold, with 10% early derate
 The SRAMs have a typical view only and take a 10% derate for it with the
 aging derate on top, so every path through them is an estimate. The views
 that the chip reads, their files and the runs that wrote them are listed in
-*Erfurt-LSYNC hand-off views*.
+*Hand-off views*.
 
 Known limits
 ------------
