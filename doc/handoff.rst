@@ -1,0 +1,140 @@
+Hand-off views
+==============
+
+Both levels of Erfurt-LSYNC, the partition ``link_group`` and the top
+``lsync_top``, are handed to chip integration as a set of views built from
+each level's final routed database. ``make handoff`` builds them into
+``build/handoff/<level>/``, lists every view in a manifest and copies the
+small views that integration reads into the committed folder ``views/``.
+
+Views
+-----
+
+Every file name starts with the level's name. The corners are SS, TT and FF
+of the ASAP7 NLDM libraries (LVT, RVT and SLVT), tagged ``ss``, ``tt`` and
+``ff``. The SRAM has a typical view only, which is read at every corner.
+
+========================= ==================== ============== =========
+view                      file                 corner or mode committed
+========================= ==================== ============== =========
+layout                    ``.gds``                            no
+layout as DEF             ``.def``                            no
+database of the router    ``.odb``                            no
+abstract                  ``.lef``                            yes
+timing model              ``_<corner>.lib``    SS, TT, FF     yes
+parasitics                ``_<corner>.spef``   SS, TT, FF     no
+netlist                   ``.v``                              no
+netlist with supplies     ``_pg.v``                           no
+constraints               ``_<mode>.sdc``      func, shift    yes
+========================= ==================== ============== =========
+
+The GDS, the DEF and the database are copies of the flow's final results.
+The GDS of the top holds the partition's layout, and the SRAM cells in both
+are empty. Only the router reads its database, so other tools take the DEF.
+
+The netlist leaves out the cells that have no logic (taps, decaps and fill),
+as the flow's final netlist does. The netlist with supplies keeps them and
+connects ``VDD`` and ``VSS``, for LVS.
+
+ASAP7 has one set of extraction rules. Each corner's SPEF is extracted in a
+session of its own with that corner's libraries loaded, so the three files
+carry the same parasitics.
+
+Every committed view begins with a comment line that names the script that
+wrote it. ``views/manifest.csv`` lists every view of both levels with its
+size, SHA-256 checksum, generator, commit and run. Sign-off's ``rebuilt``
+check holds each committed view equal to the one last built in
+``build/handoff/``, with the Liberty figures to within 1%.
+
+Timing models
+-------------
+
+The timing model of each level and corner is written by
+``write_timing_model`` in a session that loads that corner alone. With
+several corners loaded, the fast model takes the slow corner's
+clock-to-output, which hides hold misses at the level above. The session
+reads the corner's SPEF and the layout constraints of the level
+(``constraints/<level>.sdc``, with the scan enable free), and the clocks are
+propagated.
+
+The models carry no port drivers and no derates:
+
+- The port drivers are left out, because the model would otherwise count the
+  clock port's driving cell into every arc. The partition's constraints have
+  a view form without them. The top's constraints have none, so
+  ``set_driving_cell`` is ignored while they are read.
+- The corner derates, and in the partition the SRAM's own derate, are
+  removed, because the level above applies its derates to the model's arcs
+  itself.
+
+The models leave out exceptions given with ``-to`` or ``-through``. Where such
+an exception relaxes a port path (the clock-crossing bounds, and the top's
+scan outputs in the functional mode), the model is tighter than the
+constraints.
+
+``lsync_top`` is timed with the partition's models of the same hand-off and
+corner. The top applies the following to the partition's models, and the
+chip applies the same to the top's:
+
+=============================== ===========================================
+item                            value
+=============================== ===========================================
+on-chip variation               0.95 early and 1.05 late, cells and nets
+aging at SS                     1.10 late, in place of 1.05
+aging at FF                     0.90 early, in place of 0.95
+clock uncertainty               21 ps setup, 8 ps hold
+port drivers and loads          ``BUFx4_ASAP7_75t_L``, 5 fF
+=============================== ===========================================
+
+Constraints
+-----------
+
+The constraints of each mode (``constraints/<level>_func.sdc`` and
+``constraints/<level>_shift.sdc``) source the level's common file, which in
+turn sources the corner derates and the sign-off helper that places the port
+budgets at the mean clock arrival. A standalone file can rely on none of
+these. The hand-off SDC of each mode is therefore written by ``write_sdc``
+from the routed design with its SS parasitics, as plain commands on ports,
+clocks and leaf pins. The port delays count from the register clock pin that
+the helper picks at SS (``-reference_pin``), and the port drivers and loads
+are kept. The derates are left out, because one file serves every corner,
+and the reader applies those of the table above. The written reasons for the
+exceptions stand in the source files.
+
+The reference pin is exact at SS only. Each hand-off SDC and its source, read
+on the routed design of run H1 with the derates removed, gave equal slack at
+SS. At FF the top's core-clock port paths read 2.2 ps apart in the func mode
+(inputs earlier, so setup reads better and hold worse), and the partition's
+0.8 ps.
+
+Rebuilding
+----------
+
+``make handoff`` depends on the final stage and GDS of both levels, and
+starts the layout flow where either is out of date. To build the views from
+the databases that are there, without starting the flow:
+
+.. code-block:: sh
+
+   make handoff -o $PWD/build/flow/link_group/stamps/gds.done \
+     -o $PWD/build/flow/lsync_top/stamps/gds.done HANDOFF_RUN=H2
+
+The flow's database, DEF and GDS are copied first, and the hand-off fails if
+they have changed by its end. After a run, the changed files in ``views/``
+are committed together.
+
+======================= ==================== ==============================
+variable                default              use
+======================= ==================== ==============================
+``HANDOFF_DIR``         ``build/handoff``    where the views are built
+``HANDOFF_COMMITTED``   ``views``            where the small views and the
+                                             manifest are copied
+``HANDOFF_RUN``         time of the run      run name in the manifest
+``HANDOFF_THREADS``     4                    threads of each session
+======================= ==================== ==============================
+
+Run H1 built the 28 views of both levels, 1,047 MB in all, in 52 s with four
+threads per session, from the final databases whose checksums the manifest
+gives. Of these, 41.3 MB are committed, 34.4 MB of them for the top, mostly
+its three timing models of about 10 MB each. A second build on the same
+databases gave byte-equal committed views, SPEF and netlists.
