@@ -39,7 +39,7 @@ endef
 
 FLOW_COMMON := $(CURDIR)/flow/common.mk $(CURDIR)/flow/cells.mk $(CURDIR)/tools/flow.mk $(CURDIR)/tools/flow_reports.tcl \
   $(CURDIR)/tools/route_repair.tcl
-FLOW_FLOORPLAN_SCRIPTS := util.tcl scan.tcl pins.tcl scan_swap.tcl tap.tcl report.tcl report_floorplan.tcl write_def.tcl
+FLOW_FLOORPLAN_SCRIPTS := util.tcl scan.tcl pins.tcl scan_swap.tcl tap.tcl supply_pins.tcl report.tcl report_floorplan.tcl write_def.tcl
 FLOW_PLACE_SCRIPTS := scan.tcl port_registers.tcl repair_place.tcl pins.tcl scan_enable_tree.tcl report.tcl \
   report_timing.tcl report_place.tcl write_def.tcl
 FLOW_REPORT_SCRIPTS := report.tcl report_timing.tcl report_clock.tcl report_stage.tcl write_def.tcl
