@@ -13,6 +13,7 @@ TARGETS = {
         "placed_utilization_max": 75.0,
         "sram_pair_channel": 12.0,
         "halo": 2.0,
+        "die_area_max": 18200.0,
         "max_routing_layer": "M6",
         "supply_layers": {"M1", "M2", "M5", "M6"},
         "chains": 4,
@@ -25,6 +26,7 @@ TARGETS = {
         "partition_channel": 8.0,
         "channel_max": 10.0,
         "grid_tolerance": 0.2,
+        "die_area_max": 142200.0,
         "max_routing_layer": "M7",
         "supply_layers": {"M1", "M2", "M5", "M6", "M7", "M8", "M9"},
         "chains": 6,
@@ -563,12 +565,17 @@ def check_macros_top(design, masters, report):
                      f"channel above {name} is {channel:.3f} um")
     report.note(f"{len(partitions)} partitions stacked at x {boxes[0][0] / units:.3f} um")
 
-    # plain channels and west margin: no cell west of the strip
+    # plain channels: no cell west of the strip, but for the taps of the
+    # west margin's rows, which stay empty until the port buffers come
     strip_x1 = max(box[2] for box in boxes)
+    west_x1 = min(box[0] for box in boxes)
     stray = 0
     for name, component in design["components"].items():
         master = masters[component["master"]]
-        if kind_of(component["master"], master) == "macro" or component["x"] is None:
+        kind = kind_of(component["master"], master)
+        if kind == "macro" or component["x"] is None:
+            continue
+        if kind == "tap" and component["x"] < west_x1:
             continue
         if component["x"] < strip_x1:
             stray += 1
@@ -763,6 +770,14 @@ def main():
         target = TARGETS[level]
 
         check_settings(level, settings, report)
+        die = floorplan["die"]
+        width = (die[2] - die[0]) / floorplan["units"]
+        height = (die[3] - die[1]) / floorplan["units"]
+        outline = [float(value) for value in settings.get("OUTLINE", "").split()]
+        report.check(len(outline) == 2 and abs(width - outline[0]) < 0.001 and abs(height - outline[1]) < 0.001,
+                     f"die {width:.3f} x {height:.3f} um, not the fixed OUTLINE '{settings.get('OUTLINE')}'")
+        report.check(width * height <= target["die_area_max"],
+                     f"die area {width * height:.1f} um2 over {target['die_area_max']:.0f} um2")
         area, core, core_area = area_figures(floorplan, masters)
         placed_area, _, _ = area_figures(placed, masters)
         units = floorplan["units"]
@@ -777,7 +792,17 @@ def main():
             check_macros_partition(placed, masters, core, report)
         else:
             strip_x1 = check_macros_top(placed, masters, report)
-            rows = (core[2] - core[0]) * (core[3] - core[1]) / units ** 2
+            row_height = (core[3] - core[1]) / len({row["y"] for row in floorplan["rows"]})
+            if strip_x1 is not None:
+                west_x1 = min(c["x"] for c in placed["components"].values()
+                              if kind_of(c["master"], masters[c["master"]]) == "macro" and c["x"] is not None)
+                strip_rows = [row for row in floorplan["rows"] if row["x1"] >= strip_x1]
+                report.check(all(row["x1"] >= strip_x1 or row["x2"] <= west_x1 for row in floorplan["rows"]),
+                             "rows reach into the partitions or the channels")
+                core = [min(row["x1"] for row in strip_rows)] + core[1:]
+            else:
+                strip_rows = floorplan["rows"]
+            rows = sum(row["x2"] - row["x1"] for row in strip_rows) * row_height / units ** 2
             strip = 100 * area["cell"] / rows
             placed_strip = 100 * placed_area["cell"] / rows
             report.note(f"strip utilization {strip:.2f}% at the floorplan, {placed_strip:.2f}% placed")
@@ -785,8 +810,6 @@ def main():
                          f"strip utilization {strip:.2f}%, target {target['strip_utilization_pct']}%")
             report.check(placed_strip <= target["placed_strip_utilization_max"],
                          f"placed strip utilization {placed_strip:.2f}%")
-            if strip_x1 is not None:
-                report.check(core[0] >= strip_x1, "rows reach west of the strip")
         check_pins(level, placed, report)
         check_layers(level, placed, report)
         check_taps(placed, masters, settings, report)

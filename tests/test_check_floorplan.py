@@ -239,6 +239,15 @@ def test_broken_chain_fails(case, tmp_path):
     assert "chain 3 is on ['core_clk'], not ring_clk" in output
 
 
+def test_moved_outline_fails(case, tmp_path):
+    bad = copy.deepcopy(case)
+    bad["settings"]["OUTLINE"] = "41.272 11.880"
+    render(bad, tmp_path)
+    code, output = run_check(tmp_path)
+    assert code == 1
+    assert "not the fixed OUTLINE" in output
+
+
 def test_unreadable_def_fails(case, tmp_path):
     render(case, tmp_path)
     path = tmp_path / "placed.def"

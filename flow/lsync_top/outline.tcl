@@ -1,5 +1,7 @@
 source $::env(FLOW_DIR)/util.tcl
 
+# the outline is fixed at its RTL freeze value; the plan derives it from
+# the partitions' stack and the strip's cells at 50% utilization
 set partitions [macros]
 if {[llength $partitions] == 0} {
   utl::error FLW 970 "no partitions"
@@ -9,22 +11,26 @@ set partition_width [$master getWidth]
 set partition_height [$master getHeight]
 set cell_area [scan_cell_area]
 set site [site]
-
-# partitions and channels on the top's track grid
+lassign $::env(OUTLINE) die_width die_height
+set die_x2 [dbu $die_width]
+set die_y2 [dbu $die_height]
 set quantum [track_quantum]
-set west [snap_up [dbu $::env(PARTITION_WEST)] $quantum]
+if {$die_x2 % $quantum || $die_y2 % $quantum} {
+  utl::error FLW 972 "outline $die_width x $die_height um is off the track grid"
+}
+
+# the partitions and channels must fill the height exactly
 set edge [snap_up [dbu $::env(PARTITION_EDGE)] $quantum]
 set channel [snap_up [dbu $::env(PARTITION_CHANNEL)] $quantum]
 set count [llength $partitions]
-set die_y2 [expr {2 * $edge + $count * $partition_height + ($count - 1) * $channel}]
+set stack [expr {2 * $edge + $count * $partition_height + ($count - 1) * $channel}]
+if {$stack != $die_y2} {
+  utl::error FLW 973 "the partitions' stack is [um $stack] um tall, the outline $die_height um"
+}
 
-# the east strip holds every cell of the top, at its own utilization
 set margin [dbu $::env(DIE_MARGIN)]
-set core_height [expr {[um $die_y2] - 2 * [um $margin]}]
+set west [snap_up [dbu $::env(PARTITION_WEST)] $quantum]
 set strip_x1 [expr {$west + $partition_width + [dbu $::env(MACRO_ROWS_HALO_X)]}]
-set strip_width [expr {$cell_area / ($::env(STRIP_UTIL_TARGET) / 100.0) / $core_height}]
-set die_x2 [snap_up [expr {$strip_x1 + [dbu $strip_width] + $margin}] $quantum]
-
 set row_count [expr {($die_y2 - 2 * $margin) / [$site getHeight]}]
 set core_x2 [expr {$die_x2 - $margin}]
 set core_y2 [expr {$margin + $row_count * [$site getHeight]}]
