@@ -9,13 +9,16 @@ export ADDITIONAL_LIBS = $(SRAM_LIB)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB)
 
-# floorplan
+# floorplan: the outline of the RTL freeze; the floorplan check holds the
+# cells, taps and SRAMs to the 62% utilization it was derived at
+export OUTLINE = 232.320 78.336
 export CORE_UTIL_TARGET = 62
-export CORE_ASPECT = 3.0
 export DIE_MARGIN = 0.54
 export SRAM_PAIR_CHANNEL = 12
 export SRAM_EAST_MARGIN = 14
 export SRAM_WEST_MARGIN = 4
+export POST_PDN_TCL = $(FLOW_DIR)/supply_pins.tcl
+export SUPPLY_PIN_PIECE = 5.4
 
 # routing
 export MIN_ROUTING_LAYER = M2

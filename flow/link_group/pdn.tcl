@@ -4,11 +4,14 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # cell rails on M1 and M2, straps on M5 and M6; the M6 straps are the
-# partition's supply pins, joined from M7 at the top
+# partition's supply pins, joined from M7 at the top. The M5 straps stand at
+# half the M6 pitch: at 5.4 um the cells of the SRAM pair channels lay up to
+# 4 um of rail from the nearest strap, since a strap over a macro's halo
+# meets no rail, and they carried the partition's worst drop.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
