@@ -121,20 +121,85 @@ foreach clock [all_clocks] {
 }
 global_connect
 
+# output registers a stage late
+# hold at an output counts from the mean arrival, whose path shares only
+# the root with an output register's, so the derates' spread over the
+# rest of the tree must be made up. One more buffer between each leaf and
+# its output registers makes it up, within the spread that port registers
+# may have around the mean.
+set late 0
+if {[llength $::env(CLOCK_LATE_REGISTERS)]} {
+  set leaves [dict create]
+  foreach pattern $::env(CLOCK_LATE_REGISTERS) {
+    foreach inst [$block getInsts] {
+      if {![string match $pattern [$inst getName]]} {
+        continue
+      }
+      set clock_pin [$inst findITerm CLK]
+      if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+        continue
+      }
+      dict lappend leaves [[$clock_pin getNet] getName] $clock_pin
+    }
+  }
+  set index 0
+  dict for {net_name clock_pins} $leaves {
+    set xs 0.0
+    set ys 0.0
+    foreach iterm $clock_pins {
+      lassign [pin_location $iterm] x y
+      set xs [expr {$xs + $x}]
+      set ys [expr {$ys + $y}]
+    }
+    set count [llength $clock_pins]
+    set pins [lmap iterm $clock_pins {get_pins [[$iterm getInst] getName]/CLK}]
+    insert_buffer -buffer_cell [lindex $::env(CLOCK_BUFFERS) 0] -load_pins $pins \
+      -location [list [um [expr {$xs / $count}]] [um [expr {$ys / $count}]]] \
+      -buffer_name late_clock_$index -net_name late_clock_$index
+    incr index
+    incr late $count
+  }
+  puts "clock: $late registers behind $index late leaf buffers"
+}
+
 # ports
 # sign-off wants a buffer or an inverter at every port that switches; a
 # port that placement left on a gate or a register gets a buffer, kept from
-# later buffer removal. A partition's pin is a port of its own level.
+# later buffer removal. A port on a side named in PORT_BUFFER_ROWS that
+# only reaches a partition's pin gets one too, in that side's rows beside
+# the port, since the partition's own buffer belongs to the partition's
+# level.
+proc port_side {bterm} {
+  lassign [box_um [$bterm getBBox]] x1 y1 x2 y2
+  lassign [box_um [[ord::get_db_block] getDieArea]] die_x1 die_y1 die_x2 die_y2
+  if {$x1 <= $die_x1} {
+    return west
+  } elseif {$x2 >= $die_x2} {
+    return east
+  } elseif {$y2 >= $die_y2} {
+    return north
+  }
+  return south
+}
+
+lassign [box_um [$block getCoreArea]] core_x1 core_y1 core_x2 core_y2
 set buffered 0
+set beside 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$net getSigType] eq "CLOCK"} {
     continue
   }
   set bare 0
+  set partition_pin 0
+  set own_buffer 0
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {![$master isBlock] && ![regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
+    if {[$master isBlock]} {
+      set partition_pin 1
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
+      set own_buffer 1
+    } else {
       set bare 1
     }
   }
@@ -143,9 +208,18 @@ foreach bterm [$block getBTerms] {
       -buffer_name port_buffer -net_name port_net]
     set_dont_touch $buffer
     incr buffered
+  } elseif {$partition_pin && !$own_buffer && [port_side $bterm] in $::env(PORT_BUFFER_ROWS)} {
+    lassign [box_um [$bterm getBBox]] x1 y1 x2 y2
+    set x [expr {min(max(($x1 + $x2) / 2, $core_x1), $core_x2)}]
+    set y [expr {min(max(($y1 + $y2) / 2, $core_y1), $core_y2)}]
+    set buffer [insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets [$net getName]] \
+      -location [list $x $y] -buffer_name port_buffer -net_name port_net]
+    set_dont_touch $buffer
+    incr buffered
+    incr beside
   }
 }
-puts "clock: $buffered ports given a buffer"
+puts "clock: $buffered ports given a buffer, $beside of them beside a port that reaches only a partition"
 
 # port budgets follow the tree: the constraints give each port's delay
 # against the mean arrival at the registers once the tree is marked built

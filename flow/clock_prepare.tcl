@@ -21,6 +21,11 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# the column kept free for the port buffers opens
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+
 # the tree builder would put the SRAMs on a tree of their own, clocked
 # apart from the flip-flops, so their clock pins leave the clock before
 # the tree and join the register tree once it stands

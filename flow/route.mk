@@ -21,3 +21,8 @@ export PORT_BUFFER = BUFx4_ASAP7_75t_L
 # the routed design is repaired once more on its extracted wires
 export ROUTED_HOLD_MARGIN = 10
 export ROUTED_RCX_RULES = $(RCX_RULES)
+
+# a level's own buffers at ports that reach only a partition, placed in
+# the named row columns beside the ports; registers a clock stage late
+export PORT_BUFFER_ROWS =
+export CLOCK_LATE_REGISTERS =

@@ -15,7 +15,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/link_group_ff.li
 export ADDITIONAL_GDS = $(PARTITION_VIEWS)/link_group.gds
 export GDS_ALLOW_EMPTY = fakeram_256x64
 
-# floorplan: partitions stacked north to south, the east strip at 50%
+# floorplan: the outline of the RTL freeze, with the partitions stacked
+# north to south; the floorplan check holds the east strip to the 50% it
+# was derived at
+export OUTLINE = 273.792 518.400
 export STRIP_UTIL_TARGET = 50
 export PARTITION_WEST = 4
 export PARTITION_EDGE = 4
@@ -25,6 +28,17 @@ export PRE_TAPCELL_TCL = $(LEVEL_DIR)/rows.tcl
 # the pin script places the partitions first, since the link pins line up with theirs
 export MACRO_PLACEMENT_TCL =
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/layer_rc.tcl
+
+# the link inputs get the top's own buffers in the west margin's rows, and
+# the output registers a clock stage more than the balanced tree
+export PORT_BUFFER_ROWS = west
+export CLOCK_LATE_REGISTERS = u_out_stage.out_*
+
+# hold repair: sign-off already counts 8 ps of hold uncertainty, and at
+# 10 ps of margin the repair put some 5,000 buffers on scan paths that
+# met hold; the flow's figure stays within about 2 ps of sign-off's
+export HOLD_SLACK_MARGIN = 4
+export ROUTED_HOLD_MARGIN = 4
 
 # routing
 export MIN_ROUTING_LAYER = M2

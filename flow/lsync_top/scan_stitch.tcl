@@ -45,12 +45,37 @@ foreach clock [dict keys $by_clock] {
   }
 }
 
+# registers that the clock tree reaches a stage late run together at the
+# end of their chain, so that only the first of them takes its scan input
+# from a register clocked earlier
+proc late_register {unit} {
+  foreach pattern $::env(CLOCK_LATE_REGISTERS) {
+    if {[string match $pattern [[lindex $unit 3 0] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set stitched {}
 dict for {clock numbers} $chains {
   set groups [scan_split [dict get $by_clock $clock] [llength $numbers]]
   foreach number $numbers group $groups {
+    set early {}
+    set late {}
+    foreach unit $group {
+      if {[late_register $unit]} {
+        lappend late $unit
+      } else {
+        lappend early $unit
+      }
+    }
     if {[dict exists $ends $number]} {
-      scan_connect $number [dict get $ends $number] [scan_elements [scan_serpentine $group north]]
+      set order [concat [scan_serpentine $early north] [scan_serpentine $late north]]
+      scan_connect $number [dict get $ends $number] [scan_elements $order]
+    } elseif {[llength $late]} {
+      set order [concat [scan_serpentine $early south] [scan_serpentine $late north]]
+      scan_connect $number [scan_in_net $number] [scan_elements $order]
     } else {
       scan_connect $number [scan_in_net $number] [scan_elements [scan_loop $group]]
     }
