@@ -7,7 +7,7 @@ all: ci-flow
 
 # continuous integration: the README's test command
 CI_LEVELS := link_group lsync_top
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 ci_base = build/flow/$(1)/$(2)/asap7/$(1)/base
 
 .PHONY: ci ci-tests ci-function ci-equiv ci-early ci-slack
@@ -31,11 +31,16 @@ ci-slack: ci-flow
 	$(foreach level,$(CI_LEVELS),python3 scripts/check_slack.py $(level) final $(call ci_base,$(level),logs)/6_final_report.log &&) true
 
 # sign-off of the layout: both levels rebuilt to GDS as far as their inputs
-# changed, each level's sign-off in turn (the partition first, since the top
-# reads its result), then the project's own checks
+# changed and their hand-off views built, each level's sign-off in turn (the
+# partition first, since the top reads its result), then the project's own
+# checks; every step runs, and the target fails if any failed
+SIGNOFF_ARGS ?= --record
 .PHONY: signoff signoff-layout
 signoff: signoff-layout
-signoff-layout: gds-link_group gds-lsync_top
-	signoff run signoff/link_group.toml
-	signoff run signoff/lsync_top.toml
-	$(MAKE) --no-print-directory check-floorplan check-clocks own-checks
+signoff-layout: gds-link_group gds-lsync_top handoff-link_group handoff-lsync_top
+	@status=0; \
+	signoff run signoff/link_group.toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/lsync_top.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan check-clocks own-checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: not signed off"; fi; \
+	exit $$status
