@@ -29,9 +29,10 @@ export PRE_TAPCELL_TCL = $(LEVEL_DIR)/rows.tcl
 export MACRO_PLACEMENT_TCL =
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/layer_rc.tcl
 
-# the link inputs get the top's own buffers in the west margin's rows, and
-# the output registers a clock stage more than the balanced tree
-export PORT_BUFFER_ROWS = west
+# the link inputs get the top's own buffers in the west margin's rows, the
+# scan input of the first partition one in the strip below its north pin,
+# and the output registers a clock stage more than the balanced tree
+export PORT_BUFFER_ROWS = west north
 export CLOCK_LATE_REGISTERS = u_out_stage.out_*
 
 # hold repair: sign-off already counts 8 ps of hold uncertainty, and at
