@@ -25,11 +25,3 @@ foreach pin [get_fanin -to [get_ports scan_out*] -startpoints_only] {
 if {[llength $chain_ends]} {
   set_false_path -setup -to [get_ports scan_out*]
 }
-
-# likewise nothing drives the scan inputs in functional mode: with scan_en held low the scan
-# flops take D (the SDFH function is SE ? SI : D), so a scan input's value is never captured,
-# and its setup is timed while shifting
-set chain_starts [get_fanout -from [get_ports scan_in*] -endpoints_only]
-if {[llength $chain_starts]} {
-  set_false_path -setup -from [get_ports scan_in*]
-}
