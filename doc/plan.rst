@@ -520,51 +520,85 @@ limit and the trunk layers.
 Latency targets
 ~~~~~~~~~~~~~~~
 
-The output registers and the partition flip-flops have the same latency
-target, about 300 ps at SS. The output registers form one balanced group,
-because the port budgets count from their mean arrival and sign-off limits
-their spread around it. Two targets (200 ps at the output registers and
-300 ps at partition flip-flops) would give arrivals of 300 x 1.10 = 330 ps
-and 200 x 0.95 = 190 ps, 140 ps apart before any real spread, against a
-skew limit of 120 ps.
+The latency follows from the floorplan. A partition's flip-flops lie up to
+231 um west of its clock pin on the east edge, and the top's tree runs from
+the ``core_clk`` pin at mid-height to six partition pins, the farthest
+about 210 um away. With trees of LVT buffers these two stretches took about
+234 ps and 175 ps at SS (runs R23 and R24), about 410 ps together, and no
+tree of this floorplan reached the partition flip-flops in much under
+390 ps: a tree built for the six pins alone took 158 ps (run R22). The
+first plan's single target of 300 ps assumed 100 ps less than the
+partition's own insertion. The trees are therefore built of SLVT buffers,
+which are about 15% faster a stage, and the targets at SS are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - sinks
+     - target, ps
+     - R32 and R33, ps (mean)
+   * - partition pins, from the ``core_clk`` pin
+     - 145
+     - 143
+   * - partition flip-flops, from the partition pin
+     - 200
+     - 199
+   * - partition flip-flops and the top's registers, from the ``core_clk`` pin
+     - 345
+     - 342
+   * - output registers, one buffer stage behind their leaves
+     - 360
+     - 354
+
+The output registers form one group, a buffer stage later than the rest.
+Hold at an output counts from the mean arrival of the top's registers,
+whose clock path shares only the root stages with an output register's, so
+the late and early derates act on most of the latency. The late stage makes
+up that difference in the clock tree rather than in hold buffers. The group
+stays within the port registers' allowed spread of 34.65 ps (5% of the
+period) around the mean, at most 19.9 ps at SS in run R33. The SLVT clock
+buffers are about 1,200 cells of 373,000, so they move the SLVT share by
+0.3 points.
 
 Clock skew budget
 ~~~~~~~~~~~~~~~~~
 
 The skew within the core is limited to 120 ps through the hierarchy. It is
-divided before the partition is hardened, so that the partition's tree is
-built to its own share.
+measured flat, as the latest late arrival at any sink less the earliest
+early arrival, with the derates and without common path credit, so the
+derate difference on the whole latency is part of it. At SS the late
+derate is 1.10 and the early one 0.95, which with the slower edges of the
+late reading costs about 0.2 L for a latency L. The budget is divided as
+follows (the present figures from the project's flat timing check on the
+layouts of runs R32 and R33).
 
 .. list-table::
    :header-rows: 1
-   :widths: 80 20
+   :widths: 64 18 18
 
    * - component
-     - ps
-   * - spread of the flip-flops within a partition
+     - budget, ps
+     - R32 and R33, ps
+   * - derate difference at the mean latency (late less early mean of the top's registers)
+     - 75
+     - 67.3
+   * - the output group above the mean (latest output register, late, less the late mean)
      - 30
-   * - spread within the output register group
-     - 30
-   * - spread between the partition clock pins and the output group, as seen through the partitions' view latencies
-     - 30
-   * - late and early derate difference on the uncommon clock path
-     - 30
+     - 23.7
+   * - earliest sink below the mean (early mean less the earliest early arrival)
+     - 15
+     - 6.9
    * - total
      - 120
+     - 97.9
 
-On the part of a clock path that launch and capture do not share, setup at
-SS takes the launch late by 10% and the capture early by 5%, which costs
-0.15 U for an uncommon length U. Hold at FF takes the launch early by 10% and
-the capture late by 5%, which costs the same share. The common part cancels
-by common path pessimism removal. A share of 30 ps allows U = 30 / 0.15 =
-200 ps, so of the 300 ps insertion at least 100 ps (the clock pin's driver
-and the root stages at mid-height) must be common to every sink. If the whole
-300 ps were uncommon the derates alone would take 45 ps. The partition's
-insertion from its clock pin and the top's branch from the root to that pin
-together must therefore stay within 200 ps. The sum of the four shares is an
-upper bound for any pair of sinks. The top-level sign-off counts only the
-top's own registers, so the project's flat timing check measures skew across
-the hierarchy.
+The derate share grows with the latency, about 2 ps for every 10 ps, so the
+latency targets above are also limits: with LVT trees at 415 ps the
+layout of run R31 measured 121.2 ps. The first plan gave the derate difference 30 ps
+on an uncommon path of at most 200 ps, but the flat measure counts the
+whole latency, and about 240 ps of it is uncommon between a partition
+flip-flop and a top register (run R22), so that share could not hold.
 
 Transitions and trunks
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -745,10 +779,18 @@ derive them from the synthesized cell area, are 231.9 x 78.3 um for
 an east strip of 35.3 um). Placement, scan, clock tree and hold repair raise
 the partition to 72.9% once routed (run R23).
 
-The RTL freeze candidate is commit 98961a4, the last change to the RTL, with
-these outlines: ``link_group`` 231.9 x 78.3 um and ``lsync_top`` 273.8 x
-518.4 um. Later RTL changes need a reason from a report, a review or a
-failing test.
+The RTL was frozen at commit 98961a4 and changed once after it, in commit
+0b2291b, because the equivalence reference found reads that could leave
+their arrays and x constants (run record *Out-of-range reads and x
+constants*). The outlines are fixed in the level configurations at
+232.320 x 78.336 um for ``link_group`` (18,199 um2, within the 18,200 um2
+goal) and 273.792 x 518.400 um for ``lsync_top`` (141,934 um2, within
+142,200 um2), on the top's track grid. The partition's is what the
+derivation gave in run R23. The top's is the 273.8 um of run R18 on the
+track grid; the derivation on the netlist of run R24 gave 274.368 um, 32 um2
+over the goal. The floorplan no longer derives the outlines from each
+netlist. Later RTL changes need a reason from a report, a
+review or a failing test.
 
 Placed size
 ~~~~~~~~~~~

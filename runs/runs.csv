@@ -24,3 +24,11 @@ R22,lsync_top,final,7.8,0.0,10.5,2 edges 2 tracks,0,13340.4,working tree on 0bb9
 R23,link_group,final and GDS,39.8,0.0,11.0,3 edges 3 tracks,0,7287.6,f74eff8
 R24,lsync_top,final and GDS,5.2,0.0,10.1,none,0,12968.2,f74eff8
 R25,lsync_top,final and GDS,4.9,0.0,17.1,none,0,13496.9,working tree on f74eff8
+R26,link_group,final and GDS,22.6,0.0,11.2,3 edges,0,7331.9,working tree on 61e348c
+R27,lsync_top,final and GDS,6.7,0.0,10.3,not recorded,0,not recorded,working tree on 61e348c
+R28,lsync_top,final and GDS,7.2,0.0,4.6,not recorded,0,not recorded,working tree on 61e348c
+R29,lsync_top,final and GDS,5.1,0.0,7.0,none,0,13170.8,working tree on 61e348c
+R30,lsync_top,final and GDS,7.7,0.0,6.6,not recorded,0,not recorded,working tree on 61e348c
+R31,lsync_top,final and GDS,3.9,0.0,6.7,not recorded,0,not recorded,d2e265e
+R32,link_group,final and GDS,35.0,0.0,11.2,6 edges,0,7288.3,23c0ba0
+R33,lsync_top,final and GDS,15.5,0.0,5.4,1 edge,0,12814.3,23c0ba0
