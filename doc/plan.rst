@@ -651,9 +651,9 @@ after placement.
 Library and derates
 -------------------
 
-RVT is the main flavour of the logic and the flip-flops. Clock buffers and
-clock gates are LVT, timing repair uses LVT and SLVT cells where its paths
-need them, and SLVT stays at or below 32% of cells (see `Threshold
+RVT is the main flavour of the logic and the flip-flops. Clock buffers are
+SLVT and clock gates LVT, timing repair uses LVT and SLVT cells where its
+paths need them, and SLVT stays at or below 32% of cells (see `Threshold
 flavours`_).
 
 The block is built to a long-life grade, because it serves a fifteen-year
@@ -674,32 +674,37 @@ floorplan each flip-flop is swapped for its scan twin, the LVT ``SDFH`` of
 the same drive, and timing repair then sizes cells and changes their flavour
 by slack. The synthesized netlists of commit 98961a4 are 71.0% RVT
 (partition) and 59.0% RVT (top) by ``scripts/vt_mix.py``, with every
-flip-flop at LVT. After repair most flip-flops are RVT. Clock buffers, clock
-gates, port buffers and taps stay LVT, as the flow chooses them, and hold
-buffers are RVT.
+flip-flop at LVT. After repair most flip-flops are RVT. Clock gates, port
+buffers and taps stay LVT, as the flow chooses them, and hold buffers are
+RVT. The clock trees are built of SLVT buffers (``BUFx12f``, ``BUFx16f`` and
+``BUFx24``), which are about 15% faster a stage than LVT. They took the flat
+skew from 121.2 ps (R31) to 97.9 ps (R32 and R33), as derived in `Latency
+targets`_, and their cost is the leakage given below.
 
 The shares below are the output of ``scripts/vt_leakage.py`` on the layouts
-of R23 (partition) and R24 (top), the same exports as in `Placed size`_,
-with the cells of each class and their flavours in percent. Taps, fill and
-decap are left out of the level's share.
+of R32 (partition) and R33 (top), read as in `Placed size`_, with the cells
+of each class and their flavours in percent. Taps, fill and decap are left
+out of the level's share.
 
 ================= ========= ===== ===== ===== ========= ===== ===== =====
 class             partition LVT % RVT % SLVT% top       LVT % RVT % SLVT%
 ================= ========= ===== ===== ===== ========= ===== ===== =====
-flip-flops            8,072  14.3  85.1   0.5    16,419  26.2  69.7   4.1
-logic                23,785   9.1  86.6   4.3    36,077  14.9  72.3  12.8
-clock                   355 100.0   0.0   0.0       788 100.0   0.0   0.0
-hold                  2,249   0.0 100.0   0.0     7,905   0.0 100.0   0.0
-repair               13,084  11.9  81.6   6.5    15,836   9.9  74.3  15.8
-port                    207 100.0   0.0   0.0         4 100.0   0.0   0.0
-scan enable           1,540  40.2  56.1   3.7     2,241  52.0  48.0   0.0
-level                49,292  12.3  83.7   4.0    79,270  16.7  73.5   9.8
+flip-flops            8,088  14.9  83.8   1.2    16,419  26.0  71.8   2.3
+logic                24,135   8.6  86.8   4.5    34,846  15.1  72.2  12.6
+clock                   309   0.0   0.0 100.0     1,014   4.7   0.0  95.3
+hold                  2,182   0.0 100.0   0.0     4,688   0.0 100.0   0.0
+repair               12,128  13.6  77.9   8.5    17,371   9.4  77.4  13.2
+port                    209 100.0   0.0   0.0     1,013 100.0   0.0   0.0
+scan enable           1,487  40.6  57.9   1.5     2,240  52.1  47.9   0.0
+level                48,538  11.9  82.9   5.3    77,591  17.3  72.4  10.4
 ================= ========= ===== ===== ===== ========= ===== ===== =====
 
-The whole block, six partitions and the top, is 13.2% LVT, 81.6% RVT and
-5.2% SLVT of 375,022 cells, against the limit of 32% SLVT. The same script
-gives 5.5% on the present build of commit 98961a4, and run C2 gave 5.6% on
-earlier layouts.
+The whole block, six partitions and the top, is 13.0% LVT, 80.7% RVT and
+6.3% SLVT of 368,819 cells, against the limit of 32% SLVT. The clock trees
+hold 2,820 SLVT buffers (309 in each partition and 966 at the top, of
+which 131 form the output registers' late stage), 0.8% of the cells. The
+top's 48 LVT clock cells are its clock gates. On the layouts of R23 and
+R24, with LVT trees, the block was 5.2% SLVT.
 
 The same script sums the leakage of the standard cells at SS (0.63 V,
 100 C) and TT (0.7 V, 25 C) from the kit's Liberty, for the build and for
@@ -707,35 +712,44 @@ the same netlist with every cell moved to one flavour. The kit gives no
 ``cell_leakage_power``, so each cell's ``leakage_power`` group without a
 state is taken, or the mean of its states where it has none. Taps, fill and
 decap have no Liberty and are not counted, nor are the SRAMs. The top alone
-gives 200.5 uW at TT, against 193 uW in the power check of S3, which weighs
-the states by the simulated activity.
+gives 260.1 uW at TT on R33. On R24 it gave 200.5 uW, against 193 uW in the
+power check of S3, which weighs the states by the simulated activity. No
+power check has been recorded on R33.
 
 =================================== ======= ======= =======
 leakage of all levels, uW            build  all LVT all RVT
 =================================== ======= ======= =======
-SS, flip-flops                        875.4 2,942.9   430.9
-SS, every standard cell             4,157.8 7,472.2 1,095.0
-TT, flip-flops                         89.7   303.5    31.4
-TT, every standard cell               535.8   770.1    79.4
+SS, flip-flops                        888.3 2,989.2   437.6
+SS, clock trees and gates           1,473.1   232.6    34.0
+SS, every standard cell             5,467.7 7,462.8 1,093.7
+TT, flip-flops                         90.8   308.3    31.9
+TT, clock trees and gates             244.2    24.2     2.5
+TT, every standard cell               766.4   768.8    79.3
 =================================== ======= ======= =======
 
-SLVT cells are 5.2% of the cells but carry 52.6% of the build's leakage at
-SS and 67.1% at TT, and LVT cells, 13.2% of the cells, carry 26.1% at SS.
-With the flip-flops at LVT and every other cell as built, as the plan first
-had it, the leakage at SS would be 6,225 uW, 50% above the build, and the
-whole netlist at LVT would leak 7,472 uW.
+The clock cells are now the class that leaks most. They take 1,473.1 uW
+at SS, 27% of the build, where the same trees at LVT would leak 232.6 uW,
+so the SLVT trees cost about 1,240 uW at SS and 220 uW at TT. The build's
+leakage rose from 4,157.8 uW at SS and 535.8 uW at TT on R23 and R24 to
+5,467.7 uW and 766.4 uW, and at TT it is now about that of the whole
+netlist at LVT. SLVT cells are 6.3% of the cells but carry 67.9% of
+the build's leakage at SS and 79.9% at TT, and LVT cells, 13.0% of the
+cells, carry 16.0% at SS. With the flip-flops at LVT and every other cell
+as built, as the plan first had it, the leakage at SS would be 7,569 uW,
+38% above the build.
 
 The flavour buys clock-to-output time. An ``SDFHx1`` at SS, with a 10 ps
 clock transition and 1.44 fF of load, takes about 60 ps from clock to QN at
 LVT and 81 ps at RVT in the kit's Liberty, so an RVT flip-flop costs about
 20 ps on each path that it launches. The build closes with RVT flip-flops
-where the slack allows it: the latest flow ends with +19.6 ps of setup slack
-at SS in the partition and +7.0 ps at the top (the present build of commit
-98961a4), and sign-off measured +21.5 ps (S4) and +4.0 ps (S3, on R24). LVT
-flip-flops throughout would add 2,068 uW at SS for clock-to-output time that
-the met paths do not need, so RVT stays the main flavour. The leakage is
-small beside the block's 595.7 mW at TT (S3), of which the 48 SRAMs take
-about 340 mW (S4), and it matters most at the hot slow corner. Neither the
+where the slack allows it. The flow's final report gives +35.0 ps of setup
+slack at SS in the partition (R32) and +15.5 ps at the top (R33), where the
+worst path, an error lane's running total, starts at an RVT flip-flop, and
+the flat timing of R32 and R33 gives +8.44 ps. LVT flip-flops throughout
+would add 2,101 uW at SS for clock-to-output time that the met paths do not
+need, so RVT stays the main flavour. The leakage is small beside the
+block's 595.7 mW at TT (S3, on R24), of which the 48 SRAMs take about
+340 mW (S4), and it matters most at the hot slow corner. Neither the
 all-LVT nor the all-RVT netlist has been timed, so how much of the margin
 rests on the LVT and SLVT cells that repair chose is not known.
 
