@@ -11,11 +11,10 @@ place, connect, clock, reset, supply and test the block. Ports and registers
 are specified in *Erfurt-LSYNC interface*, and the sizes and budgets are
 derived in *Erfurt-LSYNC plan*.
 
-The figures are those of the last recorded layout of the top, run R24 with
-the partition of R23, and of the whole sign-off runs S3 (top, on R24) and S4
-(partition, on the present build of commit 98961a4). Both levels are being
-built again, so every figure below names its run and will be read again from
-the new layout.
+The figures are those of the routed layouts of runs R32 (``link_group``) and
+R33 (``lsync_top``), built from the RTL of commit 0b2291b, and of the flat
+timing of the two. A figure that has not been measured on these layouts
+names the earlier run that gave it.
 
 Outline
 -------
@@ -23,32 +22,37 @@ Outline
 ================================ ==================================================
 item                             value
 ================================ ==================================================
-die, origin at the lower left    274.176 x 518.4 um, (0, 0) to (274.176, 518.4) (R24)
+die, origin at the lower left    273.792 x 518.4 um, (0, 0) to (273.792, 518.4) (R33)
 orientation                      N, as built
 placement grid                   0.192 um, the least common multiple of the M4 to
                                  M7 pitches, on which the die and every pin lie
 signal layers used               M1 to M7
 supply layers                    M8 and M9 over the whole die
-partitions                       six, 4 um from the west edge, stacked from north
-                                 to south with channels of about 8 um
-standard cells of the top        in the east strip only, 35.4 um wide (S3)
+partitions                       six, 4.032 um from the west, north and south
+                                 edges, stacked from north to south with channels
+                                 of 8.064 um (R33)
+standard cells of the top        in the east strip, whose rows are 34.884 um wide
+                                 from x = 238.356 um, and in a column of rows
+                                 1.458 um wide in the west margin, from x = 0.540
+                                 to 1.998 um, which holds the link inputs'
+                                 buffers (R33)
 ================================ ==================================================
 
 The block's tracks start at its own origin with the kit's offsets, so its
 origin must lie on a multiple of 0.192 um of the chip's grid to keep its pins
-on the chip's tracks. The present build of commit 98961a4, not yet recorded
-as a run, is 274.368 um wide with the same height and pin counts, and its
-east edge and north pins lie 0.192 um further east.
+on the chip's tracks. The outline is fixed in the level's configuration, so
+it does not follow the netlist.
 
 Pins
 ----
 
-The pins lie on the die edge. Each west pin stands straight across from the
-partition pin that it feeds, and the outputs of each partition's eight links
-lie on the east edge beside that partition, each link's ``out_flag`` bit
-followed by its 64 ``out_data`` bits. Neighbouring pins alternate between
-the two layers of their edge. Counts and places are those of the routed
-layout of R24.
+The pins lie on the die edge. Each west pin drives one ``BUFx4_ASAP7_75t_L``
+of the top, placed beside it in the west column of rows, and the buffer
+drives the partition pin straight across. The outputs of each partition's
+eight links lie on the east edge beside that partition, each link's
+``out_flag`` bit followed by its 64 ``out_data`` bits. Neighbouring pins
+alternate between the two layers of their edge. Counts and places are those
+of the routed layout of R33.
 
 ======= =================================================== ====== ============== ===================
 edge    ports                                               pins   layers         span (um)
@@ -58,10 +62,10 @@ east    ``out_data``, ``out_flag``, ``out_bunch``,          3,133  1,567 M4,    
         ``out_valid`` (out)                                        1,566 M6
 east    ``core_clk`` (in)                                   1      M6             y 259.408
 east    ``ring_clk`` (in)                                   1      M6             y 259.024
-north   ``orb_reset``, ``core_rst_n``, ``ring_rst_n``,      19     M5             x 238.668 to 266.460
+north   ``orb_reset``, ``core_rst_n``, ``ring_rst_n``,      19     M5             x 238.860 to 266.220
         ``ring_in_data``, ``ring_in_frame``, ``scan_en``,
         ``scan_in`` (in)
-north   ``ring_out_data``, ``ring_out_frame``,              15     M5             x 251.052 to 272.652
+north   ``ring_out_data``, ``ring_out_frame``,              15     M5             x 251.004 to 272.268
         ``scan_out`` (out)
 south   none                                                0
 ======= =================================================== ====== ============== ===================
@@ -70,20 +74,20 @@ south   none                                                0
 y 255.900 and 262.476 um. From west to east the north pins are
 ``orb_reset``, ``core_rst_n``, ``ring_rst_n``, ``ring_in_data``,
 ``ring_in_frame``, ``ring_out_data``, ``ring_out_frame``, ``scan_en``,
-``scan_in`` and ``scan_out``, about 1.06 um apart. A pin is
+``scan_in`` and ``scan_out``, about 1.01 um apart. A pin is
 0.084 x 0.024 um on M4, 0.024 x 0.084 um on M5 and 0.070 x 0.032 um on M6.
-The pins were counted on the DEF of R24 as sign-off run S3 exported it.
+The pins were counted on the flow's final DEF of R33.
 
 Port timing
 -----------
 
-Port budgets count from the mean clock arrival at the block's own port
-registers, at every corner, and not from the clock pin. The mean arrival of
-``core_clk`` lies about 398 ps after the edge at the pin at SS, 298 ps at TT
-and 241 ps at FF (S3), so the chip's registers that exchange data with the
-block are clocked close to that arrival. A budget is the time that the chip
-may take outside the block. Every input is timed with a
-``BUFx4_ASAP7_75t_L`` driver and every output with a 5 fF load.
+Port budgets count from the mean clock arrival at the block's registers, at
+every corner, and not from the clock pin. The mean arrival of ``core_clk``
+lies 341.9 ps after the edge at the pin at SS and 228.4 ps at FF (R33), so
+the chip's registers that exchange data with the block are clocked close to
+that arrival. A budget is the time that the chip may take outside the block.
+Every input is timed with a ``BUFx4_ASAP7_75t_L`` driver and every output
+with a 5 fF load.
 
 =============================== ===== =========== ==================== =================
 ports                           edge  clock       setup, outside       hold, outside
@@ -104,10 +108,10 @@ after the mean arrival of the edge that launched it, and an input with a
 hold budget of 0 ps must not change at its pin before the mean arrival of
 that edge. An output with a budget of 310 ps leaves the chip 310 ps of the
 period for its wire and the capturing register's setup, and it may change
-at its pin as early as the mean arrival of the edge that launches it. The
-link inputs run inside the block to the partitions' input registers without
-a register or buffer of the top (see `Known limits`_). A reset pin reaches
-only its synchronizer, within one core cycle.
+at its pin as early as the mean arrival of the edge that launches it. A
+link input passes its buffer in the top and is registered in the partition
+(``link_rx``), within the 245 ps (R33). A reset pin reaches only its
+synchronizer, within one core cycle.
 
 Clocks
 ------
@@ -115,27 +119,59 @@ Clocks
 ``core_clk`` (693 ps) and ``ring_clk`` (10 ns) are asynchronous to each other,
 and the block assumes no phase between them. Both enter at mid-height of the
 east edge, and each reaches every register of the block, the partitions'
-included, through one balanced tree.
+included, through one tree of SLVT buffers. The tree is balanced except at
+the output registers, which hang one buffer stage behind their leaves
+(*Erfurt-LSYNC plan*, section "Latency targets").
 
-====================================== ========== ========== ========== ======
-figure                                 SS         TT         FF         run
-====================================== ========== ========== ========== ======
-``core_clk``, pin to mean arrival      398.1 ps   297.9 ps   240.6 ps   S3
-``ring_clk``, pin to mean arrival      279.6 ps   211.3 ps   171.9 ps   S3
-skew among the top's registers         18.6 ps                          S3
-port registers from the clock's mean   within 5.6 ps                    R24
-skew through the hierarchy             97.8 ps               62.0 ps    R23,
-                                                                        R24
-worst clock pin transition             35.4 ps                          R24
-====================================== ========== ========== ========== ======
+.. list-table::
+   :header-rows: 1
+   :widths: 52 17 17 14
 
-The skew of ``core_clk`` through the hierarchy is limited to 120 ps, and it
-was measured by flat timing of the layouts of R23 and R24. The chip's skew to
-the block's clock pin is not part of that budget. It enters the port budgets
-instead, because they count from the block's own mean arrival. Each clock is
-timed with 21 ps of setup and 8 ps of hold uncertainty, and no other
-allowance is made for jitter at the pin. Every pin of a clock tree keeps a
-transition of at most 40 ps. In the ``shift`` mode both clocks run at 10 ns.
+   * - figure
+     - SS
+     - FF
+     - run
+   * - ``core_clk``, pin to mean arrival at the top's flip-flops
+     - 341.9 ps
+     - 228.4 ps
+     - R33
+   * - ``core_clk``, pin to the partitions' clock pins
+     - 140.3 to 146.6 ps
+     - 93.9 to 100.8 ps
+     - R33
+   * - ``ring_clk``, pin to mean arrival at the top's flip-flops
+     - 211.8 ps
+     - 145.2 ps
+     - R33
+   * - arrival spread over the top's flip-flops, latest less earliest
+     - 32.3 ps
+     - 24.1 ps
+     - R33
+   * - port registers from the clock's mean
+     - within 19.9 ps
+     - within 15.6 ps
+     - R33
+   * - skew through the hierarchy
+     - 97.9 ps
+     - 65.6 ps
+     - R32, R33
+   * - worst transition at a flip-flop clock pin at either corner, top and
+       partition
+     - 29.9 ps and 30.4 ps
+     -
+     - R33, R32
+
+The figures of R33 are those of the flow's final report, which gives the
+arrival midway between the early and the late reading and reports no TT
+corner. The TT latency has not been measured on R33, and S3 gave 297.9 ps on
+the layout of R24 with LVT trees. The skew of ``core_clk`` through the
+hierarchy is limited to 120 ps, and it was measured by flat timing of the
+layouts of R32 and R33. The chip's skew to the block's clock pin is not part
+of that budget. It enters the port budgets instead, because they count from
+the block's own mean arrival. Each clock is timed with 21 ps of setup and
+8 ps of hold uncertainty, and no other allowance is made for jitter at the
+pin. Every pin of a clock tree keeps a transition of at most 40 ps. In the
+``shift`` mode both clocks run at 10 ns.
 
 Resets
 ------
@@ -171,7 +207,7 @@ Power
 -----
 
 The block has one supply, VDD, and its ground, VSS, at 0.7 V nominal. In
-the layout of R24 each rail's pin is seven straps on M9 over the whole
+the layout of R33 each rail's pin is seven straps on M9 over the whole
 height of the die, 1.6 um wide and 40 um apart, VSS at x = 8.54 um and every
 40 um after it, and VDD 20 um east of each VSS strap. The chip's bump array feeds them
 at the points that the sign-off configuration of the top lists as its power
@@ -192,18 +228,28 @@ current of each rail at 0.7 V                    851 mA                S3
 mean current a feed point, VDD and VSS           9.4 mA and 10.1 mA    S3
 largest current in one grid segment, VDD, VSS    22.4 mA, 28.3 mA      S3
 power of one partition, of which its SRAMs       94.7 mW, 56.6 mW      S4
-static drop of a partition, from its own pins    0.99%                 S4
-static drop of the top, VDD and VSS              19.9% and 19.2%       S3
+leakage of the standard cells of all levels, TT  766.4 uW              R32,
+                                                                       R33
+static drop of a partition, VDD and VSS          0.45% and 0.43%       R26
+static drop of the top, VDD and VSS              1.49% and 1.51%       R30
 ================================================ ===================== ======
+
+No power, current or drop has been measured on the layouts of R32 and R33.
+The power and the currents are those of S3, on the layout of R24, which had
+the partition's earlier supply pins and LVT clock trees. The SLVT trees add
+about 0.22 mW of leakage at TT (*Erfurt-LSYNC plan*, section "Threshold
+flavours"). The drops are those of the run record *Closure of both levels:
+supply, port buffers, clock trees and hold*, the partition's from a whole
+sign-off run of R26's layout and the top's from R30's, both with the present
+supply straps and pins. A partition's drop is measured from its own pins.
 
 The static drop of each rail is limited to 3% in all, measured from ideal
 sources at the feed points: 1% inside a partition and 2% in the top's grid.
 The whole 3% is spent inside the block and none of it is left to the chip,
 so the bumps must hold the feed points at the nominal supply, and any drop in
-the package and the bumps comes on top. The top's drop is far over its share
-(see `Known limits`_). The power of the SRAMs is only what the kit's model
-and the sign-off configuration state, so the currents and drops are
-estimates.
+the package and the bumps comes on top. The power of the SRAMs is only what
+the kit's model and the sign-off configuration state, so the currents and
+drops are estimates.
 
 Scan
 ----
@@ -214,23 +260,25 @@ chain mixes clocks or ends on a synchronizer's first stage.
 ===== ========== =================================================== ========
 chain clock      content                                             length
 ===== ========== =================================================== ========
-0     core_clk   the first core chain of every partition, in order   15,978
-1     core_clk   the second, likewise                                15,978
-2     core_clk   the third, likewise                                 15,984
+0     core_clk   the first core chain of every partition, in order   16,008
+1     core_clk   the second, likewise                                16,008
+2     core_clk   the third, likewise                                 16,020
 3     ring_clk   the ring chain of every partition, then 89 top      581
                  registers
 4     core_clk   core registers of the top                           8,166
 5     core_clk   core registers of the top                           8,164
 ===== ========== =================================================== ========
 
-The lengths are those that run C2 traced on the layouts of commit 50e30bf.
-They add up to the flip-flop counts of R23 and R24, but the partition of the
-present build holds 16 flip-flops more, so the chains will change. In the
-``shift`` mode ``scan_en`` is 1 and both clocks run at 10 ns. In the ``func``
-mode ``scan_en`` must be held at 0. The scan flip-flops have inverting
-outputs, so a chain's output polarity follows its stitching. C2 shifted every
-chain, in the polarity of each, with ones, zeros and a 64-bit pattern, and
-every chain passed.
+The lengths were traced from each ``scan_in`` pin on the flow's final DEF of
+R32 and R33, and they add up to the 64,947 flip-flops of the block (8,088 a
+partition and 16,419 in the top). Each partition's core chains hold 2,668,
+2,668 and 2,670 flip-flops and its ring chain 82. In the ``shift`` mode
+``scan_en`` is 1 and both clocks run at 10 ns. In the ``func`` mode
+``scan_en`` must be held at 0. The scan flip-flops have inverting outputs,
+so a chain's output polarity follows its stitching. Run C2 shifted every
+chain of the layouts of commit 50e30bf, in the polarity of each, with ones,
+zeros and a 64-bit pattern, and every chain passed. No shift check has been
+recorded on R32 and R33.
 
 Views and corners
 -----------------
@@ -250,12 +298,17 @@ FF     0.77 V, 0 C   hold, with 10% early derate
 The SRAMs have a typical view only and take a 10% derate for it with the
 aging derate on top, so every path through them is an estimate. The views
 that the chip reads, their files and the runs that wrote them are listed in
-*Hand-off views*.
+*Hand-off views*. The committed views are those of hand-off run H2, built
+on the layouts of R32 and R33.
 
 Known limits
 ------------
 
-The block is not signed off. These items are open, each with its figure:
+No whole sign-off run of either level has been recorded on the layouts of
+R32 and R33, and the list of pending sign-off items is empty. The run record
+*Closure of both levels: supply, port buffers, clock trees and hold* gives
+the checks that these layouts pass. The figures below have small margins or
+were not measured on these layouts:
 
 .. list-table::
    :header-rows: 1
@@ -264,31 +317,33 @@ The block is not signed off. These items are open, each with its figure:
    * - item
      - figure
      - run
-   * - static drop of the top against its 2% share
-     - 19.9% VDD, 19.2% VSS
-     - S3
-   * - link inputs with no buffer of the top, which has no rows west of the
-       partitions for one
-     - 1,008 ports
-     - S3
-   * - flat hold at FF on the ``out_data`` outputs, which pass at the top
-       alone
-     - -8.8 ps flat, +10.1 ps at the top alone
-     - R23, R24
-   * - clock latency against the plan's target of about 300 ps
-     - about 395 ps at SS
-     - R23, R24
-   * - the top not signed off on the partition's fixed RTL
-     - ``levels`` check open
-     - S3
-   * - the reset crossing entry that failed, corrected after the top's run
-     - not run again
-     - S3
+   * - flat setup at SS, worst on the first partition's scan input in the
+       ``func`` mode
+     - +8.44 ps
+     - R32, R33
+   * - flat hold at FF
+     - +4.21 ps
+     - R32, R33
+   * - trunk wire of the top's tree on M6 and M7, against at least 90%
+     - 91.6%
+     - R33
+   * - port registers' spread from the clock's mean, against 34.65 ps
+     - 19.9 ps at SS
+     - R33
+   * - ``core_clk`` latency at TT
+     - not measured
+     - R33
+   * - power, supply currents and static drop
+     - not measured on these layouts
+     - S3, R26, R30
+   * - scan shift
+     - not recorded on these layouts
+     - C2
 
 The SRAM of the kit has no layout, so its cell is empty in the GDS of both
 levels, and the kit has no LVS deck and no antenna rules. The scan check
 shifts only, so capture and the scan paths' hold are left to timing, and the
 chains' polarities are not tabulated here. The hold budget of 0 ps at the
-ports costs 6,360 hold buffers, which the plan lists for recovery once chip
+ports costs 4,311 hold buffers, which the plan lists for recovery once chip
 integration confirms a larger budget (*Erfurt-LSYNC plan*, section "Placed
 size").
