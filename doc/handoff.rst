@@ -6,6 +6,8 @@ Both levels of Erfurt-LSYNC, the partition ``link_group`` and the top
 each level's final routed database. ``make handoff`` builds them into
 ``build/handoff/<level>/``, lists every view in a manifest and copies the
 small views that integration reads into the committed folder ``views/``.
+The committed views and the manifest are those of hand-off run H2, built on
+the layouts of runs R32 (``link_group``) and R33 (``lsync_top``).
 
 Views
 -----
@@ -134,7 +136,10 @@ variable                default              use
 ======================= ==================== ==============================
 
 Run H1 built the 28 views of both levels, 1,047 MB in all, in 52 s with four
-threads per session, from the final databases whose checksums the manifest
-gives. Of these, 41.3 MB are committed, 34.4 MB of them for the top, mostly
-its three timing models of about 10 MB each. A second build on the same
-databases gave byte-equal committed views, SPEF and netlists.
+threads per session. Of these, 41.3 MB were committed, 34.4 MB of them for
+the top, mostly its three timing models of about 10 MB each. A second build
+on the same databases gave byte-equal committed views, SPEF and netlists.
+Run H2 built the same 28 views on the layouts of R32 and R33, 1,027 MB in
+all, of which 42.1 MB are committed and 35.2 MB of those are the top's. The
+manifest gives the checksum of every view, and the DEF of each level equals
+the flow's final DEF of its run.
