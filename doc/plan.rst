@@ -558,8 +558,8 @@ the late and early derates act on most of the latency. The late stage makes
 up that difference in the clock tree rather than in hold buffers. The group
 stays within the port registers' allowed spread of 34.65 ps (5% of the
 period) around the mean, at most 19.9 ps at SS in run R33. The SLVT clock
-buffers are about 1,200 cells of 373,000, so they move the SLVT share by
-0.3 points.
+buffers are 2,820 cells of 368,819 (309 in each partition and 966 at the
+top, runs R32 and R33), and they took the SLVT share from 5.2% to 6.3%.
 
 Clock skew budget
 ~~~~~~~~~~~~~~~~~
