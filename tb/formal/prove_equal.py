@@ -1,0 +1,153 @@
+#!/usr/bin/env python3
+"""Prove that mutants of the lane front end change nothing that leaves it.
+
+The aligner's mutants change al_first only where lock is not held: a copy of
+comma_align asserts it of the changed expression (align_*). The decoder
+carries such a difference only into pairs that are not locked
+(decode_miter), and the frame checker and the gearbox ignore frame marks of
+pairs that are not locked (check_first_unlocked, a copy of frame_check with
+the CRC register of a second frame mark beside its own, and gearbox_miter);
+the lane's glue reads dec_first and dec_errors only together with
+dec_locked. Each proof runs in sby; a control case must end in a
+counterexample.
+"""
+import argparse
+import pathlib
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+FORMAL = ROOT / "tb" / "formal"
+
+START = """
+  logic proof_started = 1'b0;
+
+  always_ff @(posedge clk) begin
+    proof_started <= 1'b1;
+  end
+"""
+
+AL_FIRST = "restart || (at_frame && (locked_next || comma_count_next != '0))"
+
+
+def align_case(changed, equal):
+    proof = START + f"""
+  always_comb begin
+    if (!proof_started) assume (reset);
+    if (!reset) assert (({changed}) == ({AL_FIRST}) || !locked_next);
+  end
+"""
+    return ("comma_align", "comma_align", [], proof, equal)
+
+
+CHECK_PORT = ("  input  logic                  dec_first,\n",
+              "  input  logic                  dec_first,\n  input  logic                  dec_first_other,\n")
+
+CHECK_PROOF = START + """
+  // the CRC register of a checker whose frame mark is dec_first_other
+  logic [31:0] crc_other;
+  logic [31:0] state_part_other;
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      state_part_other[i] = ^(crc_other & CRC_TAPS[i][31:0]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((dec_valid && dec_first_other && dec_locked) || (active && dec_valid && crc_pair)) begin
+      crc_other <= data_part ^ (dec_first_other ? CRC_PRESET_PART : state_part_other);
+    end
+  end
+
+  always_comb begin
+    assume (dec_first_other == dec_first || !dec_locked);
+    if (!proof_started) assume (reset);
+    if (proof_started) begin
+      assert (crc_other == crc || !active);
+      assert (!(frame_end && dec_locked) || crc_other == crc);
+    end
+  end
+"""
+
+# name: (top, rtl module copied as the top or None, edits, appended proof, equal)
+CASES = {
+    "align_restart_inverted": align_case(
+        "(!locked && search_valid && comma_any && at_frame && comma_here && comma_count != '0)"
+        " || (at_frame && (locked_next || comma_count_next != '0))", True),
+    "align_count_inverted": align_case(
+        "restart || (at_frame && (locked_next || comma_count_next == '0))", True),
+    "align_first_stuck": align_case("1'b0", False),
+    "decode_first_unlocked": ("decode_miter", None, [], "", True),
+    "check_first_unlocked": ("frame_check", "frame_check", [CHECK_PORT], CHECK_PROOF, True),
+    "check_first_free": ("frame_check", "frame_check", [CHECK_PORT],
+                         CHECK_PROOF.replace("assume (dec_first_other == dec_first || !dec_locked);", ""), False),
+    "gearbox_first_unlocked": ("gearbox_miter", None, [], "", True),
+}
+
+SOURCES = ["lsync_pkg.sv", "comma_align.sv", "dec_8b10b.sv", "frame_check.sv", "gearbox.sv"]
+
+
+def write_case(name, case, out):
+    top, copied, edits, proof = case[:4]
+    files = [ROOT / "rtl" / f for f in SOURCES]
+    if copied:
+        text = (ROOT / "rtl" / f"{copied}.sv").read_text()
+        for old, new in edits:
+            if text.count(old) != 1:
+                sys.exit(f"{name}: the text to change is not found once in rtl/{copied}.sv")
+            text = text.replace(old, new)
+        if text.count("\nendmodule") != 1:
+            sys.exit(f"{name}: rtl/{copied}.sv does not hold one module")
+        text = text.replace("\nendmodule", "\n" + proof + "\nendmodule")
+        (out / "src").mkdir(parents=True, exist_ok=True)
+        (out / "src" / f"{copied}.sv").write_text(text)
+        files = [out / "src" / f"{copied}.sv" if f.name == f"{copied}.sv" else f for f in files]
+    else:
+        files.append(FORMAL / f"{top}.sv")
+    (out / f"{name}.sby").write_text(f"""[options]
+mode prove
+
+[engines]
+abc pdr
+
+[script]
+read_slang --top {top} {" ".join(f.name for f in files)}
+prep -top {top}
+setundef -zero -init
+async2sync
+
+[files]
+{chr(10).join(str(f) for f in files)}
+""")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=str(ROOT / "build" / "bench_tb" / "formal"))
+    parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("cases", nargs="*", default=list(CASES))
+    args = parser.parse_args()
+    failed = 0
+    for name in args.cases:
+        case = CASES[name]
+        out = pathlib.Path(args.out) / name
+        out.mkdir(parents=True, exist_ok=True)
+        write_case(name, case, out)
+        try:
+            run = subprocess.run(["sby", "-f", "-d", str(out / "work"), str(out / f"{name}.sby")],
+                                 capture_output=True, text=True, timeout=args.timeout)
+            (out / "sby.log").write_text(run.stdout + run.stderr)
+            lines = run.stdout.strip().splitlines()
+            status = lines[-1].split("] ", 1)[-1] if lines else "no output"
+        except subprocess.TimeoutExpired:
+            status = f"time-out after {args.timeout} s"
+        good = ("DONE (PASS" in status) if case[4] else ("DONE (FAIL" in status)
+        failed += not good
+        print(f"{name:24s} expected {'equal' if case[4] else 'different':9s} {'ok  ' if good else 'MISS'} {status}")
+    print(f"{len(args.cases) - failed} passed, {failed} failed")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
