@@ -28,9 +28,21 @@ the LEF gave the analysis the same shapes as the layout, so nothing was
 missing: the shapes were too long to carry the load where the partition
 draws it. The partition now gives its supply straps as abutting pieces of
 one strap pitch (5.4 um, 1,290 pieces), which the analysis reads as a load
-spread along every strap. The metal is unchanged. The top's drop on S3's
-own layout, with only the LEF's pins cut into pieces, fell to 1.26% and
-1.51%.
+spread along every strap. The metal is unchanged.
+
+A first reading of S3's layout with only the LEF's pins cut into pieces gave
+1.26% and 1.51%, and the layout and timing checks of R30 and R33 gave about
+1.5%. All three runs lacked the partitions' current: the top takes each
+partition's power from the partition's own sign-off run on the same GDS,
+none stood beside them, and their total power was 25 mW, the top's cells
+alone. The first run with the partitions' 96 mW each, the release
+candidate on R33's layout, read 6.54% on VDD and 5.98% on VSS. The load now
+entered the top's grid at every M7 crossing (at most 3.4 mA a via), and the
+drop was spread over the whole die, 30 mV in the strip and 42 mV in the
+west column, so the top's grid itself was too weak for 820 mA. M8 and M9
+carried it at 1.6 um every 20 um and 40 um a rail. They now have straps of
+2 um, the widest the rules allow, every 8 um a rail, and the feed points
+stay at the centres of straps at the 40 um bump pitch.
 
 The partition stood at 0.99% against its 1%, worst in the SRAM pair
 channels, where cells lay up to 4 um of rail from the nearest M2-to-M5 via
@@ -39,16 +51,16 @@ meets no rail (filler at 191.754, 56.970 um, 6.92 mV, with the strap at
 190.032 um carrying 3e-12 A). The M5 straps now stand at 2.7 um.
 
 ========================= ================ ================ ================
-drop, VDD and VSS         before           S3's layout,     R26 and R30
-                                           pieces only
+drop, VDD and VSS         before           old top grid,    new top grid,
+                                           pieces (R33)     pieces (R34)
 ========================= ================ ================ ================
-``link_group`` (1%)       0.99%, 0.95% S4  not run          0.45%, 0.43%
-``lsync_top`` (2%)        19.9%, 19.2% S3  1.26%, 1.51%     1.49%, 1.51%
+``link_group`` (1%)       0.99%, 0.95% S4  0.51%, 0.52%     0.51%, 0.52%
+``lsync_top`` (2%)        19.9%, 19.2% S3  6.54%, 5.98%     1.19%, 1.62%
 ========================= ================ ================ ================
 
-The partition's figures are from a whole sign-off run of R26's layout and
-the top's from a run of the layout, timing and power checks on R30's. The
-final figures are those of the release run.
+The partition's figures are from its whole sign-off runs, the top's from
+its whole run on R33 and a run of its drop check on R34, each with the
+partition's run on the same GDS beside it.
 
 Port buffers at the top
 -----------------------

@@ -32,3 +32,4 @@ R30,lsync_top,final and GDS,7.7,0.0,6.6,not recorded,0,not recorded,working tree
 R31,lsync_top,final and GDS,3.9,0.0,6.7,not recorded,0,not recorded,d2e265e
 R32,link_group,final and GDS,35.0,0.0,11.2,6 edges,0,7288.3,23c0ba0
 R33,lsync_top,final and GDS,15.5,0.0,5.4,1 edge,0,12814.3,23c0ba0
+R34,lsync_top,final and GDS,21.6,0.0,4.6,1 edge,0,12902.0,5400331
