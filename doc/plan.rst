@@ -490,10 +490,16 @@ Partitions route signals on M1 to M6 and the top on M1 to M7. M8 and M9
 carry power only.
 
 A partition's grid uses M1 and M2 for the rails and M5 and M6 for straps,
-with its power pins on M6. The top's grid adds M7, M8 and M9 over the whole
-die and joins the partitions' M6 pins from above. The feed points are on M9
-in a 40 um array for each rail, about 80 a rail over the die, standing for
-the chip's bump array.
+M5 every 2.7 um and M6 every 5.4 um a rail, with its power pins on the M6
+straps. The pins are given as abutting pieces of 5.4 um, because the level
+above takes a block's current at the middle of each pin shape (run record
+*Closure of both levels*). The top's grid adds M7 over the whole die, 0.544
+um every 10.8 um a rail, which meets the partitions' M6 pins at each
+crossing, and M8 and M9 of 2 um, the widest the rules allow, every 8 um a
+rail. The six partitions draw about 820 mA from each rail, which straps of
+1.6 um every 20 um (M8) and 40 um (M9) carried with 6.5% of drop (run R33).
+The feed points are on M9 in a 40 um array for each rail, 91 for VDD and 84
+for VSS, standing for the chip's bump array.
 
 The static drop limit of 3% a rail is shared between the levels, because a
 partition's drop is measured from its own pins and adds to the top's drop
