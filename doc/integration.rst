@@ -12,9 +12,10 @@ are specified in *Erfurt-LSYNC interface*, and the sizes and budgets are
 derived in *Erfurt-LSYNC plan*.
 
 The figures are those of the routed layouts of runs R32 (``link_group``) and
-R33 (``lsync_top``), built from the RTL of commit 0b2291b, and of the flat
-timing of the two. A figure that has not been measured on these layouts
-names the earlier run that gave it.
+R34 (``lsync_top``), built from the RTL of commit 0b2291b. R34 differs from
+the earlier R33 in the top's M8 and M9 straps, and its outline, pins and scan
+chains are those of R33. A figure that has not been measured on these
+layouts names the earlier run that gave it.
 
 Outline
 -------
@@ -22,7 +23,7 @@ Outline
 ================================ ==================================================
 item                             value
 ================================ ==================================================
-die, origin at the lower left    273.792 x 518.4 um, (0, 0) to (273.792, 518.4) (R33)
+die, origin at the lower left    273.792 x 518.4 um, (0, 0) to (273.792, 518.4) (R34)
 orientation                      N, as built
 placement grid                   0.192 um, the least common multiple of the M4 to
                                  M7 pitches, on which the die and every pin lie
@@ -30,12 +31,12 @@ signal layers used               M1 to M7
 supply layers                    M8 and M9 over the whole die
 partitions                       six, 4.032 um from the west, north and south
                                  edges, stacked from north to south with channels
-                                 of 8.064 um (R33)
+                                 of 8.064 um (R34)
 standard cells of the top        in the east strip, whose rows are 34.884 um wide
                                  from x = 238.356 um, and in a column of rows
                                  1.458 um wide in the west margin, from x = 0.540
                                  to 1.998 um, which holds the link inputs'
-                                 buffers (R33)
+                                 buffers (R34)
 ================================ ==================================================
 
 The block's tracks start at its own origin with the kit's offsets, so its
@@ -52,7 +53,7 @@ drives the partition pin straight across. The outputs of each partition's
 eight links lie on the east edge beside that partition, each link's
 ``out_flag`` bit followed by its 64 ``out_data`` bits. Neighbouring pins
 alternate between the two layers of their edge. Counts and places are those
-of the routed layout of R33.
+of the routed layout of R34.
 
 ======= =================================================== ====== ============== ===================
 edge    ports                                               pins   layers         span (um)
@@ -76,14 +77,15 @@ y 255.900 and 262.476 um. From west to east the north pins are
 ``ring_in_frame``, ``ring_out_data``, ``ring_out_frame``, ``scan_en``,
 ``scan_in`` and ``scan_out``, about 1.01 um apart. A pin is
 0.084 x 0.024 um on M4, 0.024 x 0.084 um on M5 and 0.070 x 0.032 um on M6.
-The pins were counted on the flow's final DEF of R33.
+The pins were counted on the flow's final DEF of R33, and those of R34 are
+the same.
 
 Port timing
 -----------
 
 Port budgets count from the mean clock arrival at the block's registers, at
 every corner, and not from the clock pin. The mean arrival of ``core_clk``
-lies 341.9 ps after the edge at the pin at SS and 228.4 ps at FF (R33), so
+lies 338.9 ps after the edge at the pin at SS and 229.2 ps at FF (R34), so
 the chip's registers that exchange data with the block are clocked close to
 that arrival. A budget is the time that the chip may take outside the block.
 Every input is timed with a ``BUFx4_ASAP7_75t_L`` driver and every output
@@ -110,7 +112,7 @@ that edge. An output with a budget of 310 ps leaves the chip 310 ps of the
 period for its wire and the capturing register's setup, and it may change
 at its pin as early as the mean arrival of the edge that launches it. A
 link input passes its buffer in the top and is registered in the partition
-(``link_rx``), within the 245 ps (R33). A reset pin reaches only its
+(``link_rx``), within the 245 ps (R34). A reset pin reaches only its
 synchronizer, within one core cycle.
 
 Clocks
@@ -132,46 +134,48 @@ the output registers, which hang one buffer stage behind their leaves
      - FF
      - run
    * - ``core_clk``, pin to mean arrival at the top's flip-flops
-     - 341.9 ps
-     - 228.4 ps
-     - R33
+     - 338.9 ps
+     - 229.2 ps
+     - R34
    * - ``core_clk``, pin to the partitions' clock pins
-     - 140.3 to 146.6 ps
-     - 93.9 to 100.8 ps
-     - R33
+     - 135.8 to 141.8 ps
+     - 91.8 to 98.0 ps
+     - R34
    * - ``ring_clk``, pin to mean arrival at the top's flip-flops
-     - 211.8 ps
-     - 145.2 ps
-     - R33
+     - 232.6 ps
+     - 161.7 ps
+     - R34
    * - arrival spread over the top's flip-flops, latest less earliest
-     - 32.3 ps
-     - 24.1 ps
-     - R33
+     - 35.0 ps
+     - 27.4 ps
+     - R34
    * - port registers from the clock's mean
-     - within 19.9 ps
-     - within 15.6 ps
-     - R33
+     - within 21.3 ps
+     - within 17.8 ps
+     - R34
    * - skew through the hierarchy
      - 97.9 ps
      - 65.6 ps
      - R32, R33
    * - worst transition at a flip-flop clock pin at either corner, top and
        partition
-     - 29.9 ps and 30.4 ps
+     - 29.5 ps and 30.4 ps
      -
-     - R33, R32
+     - R34, R32
 
-The figures of R33 are those of the flow's final report, which gives the
-arrival midway between the early and the late reading and reports no TT
-corner. The TT latency has not been measured on R33, and S3 gave 297.9 ps on
-the layout of R24 with LVT trees. The skew of ``core_clk`` through the
-hierarchy is limited to 120 ps, and it was measured by flat timing of the
-layouts of R32 and R33. The chip's skew to the block's clock pin is not part
-of that budget. It enters the port budgets instead, because they count from
-the block's own mean arrival. Each clock is timed with 21 ps of setup and
-8 ps of hold uncertainty, and no other allowance is made for jitter at the
-pin. Every pin of a clock tree keeps a transition of at most 40 ps. In the
-``shift`` mode both clocks run at 10 ns.
+The figures of R32 and R34 are those of the flow's final report, which gives
+the arrival midway between the early and the late reading and reports no TT
+corner. The TT latency has not been measured on R34. Sign-off's clock check
+in the release candidate run on R32 and R33 gave 263.1 ps at TT on the layout
+of R33, where the same check read 344.2 ps at SS. The skew of ``core_clk``
+through the hierarchy is limited to 120 ps, and it was measured by flat
+timing of the layouts of R32 and R33. Flat timing has not been run on R34.
+The chip's skew to the block's clock pin is not part of that budget. It
+enters the port budgets instead, because they count from the block's own
+mean arrival. Each clock is timed with 21 ps of setup and 8 ps of hold
+uncertainty, and no other allowance is made for jitter at the pin. Every pin
+of a clock tree keeps a transition of at most 40 ps. In the ``shift`` mode
+both clocks run at 10 ns.
 
 Resets
 ------
@@ -207,11 +211,14 @@ Power
 -----
 
 The block has one supply, VDD, and its ground, VSS, at 0.7 V nominal. In
-the layout of R33 each rail's pin is seven straps on M9 over the whole
-height of the die, 1.6 um wide and 40 um apart, VSS at x = 8.54 um and every
-40 um after it, and VDD 20 um east of each VSS strap. The chip's bump array feeds them
-at the points that the sign-off configuration of the top lists as its power
-sources.
+the layout of R34 each rail's pin is its set of M9 straps over the whole
+height of the die, 2 um wide, which is the widest that the rules allow, and
+8 um apart. VSS has 34 of them from x = 8.54 to 272.54 um, and VDD has 33
+from x = 12.54 to 268.54 um, each 4 um east of a VSS strap. M8 below them
+carries straps of the same width and pitch across the die, VSS from
+y = 4.54 um and VDD from y = 8.54 um. The chip's bump array feeds the M9
+straps at the points that the sign-off configuration of the top lists as its
+power sources, which lie at strap centres on a 40 um pitch.
 
 ===== ====== ===== ============================ ============================
 rail  points layer x (um)                       y (um)
@@ -220,36 +227,73 @@ VDD   91     M9    28.54 to 268.54, every 40    12.864 to 492.864, every 40
 VSS   84     M9    8.54 to 248.54, every 40     32.864 to 472.864, every 40
 ===== ====== ===== ============================ ============================
 
-================================================ ===================== ======
-figure                                           value                 run
-================================================ ===================== ======
-power of the block, workload at TT               595.7 mW              S3
-current of each rail at 0.7 V                    851 mA                S3
-mean current a feed point, VDD and VSS           9.4 mA and 10.1 mA    S3
-largest current in one grid segment, VDD, VSS    22.4 mA, 28.3 mA      S3
-power of one partition, of which its SRAMs       94.7 mW, 56.6 mW      S4
-leakage of the standard cells of all levels, TT  766.4 uW              R32,
-                                                                       R33
-static drop of a partition, VDD and VSS          0.45% and 0.43%       R26
-static drop of the top, VDD and VSS              1.49% and 1.51%       R30
-================================================ ===================== ======
+.. list-table::
+   :header-rows: 1
+   :widths: 50 22 28
 
-No power, current or drop has been measured on the layouts of R32 and R33.
-The power and the currents are those of S3, on the layout of R24, which had
-the partition's earlier supply pins and LVT clock trees. The SLVT trees add
-about 0.22 mW of leakage at TT (*Erfurt-LSYNC plan*, section "Threshold
-flavours"). The drops are those of the run record *Closure of both levels:
-supply, port buffers, clock trees and hold*, the partition's from a whole
-sign-off run of R26's layout and the top's from R30's, both with the present
-supply straps and pins. A partition's drop is measured from its own pins.
+   * - figure
+     - value
+     - run
+   * - power of the block, workload at TT
+     - 601.5 mW
+     - release candidate run on R32 and R33
+   * - power of one partition, of which its SRAMs
+     - 96.1 mW, 56.7 mW
+     - release candidate run on R32 and R33
+   * - power of the top's own cells, of which leakage
+     - 25.2 mW, 0.23 mW
+     - release candidate run on R32 and R33
+   * - current of each rail at 0.7 V
+     - 859 mA
+     - drop check on R34
+   * - mean current a feed point, VDD and VSS
+     - 9.4 mA and 10.2 mA
+     - drop check on R34
+   * - largest current in one grid segment, VDD and VSS
+     - 6.44 mA and 7.49 mA
+     - drop check on R34
+   * - leakage of the standard cells of all levels, TT
+     - 789.6 uW
+     - R32, R34
+   * - static drop of a partition, VDD and VSS
+     - 0.51% and 0.52%
+     - release candidate run on R32 and R33
+   * - static drop of the top, VDD and VSS
+     - 1.19% and 1.62%
+     - drop check on R34
+   * - share of the 3% left to the chip, VDD and VSS
+     - 1.30% and 0.86%
+     - R32, R34
 
-The static drop of each rail is limited to 3% in all, measured from ideal
-sources at the feed points: 1% inside a partition and 2% in the top's grid.
-The whole 3% is spent inside the block and none of it is left to the chip,
-so the bumps must hold the feed points at the nominal supply, and any drop in
-the package and the bumps comes on top. The power of the SRAMs is only what
-the kit's model and the sign-off configuration state, so the currents and
-drops are estimates.
+The power is that of the workload simulation at TT on the layout of R33, and
+the top counts each partition with the 96.1 mW of the partition's own run.
+The simulation has no cell delays, so glitch power is left out. The power
+check weighs each cell's leakage states by the simulated activity and gives
+0.23 mW for the top's cells, where the kit's leakage figures summed without
+activity give 0.26 mW on the same layout (*Erfurt-LSYNC plan*, section
+"Threshold flavours"). The leakage row is such a sum.
+
+The top's drop check on R34 computed the power of its own cells on that
+layout, took each partition's power from the same partition run, and found
+601 mW in all, from which the currents follow. It spreads each partition's
+load along the partition's M6 supply pins. The largest segment currents lie
+in the M9 straps just north of the northern row of feed points (x = 68.54 um
+on VDD, 208.54 um on VSS). Both rails are worst at a clock buffer at the
+north-east corner (270, 515 um), north of the last row of feed points and,
+for VSS, 21.5 um east of its last column, so VSS reads the larger drop. A
+partition's drop is measured from ideal sources at its own pins. The readings
+of about 1.5% that the layout checks of R30 and R33 gave for the top counted
+none of the partitions' current (run record *Closure of both levels: supply,
+port buffers, clock trees and hold*, section "Static IR drop at the top").
+
+The static drop of each rail is limited to 3% from ideal sources at the feed
+points, 1% inside a partition and 2% in the top's grid. The two levels take
+1.70% of VDD and 2.14% of VSS, which leaves 1.30% (9.1 mV) on VDD and 0.86%
+(6.0 mV) on VSS to the chip for the package and the bumps. These shares are
+lower bounds, because the top's worst point is one of its own cells and not
+a partition pin, so no cell sees both levels' worst drop. The power of the
+SRAMs is only what the kit's model and the sign-off configuration state, so
+the currents and drops are estimates.
 
 Scan
 ----
@@ -270,7 +314,7 @@ chain clock      content                                             length
 ===== ========== =================================================== ========
 
 The lengths were traced from each ``scan_in`` pin on the flow's final DEF of
-R32 and R33, and they add up to the 64,947 flip-flops of the block (8,088 a
+R32 and R34, and they add up to the 64,947 flip-flops of the block (8,088 a
 partition and 16,419 in the top). Each partition's core chains hold 2,668,
 2,668 and 2,670 flip-flops and its ring chain 82. In the ``shift`` mode
 ``scan_en`` is 1 and both clocks run at 10 ns. In the ``func`` mode
@@ -278,7 +322,7 @@ partition and 16,419 in the top). Each partition's core chains hold 2,668,
 so a chain's output polarity follows its stitching. Run C2 shifted every
 chain of the layouts of commit 50e30bf, in the polarity of each, with ones,
 zeros and a 64-bit pattern, and every chain passed. No shift check has been
-recorded on R32 and R33.
+recorded on R32, R33 or R34.
 
 Views and corners
 -----------------
@@ -298,17 +342,21 @@ FF     0.77 V, 0 C   hold, with 10% early derate
 The SRAMs have a typical view only and take a 10% derate for it with the
 aging derate on top, so every path through them is an estimate. The views
 that the chip reads, their files and the runs that wrote them are listed in
-*Hand-off views*. The committed views are those of hand-off run H2, built
-on the layouts of R32 and R33.
+*Hand-off views*. The committed views are those of hand-off run H3, built
+on the layouts of R32 and R34.
 
 Known limits
 ------------
 
-No whole sign-off run of either level has been recorded on the layouts of
-R32 and R33, and the list of pending sign-off items is empty. The run record
-*Closure of both levels: supply, port buffers, clock trees and hold* gives
-the checks that these layouts pass. The figures below have small margins or
-were not measured on these layouts:
+The release candidate run on R32 and R33 passed every check of the partition
+that applies to it. In the top every such check passed except the static
+drop, which read 6.54% on VDD and 5.98% on VSS through the old M8 and M9
+straps of R33.
+On R34 only the top's drop check has been run. The list of pending sign-off
+items is empty. The run record *Closure of both levels: supply, port
+buffers, clock trees and hold* gives the checks that these layouts pass. The
+figures below have small margins or were not measured on the present
+layouts:
 
 .. list-table::
    :header-rows: 1
@@ -325,17 +373,20 @@ were not measured on these layouts:
      - +4.21 ps
      - R32, R33
    * - trunk wire of the top's tree on M6 and M7, against at least 90%
-     - 91.6%
-     - R33
+     - 93.7%
+     - R34
    * - port registers' spread from the clock's mean, against 34.65 ps
-     - 19.9 ps at SS
-     - R33
+     - 21.3 ps at SS
+     - R34
    * - ``core_clk`` latency at TT
-     - not measured
-     - R33
-   * - power, supply currents and static drop
-     - not measured on these layouts
-     - S3, R26, R30
+     - 263.1 ps on R33, not measured on R34
+     - release candidate run on R32 and R33
+   * - sign-off of the top other than its static drop
+     - not run on R34
+     - R34
+   * - static drop left to the chip on VSS
+     - 0.86% (6.0 mV)
+     - R32, R34
    * - scan shift
      - not recorded on these layouts
      - C2
@@ -344,6 +395,10 @@ The SRAM of the kit has no layout, so its cell is empty in the GDS of both
 levels, and the kit has no LVS deck and no antenna rules. The scan check
 shifts only, so capture and the scan paths' hold are left to timing, and the
 chains' polarities are not tabulated here. The hold budget of 0 ps at the
-ports costs 4,311 hold buffers, which the plan lists for recovery once chip
-integration confirms a larger budget (*Erfurt-LSYNC plan*, section "Placed
-size").
+ports costs 3,415 hold buffers on R32 and R34, 535 between the top's output
+registers and its pins and 480 between each partition's ``lnk_data`` pins and
+their registers. The plan lists these groups for recovery once chip
+integration confirms a larger budget, with 4,311 buffers on R32 and R33
+(*Erfurt-LSYNC plan*, section "Placed size"). The top holds 5,431 hold
+buffers on R34 against 4,688 on R33, and 2,089 of them now lie in front of
+the output registers, where R33 had 1,066.
