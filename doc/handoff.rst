@@ -6,8 +6,8 @@ Both levels of Erfurt-LSYNC, the partition ``link_group`` and the top
 each level's final routed database. ``make handoff`` builds them into
 ``build/handoff/<level>/``, lists every view in a manifest and copies the
 small views that integration reads into the committed folder ``views/``.
-The committed views and the manifest are those of hand-off run H2, built on
-the layouts of runs R32 (``link_group``) and R33 (``lsync_top``).
+The committed views and the manifest are those of hand-off run H3, built on
+the layouts of runs R32 (``link_group``) and R34 (``lsync_top``).
 
 Views
 -----
@@ -119,7 +119,7 @@ the databases that are there, without starting the flow:
 .. code-block:: sh
 
    make handoff -o $PWD/build/flow/link_group/stamps/gds.done \
-     -o $PWD/build/flow/lsync_top/stamps/gds.done HANDOFF_RUN=H2
+     -o $PWD/build/flow/lsync_top/stamps/gds.done HANDOFF_RUN=H3
 
 The flow's database, DEF and GDS are copied first, and the hand-off fails if
 they have changed by its end. After a run, the changed files in ``views/``
@@ -140,6 +140,9 @@ threads per session. Of these, 41.3 MB were committed, 34.4 MB of them for
 the top, mostly its three timing models of about 10 MB each. A second build
 on the same databases gave byte-equal committed views, SPEF and netlists.
 Run H2 built the same 28 views on the layouts of R32 and R33, 1,027 MB in
-all, of which 42.1 MB are committed and 35.2 MB of those are the top's. The
-manifest gives the checksum of every view, and the DEF of each level equals
-the flow's final DEF of its run.
+all, of which 42.1 MB were committed and 35.2 MB of those were the top's.
+Run H3 built them again on the layouts of R32 and R34, 1,028 MB in all, of
+which 42.1 MB are committed and 35.2 MB of those are the top's. The
+partition's 14 views of H3 are byte-equal to those of H2, so only the top's
+views changed. The manifest gives the checksum of every view, and the DEF of
+each level equals the flow's final DEF of its run.
