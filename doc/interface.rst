@@ -176,7 +176,8 @@ write stage accepted the last word of the link's latest stored frame.
 
 A frame stays in the buffer for ``RELEASE_DEPTH + OFFSET`` BX, whose legal
 range is 3 to 31. With a sum in that range no read of a slot meets a write
-of the same slot. Outside it the words that are released are not defined.
+of the same slot. Outside it the words that are released are not defined
+(see `Requests that meet`_).
 
 Release
 -------
@@ -379,6 +380,86 @@ that first samples ``ring_rst_n`` high (two synchronizer stages and two
 distribution registers), and bytes sampled on ``ring_in_*`` before that edge
 are lost. A packet whose first byte is sampled at that edge or later is
 handled normally.
+
+Requests that meet
+------------------
+
+A ring write acts at one core edge, its write edge, at which the core side
+writes the register. Where the hardware samples a register at the write
+edge, it takes the value held before the write. The write edge follows the
+packet by the node's handshake and the two clocks' phase, so a sender
+cannot choose it, and to the sender the order against the hardware is free
+within that latency. The table gives the outcome wherever two requests can
+meet on one register, slot or node. Two transfers to one node, a ring reset
+during a transfer and an ``orb_reset`` during a window are given in their
+own sections.
+
+==================================== ====================================================== ==========================================
+meeting                              outcome                                                bench run and check
+==================================== ====================================================== ==========================================
+ring write and hardware update       No register is written by both. A write to a           ``ring``: ``STATUS`` written with 0xFF
+                                     read-only register (``MASK_STATUS``, ``STATUS``,       reads 0
+                                     ``COUNT_TOTAL_*``, ``COUNT_ORBIT``, ``LOCK_STATUS``,
+                                     ``ARRIVAL_PHASE``) has no effect, so the hardware's
+                                     value stands.
+``RELEASE_*`` written at cycle 0     A write of ``RELEASE_CYCLE`` or ``RELEASE_DEPTH`` on   ``release``: writes aimed at the copy
+                                     an edge with cycle 0 is not copied there, so the BX    edge; the window of that BX at the old
+                                     that starts on it uses the old pair. The new value is  cycle and none at the new, and
+                                     copied at the next edge with cycle 0.                  ``out_bunch`` from the old depth
+``ORBIT_BUNCH`` written at its load  A write on the edge ``n+1`` that loads the bunch count ``release``: a write aimed at the load;
+                                     after an ``orb_reset`` sampled at ``n`` leaves the     ``out_bunch`` from the old count
+                                     edge with the count before the write.
+``MASK_*`` written at a window start A ``MASK_FORCE`` or ``MASK_OVERRIDE`` write on a       ``release``: a ``MASK_FORCE`` write aimed
+                                     window's start edge or on the edge before it does not  at the start edge; that window keeps the
+                                     act on that window, one two edges before does. A       old flags and the next takes the new. The
+                                     ``THRESH_*`` write reaches the mask one edge later     edge before and the thresholds are not
+                                     than these.                                            aimed at.
+``COUNT_*`` select and a readout     A ``COUNT_LINK`` or ``COUNT_KIND`` write never meets a ``errors``: a select write and a readout
+                                     readout: the node serves one request at a time, and    of eight links in turn, each total
+                                     the readout follows a select write within three core   checked
+                                     cycles.
+readout across an orbit boundary     The fetch of ``COUNT_TOTAL_LO`` samples the total and  ``errors``: six fetches of link 9 swept
+                                     the orbit count on one edge and holds both for         over a boundary; each triple is from one
+                                     ``COUNT_TOTAL_HI`` and ``COUNT_ORBIT``. It returns     side, and both sides are seen
+                                     the total without the orbit just ended and that
+                                     orbit's count, or the total with it and the count of
+                                     the new orbit, never a mix.
+``OFFSET`` write, frame in flight    A frame takes its offset as it leaves the decoder, a   ``lock``: an offset change on one link of
+                                     fixed number of cycles after its arrival sample: the   each lane while locked; each frame's slot
+                                     expected bunch count on one edge and the slot on the   and release are followed on both sides of
+                                     next. A write before both applies to the frame, one    the write. The split case is not checked.
+                                     after both does not, and one on the second edge gives
+                                     the frame the new slot and the old expected bunch
+                                     count.
+phase change, frame in flight        A frame whose arrival sample comes before the first    ``release``: phase changes at cycles 24,
+                                     sample of the new phase sets no valid bit, although    29 and 3 with arrivals spread over 18
+                                     its words are still written to its slot, and its       cycles of the BX; flags and words
+                                     bunch count is checked against its arrival time. A     checked, error counts not
+                                     frame whose arrival sample is the first of the new
+                                     phase is kept.
+window and write of one slot         In the legal range they never meet. At a sum outside   ``release``: depths 0 and 1 at cycle 30
+                                     it, the flag follows the slot's valid bit at the       with offsets of 0; windows before a
+                                     window's first read, so a frame whose first word was   frame's first word release the frame of
+                                     accepted before that read is flagged, and otherwise    32 BX before, 32 windows just after a
+                                     the window releases what the slot held. A frame whose  first word (one a slot) flag it, and a
+                                     last word is written after the window has released     slot released just after its last word
+                                     its slot sets the valid bit again. A read that meets a and read again is flagged. Reads that
+                                     word of its slot still waiting in the write stage      meet a waiting word are not made.
+                                     gives undefined words, and the design's simulation
+                                     model reports it as an assertion failure.
+transfer at a core reset's start     The node decides a transfer at its data byte. One      ``ring``: writes 0 to 3 ring cycles after
+                                     decided before the node sees the core side busy, a     ``core_rst_n`` falls (``write_ok`` or
+                                     few cycles after ``core_rst_n`` falls, is accepted,    ``in_reset``, then the reset value), and a
+                                     and its write lands before the core domain enters      value fetched before a core reset, which
+                                     reset, which then clears it. A value still held from a the first read after it does not return;
+                                     fetch is discarded when the node sees the core side    ``cut_core``: writes cut at ring cycles 0
+                                     busy. Later transfers get ``in_reset``.                to 13
+transfer at a core reset's end       A transfer decided before the node sees the core side  ``ring``: a write in the first ring cycle
+                                     out of reset gets ``in_reset``, one decided after it   after the reset ends, repeated until
+                                     acts on the registers out of reset, and a read starts  accepted and then read back;
+                                     a fetch of its own.                                    ``reset_min``: an access in the first
+                                                                                            ring cycle after each reset
+==================================== ====================================================== ==========================================
 
 Scan
 ----
