@@ -8,8 +8,10 @@ carries such a difference only into pairs that are not locked
 pairs that are not locked (check_first_unlocked, a copy of frame_check with
 the CRC register of a second frame mark beside its own, and gearbox_miter);
 the lane's glue reads dec_first and dec_errors only together with
-dec_locked. Each proof runs in sby; a control case must end in a
-counterexample.
+dec_locked. The frame checker's step line without its reset loads the same
+expected bunch count by every frame end (check_step_unreset). Each proof
+runs in sby from a start of zeros with reset in the first cycle; a control
+case must end in a counterexample.
 """
 import argparse
 import pathlib
@@ -70,6 +72,50 @@ CHECK_PROOF = START + """
   end
 """
 
+# the bunch-count steps of a checker whose step line has no reset
+STEP_PROOF = START + """
+  logic [3:0]            step_other;
+  logic signed [7:0]     low_sum_other;
+  logic signed [13:0]    bunch_sum_other;
+  logic signed [7:0]     high_sum_other;
+  logic [BUNCH_BITS-1:0] bunch_same_other;
+  logic [BUNCH_BITS-1:0] bunch_up_other;
+  logic [BUNCH_BITS-1:0] bunch_down_other;
+  logic                  sum_negative_other;
+  logic                  sum_over_other;
+  logic [BUNCH_BITS-1:0] bunch_expected_other;
+
+  assign high_sum_other = $signed({2'b00, arrival_bunch_q[BUNCH_BITS-1:6]}) + $signed({{6{low_sum_other[7]}}, low_sum_other[7:6]});
+
+  always_ff @(posedge clk) begin
+    step_other <= {step_other[2:0], start};
+    if (step_other[0]) begin
+      low_sum_other <= $signed({2'b00, arrival_bunch_q[5:0]})
+                       + $signed({{(8 - OFFSET_BITS){arrival_offset[OFFSET_BITS-1]}}, arrival_offset});
+    end
+    if (step_other[1]) begin
+      bunch_sum_other <= {high_sum_other, low_sum_other[5:0]};
+    end
+    if (step_other[2]) begin
+      bunch_same_other <= BUNCH_BITS'(bunch_sum_other);
+      bunch_up_other <= BUNCH_BITS'(bunch_sum_other + 14'(BUNCHES_PER_ORBIT));
+      bunch_down_other <= BUNCH_BITS'(bunch_sum_other - 14'(BUNCHES_PER_ORBIT));
+      sum_negative_other <= bunch_sum_other[13];
+      sum_over_other <= !bunch_sum_other[13] && bunch_sum_other[12:0] >= 13'(BUNCHES_PER_ORBIT);
+    end
+    if (step_other[3]) begin
+      if (sum_negative_other) bunch_expected_other <= bunch_up_other;
+      else if (sum_over_other) bunch_expected_other <= bunch_down_other;
+      else bunch_expected_other <= bunch_same_other;
+    end
+  end
+
+  always_comb begin
+    if (!proof_started) assume (reset);
+    if (proof_started) assert (!(frame_end && dec_locked) || bunch_expected_other == bunch_expected);
+  end
+"""
+
 # name: (top, rtl module copied as the top or None, edits, appended proof, equal)
 CASES = {
     "align_restart_inverted": align_case(
@@ -83,6 +129,9 @@ CASES = {
     "check_first_free": ("frame_check", "frame_check", [CHECK_PORT],
                          CHECK_PROOF.replace("assume (dec_first_other == dec_first || !dec_locked);", ""), False),
     "gearbox_first_unlocked": ("gearbox_miter", None, [], "", True),
+    "check_step_unreset": ("frame_check", "frame_check", [], STEP_PROOF, True),
+    "check_step_lost": ("frame_check", "frame_check", [], STEP_PROOF.replace(
+        "    step_other <= {step_other[2:0], start};", "    step_other <= {step_other[1:0], start, 1'b0};"), False),
 }
 
 SOURCES = ["lsync_pkg.sv", "comma_align.sv", "dec_8b10b.sv", "frame_check.sv", "gearbox.sv"]
