@@ -3,8 +3,8 @@ Surviving mutants and requests that meet
 
 The mutant check of sign-off (``signoff run signoff/<level>.toml --only
 lock,design,bench,mutants -j 4``) was run on the RTL of commit 0b2291b for
-both levels, before and after the testbench changes of commits 455fbcb,
-de3c5af and c2fdcac. The RTL did not change between the runs. The mutant draw
+both levels, before and after the testbench changes of commits 455fbcb and
+de3c5af. The RTL did not change between the runs. The mutant draw
 is sign-off's own and was not changed.
 
 Survivors before
