@@ -17,7 +17,7 @@ ci: ci-tests ci-function ci-flow ci-equiv ci-early ci-slack
 ci-equiv: ci-flow
 
 ci-tests:
-	python3 -m pytest -q tests
+	python3 -m pytest -q tests tools/tests
 
 ci-function:
 	$(foreach level,$(CI_LEVELS),signoff run signoff/$(level).toml --only $(CI_FUNCTION_CHECKS) -j 8 \

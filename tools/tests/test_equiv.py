@@ -12,15 +12,17 @@ from pathlib import Path
 
 import pytest
 
-ROOT = Path(__file__).resolve().parent.parent
+ROOT = Path(__file__).resolve().parent.parent.parent
 SCRIPT = ROOT / "tools" / "equiv.py"
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 LIB_DIR = Path(FLOW_HOME) / "platforms" / "asap7" / "lib" / "NLDM"
 
-pytestmark = pytest.mark.skipif(
-    not (shutil.which("gatesyn") and shutil.which("eqcheck") and LIB_DIR.is_dir()),
-    reason="needs gatesyn, eqcheck and the ASAP7 libraries",
-)
+# a missing tool or library fails the tests rather than skipping them
+@pytest.fixture(autouse=True)
+def tools_present():
+    for tool in ("gatesyn", "eqcheck"):
+        assert shutil.which(tool), f"{tool} is not installed"
+    assert LIB_DIR.is_dir(), f"no ASAP7 libraries in {LIB_DIR}"
 
 # a table of three entries read by a two-bit kind, each kind by its own
 # constant index, as the RTL now reads its error counters
