@@ -15,7 +15,7 @@ it. The settings of the check and the limits of a pass are given in
 The chains exist in the layout only, and the RTL ties ``scan_out`` to 0, so
 ``scan_out`` is taken off both designs and ``scan_en`` is held at 0. The
 proof covers the functional mode. Shifting is covered by the scan shift
-check of ``make own-checks`` (run C2 of ``07_own_checks.rst``).
+check of ``make own-checks`` (run C2 of the record *Own checks on the placed and routed levels*).
 
 Runs
 ----

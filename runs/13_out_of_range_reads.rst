@@ -1,11 +1,11 @@
 Out-of-range reads and x constants in the RTL
 =============================================
 
-The equivalence check of ``11_equivalence.rst`` treated an x of the RTL as
-any value (``golden_x: dont_care``), because the reference that ``gatesyn
-ref`` writes from the RTL held x. Commit 0b2291b removes every x from the
+The equivalence check (run record *Equivalence of the final netlists and
+the RTL*) treated an x of the RTL as any value (don't-care unknowns),
+because the reference that synthesis writes from the RTL held x. Commit 0b2291b removes every x from the
 reference of both levels, and commit e1206b2 makes ``tools/equiv.py`` always
-use ``golden_x: free`` and fail a reference that holds one. The RTL freeze
+use free unknowns and fail a reference that holds one. The RTL freeze
 candidate was 98961a4.
 
 Findings before
@@ -61,10 +61,11 @@ The reference of both levels now has no x finding and no x constant. Its
 only other finding is ``warning the output scan_out is left out``, as
 before.
 
-Tools, commit e1206b2: ``tools/equiv.py`` writes ``golden_x: free`` always.
+Tools, commit e1206b2: ``tools/equiv.py`` writes free unknowns always.
 A finding of kind x, z, undriven, full_case or parallel_case, or a warning
 that a read can pass the end of an array, makes it print each finding,
-write ``FAIL (not run)`` to ``summary.txt`` and exit 1 before eqcheck runs.
+write ``FAIL (not run)`` to ``summary.txt`` and exit 1 before the checker
+runs.
 ``tests/test_equiv.py`` covers a clean read that proves, a read past the end
 and an x constant that fail, and the job text.
 
@@ -85,17 +86,17 @@ X1    ``make bench-rtl BENCH_BUILD=build/bench_rtlfix``                12 of 12 
                                                                        0, BENCH PASS
 X2    ``make synth SYNTH_DIR=build/synth_rtlfix``                      both levels built (9 s)
 X3    ``tools/equiv.py`` as the recipe of ``tools/equiv.mk`` runs it,  both EQUIVALENT, exit 0,
-      on the X2 netlists (``--work build/equiv_rtlfix/<level>``,       ``golden_x: free``
+      on the X2 netlists (``--work build/equiv_rtlfix/<level>``,       free unknowns
       ``--stages build/synth_rtlfix/<level>/stages``, 4 threads,
       ``scan_out`` removed, ``scan_en=0``)
-X4    bad input: the X3 command with the new ``tools/equiv.py`` on a   both FAIL before eqcheck,
-      copy of the RTL of 98961a4, netlists of ``build/synth``          exit 1
+X4    bad input: the X3 command with the new ``tools/equiv.py`` on a   both FAIL before the equivalence
+      copy of the RTL of 98961a4, netlists of ``build/synth``          checker runs, exit 1
       (``build/equiv_rtlfix/before_98961a4/new_<level>``)
 X5    the old ``tools/equiv.py`` of 98961a4 on the same copy           both EQUIVALENT under
-      (``before_98961a4/old_<level>``)                                 ``golden_x: dont_care``
-X6    X5's jobs with ``golden_x: free`` (``before_98961a4/free_*``)    both EQUIVALENT, exit 0
-X7    the reference of 98961a4 against the X2 netlists, ``golden_x:    both EQUIVALENT, exit 0
-      free`` (``old_rtl_vs_new_netlist_<level>``)
+      (``before_98961a4/old_<level>``)                                 don't-care unknowns
+X6    X5's jobs with free unknowns (``before_98961a4/free_*``)         both EQUIVALENT, exit 0
+X7    the reference of 98961a4 against the X2 netlists, free           both EQUIVALENT, exit 0
+      unknowns (``old_rtl_vs_new_netlist_<level>``)
 X8    the new ``tools/equiv.py`` on the final netlists of the layout   both EQUIVALENT, exit 0
       build folder (``final_<level>``), stages of ``build/synth``
 X9    ``signoff run signoff/<level>.toml --only lock,design,bench -j   PASS lock, design, bench for
@@ -106,20 +107,20 @@ X10   ``python3 -m pytest -q tests``                                   146 passe
 Equivalence before and after
 ----------------------------
 
-Before, ``build/equiv/*/summary.txt`` (run E1 of ``11_equivalence.rst``,
-final netlists of that time, RTL before 98961a4, ``golden_x:
-dont_care``)::
+Before, ``build/equiv/*/summary.txt`` (run E1 of the record *Equivalence of the final netlists and the RTL*,
+final netlists of that time, RTL before 98961a4, don't-care
+unknowns)::
 
   equiv link_group: EQUIVALENT (exit 0) in 6.6 s (5.7 s proving, 1062 MB); 1169 of 1169 points compared (569 outputs and 600 box pins in all); 8078 registers in the RTL, 8072 in the netlist
   equiv lsync_top: EQUIVALENT (exit 0) in 11.0 s (10.3 s proving, 1481 MB); 4660 of 4660 points compared (3142 outputs and 1374 box pins in all); 16467 registers in the RTL, 16467 in the netlist
 
-Before, the same at 98961a4 (X5, ``build/synth`` netlists, ``golden_x:
-dont_care``)::
+Before, the same at 98961a4 (X5, ``build/synth`` netlists, don't-care
+unknowns)::
 
   equiv link_group: EQUIVALENT (exit 0) in 5.4 s (4.7 s proving, 1067 MB); 1169 of 1169 points compared (569 outputs and 600 box pins in all); 8094 registers in the RTL, 8088 in the netlist
   equiv lsync_top: EQUIVALENT (exit 0) in 8.6 s (7.7 s proving, 1517 MB); 4660 of 4660 points compared (3142 outputs and 1374 box pins in all); 16467 registers in the RTL, 16467 in the netlist
 
-After (X3, ``golden_x: free``)::
+After (X3, free unknowns)::
 
   equiv link_group: EQUIVALENT (exit 0) in 4.5 s (3.9 s proving, 934 MB); 1169 of 1169 points compared (569 outputs and 600 box pins in all); 8094 registers in the RTL, 8088 in the netlist
   equiv lsync_top: EQUIVALENT (exit 0) in 6.3 s (5.7 s proving, 1166 MB); 4660 of 4660 points compared (3142 outputs and 1374 box pins in all); 16467 registers in the RTL, 16467 in the netlist
@@ -131,7 +132,7 @@ added. This change adds no register. The X2 netlists have sha256
 
 X8 shows that the final netlists of the layout (sha256 d41c88bc1300 and
 2aa56d56dde6, made after 98961a4) also prove equal to the new RTL with
-``golden_x: free``, with the same points and registers as X3.
+free unknowns, with the same points and registers as X3.
 
 Bad input
 ---------
@@ -147,20 +148,20 @@ X4, the new script on the RTL of 98961a4, exits 1 for each level::
   equiv lsync_top: finding: warning rtl/error_acct.sv:92: this read of count can pass the end of [2:0]: ...
   equiv: lsync_top not proved: the reference findings name x, a read past an array's end, an x of the RTL that the proof would have to take as any value; remove it from the RTL
 
-No ``job.yaml`` is written and eqcheck does not run. ``summary.txt`` reads
+No ``job.yaml`` is written and the checker does not run. ``summary.txt`` reads
 ``equiv <level>: FAIL (not run): the reference findings name x[, a read
 past an array's end]; see .../in/ref.findings``. The old script (X5) passes
-the same input with ``dont_care``.
+the same input with don't-care unknowns.
 
 Behaviour
 ---------
 
 No port or register that ``doc/interface.rst`` defines changes. X7 proves
 the netlists of the new RTL equal to the reference of 98961a4 at all 1,169
-and 4,660 points with ``golden_x: free``. Together with X3, this makes the
+and 4,660 points with free unknowns. Together with X3, this makes the
 old and the new RTL agree at every output and box pin, with ``scan_en`` at 0
 and ``scan_out`` off. X6 shows why this holds: the old reference also
-proves with ``golden_x: free``, because none of its x values could reach an
+proves with free unknowns, because none of its x values could reach an
 output. So the refusal of X4 is a rule against x in the reference, not a
 difference that was hidden. The testbench (X1) and the bench check of
 sign-off (X9) pass.
