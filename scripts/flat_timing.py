@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import gzip
 import json
 import os
 import re
@@ -59,19 +60,117 @@ def estimate(args, level, odb, build):
     return need(netlist, f"placed netlist of {level}"), need(spef, f"estimated SPEF of {level}")
 
 
+# pin directions of the cells, from the Liberty of one corner
+def directions_of(libraries):
+    token = re.compile(r'\b(cell|pin|direction)\s*(?:\(\s*"?([^")\s]+)"?\s*\)|:\s*"?(\w+))')
+    found = {}
+    for library in libraries:
+        opener = gzip.open if library.endswith(".gz") else open
+        with opener(library, "rt") as stream:
+            text = stream.read()
+        cell = pin = None
+        for match in token.finditer(text):
+            kind, name, value = match.groups()
+            if kind == "cell":
+                cell, pin = name, None
+            elif kind == "pin":
+                pin = name
+            elif value and cell and pin:
+                found.setdefault((cell, pin), value)
+    return found
+
+
+# nets of a DEF with exactly one cell pin and no wire
+def one_pin_nets(path):
+    masters = {}
+    nets = []
+    section = None
+    statement = []
+    with open(path) as stream:
+        for line in stream:
+            if section is None:
+                if line.startswith("COMPONENTS "):
+                    section = "components"
+                elif line.startswith("NETS "):
+                    section = "nets"
+                continue
+            if line.startswith("END "):
+                section = None
+                continue
+            statement.append(line)
+            if not line.rstrip().endswith(";"):
+                continue
+            words = " ".join(statement).split()
+            statement = []
+            if section == "components" and len(words) > 2 and words[0] == "-":
+                masters[words[1]] = words[2]
+            elif section == "nets" and len(words) > 1 and words[0] == "-":
+                head = words[:words.index("+")] if "+" in words else words[:-1]
+                pins = [(head[index + 1], head[index + 2]) for index, word in enumerate(head)
+                        if word == "(" and index + 3 < len(head) and head[index + 3] == ")"]
+                wired = any(word in ("ROUTED", "FIXED", "COVER", "NOSHIELD") for word in words[len(head):])
+                if len(pins) == 1 and pins[0][0] not in ("PIN", "*") and not wired:
+                    nets.append((words[1], pins[0][0], pins[0][1]))
+    if not masters:
+        raise CheckError(f"{path}: no components")
+    return [(net, component, masters.get(component), pin) for net, component, pin in nets]
+
+
+# DEF escapes only what it must, while SPEF escapes every character that is
+# not part of a name, the hierarchy or a bus bit, as the extractor does
+def spef_name(name):
+    written = []
+    escaped = False
+    for char in name:
+        if escaped:
+            written.append("\\" + char)
+            escaped = False
+        elif char == "\\":
+            escaped = True
+        elif char.isalnum() or char in "_[]/":
+            written.append(char)
+        else:
+            written.append("\\" + char)
+    return "".join(written)
+
+
+# the parasitics leave out a net that has no wire, and its driver then counts
+# as unannotated. Each one-pin net driven by a cell output gets a net of no
+# capacitance here, which the timer reads after the level's own SPEF.
+def one_pin_spef(level, def_path, directions, path):
+    lines = ['*SPEF "ieee 1481-1999"', f'*DESIGN "{level}"', '*DATE ""', '*VENDOR ""',
+             '*PROGRAM "flat_timing.py"', '*VERSION "1"', '*DESIGN_FLOW "NAME_SCOPE LOCAL" "PIN_CAP NONE"',
+             "*DIVIDER /", "*DELIMITER :", "*BUS_DELIMITER []", "*T_UNIT 1 NS", "*C_UNIT 1 PF",
+             "*R_UNIT 1 OHM", "*L_UNIT 1 HENRY"]
+    count = 0
+    for net, component, master, pin in one_pin_nets(def_path):
+        if directions.get((master, pin)) != "output":
+            continue
+        node = f"{spef_name(component)}:{pin}"
+        lines += ["", f"*D_NET {spef_name(net)} 0", "*CONN", f"*I {node} O", "*CAP", f"1 {node} 0", "*END"]
+        count += 1
+    Path(path).write_text("\n".join(lines) + "\n")
+    return count
+
+
 def figures_of(text, clocks):
     figures = {}
     for name, pattern in (("setup_wns_ps", r"^worst slack max (\S+)"),
                           ("hold_wns_ps", r"^worst slack min (\S+)"),
                           ("block_copies", r"^flat: block_copies (\d+)"),
                           ("unannotated_drivers", r"^Found (\d+) unannotated drivers"),
-                          ("partly_annotated_drivers", r"^Found (\d+) partially unannotated drivers")):
+                          ("partly_annotated_drivers", r"^Found (\d+) partially unannotated drivers"),
+                          ("block_to_top_setup_ps", r"^flat: block_to_top max (\S+) "),
+                          ("block_to_top_hold_ps", r"^flat: block_to_top min (\S+) ")):
         match = re.search(pattern, text, re.M)
         if match:
             try:
                 figures[name] = float(match.group(1))
             except ValueError:
                 raise CheckError(f"cannot read {name} from '{match.group(0)}'")
+    for line in text.splitlines():
+        if "unannotated drivers" in line and not re.match(r"Found \d+ (partially )?unannotated drivers\.$", line):
+            raise CheckError(f"cannot read the annotation line '{line}'")
     if clocks == "propagated":
         for block in re.finditer(r"^Clock \S+\n(.*?)^-+\n\s*(-?[\d.]+) (setup|hold) skew", text, re.M | re.S):
             parts = {label: float(value) for value, label in
@@ -88,7 +187,11 @@ def figures_of(text, clocks):
     return figures
 
 
-def session(args, corner, mode, sdc, netlists, spefs, build):
+def unannotated_of(text):
+    return [match.groups() for match in re.finditer(r"^flat: unannotated (\S+) (\S+)$", text, re.M)]
+
+
+def session(args, corner, mode, sdc, netlists, spefs, one_pin, build):
     environment = {
         "FLAT_LIBS": " ".join(args.corner_libs[corner]),
         "FLAT_NETLISTS": " ".join(netlists),
@@ -99,21 +202,26 @@ def session(args, corner, mode, sdc, netlists, spefs, build):
         "FLAT_TOP_SPEF": spefs[args.top],
         "FLAT_BLOCK": args.block,
         "FLAT_BLOCK_SPEF": spefs[args.block],
+        "FLAT_TOP_ONE_PIN_SPEF": one_pin[args.top],
+        "FLAT_BLOCK_ONE_PIN_SPEF": one_pin[args.block],
         "SIGNOFF_ROLE": ROLES[corner],
     }
     started = time.time()
     text = run_timer(args.timer, HERE / "flat_timing.tcl", environment, build / f"{corner}_{mode}.log",
                      args.timeout)
     figures = figures_of(text, args.clocks)
+    listed = unannotated_of(text)
+    figures["listed_drivers"] = len(listed)
+    figures["open_drivers"] = sum(1 for _, net in listed if net == "-")
     # a warning that names a SPEF means that it does not fit the netlist
-    spef_names = [Path(spefs[level]).name for level in (args.top, args.block)]
+    spef_names = [Path(path).name for path in [spefs[args.top], spefs[args.block], *one_pin.values()] if path]
     figures["spef_warnings"] = sum(1 for line in text.splitlines()
                                    if "warning" in line.lower() and any(name in line for name in spef_names))
     figures["seconds"] = round(time.time() - started, 1)
-    return corner, mode, figures
+    return corner, mode, figures, listed
 
 
-def readme(path, verdict, estimated, clocks, rows, limit):
+def readme(path, verdict, estimated, clocks, rows, limit, one_pin_counts, open_pins):
     parasitics = "estimated from the placement" if estimated else "extracted"
     skew = "measured on the built clock trees" if clocks == "propagated" else \
         "not measured, because the clocks are ideal"
@@ -127,7 +235,15 @@ def readme(path, verdict, estimated, clocks, rows, limit):
              f"left out. Its limit is {limit:g} ps. The path skew is the timer's largest skew between "
              "registers joined by a path, with CRPR and less the uncertainty, and counts the clock gates' "
              "enable checks too. It is reported, not judged.", "",
-             rule,
+             "The parasitics hold no net that has no wire. The one-pin nets of the layouts "
+             f"({', '.join(f'{count} of {level}' for level, count in one_pin_counts.items())}) "
+             "each take a net of no capacitance, so that their drivers count as annotated. "
+             "Any other driver without parasitics fails the check, except a pin on no net at all, "
+             f"which cannot carry parasitics. There are {len(open_pins)} such pins"
+             + (":" if open_pins else "."), ""]
+    if open_pins:
+        lines += [f"- ``{pin}``" for pin in open_pins] + [""]
+    lines += [rule,
              "corner mode   setup ps  hold ps   skew ps   path skew copies",
              rule]
     for row in rows:
@@ -138,7 +254,15 @@ def readme(path, verdict, estimated, clocks, rows, limit):
         lines.append(f"{row['corner']:<6} {row['mode']:<6} {value('setup_wns_ps'):<9} {value('hold_wns_ps'):<9} "
                      f"{value('sink_skew_ps'):<9} {(f'{path_skew:.1f}' if path_skew is not None else '-'):<9} "
                      f"{figures.get('block_copies', 0):.0f}")
-    lines += [rule, ""]
+    lines += [rule, "", "The worst paths from the partitions into the top, in ps:", "",
+              "====== ====== ========= =========", "corner mode   setup ps  hold ps",
+              "====== ====== ========= ========="]
+    for row in rows:
+        figures = row["figures"]
+        value = lambda name: f"{figures[name]:.1f}" if name in figures else "-"
+        lines.append(f"{row['corner']:<6} {row['mode']:<6} {value('block_to_top_setup_ps'):<9} "
+                     f"{value('block_to_top_hold_ps')}")
+    lines += ["====== ====== ========= =========", ""]
     Path(path).write_text("\n".join(lines))
 
 
@@ -150,6 +274,8 @@ def main():
     parser.add_argument("--spef", action="append", default=[], metavar="LEVEL=FILE", help="extracted parasitics")
     parser.add_argument("--placement", action="append", default=[], metavar="LEVEL=ODB",
                         help="placed database, from which the netlist is written and the parasitics estimated")
+    parser.add_argument("--def", dest="defs", action="append", default=[], metavar="LEVEL=FILE",
+                        help="layout of the same stage, for the nets that have no wire")
     parser.add_argument("--rc-script", help="layer resistance and capacitance for the estimate")
     parser.add_argument("--liberty", nargs=2, action="append", required=True, metavar=("CORNER", "FILE"))
     parser.add_argument("--mode", action="append", required=True, metavar="MODE=SDC")
@@ -189,24 +315,39 @@ def main():
                 netlists[level] = need(netlists[level], f"netlist of {level}")
                 spefs[level] = need(spefs[level], f"SPEF of {level}")
         modes = {mode: need(sdc, f"constraints of mode {mode}") for mode, sdc in modes.items()}
+        defs = pairs(args.defs, "def")
+        for level in levels:
+            if level not in defs:
+                raise CheckError(f"{level} needs its DEF")
+            defs[level] = need(defs[level], f"DEF of {level}")
 
         estimated = bool(placements)
         for level, odb in placements.items():
             netlists[level], spefs[level] = estimate(args, level, need(odb, f"placement of {level}"), build)
 
+        directions = directions_of(args.corner_libs["ss"])
+        one_pin = {}
+        one_pin_counts = {}
+        for level in levels:
+            path = build / f"{level}_one_pin.spef"
+            one_pin_counts[level] = one_pin_spef(level, defs[level], directions, path)
+            one_pin[level] = str(path) if one_pin_counts[level] else ""
+
         jobs = [(corner, mode, sdc) for corner in ROLES for mode, sdc in modes.items()]
         with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
             results = list(pool.map(lambda job: session(args, *job, [netlists[level] for level in levels],
-                                                          spefs, build), jobs))
+                                                          spefs, one_pin, build), jobs))
     except CheckError as error:
         print(f"flat_timing: FAIL: {error}")
         return 1
 
     rows = []
     faults = []
-    for corner, mode, figures in results:
+    open_pins = set()
+    for corner, mode, figures, listed in results:
         rows.append({"corner": corner, "mode": mode, "figures": figures})
-        wanted = ["setup_wns_ps", "hold_wns_ps", "block_copies", "partly_annotated_drivers"]
+        wanted = ["setup_wns_ps", "hold_wns_ps", "block_copies", "unannotated_drivers", "partly_annotated_drivers",
+                  "block_to_top_setup_ps", "block_to_top_hold_ps"]
         if args.clocks == "propagated":
             wanted += ["sink_skew_ps", "setup_skew_ps", "hold_skew_ps"]
         for name in wanted:
@@ -214,6 +355,17 @@ def main():
                 faults.append(f"{corner} {mode}: no {name} in the log")
         if figures.get("spef_warnings", 0) or figures.get("partly_annotated_drivers", 0):
             faults.append(f"{corner} {mode}: the parasitics do not fit the netlists")
+        if figures.get("listed_drivers") != figures.get("unannotated_drivers", 0):
+            faults.append(f"{corner} {mode}: {figures.get('unannotated_drivers', 0):.0f} unannotated drivers "
+                          f"reported, {figures['listed_drivers']} listed")
+        unknown = [pin for pin, net in listed if net == "?"]
+        if unknown:
+            faults.append(f"{corner} {mode}: the timer cannot find the unannotated driver {unknown[0]}")
+        bare = [pin for pin, net in listed if net not in ("-", "?")]
+        if bare:
+            faults.append(f"{corner} {mode}: {len(bare)} drivers on nets without parasitics, "
+                          f"{bare[0]} the first")
+        open_pins.update(pin for pin, net in listed if net == "-")
         if figures.get("block_copies", 0) < 1:
             faults.append(f"{corner} {mode}: no instance of {args.block} took its parasitics")
         for name in ("setup_wns_ps", "hold_wns_ps"):
@@ -237,9 +389,14 @@ def main():
         verdict = "PASS as an estimate (" + ", ".join(qualified) + ")"
     else:
         verdict = "PASS"
-    readme(build / "README.rst", verdict, estimated, args.clocks, rows, args.skew_limit)
+    if verdict.startswith("PASS") and open_pins:
+        verdict += f", with {len(open_pins)} driver pins on no net and so without parasitics"
+    readme(build / "README.rst", verdict, estimated, args.clocks, rows, args.skew_limit, one_pin_counts,
+           sorted(open_pins))
     (build / "result.json").write_text(json.dumps({"verdict": verdict, "estimated": estimated,
-                                                   "clocks": args.clocks, "rows": rows}, indent=1) + "\n")
+                                                   "clocks": args.clocks, "one_pin_nets": one_pin_counts,
+                                                   "open_pins": sorted(open_pins), "rows": rows},
+                                                  indent=1) + "\n")
     print(f"flat_timing: {verdict}")
     return 0 if verdict.startswith("PASS") else 1
 

@@ -8,17 +8,43 @@ foreach netlist $::env(FLAT_NETLISTS) {
 }
 link_design $::env(FLAT_TOP)
 
-# parasitics
+# parasitics, with the one-pin nets that no SPEF holds from a file of their own
 read_spef $::env(FLAT_TOP_SPEF)
+if {$::env(FLAT_TOP_ONE_PIN_SPEF) ne ""} {
+  read_spef $::env(FLAT_TOP_ONE_PIN_SPEF)
+}
 set copies 0
 foreach cell [get_cells *] {
   if {[get_property $cell ref_name] eq $::env(FLAT_BLOCK)} {
     read_spef -path [get_full_name $cell] $::env(FLAT_BLOCK_SPEF)
+    if {$::env(FLAT_BLOCK_ONE_PIN_SPEF) ne ""} {
+      read_spef -path [get_full_name $cell] $::env(FLAT_BLOCK_ONE_PIN_SPEF)
+    }
     incr copies
   }
 }
 puts "flat: block_copies $copies"
 report_parasitic_annotation
+
+# drivers without parasitics, each with its net or - for a pin on no net
+sta::with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set listing 0
+foreach line [split $annotation "\n"] {
+  if {[string match "Found *" $line]} {
+    set listing [regexp {^Found \d+ unannotated drivers} $line]
+    continue
+  }
+  if {!$listing || ![regexp {^\s+(\S+)\s*$} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    puts "flat: unannotated $name ?"
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  puts "flat: unannotated $name [expr {$net eq "" ? "-" : [get_full_name $net]}]"
+}
 
 # the port budgets count from the mean clock arrival once a tree is built,
 # so the constraints are read after the parasitics
@@ -67,3 +93,27 @@ if {$propagated} {
 }
 report_checks -path_delay max -group_path_count 5 -format end -digits 2
 report_checks -path_delay min -group_path_count 5 -format end -digits 2
+
+# paths from the partitions into the top
+set block_outputs {}
+foreach cell [get_cells *] {
+  if {[get_property $cell ref_name] eq $::env(FLAT_BLOCK)} {
+    lappend block_outputs {*}[get_pins -of_objects $cell -filter "direction == output"]
+  }
+}
+set top_endpoints [all_outputs]
+foreach cell [all_registers -cells] {
+  if {[string first / [get_full_name $cell]] < 0} {
+    lappend top_endpoints $cell
+  }
+}
+foreach delay {max min} {
+  set paths [find_timing_paths -path_delay $delay -through $block_outputs -to $top_endpoints -sort_by_slack]
+  if {[llength $paths]} {
+    set path [lindex $paths 0]
+    puts "flat: block_to_top $delay [get_property $path slack] [get_full_name [get_property $path startpoint]]\
+      [get_full_name [get_property $path endpoint]]"
+    report_checks -path_delay $delay -through $block_outputs -to $top_endpoints -group_path_count 1 \
+      -sort_by_slack -digits 2
+  }
+}

@@ -25,8 +25,9 @@ def timer():
     return command
 
 
-def run(tmp_path, *levels, top="top", modes=None, extra=()):
-    arguments = [sys.executable, str(SCRIPT), "--top", "tiny_top", "--block", "blk", "--timer", timer(),
+def run(tmp_path, *levels, top="top", modes=None, extra=(), timer_command=None):
+    arguments = [sys.executable, str(SCRIPT), "--top", "tiny_top", "--block", "blk",
+                 "--timer", timer_command or timer(),
                  "--build", str(tmp_path / "build"), *levels, *extra]
     for corner, paths in LIBS.items():
         for path in paths:
@@ -36,9 +37,17 @@ def run(tmp_path, *levels, top="top", modes=None, extra=()):
     return subprocess.run(arguments, capture_output=True, text=True, timeout=600)
 
 
-def extracted(top="top", top_spef=None):
-    return ["--netlist", f"tiny_top={CASES / (top + '.v')}", "--netlist", f"blk={CASES / 'blk.v'}",
-            "--spef", f"tiny_top={top_spef or CASES / (top + '.spef')}", "--spef", f"blk={CASES / 'blk.spef'}"]
+def extracted(top="top", top_spef=None, block="blk", block_spef=None, block_def=None):
+    return ["--netlist", f"tiny_top={CASES / (top + '.v')}", "--netlist", f"blk={CASES / (block + '.v')}",
+            "--spef", f"tiny_top={top_spef or CASES / (top + '.spef')}",
+            "--spef", f"blk={block_spef or CASES / (block + '.spef')}",
+            "--def", f"tiny_top={CASES / 'top.def'}", "--def", f"blk={block_def or CASES / (block + '.def')}"]
+
+
+def without_net(spef, net, path):
+    kept = [part for part in spef.read_text().split("\n\n") if not part.startswith(f"*D_NET {net} ")]
+    path.write_text("\n\n".join(kept))
+    return path
 
 
 def test_extracted_levels_pass(tmp_path):
@@ -81,6 +90,60 @@ def test_spef_of_another_netlist_fails(tmp_path):
     assert "do not fit the netlists" in result.stdout
 
 
+def test_one_pin_nets_take_no_capacitance(tmp_path):
+    result = run(tmp_path, *extracted(block="blk_spare"))
+    assert result.returncode == 0, result.stdout
+    assert result.stdout.splitlines()[-1] == \
+        "flat_timing: PASS, with 2 driver pins on no net and so without parasitics"
+    report = json.loads((tmp_path / "build" / "result.json").read_text())
+    assert report["one_pin_nets"] == {"tiny_top": 0, "blk": 1}
+    assert report["open_pins"] == ["u_blk0/u_open/Y", "u_blk1/u_open/Y"]
+    for row in report["rows"]:
+        assert row["figures"]["unannotated_drivers"] == 2
+        assert row["figures"]["open_drivers"] == 2
+        assert row["figures"]["spef_warnings"] == 0
+    assert "``u_blk0/u_open/Y``" in (tmp_path / "build" / "README.rst").read_text()
+
+
+def test_unannotated_driver_fails(tmp_path):
+    spef = without_net(CASES / "blk.spef", "n2", tmp_path / "blk_cut.spef")
+    result = run(tmp_path, *extracted(block_spef=spef))
+    assert result.returncode == 1
+    assert "ss func: 2 drivers on nets without parasitics" in result.stdout
+
+
+def test_wired_one_pin_net_without_parasitics_fails(tmp_path):
+    routed = tmp_path / "blk_routed.def"
+    routed.write_text((CASES / "blk_spare.def").read_text().replace(
+        "( u_spare.inv\\[0\\] Y ) ;", "( u_spare.inv\\[0\\] Y ) + ROUTED M2 ( 1000 1000 ) ( 3000 1000 ) ;"))
+    assert routed.read_text() != (CASES / "blk_spare.def").read_text()
+    result = run(tmp_path, *extracted(block="blk_spare", block_def=routed))
+    assert result.returncode == 1
+    assert "ss func: 2 drivers on nets without parasitics" in result.stdout
+
+
+def test_boundary_net_without_its_top_half_fails(tmp_path):
+    spef = without_net(CASES / "top.spef", "b", tmp_path / "top_cut.spef")
+    result = run(tmp_path, *extracted(top_spef=spef))
+    assert result.returncode == 1
+    assert "do not fit the netlists" in result.stdout
+
+
+# a timer whose log loses or garbles the count of unannotated drivers
+@pytest.mark.parametrize("edit", ["/^Found [0-9]* unannotated drivers/d",
+                                  "s/^Found [0-9]* unannotated drivers/Found some unannotated drivers/"])
+def test_unread_annotation_line_fails(tmp_path, edit):
+    wrapper = tmp_path / "timer.sh"
+    wrapper.write_text(f"#!/bin/bash\nset -o pipefail\n{timer()} \"$@\" | sed -e {shlex.quote(edit)}\n")
+    wrapper.chmod(0o755)
+    result = run(tmp_path, *extracted(), timer_command=str(wrapper))
+    assert result.returncode == 1
+    if edit.startswith("/"):
+        assert "ss func: no unannotated_drivers in the log" in result.stdout
+    else:
+        assert "cannot read the annotation line 'Found some unannotated drivers.'" in result.stdout
+
+
 def test_ideal_clocks_need_the_estimate_flag(tmp_path):
     result = run(tmp_path, *extracted(), extra=["--clocks", "ideal"])
     assert result.returncode == 1
@@ -107,6 +170,7 @@ def placements(tmp_path):
 
 def test_estimated_parasitics_need_the_estimate_flag(tmp_path, placements):
     levels = [f"--placement={level}={odb}" for level, odb in placements.items()]
+    levels += ["--def", f"tiny_top={CASES / 'top.def'}", "--def", f"blk={CASES / 'blk.def'}"]
     levels += ["--rc-script", str(PLATFORM / "setRC.tcl")]
     result = run(tmp_path, *levels, extra=["--clocks", "propagated"])
     assert result.returncode == 1

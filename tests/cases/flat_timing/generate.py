@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 # writes the netlists, SPEFs, DEFs and block LEF of this folder from one
 # description of a tiny two-level design: a top with two copies of a block,
-# and a top whose last register takes its clock through eight buffers
+# and a top whose last register takes its clock through eight buffers. The
+# spare block adds an inverter on a one-pin net and one whose output is open.
 from pathlib import Path
 
 FOLDER = Path(__file__).resolve().parent
@@ -16,6 +17,12 @@ BLOCK = {
               ("i1", "INVx1_ASAP7_75t_R", {"A": "n1", "Y": "n2"}),
               ("r2", FLOP, {"CLK": "ck", "D": "n2", "QN": "q"})],
 }
+
+
+# the one-pin net and its cell have names that SPEF must escape
+SPARE_BLOCK = dict(BLOCK, cells=BLOCK["cells"] + [
+    ("u_spare.inv[0]", "INVx1_ASAP7_75t_R", {"A": "n1", "Y": "u_spare.y[0]"}),
+    ("u_open", "INVx1_ASAP7_75t_R", {"A": "n1"})])
 
 
 def top(skewed):
@@ -43,14 +50,26 @@ def nets(design):
     return found
 
 
+def verilog_name(name):
+    return name if name.replace("_", "a").isalnum() else f"\\{name} "
+
+
+def def_name(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
+def spef_name(name):
+    return "".join(char if char.isalnum() or char == "_" else f"\\{char}" for char in name)
+
+
 def verilog(design):
     ports = [name for name, _ in design["ports"]]
     lines = [f"module {design['name']} ({', '.join(ports)});"]
     lines += [f" {direction} {name};" for name, direction in design["ports"]]
-    lines += [f" wire {net};" for net in nets(design) if net not in ports]
+    lines += [f" wire {verilog_name(net)};" for net in nets(design) if net not in ports]
     for instance, master, pins in design["cells"]:
-        connections = ", ".join(f".{pin}({net})" for pin, net in pins.items())
-        lines.append(f" {master} {instance} ({connections});")
+        connections = ", ".join(f".{pin}({verilog_name(net)})" for pin, net in pins.items())
+        lines.append(f" {master} {verilog_name(instance)} ({connections});")
     return "\n".join(lines) + "\nendmodule\n"
 
 
@@ -62,7 +81,8 @@ def driver_first(design, members):
     return sorted(members, key=lambda member: not is_driver(member))
 
 
-# a star from the driver: 10 ohm and 0.5 fF to every other pin
+# a star from the driver: 10 ohm and 0.5 fF to every other pin. A one-pin
+# net has no wire, and the extractor writes none.
 def spef(design):
     ports = dict(design["ports"])
     lines = ['*SPEF "ieee 1481-1999"', f'*DESIGN "{design["name"]}"', '*DATE ""', '*VENDOR ""',
@@ -71,14 +91,16 @@ def spef(design):
              "*R_UNIT 1 OHM", "*L_UNIT 1 HENRY", "", "*PORTS"]
     lines += [f"{name} {'I' if direction == 'input' else 'O'}" for name, direction in design["ports"]]
     for net, members in nets(design).items():
+        if len(members) == 1:
+            continue
         members = driver_first(design, members)
-        node = lambda member: member[1] if member[0] is None else f"{member[0]}:{member[1]}"
-        lines += ["", f"*D_NET {net} {0.0005 * len(members):.4f}", "*CONN"]
+        node = lambda member: member[1] if member[0] is None else f"{spef_name(member[0])}:{member[1]}"
+        lines += ["", f"*D_NET {spef_name(net)} {0.0005 * len(members):.4f}", "*CONN"]
         for instance, pin in members:
             if instance is None:
                 lines.append(f"*P {pin} {'I' if ports[pin] == 'input' else 'O'}")
             else:
-                lines.append(f"*I {instance}:{pin} {'O' if pin in OUTPUTS else 'I'}")
+                lines.append(f"*I {spef_name(instance)}:{pin} {'O' if pin in OUTPUTS else 'I'}")
         lines.append("*CAP")
         lines += [f"{index + 1} {node(member)} 0.0005" for index, member in enumerate(members)]
         lines.append("*RES")
@@ -91,7 +113,7 @@ def def_file(design):
     lines = ["VERSION 5.8 ;", f"DESIGN {design['name']} ;", "UNITS DISTANCE MICRONS 1000 ;",
              "DIEAREA ( 0 0 ) ( 40000 20000 ) ;", f"COMPONENTS {len(design['cells'])} ;"]
     for index, (instance, master, _) in enumerate(design["cells"]):
-        lines.append(f"    - {instance} {master} + PLACED ( {1000 + 3000 * index} 1080 ) N ;")
+        lines.append(f"    - {def_name(instance)} {master} + PLACED ( {1000 + 3000 * index} 1080 ) N ;")
     lines += ["END COMPONENTS", f"PINS {len(design['ports'])} ;"]
     for index, (name, direction) in enumerate(design["ports"]):
         lines += [f"    - {name} + NET {name} + DIRECTION {direction.upper()} + USE SIGNAL",
@@ -100,8 +122,9 @@ def def_file(design):
     members = nets(design)
     lines.append(f"NETS {len(members)} ;")
     for net, pins in members.items():
-        text = " ".join(f"( PIN {pin} )" if instance is None else f"( {instance} {pin} )" for instance, pin in pins)
-        lines.append(f"    - {net} {text} ;")
+        text = " ".join(f"( PIN {pin} )" if instance is None else f"( {def_name(instance)} {pin} )"
+                        for instance, pin in pins)
+        lines.append(f"    - {def_name(net)} {text} ;")
     lines += ["END NETS", "END DESIGN"]
     return "\n".join(lines) + "\n"
 
@@ -126,9 +149,12 @@ header = "// written by generate.py in this folder\n"
 (FOLDER / "blk.v").write_text(header + verilog(BLOCK))
 (FOLDER / "top.v").write_text(header + verilog(top(False)))
 (FOLDER / "top_skewed.v").write_text(header + verilog(top(True)))
+(FOLDER / "blk_spare.v").write_text(header + verilog(SPARE_BLOCK))
 (FOLDER / "blk.spef").write_text(spef(BLOCK))
+(FOLDER / "blk_spare.spef").write_text(spef(SPARE_BLOCK))
 (FOLDER / "top.spef").write_text(spef(top(False)))
 (FOLDER / "top_skewed.spef").write_text(spef(top(True)))
 (FOLDER / "blk.def").write_text("# written by generate.py in this folder\n" + def_file(BLOCK))
+(FOLDER / "blk_spare.def").write_text("# written by generate.py in this folder\n" + def_file(SPARE_BLOCK))
 (FOLDER / "top.def").write_text("# written by generate.py in this folder\n" + def_file(top(False)))
 (FOLDER / "blk.lef").write_text("# written by generate.py in this folder\n" + BLOCK_LEF)
