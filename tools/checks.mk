@@ -111,6 +111,7 @@ endif
 
 check-flat-timing: $(CHECKS_FLAT_DEPENDS)
 	python3 scripts/flat_timing.py --top lsync_top --block link_group $(CHECKS_FLAT_INPUTS) \
+	  $(foreach level,$(CHECKS_LEVELS),--def $(level)=$(call checks_def,$(level))) \
 	  $(foreach lib,$(call checks_libs,SS),--liberty ss $(lib)) $(foreach lib,$(call checks_libs,FF),--liberty ff $(lib)) \
 	  --mode func=constraints/lsync_top_func.sdc --mode shift=constraints/lsync_top_shift.sdc \
 	  --skew-clock core_clk --skew-limit 120 --jobs $(CHECKS_TIMER_JOBS) $(CHECKS_ESTIMATED) \
