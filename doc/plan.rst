@@ -751,7 +751,9 @@ LVT and 81 ps at RVT in the kit's Liberty, so an RVT flip-flop costs about
 where the slack allows it. The flow's final report gives +35.0 ps of setup
 slack at SS in the partition (R32) and +15.5 ps at the top (R33), where the
 worst path, an error lane's running total, starts at an RVT flip-flop, and
-the flat timing of R32 and R33 gives +8.44 ps. LVT flip-flops throughout
+the flat timing of R32 and R33 gives +8.44 ps. That check left 3,554
+drivers without parasitics and did not name them (run record *Flat timing:
+drivers without parasitics*). LVT flip-flops throughout
 would add 2,101 uW at SS for clock-to-output time that the met paths do not
 need, so RVT stays the main flavour. The leakage is small beside the
 block's 595.7 mW at TT (S3, on R24), of which the 48 SRAMs take about

@@ -141,7 +141,9 @@ The error lanes' running total (count, history and total, one cycle) stays
 the top's worst class. In the partition the worst is the aligner to decoder
 path at +53.6 ps, the link inputs at +35.0 ps and the SRAM's write data at
 +266.9 ps (R32). The flat check across the hierarchy gives +8.4 ps at SS,
-on the first partition's scan input in functional mode.
+on the first partition's scan input in functional mode. Its log counts
+3,554 drivers without parasitics, which the check neither named nor judged
+(run record *Flat timing: drivers without parasitics*).
 
 A trial false path from the scan inputs in functional mode (commit
 31ebad1) made the crossing check read them as asynchronous inputs with no
@@ -151,7 +153,8 @@ Failed or unchecked
 -------------------
 
 - R31 failed the flat check: setup -8.9 ps on the first partition's scan
-  input in functional mode, and a skew of 121.2 ps. A reserve of 40 ps for
+  input in functional mode, and a skew of 121.2 ps. The drivers left
+  without parasitics in that check were not counted here. A reserve of 40 ps for
   the top's share of that input's half period, tried in the partition's
   constraints in the same run, was not enough and was taken back.
 - The top's trunk share on M6 and M7 is 91.6% against 90% (R33), and the

@@ -77,6 +77,11 @@ four-state reset, RTL and netlists          0 unknown bits              pass
 floorplan, pins, chains, layers             pass at both levels         pass
 =========================================== =========================== ========
 
+The flat figures were timed with 3,241 drivers without parasitics. Each
+is the carry output of a full adder that drives nothing, on a one-pin net
+or on no net, so no timed path crosses them and the figures stand (run
+record *Flat timing: drivers without parasitics*).
+
 Thin figures
 ------------
 
