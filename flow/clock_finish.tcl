@@ -221,6 +221,9 @@ foreach bterm [$block getBTerms] {
 }
 puts "clock: $buffered ports given a buffer, $beside of them beside a port that reaches only a partition"
 
+# scan chains in the order of the tree
+source $::env(FLOW_DIR)/scan_reorder.tcl
+
 # port budgets follow the tree: the constraints give each port's delay
 # against the mean arrival at the registers once the tree is marked built
 set ::clock_tree_built 1
