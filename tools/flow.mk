@@ -43,7 +43,7 @@ FLOW_FLOORPLAN_SCRIPTS := util.tcl scan.tcl pins.tcl scan_swap.tcl tap.tcl suppl
 FLOW_PLACE_SCRIPTS := scan.tcl port_registers.tcl repair_place.tcl pins.tcl scan_enable_tree.tcl report.tcl \
   report_timing.tcl report_place.tcl write_def.tcl
 FLOW_REPORT_SCRIPTS := report.tcl report_timing.tcl report_clock.tcl report_stage.tcl write_def.tcl
-FLOW_CTS_SCRIPTS := route.mk util.tcl clock_prepare.tcl clock_finish.tcl $(FLOW_REPORT_SCRIPTS)
+FLOW_CTS_SCRIPTS := route.mk util.tcl clock_prepare.tcl scan_reorder.tcl clock_finish.tcl $(FLOW_REPORT_SCRIPTS)
 FLOW_GRT_SCRIPTS := $(FLOW_REPORT_SCRIPTS)
 FLOW_ROUTE_SCRIPTS := $(FLOW_REPORT_SCRIPTS)
 FLOW_FINAL_SCRIPTS := $(FLOW_REPORT_SCRIPTS)
