@@ -33,3 +33,9 @@ R31,lsync_top,final and GDS,3.9,0.0,6.7,not recorded,0,not recorded,d2e265e
 R32,link_group,final and GDS,35.0,0.0,11.2,6 edges,0,7288.3,23c0ba0
 R33,lsync_top,final and GDS,15.5,0.0,5.4,1 edge,0,12814.3,23c0ba0
 R34,lsync_top,final and GDS,21.6,0.0,4.6,1 edge,0,12902.0,5400331
+R35,link_group,detailed route and routed repair,43.4,0.0,12.2,2 edges,0,7222.0,f4a80e7 with the stage list on the command line
+R36,lsync_top,detailed route and routed repair,10.0,0.0,6.2,1 edge,0,12684.6,f4a80e7 with the stage list on the command line
+R37,link_group,global route,39.7,0.0,10.1,2 edges,not run,7213.7,91ded88
+R38,lsync_top,global route,7.4,0.0,4.1,1 edge,not run,12684.4,91ded88
+R39,link_group,global route,13.9,0.0,10.1,3 edges,not run,7200.2,f4a80e7 without the mirroring step
+R40,lsync_top,global route,6.1,0.0,6.5,1 edge,not run,12686.5,f4a80e7 without the mirroring step
