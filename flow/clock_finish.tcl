@@ -58,8 +58,9 @@ proc pin_location {iterm} {
 # flip-flops: its inputs need 50 ps of hold at every corner, and its read
 # and write paths have the setup slack to give. The new input slows that
 # net's edge, so of the leaves near the pin the one whose feeding net has
-# the sharpest edge is taken, as timed with the SRAMs hung so far, and the
-# buffer stands at that leaf, which the net already reaches.
+# the sharpest edge is taken, as timed with the SRAMs hung so far. The
+# buffer stands beside the buffer that the net feeds, so the net grows by
+# no wire; the SRAM buffer drives the rest of the way.
 set block [ord::get_db_block]
 set reach [dbu $::env(CLOCK_LEAF_REACH)]
 set index 0
@@ -90,7 +91,7 @@ foreach entry $::sram_clock_pins {
   set feed [[$choice findITerm A] getNet]
   set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   $iterm connect $feed
-  set box [$choice_leaf getBBox]
+  set box [$choice getBBox]
   insert_buffer -buffer_cell $::env(CLOCK_LEAF_MACRO_BUFFER) -load_pins $pin \
     -location [list [um [$box xCenter]] [um [$box yCenter]]] -buffer_name sram_clock_$index -net_name sram_clock_$index
   puts [format "clock: %s hangs beside %s, %.1f um away, on the input of %s at %.1f ps" \
@@ -227,6 +228,13 @@ set ::clock_tree_built 1
 source $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing_helper
+
+# setup is repaired here only where the tree left a miss: on a design that
+# meets, the repair resizes and buffers for area and margin, which added
+# about 8,000 buffers a partition and left less slack than it found
+if {[worst_slack -max] < 0} {
+  repair_timing_helper -setup
+}
+repair_timing_helper -hold
 detailed_placement
 estimate_parasitics -placement

@@ -30,6 +30,10 @@ export SCAN_CHAINS = core_clk 0 1 2 ring_clk 3
 
 # placement
 export PLACE_DENSITY = 0.68
+# the timing-driven placer's own repairs are not kept: in the partition
+# they left about 5,500 inverter pairs that buffer removal cannot take out,
+# and the repair after placement closes setup without them
+export GPL_KEEP_OVERFLOW = 0
 export PORT_REGISTER_SIDES = west east
 
 # views of the routed partition, one corner a session
