@@ -25,6 +25,8 @@ module error_lane
   logic [ERROR_TYPES-1:0][1:0]                        errors;
   logic [ERROR_TYPES-1:0][COUNT_BITS:0]               count_sum;
   logic [ERROR_TYPES-1:0][HISTORY_ORBITS-1:0][COUNT_BITS-1:0] history_q;
+  logic [$clog2(HISTORY_ORBITS)-1:0]                  written_q;
+  logic                                               last_written;
   logic                                               history_clk;
   logic                                               lane_reset_q;
   logic                                               lane_orbit_q;
@@ -63,6 +65,17 @@ module error_lane
     .gclk    (history_clk)
   );
 
+  // history entries written since core reset, up to HISTORY_ORBITS - 1
+  always_ff @(posedge history_clk) begin
+    if (lane_reset_q) begin
+      written_q <= '0;
+    end else if (!last_written) begin
+      written_q <= written_q + 1'b1;
+    end
+  end
+
+  assign last_written = (written_q == $bits(written_q)'(HISTORY_ORBITS - 1));
+
   for (genvar k = 0; k < ERROR_TYPES; k++) begin : g_kind
 
     // count of the current orbit
@@ -81,12 +94,18 @@ module error_lane
     end
 
     // history and running total
+    // the history has no reset, so the last entry holds 0 until an entry
+    // written after core reset moves into it, and the total never subtracts
+    // an entry from before the reset
+    always_ff @(posedge history_clk) begin
+      history_q[k][HISTORY_ORBITS-2:0] <= {history_q[k][HISTORY_ORBITS-3:0], count_q[k]};
+      history_q[k][HISTORY_ORBITS-1] <= history_q[k][HISTORY_ORBITS-2] & {COUNT_BITS{last_written && !lane_reset_q}};
+    end
+
     always_ff @(posedge history_clk) begin
       if (lane_reset_q) begin
-        history_q[k] <= '0;
         total_q[k] <= '0;
       end else begin
-        history_q[k] <= {history_q[k][HISTORY_ORBITS-2:0], count_q[k]};
         total_q[k] <= total_q[k] + TOTAL_BITS'(count_q[k]) - TOTAL_BITS'(history_q[k][HISTORY_ORBITS-1]);
       end
     end

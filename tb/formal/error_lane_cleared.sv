@@ -1,0 +1,105 @@
+// the error lane with the history cleared by core reset
+module error_lane_cleared
+  import lsync_pkg::*;
+(
+  input  logic                                   core_clk,
+  input  logic                                   core_reset,
+  input  logic                                   scan_en,
+  input  logic                                   orbit_start,
+  input  logic                                   aligned,
+  input  logic [1:0]                             err_code,
+  input  logic                                   err_crc,
+  input  logic                                   err_bunch,
+  input  logic [ERROR_TYPES-1:0][TOTAL_BITS-1:0] threshold,
+  output logic [ERROR_TYPES-1:0][COUNT_BITS-1:0] count_q,
+  output logic [ERROR_TYPES-1:0][TOTAL_BITS-1:0] total_q,
+  output logic [ERROR_TYPES-1:0]                 over_q
+);
+
+  localparam int KIND_CODE = 0;
+  localparam int KIND_CRC = 1;
+  localparam int KIND_BUNCH = 2;
+
+  logic [1:0]                                         code_q;
+  logic                                               crc_q;
+  logic                                               bunch_q;
+  logic [ERROR_TYPES-1:0][1:0]                        errors;
+  logic [ERROR_TYPES-1:0][COUNT_BITS:0]               count_sum;
+  logic [ERROR_TYPES-1:0][HISTORY_ORBITS-1:0][COUNT_BITS-1:0] history_q;
+  logic                                               history_clk;
+  logic                                               lane_reset_q;
+  logic                                               lane_orbit_q;
+  logic                                               lane_aligned_q;
+
+  // local copies of the shared controls, which would otherwise fan out to
+  // every counter bit of 48 lanes from one register
+  always_ff @(posedge core_clk) begin
+    lane_reset_q <= core_reset;
+    lane_orbit_q <= orbit_start;
+    lane_aligned_q <= aligned;
+  end
+
+  // input register
+  always_ff @(posedge core_clk) begin
+    if (lane_reset_q) begin
+      code_q <= '0;
+      crc_q <= 1'b0;
+      bunch_q <= 1'b0;
+    end else begin
+      code_q <= err_code;
+      crc_q <= err_crc;
+      bunch_q <= err_bunch;
+    end
+  end
+
+  assign errors[KIND_CODE] = code_q;
+  assign errors[KIND_CRC] = {1'b0, crc_q};
+  assign errors[KIND_BUNCH] = {1'b0, bunch_q && lane_aligned_q};
+
+  // history clock, running once an orbit and through the reset
+  clock_gate u_history_gate (
+    .clk     (core_clk),
+    .enable  (lane_orbit_q || lane_reset_q),
+    .scan_en (scan_en),
+    .gclk    (history_clk)
+  );
+
+  for (genvar k = 0; k < ERROR_TYPES; k++) begin : g_kind
+
+    // count of the current orbit
+    assign count_sum[k] = {1'b0, count_q[k]} + (COUNT_BITS + 1)'(errors[k]);
+
+    always_ff @(posedge core_clk) begin
+      if (lane_reset_q) begin
+        count_q[k] <= '0;
+      end else if (lane_orbit_q) begin
+        count_q[k] <= COUNT_BITS'(errors[k]);
+      end else if (count_sum[k][COUNT_BITS]) begin
+        count_q[k] <= '1;
+      end else begin
+        count_q[k] <= count_sum[k][COUNT_BITS-1:0];
+      end
+    end
+
+    // history and running total
+    always_ff @(posedge history_clk) begin
+      if (lane_reset_q) begin
+        history_q[k] <= '0;
+        total_q[k] <= '0;
+      end else begin
+        history_q[k] <= {history_q[k][HISTORY_ORBITS-2:0], count_q[k]};
+        total_q[k] <= total_q[k] + TOTAL_BITS'(count_q[k]) - TOTAL_BITS'(history_q[k][HISTORY_ORBITS-1]);
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (lane_reset_q) begin
+        over_q[k] <= 1'b0;
+      end else begin
+        over_q[k] <= (total_q[k] > threshold[k]);
+      end
+    end
+
+  end
+
+endmodule
