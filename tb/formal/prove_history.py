@@ -74,7 +74,7 @@ def main():
         out.mkdir(parents=True, exist_ok=True)
         write_case(name, edits, equal, out)
         run = subprocess.Popen(["sby", "-f", "-d", str(out / "work"), str(out / f"{name}.sby")],
-                               stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, start_new_session=True)
+                               stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, process_group=0)
         try:
             output = run.communicate(timeout=args.timeout)[0]
             lines = output.strip().splitlines()
