@@ -234,6 +234,12 @@ count starts again from the errors of that cycle. The total (0 to 2040) is
 the sum of the last eight completed orbits. A total over its threshold
 (``THRESH_*``, 11 bits) masks the link.
 
+Core reset clears every count, total and threshold flag. The history
+registers are not cleared, but no entry written before the reset is ever
+subtracted from a total. Until eight orbits have been completed after the
+reset, each total is the sum of the orbits completed since the reset, as if
+the history had been cleared.
+
 A frame whose last symbol is sampled in the last two BX before an orbit
 boundary may count its errors in either orbit. Every other error counts in
 the orbit in which its frame's last symbol was sampled, and code violations
@@ -359,9 +365,11 @@ transfers again some ring cycles later, once they see the core side out of
 reset.
 
 Core reset returns every configuration register to its reset value, clears
-lock, slot valid bits, error counters and histories and the alignment of
-the time base, and ends any window. While the core domain is in reset,
-``out_valid`` is 0. The ring side keeps forwarding packets.
+lock, slot valid bits, error counts and totals and the alignment of the time
+base, and ends any window. The error histories keep their contents, but no
+entry written before the reset counts in a total (see `Error accounting`_).
+While the core domain is in reset, ``out_valid`` is 0. The ring side keeps
+forwarding packets.
 
 A write accepted before the nodes refuse is written before the core domain
 enters reset, and the reset then clears it. No transfer is accepted while

@@ -157,6 +157,17 @@ entering minus leaving, the moving sum of the reference document
 needs one 11-bit adder instead of a sum over eight entries. The largest total
 is 8 x 255 = 2,040, which fits in 11 bits.
 
+Core reset clears the counts, totals and threshold flags, but not the
+history. The clock gate also opens on every cycle of core reset, and each
+lane keeps a 3-bit count of the history entries written since the reset
+(``written_q``), which core reset clears and which stops at seven. The last
+entry takes the entry before it only while that count is at seven and the
+lane is not in reset, and takes 0 otherwise. An entry written before the
+reset therefore never reaches the last entry, and the total subtracts 0 until
+the first entry written after the reset leaves, as it would with a cleared
+history. The gate of each last-entry bit lies on the short path from the
+entry before it, not on the total's adder.
+
 Release latency
 ~~~~~~~~~~~~~~~
 
@@ -911,9 +922,13 @@ shared by several groups                     0    803     0     1    773  1,577
 total                                   12,613 26,774    48 2,030  9,259 50,724
 =================================== ========== ====== ===== ===== ====== ======
 
-The 9,216 history registers are function and stay, and so do the 9,348 logic
-cells beside them, which are mostly one gate a bit for the synchronous reset
-that core reset needs to clear the histories.
+The 9,216 history registers are function and stay. Most of the 9,348 logic
+cells beside them are one NOR2 a bit, which both clears the entry on core
+reset and inverts the flip-flop's output, because the flip-flops in use have
+only an inverted output and every register keeps its polarity. The history
+has since lost its synchronous clear (run record *History without
+synchronous clear*). Synthesis then puts an inverter where the NOR2 was, so
+these cells stay and only their area shrinks.
 
 Two groups of hold buffers serve no function and are to be recovered:
 
