@@ -27,6 +27,10 @@ module error_lane
   logic [ERROR_TYPES-1:0][HISTORY_ORBITS-1:0][COUNT_BITS-1:0] history_q;
   logic [$clog2(HISTORY_ORBITS)-1:0]                  written_q;
   logic                                               last_written;
+  logic [ERROR_TYPES-1:0][COUNT_BITS-1:0]             entry_before_last;
+  logic [ERROR_TYPES-1:0][COUNT_BITS-1:0]             entry_last;
+  logic [ERROR_TYPES-1:0][COUNT_BITS-1:0]             held_last;
+  logic [ERROR_TYPES-1:0][COUNT_BITS-1:0]             leaving;
   logic                                               history_clk;
   logic                                               lane_reset_q;
   logic                                               lane_orbit_q;
@@ -97,16 +101,27 @@ module error_lane
     // the history has no reset, so the last entry holds 0 until an entry
     // written after core reset moves into it, and the total never subtracts
     // an entry from before the reset
+    // odd entries are held inverted, so that each entry loads the one before
+    // it from that flip-flop's inverted output: the scan flip-flops have no
+    // true output, and a shift in one polarity takes an inverter a bit
     always_ff @(posedge history_clk) begin
-      history_q[k][HISTORY_ORBITS-2:0] <= {history_q[k][HISTORY_ORBITS-3:0], count_q[k]};
-      history_q[k][HISTORY_ORBITS-1] <= history_q[k][HISTORY_ORBITS-2] & {COUNT_BITS{last_written && !lane_reset_q}};
+      history_q[k][0] <= count_q[k];
+      for (int entry = 1; entry < HISTORY_ORBITS - 1; entry++) begin
+        history_q[k][entry] <= ~history_q[k][entry-1];
+      end
+      history_q[k][HISTORY_ORBITS-1] <= held_last[k];
     end
+
+    assign entry_before_last[k] = (HISTORY_ORBITS % 2 == 1) ? ~history_q[k][HISTORY_ORBITS-2] : history_q[k][HISTORY_ORBITS-2];
+    assign entry_last[k] = entry_before_last[k] & {COUNT_BITS{last_written && !lane_reset_q}};
+    assign held_last[k] = (HISTORY_ORBITS % 2 == 0) ? ~entry_last[k] : entry_last[k];
+    assign leaving[k] = (HISTORY_ORBITS % 2 == 0) ? ~history_q[k][HISTORY_ORBITS-1] : history_q[k][HISTORY_ORBITS-1];
 
     always_ff @(posedge history_clk) begin
       if (lane_reset_q) begin
         total_q[k] <= '0;
       end else begin
-        total_q[k] <= total_q[k] + TOTAL_BITS'(count_q[k]) - TOTAL_BITS'(history_q[k][HISTORY_ORBITS-1]);
+        total_q[k] <= total_q[k] + TOTAL_BITS'(count_q[k]) - TOTAL_BITS'(leaving[k]);
       end
     end
 

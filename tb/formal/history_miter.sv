@@ -81,9 +81,9 @@ module history_miter
       assert (u_cleared.u_history_gate.u_icg.open_q == u_lane.u_history_gate.u_icg.open_q);
       for (int k = 0; k < ERROR_TYPES; k++) begin
         for (int i = 0; i < HISTORY_ORBITS - 1; i++) begin
-          assert (u_cleared.history_q[k][i] == (i < u_lane.written_q ? u_lane.history_q[k][i] : '0));
+          assert (u_cleared.history_q[k][i] == (i < u_lane.written_q ? (i % 2 == 1 ? ~u_lane.history_q[k][i] : u_lane.history_q[k][i]) : '0));
         end
-        assert (u_cleared.history_q[k][HISTORY_ORBITS-1] == u_lane.history_q[k][HISTORY_ORBITS-1]);
+        assert (u_cleared.history_q[k][HISTORY_ORBITS-1] == u_lane.leaving[k]);
       end
     end
   end

@@ -6,8 +6,9 @@ core reset (history_miter against error_lane_cleared).
 The proof runs in sby with abc pdr on the lane's gated history clock
 (multiclock, the kit's clock gate as the project models it), from a free
 start state with core reset at the first edge and every input free after it.
-A control case runs a copy of the lane with its last entry changed and must
-end in a counterexample.
+Each control case runs a copy of the lane with its last entry, its count of
+written entries or the polarity of its leaving entry changed, and must end
+in a counterexample.
 """
 import argparse
 import os
@@ -19,8 +20,9 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 FORMAL = ROOT / "tb" / "formal"
 
-LAST_ENTRY = ("history_q[k][HISTORY_ORBITS-1] <= history_q[k][HISTORY_ORBITS-2]"
+LAST_ENTRY = ("assign entry_last[k] = entry_before_last[k]"
               " & {COUNT_BITS{last_written && !lane_reset_q}};")
+LEAVING = "assign leaving[k] = (HISTORY_ORBITS % 2 == 0) ? ~history_q"
 
 # name: (edits to rtl/error_lane.sv, equal); a control is checked at the outputs alone
 CASES = {
@@ -28,6 +30,7 @@ CASES = {
     "history_unwritten": ([(LAST_ENTRY, LAST_ENTRY.replace("last_written && ", ""))], False),
     "history_early": ([("written_q == $bits(written_q)'(HISTORY_ORBITS - 1)",
                         "written_q == $bits(written_q)'(HISTORY_ORBITS - 2)")], False),
+    "history_polarity": ([(LEAVING, LEAVING.replace("~", ""))], False),
 }
 
 
