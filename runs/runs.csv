@@ -39,3 +39,17 @@ R37,link_group,global route,39.7,0.0,10.1,2 edges,not run,7213.7,91ded88
 R38,lsync_top,global route,7.4,0.0,4.1,1 edge,not run,12684.4,91ded88
 R39,link_group,global route,13.9,0.0,10.1,3 edges,not run,7200.2,f4a80e7 without the mirroring step
 R40,lsync_top,global route,6.1,0.0,6.5,1 edge,not run,12686.5,f4a80e7 without the mirroring step
+R41,link_group,global route,46.2,0.0,10.0,2 edges,not run,7208.5,working tree on 07ad199 (enable tree of BUFx12f leaves at 32 loads)
+R42,link_group,global route,38.7,0.0,10.0,4 edges,not run,not recorded,working tree on 07ad199 (BUFx24 leaves at 28 loads)
+R43,link_group,global route,11.6,0.0,10.0,3 edges,not run,not recorded,working tree on 07ad199 (placer's repairs not kept; leaf width rule)
+R44,link_group,global route,8.8,0.0,9.8,2 edges,not run,not recorded,working tree on 07ad199 (clock step repair without downsizing)
+R45,link_group,final and GDS,56.9,0.0,10.7,2 edges,0,not recorded,working tree on 07ad199 (setup repaired after the tree only on a miss)
+R46,link_group,final and GDS,21.6,0.0,10.5,not recorded,0,not recorded,working tree on 07ad199 (SRAM feed driver sized up)
+R47,link_group,final and GDS,52.5,0.0,11.5,not recorded,0,6973.1,21a9ff5
+R48,lsync_top,final and GDS,2.6,0.0,4.7,not recorded,0,not recorded,working tree on 07ad199 (placer's repairs not kept at the top)
+R49,lsync_top,final and GDS,3.0,0.0,6.5,not recorded,0,not recorded,21a9ff5
+R50,lsync_top,final and GDS,0.5,0.0,7.3,not recorded,0,not recorded,working tree on 21a9ff5 (setup and hold repaired together on a miss)
+R51,lsync_top,final and GDS,41.3,0.0,6.8,not recorded,0,not recorded,working tree on 21a9ff5 with the RTL of 91a29b3
+R52,lsync_top,final and GDS,27.8,0.0,7.0,not recorded,0,not recorded,working tree on 21a9ff5 with the RTL of bab84c0
+R53,link_group,final and GDS,12.0,0.0,10.3,2 edges,0,6937.4,working tree on f914ef2
+R54,lsync_top,final and GDS,14.7,0.0,7.5,1 edge,0,12562.2,working tree on f914ef2 with the RTL of bab84c0
