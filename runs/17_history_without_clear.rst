@@ -21,7 +21,7 @@ from before the reset. ``total_q``, ``count_q`` and ``over_q`` keep their
 resets, and ``error_acct`` is unchanged.
 
 A first form of the change, a gate on the leaving entry in front of the
-total's adder (H3), put that gate on the top's latest path and left no
+total's adder (E3), put that gate on the top's latest path and left no
 spare time by the synthesis estimate. The gate therefore sits on the input
 of the last entry, where the path from the entry before it is short.
 
@@ -29,15 +29,15 @@ Cause of the small gain
 -----------------------
 
 The gate a bit does not go away. In the synthesized netlist of the old RTL
-(H1) and in the top's final layout netlist of ``build/flow``, 8,510 history
+(E1) and in the top's final layout netlist of ``build/flow``, 8,510 history
 flip-flops take their input from a NOR2 and 705 from an AND2. The NOR2 both
 clears the entry and inverts the output of the flip-flop before it, because
 the flip-flops in use have only an inverted output and every register keeps
 its polarity. Without the clear, synthesis puts an inverter in its place
-(H2). The cell count hardly changes, and the area falls by 340 um2.
+(E2). The cell count hardly changes, and the area falls by 340 um2.
 
 =================================== ==================== ====================
-top at synthesis                    before (H1)          after (H2)
+top at synthesis                    before (E1)          after (E2)
 =================================== ==================== ====================
 cells                               50,852               50,649
 flip-flops                          16,419               16,563
@@ -50,10 +50,16 @@ history inputs driven by            8,510 NOR2, 705 AND2 8,064 INV,
 =================================== ==================== ====================
 
 A history that stores every second entry inverted lets each flip-flop's
-inverted output feed the next one directly. Its synthesis (H4) gave 42,447
-cells and 7,269.4 um2 with 2 ps to spare. It was not committed, because
-these bare register-to-register hops are the paths most likely to need hold
-buffers, and no layout was run to count them.
+inverted output feed the next one directly. Its synthesis (E4) gave 42,447
+cells and 7,269.4 um2 with 2 ps to spare. These bare register-to-register
+hops are the paths most likely to need hold buffers, so the form was
+judged on a layout before it was taken. The routed top of R52 held 3,269
+hold buffers against 4,781 in R51 with the form of 91a29b3, and 68,884
+cells against 75,683, so commit bab84c0 holds the odd entries inverted
+(run record *Area recovery: repair buffers, scan enable trees and the
+error history*). The miter's lemmas read each entry in its polarity there,
+the equal case passes again, and a fourth control, with the leaving
+entry's polarity broken, ends in a counterexample.
 
 Runs
 ----
@@ -61,32 +67,32 @@ Runs
 ===== ================================================================ ================================
 run   what                                                             result
 ===== ================================================================ ================================
-H1    ``make synth-lsync_top SYNTH_DIR=build/rtl_hist/synth-base`` on  50,852 cells, 3 ps to spare
+E1    ``make synth-lsync_top SYNTH_DIR=build/rtl_hist/synth-base`` on  50,852 cells, 3 ps to spare
       a worktree of 07ad199
-H2    ``make synth-lsync_top SYNTH_DIR=build/rtl_hist/synth``          50,649 cells, 3 ps to spare
-H3    as H2 with the leaving entry gated in front of the adder         50,566 cells, 7,666.3 um2,
+E2    ``make synth-lsync_top SYNTH_DIR=build/rtl_hist/synth``          50,649 cells, 3 ps to spare
+E3    as E2 with the leaving entry gated in front of the adder         50,566 cells, 7,666.3 um2,
       (``build/rtl_hist/synth-a``)                                     0 ps to spare
-H4    as H2 with every second entry stored inverted                    42,447 cells, 7,269.4 um2,
+E4    as E2 with every second entry stored inverted                    42,447 cells, 7,269.4 um2,
       (``build/rtl_hist/exp_c``)                                       2 ps to spare
-H5    ``tools/equiv.py`` as ``tools/equiv.mk`` runs it, on the H2      EQUIVALENT, exit 0, no x finding
+E5    ``tools/equiv.py`` as ``tools/equiv.mk`` runs it, on the E2      EQUIVALENT, exit 0, no x finding
       netlist and stages (``--work build/rtl_hist/equiv/lsync_top``)
-H6    ``tb/formal/prove_history.py --out build/rtl_hist/formal``       3 of 3 as expected, 162 s
-H7    ``signoff run signoff/lsync_top.toml --only lock,design,bench,   PASS design, bench, coverage,
+E6    ``tb/formal/prove_history.py --out build/rtl_hist/formal``       3 of 3 as expected, 162 s
+E7    ``signoff run signoff/lsync_top.toml --only lock,design,bench,   PASS design, bench, coverage,
       mutants,coverage -j 4 --out build/rtl_hist/function-top-base``   mutants, lock not applicable
       on the worktree of 07ad199
-H8    the same on 91a29b3, ``--out build/rtl_hist/function-top``       PASS all five
-H9    ``make check-reset-sim-rtl CHECKS_BUILD=build/rtl_hist/checks``, pass, 0 unknown bits in both
-      and the reset check on the H2 netlist with the partition's
+E8    the same on 91a29b3, ``--out build/rtl_hist/function-top``       PASS all five
+E9    ``make check-reset-sim-rtl CHECKS_BUILD=build/rtl_hist/checks``, pass, 0 unknown bits in both
+      and the reset check on the E2 netlist with the partition's
       netlist of ``build/synth``
-H10   the reset check with 100 cycles of reset and 140,000 checked,    pass for both
+E10   the reset check with 100 cycles of reset and 140,000 checked,    pass for both
       on 91a29b3 and on a copy whose last entry is not gated
-H11   one lane beside ``error_lane_cleared`` in the four-state         see below
+E11   one lane beside ``error_lane_cleared`` in the four-state         see below
       simulator, 200,000 cycles, 4,825 orbit starts and 58 resets
       of 1 to 12 cycles at random (harness in ``build/rtl_hist/xsim``,
       not committed)
 ===== ================================================================ ================================
 
-The equivalence of H5 read::
+The equivalence of E5 read::
 
   equiv lsync_top: EQUIVALENT (exit 0) in 8.1 s (7.3 s proving, 1145 MB); 4660 of 4660 points compared (3142 outputs and 1374 box pins in all); 16611 registers in the RTL, 16611 in the netlist
 
@@ -123,7 +129,7 @@ step 19.
 Function check of sign-off
 --------------------------
 
-H8::
+E8::
 
   PASS  lock         3 of 3 items passed, 0 s
   PASS  design       14 of 14 items passed, 18 s
@@ -132,7 +138,7 @@ H8::
   PASS  mutants      2 of 2 items passed, 1055 s
 
 ========================= ============================ ============================
-figure                    before (H7)                  after (H8)
+figure                    before (E7)                  after (E8)
 ========================= ============================ ============================
 lines                     948 of 948                   954 of 954
 branches                  380 of 380                   383 of 383
@@ -143,25 +149,25 @@ mutants, control          20 of 20, 4 equivalent,      20 of 20, 3 equivalent,
 
 No mutant survives. Both runs drew the same mutants, and none of them lies
 in the new logic. Mutant 110 (``comma_align``, line 153) was proved
-equivalent in H7 and set aside by rule in H8. ``comma_align`` did not
-change, and the cause was not looked into. H7 ran outside the main
+equivalent in E7 and set aside by rule in E8. ``comma_align`` did not
+change, and the cause was not looked into. E7 ran outside the main
 checkout, so its lock check had nothing to compare.
 
 Reset in four states
 --------------------
 
-H9 passes, but it cannot see this change. With idle links no lane is locked,
+E9 passes, but it cannot see this change. With idle links no lane is locked,
 so every link is masked whatever its threshold flag, and no ring fetch reads
-a total. H10 passes with and without the gate on the last entry.
+a total. E10 passes with and without the gate on the last entry.
 
 The locked testbench cannot see it either. Every core reset at the pins
 lasts at least 160 cycles, and the lanes then stay in reset for more than
 nine cycles. The history clock runs through the reset and shifts the
 cleared counts into every entry, so the history is all zero after nine
-reset cycles, with or without ``written_q``. H11 shows both sides:
+reset cycles, with or without ``written_q``. E11 shows both sides:
 
 ==================================== =============== ============ ===========
-lane in H11                          resets          unknown      different
+lane in E11                          resets          unknown      different
 ==================================== =============== ============ ===========
 91a29b3                              1 to 12 cycles  0            0
 91a29b3                              10 to 21 cycles 0            0
@@ -175,7 +181,7 @@ Weaknesses and what was not run
 - ``written_q`` and the gate on the last entry matter only for a lane reset
   shorter than nine cycles, which the pins cannot give within the reset
   rule of *Erfurt-LSYNC interface* (section "Core reset"). Only the formal
-  proof (H6) and the probe of H11 check them. A fault that keeps the gate
+  proof (E6) and the probe of E11 check them. A fault that keeps the gate
   open, in the testbench or in a mutant, would go unseen at the pins. A
   fault that keeps it closed would stop the totals from falling, which the
   ``errors`` test reads back. No such mutant was drawn.
@@ -188,4 +194,4 @@ Weaknesses and what was not run
   nor the partition. The sizes of *Erfurt-LSYNC plan* (section "Placed
   size") are those of R33.
 - ``make check-reset-sim-synth`` reads ``build/synth``, so the reset check
-  of H9 on the new netlist was run with ``scripts/reset_sim.py`` directly.
+  of E9 on the new netlist was run with ``scripts/reset_sim.py`` directly.
