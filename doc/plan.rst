@@ -166,7 +166,10 @@ lane is not in reset, and takes 0 otherwise. An entry written before the
 reset therefore never reaches the last entry, and the total subtracts 0 until
 the first entry written after the reset leaves, as it would with a cleared
 history. The gate of each last-entry bit lies on the short path from the
-entry before it, not on the total's adder.
+entry before it, not on the total's adder. Odd entries are held inverted,
+so that each entry loads the one before it from that flip-flop's inverted
+output; the scan flip-flops have no true output, and a shift in one
+polarity would take an inverter a bit.
 
 Release latency
 ~~~~~~~~~~~~~~~
@@ -663,7 +666,20 @@ and one ring-domain chain, and the top joins them as given in
 *Erfurt-LSYNC interface* (section "Scan"). Clock gates are ASAP7 ICG cells
 behind the ``clock_gate`` wrapper with the test enable on ``scan_en``, so the
 gated history registers shift with the rest of the chain. Chains are stitched
-after placement.
+by location after global placement and ordered again by clock leaf once the
+clock tree is built, before hold repair, so that a scan path joins two
+registers on one leaf wherever the chain allows. Each chain keeps its
+registers, ports and synchronizer pairs, and the top's output registers stay
+last in their chains.
+
+The scan enable is constant in both sign-off modes, so its tree has only the
+60 ps data transition to meet, and in the layout's constraints one
+functional cycle from the port. Its leaves are ``BUFx24_ASAP7_75t_R`` with at
+most 28 loads, in clusters of equal size no more than 40 um across in width
+and height together, with ``BUFx16f_ASAP7_75t_R`` at 6 and then 4 loads
+above them and one root beside the port. The tree is RVT, since the enable
+does not switch in functional mode. It holds 374 cells in a partition and
+734 at the top, with a worst load slew of 58 ps at SS on global routes.
 
 Library and derates
 -------------------
