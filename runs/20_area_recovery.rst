@@ -155,12 +155,15 @@ Result
 ------
 
 ============================== ========== ========== =======
-cells                          release    R53, R54   limit
+cells                          R32, R34   R53, R54   limit
 ============================== ========== ========== =======
 partition                      48,538     42,188
-top                            77,591     68,242
-block (six partitions, top)    368,819    321,370    340,000
+top                            77,399     68,242
+block (six partitions, top)    368,627    321,370    340,000
 ============================== ========== ========== =======
+
+R32 and R34 are the layouts of release 1.0; the breakdown above reads R33,
+the top's layout before R34's supply and clock changes, as the plan does.
 
 Not run here
 ------------
