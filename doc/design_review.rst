@@ -230,3 +230,167 @@ the run records in ``runs/`` give the layout figures.
        300 ps, because the partition's own tree takes about 230 ps from its
        pin, and flat hold at FF misses by 8.8 ps on the top's outputs
        (``signoff/pending``)
+
+History without synchronous clear
+---------------------------------
+
+Commits 91a29b3 and bab84c0 take the synchronous clear off the error
+histories in ``error_lane``. A 3-bit count of the entries written since core
+reset (``written_q``) gates the last entry, and the odd entries are held
+inverted. The change was reviewed against the lane at 07ad199, whose
+history core reset clears. The claim is that ``count_q``, ``total_q`` and
+``over_q`` of every lane, and so the ports and the ring's counter readout,
+are exactly the old lane's from core reset on. No case was found in which
+they differ or become unknown. Findings 20 and 21 concern the records and
+the proof's controls, and both are open.
+
+The cases below were worked through with the RTL of bab84c0. Runs named
+here were made for this review, and their harnesses and logs stay in the
+build folder and are not committed. The four-state runs put one lane beside
+``error_lane_cleared`` on the same inputs for 200,000 cycles, with every
+input unknown before the first reset, and compare from the second edge after
+it. A run counts an output cycle as unknown when any bit of ``count_q``,
+``total_q``, ``over_q``, ``written_q`` or the leaving entry is unknown, and
+as different when the outputs of the two lanes differ. The gate runs used a
+netlist of the lane alone mapped to the kit's RVT cells by open synthesis
+(Yosys), with the flip-flop that has only an inverted output
+(``DFFHQNx1``). They ran on the kit's Verilog models with a clock-to-output
+delay of 50 ps added, to keep the gated history clock from racing the data
+in a zero-delay run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 20
+     - After bab84c0, *Erfurt-LSYNC plan* (section "Placed size", text
+       below the table "error accounting, R33") still says that synthesis
+       puts an inverter where each history bit's NOR2 was, so that these
+       cells stay. The run record *History without synchronous clear* says
+       that the inverted history (H4) was not committed, shows three proof
+       cases where the script now has four, and gives 50,649 cells as the
+       result. Synthesis of bab84c0 gives 43,181 cells. Entries 1 to 6 of
+       every history take their input straight from the inverted output of
+       the entry before (6,912 bits), entry 0 from an inverter (1,152) and
+       entry 7 from an OR2 (1,152), in all 48 lanes. The routed figures of
+       bab84c0 (75,683 to 68,884 cells, 4,781 to 3,269 hold buffers) are in
+       no run record, and no output of that layout run was found in the
+       build folder.
+     - minor
+     - Correct the plan's text and add the runs of bab84c0 (synthesis,
+       proof, equivalence, function checks and layout) to the run record.
+     - synthesis of the top at bab84c0 (``build/review_hist/synth``),
+       43,181 cells, 3 ps to spare, with the drivers of every history
+       input counted from its netlist
+   * - 21
+     - No control of ``tb/formal/prove_history.py`` removes the term
+       ``!lane_reset_q`` from the gate on the last entry. Without it, a
+       reset edge at which ``written_q`` still stands at seven moves entry 6,
+       written before the reset, into entry 7, and the first orbit after
+       the reset subtracts it. Only a lane reset of one cycle shows this,
+       because the second reset edge finds ``written_q`` at 0 and clears
+       entry 7. The locked testbench, whose resets are far longer, cannot
+       see it. The miter does.
+     - minor
+     - Add this case to the proof script as a control that must end in a
+       counterexample.
+     - miter at the outputs alone on a copy of the lane without the term:
+       counterexample at step 5 in 1 s. Four-state run of that copy with
+       resets of 1 to 12 cycles: 13,332 different and 198,263 unknown
+       cycles, and none with resets of 2 to 12 cycles. Its gate run fails
+       too
+   * - --
+     - Outputs from core reset on, with every input free after a reset at
+       the first edge, later resets of any length, ``scan_en`` free and
+       every register free at the start.
+     - no fault found
+     - --
+     - the proof script run again (``build/review_hist/formal``): equal
+       case proved in 140 s, and the controls ``history_unwritten``,
+       ``history_early`` and ``history_polarity`` refuted
+   * - --
+     - Resets of 1, 1 to 3, 1 to 12 and 10 to 300 cycles at random points of
+       the orbit, back-to-back resets of 1 and 2 cycles (about 52,000 in a
+       run), an orbit start on the first reset cycle and on the first cycle
+       after it (95 to 336 of each a run, 19,600 in the back-to-back run),
+       and orbits of 2 to 400 cycles, so that totals are read 7, 8 and 9
+       orbits after a reset (where counted, 136 to 448 resets a run were
+       followed by nine orbits or more). Counts stay at 255 for up to 603
+       orbits a run, totals reach 2,040, and ``scan_en`` is high on up to
+       2% of the cycles.
+     - no fault found
+     - --
+     - 31 four-state runs of the RTL with 0 unknown and 0 different
+       cycles. Four broken copies of the lane (the last entry ungated, its
+       gate one entry early, the leaving entry's polarity flipped, the reset
+       term removed) each give both unknown and different cycles
+   * - --
+     - Unknown values at the gates. Entry 6 and ``written_q`` are unknown
+       at the first reset edge, and the cells of the gate on the last entry
+       must block them with a controlling value.
+     - no fault found
+     - --
+     - five gate runs as above with 0 unknown and 0 different cycles, and
+       the ungated and reset-term copies seen to fail. In the netlist of the
+       top at bab84c0, a three-valued evaluation of the input of every one of
+       the 1,152 last-entry bits gives a known value in reset with entry 6
+       and ``written_q`` unknown, and after reset with ``written_q`` at 0.
+       With ``written_q`` unknown and no reset, every bit is unknown
+   * - --
+     - Polarity for other history lengths. Entry ``i`` is held inverted
+       when ``i`` is odd, and the entry before the last, the last entry's
+       input and the leaving entry each take the branch for the parity of
+       ``HISTORY_ORBITS``. ``written_q`` has ``$clog2(HISTORY_ORBITS)``
+       bits, which hold ``HISTORY_ORBITS - 1`` for every length of 2 or
+       more. A length of 1 elaborates in neither the old lane nor the new
+       one.
+     - no fault found
+     - --
+     - by hand. Four-state runs with the package's ``HISTORY_ORBITS`` set to
+       2, 3, 4, 5, 6, 7, 9, 12 and 16 in a copy, 0 unknown and 0 different.
+       The miter proved for a length of 7 in 103 s. The control
+       ``history_polarity`` edits the even branch only and would not
+       apply to an odd length
+   * - --
+     - ``written_q`` is cleared by ``lane_reset_q`` on the history clock,
+       whose gate opens on every reset cycle, stops at seven and counts
+       every history clock edge out of reset, those that ``scan_en`` opens
+       included, exactly as the old history shifted on them.
+     - no fault found
+     - --
+     - by hand, and the proof and runs above
+   * - --
+     - Timing, the clock gate and the ring's counter readout. The clock
+       gate's enable is unchanged. The latest path runs from ``count_q`` to
+       ``total_q`` with 2.7 ps of slack, 3 ps to spare as before the
+       change. The leaving entry reaches the total's adder straight from
+       the inverted output of entry 7, which is held inverted. The gate on
+       the last entry (in lane 0 an AO32, an AND4 and an inverter, and 24
+       OR2) lies on the path from entry 6. The readout in ``error_acct``
+       takes only ``count_q`` and ``total_q`` and did not change.
+     - no fault found
+     - --
+     - synthesis of the top at bab84c0 as in finding 20, and the
+       equivalence of its netlist with the RTL (exit 0, 4,660 of 4,660
+       points, 16,611 registers on each side, 9.0 s)
+   * - --
+     - Scan. The history registers lost their reset and the 144 registers
+       of ``written_q`` were added. The chains group registers by clock and
+       find synchronizer pairs by their source on the other clock, so
+       neither group is taken for a synchronizer and no chain end moves.
+     - no fault found
+     - --
+     - by reading the stitch and reorder scripts of the flow. No layout,
+       scan shift check or sign-off check of the layout was run
+   * - --
+     - The locked testbench on the top at bab84c0.
+     - no fault found
+     - --
+     - the function check of sign-off with lock, design and bench only
+       (``build/review_hist/function-top``), all three passing, bench 16 of
+       16 items. Coverage and mutants were not run
