@@ -284,6 +284,10 @@ in a zero-delay run.
      - minor
      - Correct the plan's text and add the runs of bab84c0 (synthesis,
        proof, equivalence, function checks and layout) to the run record.
+       Done: the run records *History without synchronous clear* and *Area
+       recovery: repair buffers, scan enable trees and the error history*
+       give the layouts R51 and R52 and the proof with its controls, and the
+       plan's *Placed size* is redone on the layouts of release 1.1.
      - synthesis of the top at bab84c0 (``build/review_hist/synth``),
        43,181 cells, 3 ps to spare, with the drivers of every history
        input counted from its netlist
@@ -298,6 +302,7 @@ in a zero-delay run.
        see it. The miter does.
      - minor
      - Add this case to the proof script as a control that must end in a
+       counterexample. Done: the control ``history_in_reset`` ends in a
        counterexample.
      - miter at the outputs alone on a copy of the lane without the term:
        counterexample at step 5 in 1 s. Four-state run of that copy with

@@ -120,6 +120,15 @@ proved with it.
   history_early      expected different ok   DONE (FAIL, rc=2)
   3 passed, 0 failed
 
+On bab84c0, with the lemmas reading each entry in its polarity, the equal
+case passed again, and two further controls, the leaving entry's polarity
+broken and the last entry's gate without its hold in reset (design review
+finding 21), end in counterexamples::
+
+  history_equal      expected equal     ok   DONE (PASS, rc=0)
+  history_polarity   expected different ok   DONE (FAIL, rc=2)
+  history_in_reset   expected different ok   DONE (FAIL, rc=2)
+
 The proof took 153 s. Both controls are checked at the outputs alone. In
 ``history_unwritten`` the last entry takes the entry before it without the
 condition on ``written_q``, and the totals and flags differ at step 9. In

@@ -6,9 +6,9 @@ core reset (history_miter against error_lane_cleared).
 The proof runs in sby with abc pdr on the lane's gated history clock
 (multiclock, the kit's clock gate as the project models it), from a free
 start state with core reset at the first edge and every input free after it.
-Each control case runs a copy of the lane with its last entry, its count of
-written entries or the polarity of its leaving entry changed, and must end
-in a counterexample.
+Each control case runs a copy of the lane with its last entry (with and
+without its hold in reset), its count of written entries or the polarity of
+its leaving entry changed, and must end in a counterexample.
 """
 import argparse
 import os
@@ -31,6 +31,7 @@ CASES = {
     "history_early": ([("written_q == $bits(written_q)'(HISTORY_ORBITS - 1)",
                         "written_q == $bits(written_q)'(HISTORY_ORBITS - 2)")], False),
     "history_polarity": ([(LEAVING, LEAVING.replace("~", ""))], False),
+    "history_in_reset": ([(LAST_ENTRY, LAST_ENTRY.replace(" && !lane_reset_q", ""))], False),
 }
 
 
