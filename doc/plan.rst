@@ -845,6 +845,133 @@ Placed size
 ~~~~~~~~~~~
 
 The requirements estimated about 42,000 placed instances a partition and
+33,000 at the top, about 285,000 in all. The routed layouts of release 1.1,
+runs R53 (``link_group``) and R54 (``lsync_top``), place 42,188 cells a
+partition and 68,242 at the top, 321,370 in all, with taps, fill, decap and
+macros not counted. These figures are the planned size. Release 1.0 (R32
+and R34) placed 48,538 and 77,399 cells, 368,627 in all; the run record
+*Area recovery: repair buffers, scan enable trees and the error history*
+traces the difference.
+
+The tables are the output of ``scripts/size_breakdown.py`` on the flow's
+final DEF of R53 and R54, which the release run of 1.1 rebuilt unchanged,
+read with the kit's LEF, the SRAM's LEF and the partition's abstract. They
+count every cell of a level by the RTL unit that it serves and by its class.
+A register, clock gate or macro belongs to the unit in its instance name,
+and the copies of a generate loop share one row. Every other cell is counted
+with the nearest register or macro that it feeds. A cell that feeds none,
+such as the inverter and buffers between an output register and its pin, is
+counted with the nearest one that drives it, in the row marked "to the
+pins", and a cell equally near to two units is counted as shared. Clock and
+scan enable buffers are found by the pins that they reach, and hold, repair
+and port buffers by the names that layout gives them. Logic is every other
+standard cell, including the buffers and inverters of synthesis and the
+gates that timing repair restructured.
+
+===================================== ========== ====== ===== ===== ====== ==== =========== ======
+unit                                  flip-flops  logic clock  hold repair port scan enable  total
+===================================== ========== ====== ===== ===== ====== ==== =========== ======
+g_lane[*].u_lane                              16     86     0     0     17    0           0    119
+g_lane[*].u_lane.u_align                   1,336  4,878     0     1  1,481    0           0  7,696
+g_lane[*].u_lane.u_align, to the pins          0      0     0     0      8    0           0      8
+g_lane[*].u_lane.u_buffer                  3,384  8,583     0   629  2,012    0           0 14,608
+g_lane[*].u_lane.u_check                   1,296  5,366     0     0  1,288    0           0  7,950
+g_lane[*].u_lane.u_decode                    408  2,775     0     0    327    0           0  3,510
+g_lane[*].u_lane.u_gearbox                   592    884     0     0    200    0           0  1,676
+g_lane[*].u_lane.u_rx                        168      8     0   490      7  164           0    837
+link_group itself                            666    609     0   158    693   45           0  2,171
+link_group itself, to the pins                 0    560     0     0    458    0           0  1,018
+u_node                                       110    348     0     1     96    6           0    561
+u_node, to the pins                            0      9     0     0     10    0           0     19
+u_regs                                       112    236     0     0     65    0           0    413
+shared by several units                        0    686     0     0    240    0           0    926
+clock trees                                    0      0   302     0      0    0           0    302
+scan enable tree                               0      0     0     0      0    0         374    374
+link_group, all                            8,088 25,028   302 1,279  6,902  215         374 42,188
+===================================== ========== ====== ===== ===== ====== ==== =========== ======
+size_breakdown: link_group: 42,188 cells; left out: DECAP 16,237, FILLER 14,027, TAPCELL 3,742; blocks: fakeram_256x64 x8
+
+========================= ========== ====== ===== ===== ====== ===== =========== ======
+unit                      flip-flops  logic clock  hold repair  port scan enable  total
+========================= ========== ====== ===== ===== ====== ===== =========== ======
+g_group[*]                         0     73     0     3    651 1,008           0  1,735
+g_group[*], to the pins            0      0     0     0    173     0           0    173
+u_bx_counter                      51    117     0     0     30     0           0    198
+u_error_acct                  12,757 21,141    48   440  7,736     2           0 42,124
+u_link_mask                      144    336     0    18    369     0           0    867
+u_out_stage                    3,133  3,171     0 2,723  1,190     0           0 10,217
+u_out_stage, to the pins           0  3,133     0   250  5,398     0           0  8,781
+u_release_ctrl                    78    232     0     0     51     0           0    361
+u_reset_ctrl                     104     99     0     0     28     2           0    233
+u_reset_ctrl, to the pins          0      0     0     0      3     0           0      3
+u_ring_node                      117    289     0     3    126     0           0    535
+u_top_regs                       179    610     0     1    431     0           0  1,221
+shared by several units            0     69     0     0     42     0           0    111
+clock trees                        0      0   949     0      0     0           0    949
+scan enable tree                   0      0     0     0      0     0         734    734
+lsync_top, all                16,563 29,270   997 3,438 16,228 1,012         734 68,242
+========================= ========== ====== ===== ===== ====== ===== =========== ======
+
+Flip-flops, logic and clock cells, the cells that carry the function, are
+33,418 of a partition's cells (79%) and 46,830 of the top's (69%). Hold,
+repair and port buffers are 8,396 (20%) and 20,678 (30%), and the scan
+enable trees 374 and 734. Of the top's 1,012 port buffers, 1,008 are the
+``BUFx4`` in the ``g_group[*]`` row, one on each of the 1,008 link inputs in
+the column of rows west of the partitions. The partition is now 188 cells
+above the requirements' estimate. The top exceeds it by 35,242 cells, most
+of them in the error accounting, which holds 42,124 of the top's 68,242
+cells. Its register groups are given below, summed from the same script
+with ``--split u_error_acct`` on R54. Cells that lie equally near to two
+groups are counted apart.
+
+=================================== ========== ====== ===== ===== ====== ======
+error accounting, R54               flip-flops  logic clock  hold repair  total
+=================================== ========== ====== ===== ===== ====== ======
+history (``history_q``)                  9,216  2,174     0   350    689 12,429
+entries written (``written_q``)            144    341     0     1      7    493
+running totals (``total_q``)             1,584 10,718     0    31  3,260 15,593
+orbit counts (``count_q``)               1,152  3,608     0    15    462  5,237
+threshold compare (``over_q``)             144  1,939     0    29    887  2,999
+readout (``block_*``, ``select_*``)        169  1,626     0     1  1,234  3,030
+input, control and clock gates             348    267    48    13    365  1,041
+shared by several groups                     0    468     0     0    834  1,302
+total                                   12,757 21,141    48   440  7,738 42,124
+=================================== ========== ====== ===== ===== ====== ======
+
+The history's logic fell from 9,348 cells (R33) to 2,174. Its entries 1 to
+6 load straight from the inverted output of the entry before, since odd
+entries are held inverted, and the 2,174 cells are an inverter on each bit
+of entry 0, which loads the count in its true polarity, and a gate on each
+bit of entry 7, which holds 0 until an entry written after core reset
+reaches it. The split counts the history's two port buffers with its
+repair cells.
+
+The port hold buffers that the release 1.0 plan named as recoverable
+changed with the scan order and the clock step: 250 hold buffers now lie
+between the output registers and ``out_*`` (1,431 in R33), and the
+``u_rx`` row of the partition holds 490, most of them between a ``lnk_data``
+pin and its input register. Both groups are there because each port's hold
+budget is 0 ps outside the block, counted from the mean clock arrival at
+the port registers, with no part of the clock path taken as common. A
+chip register on the same clock adds its clock-to-output and wire outside
+the block on the input side, and its wire on the output side, so a hold
+budget that chip integration confirms should let repair leave them out.
+This has not been tried, since the 0 ps is set in the specification's port
+limits.
+
+The other cells outside the function stay. The repair buffers serve setup,
+slew and load limits, and one of them on each output drives the pin and is
+the buffer that sign-off asks for at every port. Of the top's repair cells,
+5,398 drive the 3,133 output pins from their registers across the strip,
+and the rest mostly lie on the long wires from the partition pins into the
+strip and on the running totals' adders. The hold buffers in front of the
+output registers (2,723) serve the paths from the partitions into the
+output registers, which are clocked a stage late.
+
+Placed size
+~~~~~~~~~~~
+
+The requirements estimated about 42,000 placed instances a partition and
 33,000 at the top, about 285,000 in all. The routed layouts of runs R32
 (``link_group``) and R33 (``lsync_top``) place 48,538 cells a partition and
 77,591 at the top, 368,819 in all, with taps, fill, decap and macros not
