@@ -2,6 +2,7 @@
 import argparse
 import math
 import re
+from pathlib import Path
 import sys
 from collections import defaultdict
 
@@ -58,16 +59,42 @@ class CheckError(Exception):
 
 
 class Report:
-    def __init__(self):
+    def __init__(self, pending=None):
         self.failures = []
+        self.pending = pending or {}
+        self.open = []
 
-    def check(self, condition, message):
+    def check(self, condition, message, item=None):
+        # a miss listed in signoff/pending stays open and is printed, but
+        # does not fail; a listed item that passes must leave the list
+        if item is not None and item in self.pending:
+            if condition:
+                self.failures.append(f"{item} is listed in signoff/pending but passes: {message}")
+            else:
+                self.open.append(f"{message} ({item}: {self.pending[item]})")
+            return condition
         if not condition:
             self.failures.append(message)
         return condition
 
     def note(self, message):
         print(f"check_floorplan: {message}")
+
+
+def read_pending(path, level):
+    rows = {}
+    if not path.exists():
+        return rows
+    prefix = f"check_floorplan/{level}/"
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        words = line.split(None, 1)
+        if not words or words[0].startswith("#") or not words[0].startswith(prefix):
+            continue
+        reason = words[1].strip() if len(words) > 1 else ""
+        if len(reason.split()) < 3:
+            raise CheckError(f"{path}:{number}: {words[0]} needs its reason")
+        rows[words[0]] = reason
+    return rows
 
 
 def read_settings(path):
@@ -758,9 +785,14 @@ def main():
     parser.add_argument("--floorplan-def", required=True, help="DEF after the floorplan")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--pending", default="signoff/pending", help="list of open items")
     args = parser.parse_args()
 
-    report = Report()
+    try:
+        report = Report(read_pending(Path(args.pending), args.level))
+    except (CheckError, OSError) as error:
+        print(f"check_floorplan: FAIL: cannot check: {error}")
+        return 1
     try:
         settings = read_settings(args.settings)
         masters = read_lef(args.lef)
@@ -786,7 +818,8 @@ def main():
             placed_utilization = 100 * (placed_area["cell"] + placed_area["tap"] + placed_area["macro"]) / core_area
             report.note(f"utilization {utilization:.2f}% at the floorplan, {placed_utilization:.2f}% placed")
             report.check(abs(utilization - target["utilization_pct"]) <= target["utilization_tolerance"],
-                         f"utilization {utilization:.2f}% at the floorplan, target {target['utilization_pct']}%")
+                         f"utilization {utilization:.2f}% at the floorplan, target {target['utilization_pct']}%",
+                         f"check_floorplan/{level}/utilization")
             report.check(placed_utilization <= target["placed_utilization_max"],
                          f"placed utilization {placed_utilization:.2f}% over {target['placed_utilization_max']}%")
             check_macros_partition(placed, masters, core, report)
@@ -807,7 +840,8 @@ def main():
             placed_strip = 100 * placed_area["cell"] / rows
             report.note(f"strip utilization {strip:.2f}% at the floorplan, {placed_strip:.2f}% placed")
             report.check(abs(strip - target["strip_utilization_pct"]) <= target["utilization_tolerance"],
-                         f"strip utilization {strip:.2f}%, target {target['strip_utilization_pct']}%")
+                         f"strip utilization {strip:.2f}%, target {target['strip_utilization_pct']}%",
+                         f"check_floorplan/{level}/strip_utilization")
             report.check(placed_strip <= target["placed_strip_utilization_max"],
                          f"placed strip utilization {placed_strip:.2f}%")
         check_pins(level, placed, report)
@@ -818,11 +852,16 @@ def main():
         print(f"check_floorplan: FAIL: cannot check: {error}")
         return 1
 
+    for item in report.open:
+        print(f"check_floorplan: OPEN: {item}")
     for failure in report.failures:
         print(f"check_floorplan: FAIL: {failure}")
     if report.failures:
         print(f"check_floorplan: {args.level}: {len(report.failures)} failures")
         return 1
+    if report.open:
+        print(f"check_floorplan: {args.level}: PASS but for {len(report.open)} open items of signoff/pending")
+        return 0
     print(f"check_floorplan: {args.level}: PASS")
     return 0
 

@@ -193,7 +193,7 @@ def run_check(folder, level="link_group"):
     result = subprocess.run(
         [sys.executable, str(CHECK), "--level", level, "--def", str(folder / "placed.def"),
          "--floorplan-def", str(folder / "placed.def"), "--settings", str(folder / "settings.txt"),
-         "--lef", str(folder / "cells.lef")],
+         "--lef", str(folder / "cells.lef"), "--pending", str(folder / "pending")],
         capture_output=True, text=True, timeout=60)
     return result.returncode, result.stdout + result.stderr
 
@@ -255,3 +255,41 @@ def test_unreadable_def_fails(case, tmp_path):
     code, output = run_check(tmp_path)
     assert code == 1
     assert "cannot check" in output
+
+
+def overfull(case, folder):
+    render(case, folder)
+    lef = folder / "cells.lef"
+    lef.write_text(lef.read_text().replace("SIZE 4.32 BY 0.27", "SIZE 4.752 BY 0.27"))
+
+
+def test_utilization_miss_fails(case, tmp_path):
+    overfull(case, tmp_path)
+    code, output = run_check(tmp_path)
+    assert code == 1
+    assert "at the floorplan, target 62.0%" in output
+
+
+def test_listed_utilization_miss_stays_open(case, tmp_path):
+    overfull(case, tmp_path)
+    (tmp_path / "pending").write_text("check_floorplan/link_group/utilization  over the target in this test\n")
+    code, output = run_check(tmp_path)
+    assert code == 0, output
+    assert "OPEN: utilization" in output
+    assert "PASS but for 1 open items" in output
+
+
+def test_listed_item_that_passes_fails(case, tmp_path):
+    render(case, tmp_path)
+    (tmp_path / "pending").write_text("check_floorplan/link_group/utilization  listed without a miss here\n")
+    code, output = run_check(tmp_path)
+    assert code == 1
+    assert "is listed in signoff/pending but passes" in output
+
+
+def test_listed_item_without_reason_fails(case, tmp_path):
+    overfull(case, tmp_path)
+    (tmp_path / "pending").write_text("check_floorplan/link_group/utilization  short\n")
+    code, output = run_check(tmp_path)
+    assert code == 1
+    assert "needs its reason" in output
