@@ -41,6 +41,8 @@ signoff-layout: gds-link_group gds-lsync_top handoff-link_group handoff-lsync_to
 	@status=0; \
 	signoff run signoff/link_group.toml $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/lsync_top.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory check-floorplan check-clocks own-checks || status=1; \
+	for check in check-floorplan check-clocks own-checks; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
 	if [ $$status -ne 0 ]; then echo "signoff: not signed off"; fi; \
 	exit $$status
