@@ -737,7 +737,10 @@ The whole block, six partitions and the top, is 13.0% LVT, 80.7% RVT and
 hold 2,820 SLVT buffers (309 in each partition and 966 at the top, of
 which 131 form the output registers' late stage), 0.8% of the cells. The
 top's 48 LVT clock cells are its clock gates. On the layouts of R23 and
-R24, with LVT trees, the block was 5.2% SLVT.
+R24, with LVT trees, the block was 5.2% SLVT. On the layouts of release 1.1
+(R53 and R54) it is 11.8% LVT, 81.8% RVT and 6.4% SLVT of 321,370 cells,
+and its standard cells leak 5,282.3 uW at SS and 744.0 uW at TT, against
+5,611.4 uW and 789.6 uW on the layouts of release 1.0 (R32 and R34).
 
 The same script sums the leakage of the standard cells at SS (0.63 V,
 100 C) and TT (0.7 V, 25 C) from the kit's Liberty, for the build and for
