@@ -6,8 +6,10 @@ Both levels of Erfurt-LSYNC, the partition ``link_group`` and the top
 each level's final routed database. ``make handoff`` builds them into
 ``build/handoff/<level>/``, lists every view in a manifest and copies the
 small views that integration reads into the committed folder ``views/``.
-The committed views and the manifest are those of hand-off run H3, built on
-the layouts of runs R32 (``link_group``) and R34 (``lsync_top``).
+The committed views and the manifest are those of hand-off run H5, built on
+the layouts of runs R53 (``link_group``) and R54 (``lsync_top``) of release
+1.1 by the release run's clone; run H4 built the same small views from the
+same layouts before it.
 
 Views
 -----

@@ -235,52 +235,56 @@ VSS   84     M9    8.54 to 248.54, every 40     32.864 to 472.864, every 40
      - value
      - run
    * - power of the block, workload at TT
-     - 601.5 mW
-     - release candidate run on R32 and R33
+     - 594.1 mW
+     - S10, on R54
    * - power of one partition, of which its SRAMs
-     - 96.1 mW, 56.7 mW
-     - release candidate run on R32 and R33
+     - 94.7 mW, 56.7 mW
+     - S9, on R53
    * - power of the top's own cells, of which leakage
-     - 25.2 mW, 0.23 mW
-     - release candidate run on R32 and R33
+     - 26.1 mW, 0.26 mW
+     - S10, on R54
    * - current of each rail at 0.7 V
      - 859 mA
-     - drop check on R34
+     - drop check on R34 (release 1.0)
    * - mean current a feed point, VDD and VSS
      - 9.4 mA and 10.2 mA
-     - drop check on R34
+     - drop check on R34 (release 1.0)
    * - largest current in one grid segment, VDD and VSS
      - 6.44 mA and 7.49 mA
-     - drop check on R34
+     - drop check on R34 (release 1.0)
    * - leakage of the standard cells of all levels, TT
-     - 789.6 uW
-     - R32, R34
+     - 744.0 uW
+     - R53, R54
    * - static drop of a partition, VDD and VSS
-     - 0.51% and 0.52%
-     - release candidate run on R32 and R33
+     - 0.43% and 0.53%
+     - S9, on R53
    * - static drop of the top, VDD and VSS
-     - 1.19% and 1.62%
-     - drop check on R34
+     - 1.21% and 1.65%
+     - S10, on R54
    * - share of the 3% left to the chip, VDD and VSS
-     - 1.30% and 0.86%
-     - R32, R34
+     - 1.37% and 0.82%
+     - S9, S10
 
-The power is that of the workload simulation at TT on the layout of R33, and
-the top counts each partition with the 96.1 mW of the partition's own run.
+The power is that of the workload simulation at TT on the layouts of release
+1.1, and the top counts each partition with the 94.7 mW of the partition's
+own run. The current rows are those of release 1.0 and were not read again;
+the block's power fell by 1.2% since.
 The simulation has no cell delays, so glitch power is left out. The power
 check weighs each cell's leakage states by the simulated activity and gives
-0.23 mW for the top's cells, where the kit's leakage figures summed without
-activity give 0.26 mW on the same layout (*Erfurt-LSYNC plan*, section
+0.26 mW for the top's cells on R54, where the kit's leakage figures summed
+without activity give 0.29 mW (*Erfurt-LSYNC plan*, section
 "Threshold flavours"). The leakage row is such a sum.
 
-The top's drop check on R34 computed the power of its own cells on that
+In release 1.0, the top's drop check on R34 computed the power of its own cells on that
 layout, took each partition's power from the same partition run, and found
 601 mW in all, from which the currents follow. It spreads each partition's
 load along the partition's M6 supply pins. The largest segment currents lie
 in the M9 straps just north of the northern row of feed points (x = 68.54 um
 on VDD, 208.54 um on VSS). Both rails are worst at a clock buffer at the
 north-east corner (270, 515 um), north of the last row of feed points and,
-for VSS, 21.5 um east of its last column, so VSS reads the larger drop. A
+for VSS, 21.5 um east of its last column, so VSS reads the larger drop. On
+R54 the worst points are a leaf clock buffer (256.3, 306.5 um) on VDD and a
+late clock buffer of the output registers (251.6, 501.1 um) on VSS. A
 partition's drop is measured from ideal sources at its own pins. The readings
 of about 1.5% that the layout checks of R30 and R33 gave for the top counted
 none of the partitions' current (run record *Closure of both levels: supply,
@@ -288,8 +292,8 @@ port buffers, clock trees and hold*, section "Static IR drop at the top").
 
 The static drop of each rail is limited to 3% from ideal sources at the feed
 points, 1% inside a partition and 2% in the top's grid. The two levels take
-1.70% of VDD and 2.14% of VSS, which leaves 1.30% (9.1 mV) on VDD and 0.86%
-(6.0 mV) on VSS to the chip for the package and the bumps. These shares are
+1.63% of VDD and 2.18% of VSS (S9, S10), which leaves 1.37% (9.6 mV) on VDD
+and 0.82% (5.8 mV) on VSS to the chip for the package and the bumps. These shares are
 lower bounds, because the top's worst point is one of its own cells and not
 a partition pin, so no cell sees both levels' worst drop. The power of the
 SRAMs is only what the kit's model and the sign-off configuration state, so
@@ -342,8 +346,8 @@ FF     0.77 V, 0 C   hold, with 10% early derate
 The SRAMs have a typical view only and take a 10% derate for it with the
 aging derate on top, so every path through them is an estimate. The views
 that the chip reads, their files and the runs that wrote them are listed in
-*Hand-off views*. The committed views are those of hand-off run H3, built
-on the layouts of R32 and R34.
+*Hand-off views*. The committed views are those of hand-off run H5, built
+on the layouts of R53 and R54 (release 1.1).
 
 Known limits
 ------------

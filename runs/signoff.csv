@@ -3,33 +3,33 @@ link_group,bench_input_latency_spread_cycles,0
 link_group,bench_link_words_per_bx,8
 link_group,bench_release_latency_cycles,6
 link_group,bench_release_latency_spread_cycles,0
-link_group,cell_area_um2,7288.32
+link_group,cell_area_um2,6937.41
 link_group,core_area_um2,17855.4
 link_group,die_area_um2,18199
 link_group,excepted_endpoints,104
 link_group,exceptions,6
-link_group,hold_slack_ns,0.009059
+link_group,hold_slack_ns,0.00626
 link_group,max_delays_ns,0.693
 link_group,period_ns,0.693
-link_group,power_mw,96.0624
-link_group,setup_slack_ns,0.037049
+link_group,power_mw,94.6621
+link_group,setup_slack_ns,0.01773
 link_group,synth_cells,33155
 link_group,timed_endpoints,34682
-link_group,wire_length_um,263661
+link_group,wire_length_um,258739
 lsync_top,bench_input_latency_spread_cycles,0
 lsync_top,bench_link_words_per_bx,8
 lsync_top,bench_release_latency_cycles,6
 lsync_top,bench_release_latency_spread_cycles,0
-lsync_top,cell_area_um2,12902
+lsync_top,cell_area_um2,12562.2
 lsync_top,core_area_um2,141073
 lsync_top,die_area_um2,141934
 lsync_top,excepted_endpoints,130
 lsync_top,exceptions,9
-lsync_top,hold_slack_ns,0.002658
+lsync_top,hold_slack_ns,0.006088
 lsync_top,max_delays_ns,0.693
 lsync_top,period_ns,0.693
-lsync_top,power_mw,601.454
-lsync_top,setup_slack_ns,0.023755
-lsync_top,synth_cells,50846
-lsync_top,timed_endpoints,74774
-lsync_top,wire_length_um,515793
+lsync_top,power_mw,594.051
+lsync_top,setup_slack_ns,0.013508
+lsync_top,synth_cells,43175
+lsync_top,timed_endpoints,75350
+lsync_top,wire_length_um,527313
