@@ -892,7 +892,6 @@ clock trees                                    0      0   302     0      0    0 
 scan enable tree                               0      0     0     0      0    0         374    374
 link_group, all                            8,088 25,028   302 1,279  6,902  215         374 42,188
 ===================================== ========== ====== ===== ===== ====== ==== =========== ======
-size_breakdown: link_group: 42,188 cells; left out: DECAP 16,237, FILLER 14,027, TAPCELL 3,742; blocks: fakeram_256x64 x8
 
 ========================= ========== ====== ===== ===== ====== ===== =========== ======
 unit                      flip-flops  logic clock  hold repair  port scan enable  total
@@ -970,139 +969,3 @@ and the rest mostly lie on the long wires from the partition pins into the
 strip and on the running totals' adders. The hold buffers in front of the
 output registers (2,723) serve the paths from the partitions into the
 output registers, which are clocked a stage late.
-
-Placed size
-~~~~~~~~~~~
-
-The requirements estimated about 42,000 placed instances a partition and
-33,000 at the top, about 285,000 in all. The routed layouts of runs R32
-(``link_group``) and R33 (``lsync_top``) place 48,538 cells a partition and
-77,591 at the top, 368,819 in all, with taps, fill, decap and macros not
-counted. These figures replace the estimate as the planned size. The
-layouts of R23 and R24, before the changes of the run record *Closure of
-both levels: supply, port buffers, clock trees and hold*, placed 49,292 and
-79,270 cells, 375,022 in all.
-
-The two tables are the output of ``scripts/size_breakdown.py`` on the flow's
-final DEF of R32 and R33, which are also the layouts of hand-off run H2,
-read with the kit's LEF, the SRAM's LEF and the partition's abstract of H2.
-They count every cell of a level by the RTL unit that it serves and by its
-class. A register, clock gate or macro belongs to the unit in its instance
-name, and the copies of a generate loop share one row. Every other cell is
-counted with the nearest register or macro that it feeds. A cell that feeds
-none, such as the inverter and buffers between an output register and its
-pin, is counted with the nearest one that drives it, in the row marked "to
-the pins", and a cell equally near to two units is counted as shared. Clock
-and scan enable buffers are found by the pins that they reach, and hold,
-repair and port buffers by the names that layout gives them. Logic is every
-other standard cell, including the buffers and inverters of synthesis and
-the gates that timing repair restructured.
-
-====================================== ========== ====== ===== ===== ====== ==== =========== ======
-unit                                   flip-flops  logic clock  hold repair port scan enable  total
-====================================== ========== ====== ===== ===== ====== ==== =========== ======
-g_lane[*].u_lane                               16     81     0     3     23    0           0    123
-g_lane[*].u_lane.u_align                    1,336  4,741     0   123  2,471    0           0  8,671
-g_lane[*].u_lane.u_align, to the pins           0      1     0     0      8    0           0      9
-g_lane[*].u_lane.u_buffer                   3,384  8,389     0   906  3,355    0           0 16,034
-g_lane[*].u_lane.u_buffer, to the pins          0      0     0     0      1    0           0      1
-g_lane[*].u_lane.u_check                    1,296  5,175     0   175  2,586    0           0  9,232
-g_lane[*].u_lane.u_decode                     408  2,686     0    44    627    0           0  3,765
-g_lane[*].u_lane.u_gearbox                    592    932     0    43    518    0           0  2,085
-g_lane[*].u_lane.u_rx                         168      8     0   507     22  164           0    869
-link_group itself                             666    542     0   244  1,440   44           0  2,936
-link_group itself, to the pins                  0    489     0   115    457    0           0  1,061
-u_node                                        110    335     0     2    156    1           0    604
-u_node, to the pins                             0      9     0     0      7    0           0     16
-u_regs                                        112    229     0    20    129    0           0    490
-shared by several units                         0    518     0     0    328    0           0    846
-clock trees                                     0      0   309     0      0    0           0    309
-scan enable tree                                0      0     0     0      0    0       1,487  1,487
-link_group, all                             8,088 24,135   309 2,182 12,128  209       1,487 48,538
-====================================== ========== ====== ===== ===== ====== ==== =========== ======
-
-========================= ========== ====== ===== ===== ====== ===== =========== ======
-unit                      flip-flops  logic clock  hold repair  port scan enable  total
-========================= ========== ====== ===== ===== ====== ===== =========== ======
-g_group[*]                         0     73     0     0    727 1,009           0  1,809
-g_group[*], to the pins            0      0     0     0    170     0           0    170
-u_bx_counter                      51    114     0     4     36     0           0    205
-u_error_acct                  12,613 26,774    48 2,030  9,259     0           0 50,724
-u_link_mask                      144    323     0    75    501     0           0  1,043
-u_out_stage                    3,133  3,136     0 1,066  3,178     0           0 10,513
-u_out_stage, to the pins           0  3,133     0 1,431  2,899     0           0  7,463
-u_release_ctrl                    78    223     0     6     45     0           0    352
-u_reset_ctrl                     104     98     0    32     30     4           0    268
-u_reset_ctrl, to the pins          0      0     0     0      3     0           0      3
-u_ring_node                      117    297     0     4    153     0           0    571
-u_top_regs                       179    608     0    40    326     0           0  1,153
-shared by several units            0     67     0     0     44     0           0    111
-clock trees                        0      0   966     0      0     0           0    966
-scan enable tree                   0      0     0     0      0     0       2,240  2,240
-lsync_top, all                16,419 34,846 1,014 4,688 17,371 1,013       2,240 77,591
-========================= ========== ====== ===== ===== ====== ===== =========== ======
-
-Flip-flops, logic and clock cells, the cells that carry the function, are
-32,532 of a partition's cells (67%) and 52,279 of the top's (67%). Hold,
-repair and port buffers are 14,519 (30%) and 23,072 (30%), and the scan
-enable trees 1,487 and 2,240. Of the top's 1,013 port buffers, 1,009 are the
-``BUFx4`` in the ``g_group[*]`` row, one on each of the 1,008 link inputs in
-the column of rows west of the partitions and one on ``scan_in[0]`` in the
-strip below its pin. The partition exceeds the requirements' estimate by
-6,538 cells, about half of its repair buffers. The top exceeds it by 44,591
-cells, most of them in the error accounting, which holds 50,724 of the top's
-77,591 cells. Its register groups are given below, summed from the same
-script with ``--split u_error_acct`` on R33. Cells that lie equally near to
-two groups are counted apart.
-
-=================================== ========== ====== ===== ===== ====== ======
-error accounting, R33               flip-flops  logic clock  hold repair  total
-=================================== ========== ====== ===== ===== ====== ======
-history (``history_q``)                  9,216  9,348     0   913  1,581 21,058
-running totals (``total_q``)             1,584  9,191     0   230  3,547 14,552
-orbit counts (``count_q``)               1,152  3,609     0   573    848  6,182
-threshold compare (``over_q``)             144  1,938     0    57    734  2,873
-readout (``block_*``, ``select_*``)        169  1,627     0    43  1,197  3,036
-input, control and clock gates             348    258    48   213    579  1,446
-shared by several groups                     0    803     0     1    773  1,577
-total                                   12,613 26,774    48 2,030  9,259 50,724
-=================================== ========== ====== ===== ===== ====== ======
-
-The 9,216 history registers are function and stay. Most of the 9,348 logic
-cells beside them are one NOR2 a bit, which both clears the entry on core
-reset and inverts the flip-flop's output, because the flip-flops in use have
-only an inverted output and every register keeps its polarity. The history
-has since lost its synchronous clear (run record *History without
-synchronous clear*). Synthesis then puts an inverter where the NOR2 was, so
-these cells stay and only their area shrinks.
-
-Two groups of hold buffers serve no function and are to be recovered:
-
-================================================== ========== ==========
-hold buffers                                       one level  all levels
-================================================== ========== ==========
-from the output registers to ``out_*`` (top, R33)  1,431      1,431
-from ``lnk_data`` to ``u_rx`` (partition, R32)     480        2,880
-================================================== ========== ==========
-
-The output group is the hold column of the row "``u_out_stage``, to the
-pins". The input group was traced separately on R32's DEF from the 507 hold
-buffers of the ``u_rx`` row, of which 480 lie between a ``lnk_data`` pin and
-its input register and 27 on paths from flip-flops and logic. Both groups
-are there because each port's hold budget is 0 ps outside the block, counted
-from the mean clock arrival at the port registers, with no part of the clock
-path taken as common. A chip register on the same clock adds its
-clock-to-output and wire outside the block on the input side, and its wire
-on the output side, so a hold budget that chip integration confirms should
-let repair leave them out. This has not been tried. The 0 ps is set in the
-specification's port limits, which must change first. Without these 4,311
-cells the planned size is 48,058 cells a partition, 76,160 at the top and
-364,508 in all.
-
-The other cells outside the function stay. The repair buffers serve setup,
-slew and load limits, and one of them on each output drives the pin and is
-the buffer that sign-off asks for at every port. The hold buffers in front
-of the output registers (1,066) and in the error accounting (2,030) serve
-paths between registers: from the partitions into the output registers,
-along the history shift chains and along the scan chains. No repair with
-other settings has been tried to reduce either.

@@ -11,25 +11,25 @@ What changed from 1.0
 ---------------------
 
 ================================== =========================================== ==============================
-change                             reason                                      run record
+change                             reason                                      run record (title)
 ================================== =========================================== ==============================
-scan enable trees built to the     the old leaves broke the 60 ps transition   *Area recovery: repair
+scan enable trees built to the     the old leaves broke the 60 ps transition   Area recovery: repair
 shift mode's limits: RVT leaves    and took about 900 slew buffers in each     buffers, scan enable trees
-of 28 loads, one root by the port  partition and 1,100 at the top              and the error history*
+of 28 loads, one root by the port  partition and 1,100 at the top              and the error history
 the partition's placement keeps    5,500 inverter pairs of the placer stayed   same
 none of the placer's own repairs   in each partition for no slack
 setup repaired after the clock     a repair of a met design added about 8,000  same
 tree only where it misses          buffers a partition and lost slack
 SRAM clock buffers beside the      three SRAMs on one upper net broke the      same
 buffer their net feeds             40 ps clock limit once placement changed
-scan chains ordered by clock leaf  hold buffers on scan inputs between         *Scan chains ordered by clock
+scan chains ordered by clock leaf  hold buffers on scan inputs between         Scan chains ordered by clock
 after the tree                     registers on different branches             leaf*
-history of the error accounting    one gate a history bit for the synchronous  *History without synchronous
-without synchronous clear, odd     clear and the shift (9,348 cells, plan      clear*
+history of the error accounting    one gate a history bit for the synchronous  History without synchronous
+without synchronous clear, odd     clear and the shift (9,348 cells, plan      clear
 entries held inverted              section *Placed size* of release 1.0)
-flat timing strict about drivers   3,241 drivers without parasitics went       *Flat timing: drivers without
-without parasitics                 unnamed in the flat check                   parasitics*
-floorplan check reads the open     a miss that the list names stays open       *Release 1.1 sign-off*
+flat timing strict about drivers   3,241 drivers without parasitics went       Flat timing: drivers without
+without parasitics                 unnamed in the flat check                   parasitics
+floorplan check reads the open     a miss that the list names stays open       Release 1.1 sign-off
 items; ``make signoff`` runs every instead of failing; one failing check kept
 check                              the others from running
 ================================== =========================================== ==============================
