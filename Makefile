@@ -46,3 +46,18 @@ signoff-layout: gds-link_group gds-lsync_top handoff-link_group handoff-lsync_to
 	done; \
 	if [ $$status -ne 0 ]; then echo "signoff: not signed off"; fi; \
 	exit $$status
+
+# release 1.2: the changed RTL and bench, as patches in eco/ applied to a
+# copy, so that rtl/ and tb/ still build the base
+ECO_SOURCE := build/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+$(ECO_SOURCE)/applied: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv)
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb $(ECO_SOURCE)/
+	$(foreach patch,$(ECO_PATCHES),patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCE) < $(patch) &&) true
+	touch $@
+
+.PHONY: eco-source
+eco-source: $(ECO_SOURCE)/applied

@@ -152,6 +152,24 @@ expected count, which is the bunch count of the frame's arrival time plus
 the link's offset, wrapped into 0 to 3563. A mismatch counts one bunch-count
 error while the time base is aligned.
 
+A frame fails its checks when its CRC mismatches or its bunch count
+mismatches. A failing frame is written to its slot like any other, but it
+sets no valid bit (see `Elastic buffer`_), so its release window flags the
+link and outputs zeros, as for a slot that no frame filled. Its errors are
+counted as above. Latency, throughput and the input latency are the same for
+failing and good frames. Of the registers only ``ARRIVAL_PHASE`` reads
+stored frames (see `Elastic buffer`_). ``MASK_STATUS`` gives the mask
+without the slot valid bit and does not show a failing frame, and the
+``COUNT_*`` registers count its errors as before.
+
+The bunch-count mismatch that keeps a frame from setting its valid bit is
+taken whether or not the time base is aligned, because a partition does not
+see the aligned bit. Before the first ``orb_reset`` every link is masked, so
+the difference from an aligned-only rule shows only for a frame that
+arrives before that ``orb_reset`` and is released after it, when that
+``orb_reset`` leaves the cycle phase unchanged. Such a frame is flagged if
+its bunch count mismatched the unaligned time base.
+
 Elastic buffer
 --------------
 
@@ -163,7 +181,11 @@ Each slot has a valid bit. It is cleared by core reset, by loss of lock, by
 a phase change, by the first word of a frame written to the slot and by the
 release of the slot, whether that release window is issued or dropped. It is
 set by the last word of a frame if the link was locked from the frame's
-arrival to its last word and no phase change happened in that time.
+arrival to its last word, no phase change happened in that time and the
+frame passed both frame checks. The checks end in the cycle in which the
+write stage accepts the frame's last word, so a failing frame's last word
+is accepted without setting the bit, and the slot stays clear from the
+frame's first word on.
 
 The buffer's single SRAM port serves reads in the eight cycles of a release
 window and writes at all other cycles. A word accepted by the write stage in
@@ -172,7 +194,10 @@ latency is measured from the sample that holds the last bit of a word's
 last symbol to the write stage's acceptance of that word. It is the same on
 every link, for every bit offset and every offset value, and at most 16
 cycles. The register ``ARRIVAL_PHASE`` gives the local cycle in which the
-write stage accepted the last word of the link's latest stored frame.
+write stage accepted the last word of the link's latest stored frame. A
+stored frame is one that set its valid bit, so a failing frame, a frame cut
+by loss of lock and a frame dropped by a phase change leave
+``ARRIVAL_PHASE`` unchanged.
 
 A frame stays in the buffer for ``RELEASE_DEPTH + OFFSET`` BX, whose legal
 range is 3 to 31. With a sum in that range no read of a slot meets a write
@@ -342,7 +367,7 @@ address      name                  bits  reset  function
 ============ ===================== ===== ====== =========================================
 0x00 to 0x07 ``OFFSET``            6     0      signed offset of local link 0 to 7, in BX
 0x08         ``LOCK_STATUS``       8     read   bit ``k``: local link ``k`` locked
-0x10 to 0x17 ``ARRIVAL_PHASE``     6     63     cycle of the last word's acceptance of the latest stored frame
+0x10 to 0x17 ``ARRIVAL_PHASE``     6     63     cycle of the last word's acceptance of the latest frame that set its valid bit
 ============ ===================== ===== ====== =========================================
 
 Resets
