@@ -4,7 +4,7 @@ import math
 import re
 from pathlib import Path
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 
 # targets of the plan, section "Floorplan", and of the design review
 TARGETS = {
@@ -18,6 +18,7 @@ TARGETS = {
         "max_routing_layer": "M6",
         "supply_layers": {"M1", "M2", "M5", "M6"},
         "chains": 4,
+        "spare_share_max": 2.0,
     },
     "lsync_top": {
         "strip_utilization_pct": 50.0,
@@ -31,6 +32,7 @@ TARGETS = {
         "max_routing_layer": "M7",
         "supply_layers": {"M1", "M2", "M5", "M6", "M7", "M8", "M9"},
         "chains": 6,
+        "spare_share_max": 2.0,
     },
 }
 
@@ -52,6 +54,8 @@ PIN_RULES = {
 
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
+SPARE_NAME = re.compile(r"^spare_(\d+)_(\d+|tie)$")
+FLAVOUR = re.compile(r"_ASAP7_75t_(L|R|SL)$")
 
 
 class CheckError(Exception):
@@ -687,8 +691,12 @@ def check_taps(design, masters, settings, report):
 def check_scan(level, design, masters, settings, report):
     netlist = Netlist(design, masters)
     components = design["components"]
-    scan_cells = [name for name, c in components.items() if re.match(r"^SDF[HL]", c["master"])]
-    plain = [name for name, c in components.items() if re.match(r"^(DFF|DHL|DLL)", c["master"])]
+    spares = {name for name in components if SPARE_NAME.match(name)}
+    scan_cells = [name for name, c in components.items()
+                  if re.match(r"^SDF[HL]", c["master"]) and name not in spares]
+    spare_flops = [name for name in spares if re.match(r"^SDF[HL]", components[name]["master"])]
+    plain = [name for name, c in components.items()
+             if re.match(r"^(DFF|DHL|DLL)", c["master"]) and name not in spares]
     report.check(not plain, f"{len(plain)} registers are not scan registers")
     report.check(scan_cells, "no scan registers")
 
@@ -701,7 +709,7 @@ def check_scan(level, design, masters, settings, report):
     stray = [name for name in scan_cells if netlist.source(name, "SE") != ("PIN", enable)]
     report.check(not stray, f"{len(stray)} scan enables do not come from {enable}")
     loads = max((len(c) - 1 for n, c in design["nets"].items()
-                 if n == enable or any(p == "SE" for _, p in c)), default=0)
+                 if n == enable or any(p == "SE" and i not in spares for i, p in c)), default=0)
     report.check(loads <= 32, f"a scan enable net drives {loads} pins")
 
     # synchronizer first stages
@@ -716,10 +724,14 @@ def check_scan(level, design, masters, settings, report):
         elif source[0] in clock and clock[source[0]] != clock[name]:
             first.add(name)
 
-    # chains: each scan input is driven by the element before it
+    # chains: each scan input is driven by the element before it. A spare
+    # flip-flop joins this map only when its scan input is not on a spare
+    # tie, so that one stitched into a chain is found by the walk below.
     following = {}
-    for name in scan_cells:
+    for name in scan_cells + spare_flops:
         source = netlist.source(name, "SI")
+        if name in spares and (source is None or source[0] in spares):
+            continue
         if not report.check(source is not None, f"{name} has an open scan input"):
             continue
         if not report.check(source not in following, f"{source[0]} feeds two scan inputs"):
@@ -756,8 +768,10 @@ def check_scan(level, design, masters, settings, report):
             if not report.check(name not in seen, f"chain {chain} runs into {name} twice"):
                 break
             seen.add(name)
-            elements.append(name)
             node = (name, "QN")
+            if not report.check(name not in spares, f"chain {chain} runs through spare flip-flop {name}"):
+                continue
+            elements.append(name)
         end = netlist.source("PIN", port_out)
         report.check(end == node, f"chain {chain} does not end on {port_out}: {end}")
 
@@ -775,7 +789,153 @@ def check_scan(level, design, masters, settings, report):
                     + (f" on {next(iter(clocks))}" if len(clocks) == 1 else ""))
     missing = set(scan_cells) - seen
     report.check(not missing, f"{len(missing)} scan registers are in no chain")
-    report.note(f"{len(scan_cells)} scan registers, {len(first)} synchronizer first stages")
+    report.note(f"{len(scan_cells)} scan registers, {len(first)} synchronizer first stages, "
+                f"{len(spare_flops)} spare flip-flops")
+
+
+def spare_kind(master):
+    return FLAVOUR.sub("", master)
+
+
+def spare_mix(settings, report):
+    words = settings.get("SPARE_GROUP", "").split()
+    tie = settings.get("SPARE_TIE", "")
+    reach = settings.get("SPARE_REACH", "")
+    complete = (words and len(words) % 2 == 0 and all(word.isdigit() for word in words[1::2])
+                and tie and re.fullmatch(r"\d+(\.\d*)?", reach))
+    if not report.check(complete, f"settings give no usable SPARE_GROUP '{' '.join(words)}', "
+                        f"SPARE_TIE '{tie}' and SPARE_REACH '{reach}'"):
+        return None
+    mix = Counter()
+    for name, count in zip(words[::2], words[1::2]):
+        mix[spare_kind(name)] += int(count)
+    planned = {spare_kind(name): name for name in words[::2] + [tie]}
+    return mix, spare_kind(tie), float(reach), planned
+
+
+def component_centre(component, master, units):
+    box = component_box(component, master, units)
+    return (box[0] + box[2]) / 2 / units, (box[1] + box[3]) / 2 / units
+
+
+def check_spares(level, design, masters, settings, report):
+    settled = spare_mix(settings, report)
+    if settled is None:
+        return
+    mix, tie_kind, reach, planned = settled
+    netlist = Netlist(design, masters)
+    components = design["components"]
+    units = design["units"]
+
+    # groups by name
+    groups = defaultdict(lambda: {"cells": [], "ties": []})
+    misnamed = []
+    for name, component in components.items():
+        match = SPARE_NAME.match(name)
+        if match:
+            groups[int(match.group(1))]["ties" if match.group(2) == "tie" else "cells"].append(name)
+        elif name.startswith("spare_"):
+            misnamed.append(name)
+    report.check(not misnamed, f"{len(misnamed)} instances named spare_ outside the spare_<group>_<index> form, "
+                 f"such as {misnamed[0] if misnamed else None}")
+    spares = [name for group in groups.values() for name in group["cells"] + group["ties"]]
+    if not report.check(spares, f"{level} holds no spare cells"):
+        return
+    inventory = Counter(components[name]["master"] for name in spares)
+    report.note(f"spares: {len(groups)} groups, {len(spares)} cells: "
+                + ", ".join(f"{master} {count}" for master, count in sorted(inventory.items())))
+
+    # kinds and counts; the flavour may change in repair, the function and drive not
+    wrong_mix = []
+    swapped = Counter()
+    for group, members in sorted(groups.items()):
+        found = Counter(spare_kind(components[name]["master"]) for name in members["cells"])
+        ties = [spare_kind(components[name]["master"]) for name in members["ties"]]
+        faults = [f"lacks {kind} x{count}" for kind, count in sorted((mix - found).items())]
+        faults += [f"has {kind} x{count} too many" for kind, count in sorted((found - mix).items())]
+        if ties != [tie_kind]:
+            faults.append(f"has ties {ties}, not one {tie_kind}")
+        if faults:
+            wrong_mix.append(f"group {group} " + ", ".join(faults))
+        for name in members["cells"] + members["ties"]:
+            master = components[name]["master"]
+            plan = planned.get(spare_kind(master), master)
+            if plan != master:
+                swapped[f"{plan} to {master}"] += 1
+    report.check(not wrong_mix, f"{len(wrong_mix)} spare groups differ from SPARE_GROUP: " + "; ".join(wrong_mix[:3]))
+    if swapped:
+        report.note("spare flavours changed in repair: "
+                    + ", ".join(f"{change} x{count}" for change, count in sorted(swapped.items())))
+
+    # pins: inputs on the group's own tie net, outputs open
+    untied = []
+    driven = []
+    foreign = []
+    for group, members in sorted(groups.items()):
+        tie_net = f"spare_{group}_low"
+        for name in members["ties"]:
+            outputs = [pin for pin, way in netlist.master(name)["pins"].items() if way == "OUTPUT"]
+            if [netlist.net_of.get((name, pin)) for pin in outputs] != [tie_net]:
+                untied.append(f"{name} does not drive {tie_net}")
+        expected = {(name, pin) for name in members["ties"]
+                    for pin, way in netlist.master(name)["pins"].items() if way == "OUTPUT"}
+        for name in members["cells"]:
+            for pin, way in netlist.master(name)["pins"].items():
+                net = netlist.net_of.get((name, pin))
+                if way == "INPUT":
+                    expected.add((name, pin))
+                    if net != tie_net:
+                        untied.append(f"{name}/{pin} on {net}, not {tie_net}")
+                elif way == "OUTPUT" and net is not None:
+                    driven.append(f"{name}/{pin} on {net}")
+        others = set(design["nets"].get(tie_net, [])) - expected
+        if others:
+            foreign.append(f"{tie_net} also reaches {sorted(others)[:2]}")
+    report.check(not untied, f"{len(untied)} spare inputs or ties off their group's tie net: " + "; ".join(untied[:3]))
+    report.check(not driven, f"{len(driven)} spare outputs connected: " + "; ".join(driven[:3]))
+    report.check(not foreign, f"{len(foreign)} spare tie nets reach other pins: " + "; ".join(foreign[:3]))
+
+    # reach: every register of the level near the centre of a group
+    unplaced = [name for name in spares if components[name]["x"] is None]
+    if not report.check(not unplaced, f"{len(unplaced)} spare cells are not placed, such as "
+                        f"{unplaced[0] if unplaced else None}"):
+        return
+    centres = {}
+    for group, members in groups.items():
+        points = [component_centre(components[name], masters[components[name]["master"]], units)
+                  for name in members["cells"] + members["ties"]]
+        centres[group] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+    registers = [name for name, component in components.items()
+                 if "CLK" in masters[component["master"]]["pins"] and name not in spares
+                 and kind_of(component["master"], masters[component["master"]]) != "macro"]
+    if not report.check(registers, f"{level} holds no registers to measure the spares' reach from"):
+        return
+    worst = (-1.0, None, None)
+    far = 0
+    for name in registers:
+        component = components[name]
+        if component["x"] is None:
+            report.check(False, f"register {name} is not placed")
+            continue
+        x, y = component_centre(component, masters[component["master"]], units)
+        distance, group = min((math.hypot(x - gx, y - gy), group) for group, (gx, gy) in centres.items())
+        far += distance > reach
+        if distance > worst[0]:
+            worst = (distance, name, group)
+    distance, name, group = worst
+    report.note(f"spares: {len(registers)} registers, the farthest {name} at {distance:.2f} um "
+                f"from group {group} (reach {reach:g} um)")
+    report.check(far == 0, f"{far} registers stand beyond SPARE_REACH {reach:g} um of a spare group, the farthest "
+                 f"{name} at {distance:.2f} um from group {group}", f"check_floorplan/{level}/spare_reach")
+
+    # share of the level's standard cells
+    cells = sum(1 for component in components.values()
+                if kind_of(component["master"], masters[component["master"]]) == "cell")
+    share = 100.0 * len(spares) / cells
+    limit = TARGETS[level]["spare_share_max"]
+    report.note(f"spares: {len(spares)} of {cells} standard cells, {share:.2f}% (at most {limit:g}%)")
+    report.check(share <= limit, f"spares are {share:.2f}% of the standard cells, over {limit:g}%",
+                 f"check_floorplan/{level}/spare_share")
 
 
 def main():
@@ -848,6 +1008,7 @@ def main():
         check_layers(level, placed, report)
         check_taps(placed, masters, settings, report)
         check_scan(level, placed, masters, settings, report)
+        check_spares(level, placed, masters, settings, report)
     except (CheckError, OSError, ValueError, KeyError, IndexError) as error:
         print(f"check_floorplan: FAIL: cannot check: {error}")
         return 1

@@ -61,11 +61,29 @@ MACRO SDFHx1_ASAP7_75t_L
     DIRECTION OUTPUT ;
   END QN
 END SDFHx1_ASAP7_75t_L
+MACRO INVx1_ASAP7_75t_L
+  CLASS CORE ;
+  SIZE 0.162 BY 0.27 ;
+  PIN A
+    DIRECTION INPUT ;
+  END A
+  PIN Y
+    DIRECTION OUTPUT ;
+  END Y
+END INVx1_ASAP7_75t_L
+MACRO TIELOx1_ASAP7_75t_L
+  CLASS CORE TIELOW ;
+  SIZE 0.162 BY 0.27 ;
+  PIN L
+    DIRECTION OUTPUT ;
+  END L
+END TIELOx1_ASAP7_75t_L
 END LIBRARY
 """
 
 SIZES = {"TAPCELL_ASAP7_75t_L": 108, "LOGICx16_TEST": 4320, "BUFx2_ASAP7_75t_L": 216,
-         "SDFHx1_ASAP7_75t_L": 1350}
+         "SDFHx1_ASAP7_75t_L": 1350, "INVx1_ASAP7_75t_L": 162, "TIELOx1_ASAP7_75t_L": 162}
+SPARE_INPUTS = {"INVx1_ASAP7_75t_L": ["A"], "SDFHx1_ASAP7_75t_L": ["CLK", "D", "SE", "SI"]}
 
 
 def render(case, folder):
@@ -91,6 +109,29 @@ def render(case, folder):
         components.append(f"- TAP_{number}_0 TAPCELL_ASAP7_75t_L + FIXED ( {start} {y} ) N ;")
         components.append(f"- TAP_{number}_1 TAPCELL_ASAP7_75t_L + FIXED ( {end - 108} {y} ) N ;")
         free.append([start + 108, end - 108, y])
+
+    # spare groups first, at their own points, each slot split around them
+    spare_words = case["settings"].get("SPARE_GROUP", "").split()
+    spare_masters = [master for master, count in zip(spare_words[::2], spare_words[1::2]) for _ in range(int(count))]
+    spares = []
+    for group, spot in enumerate(case["spare_groups"]):
+        masters = [("tie", "TIELOx1_ASAP7_75t_L")]
+        masters += [(str(index), master) for index, master in enumerate(spare_masters)
+                    if master not in spot.get("leave_out", [])]
+        width = sum(SIZES[master] for _, master in masters)
+        for slot in free:
+            if slot[2] == spot["y"] and slot[0] <= spot["x"] and spot["x"] + width <= slot[1]:
+                free.append([spot["x"] + width, slot[1], slot[2]])
+                slot[1] = spot["x"]
+                break
+        else:
+            raise AssertionError(f"no room for spare group {group}")
+        x = spot["x"]
+        for suffix, master in masters:
+            components.append(f"- spare_{group}_{suffix} {master} + PLACED ( {x} {spot['y']} ) N ;")
+            spares.append((group, f"spare_{group}_{suffix}", master, spot))
+            x += SIZES[master]
+    free.sort(key=lambda slot: (slot[2], slot[0]))
 
     def place(master):
         for slot in free:
@@ -123,6 +164,19 @@ def render(case, folder):
     connect("lnk_valid[0]", "u_logic_0", "A")
     connect("data", "u_logic_0", "Y")
 
+    # a spare flip-flop stitched into a chain takes its scan input and output there
+    stitched = {}
+    for group, name, master, spot in spares:
+        if name.endswith("_tie"):
+            connect(f"spare_{group}_low", name, "L")
+        elif master.startswith("SDF") and "chain" in spot:
+            stitched[spot["chain"]] = name
+            for pin in ("CLK", "D", "SE"):
+                connect(f"spare_{group}_low", name, pin)
+        else:
+            for pin in SPARE_INPUTS[master]:
+                connect(f"spare_{group}_low", name, pin)
+
     registers = 0
     for chain, clock in sorted(case["chains"].items()):
         previous = ("PIN", f"scan_in[{chain}]")
@@ -138,6 +192,10 @@ def render(case, folder):
             connect(net, name, "SI")
             net = f"{name}_q"
             connect(net, name, "QN")
+            if index == 0 and chain in stitched:
+                connect(net, stitched[chain], "SI")
+                net = f"{stitched[chain]}_q"
+                connect(net, stitched[chain], "QN")
         connect(net, "PIN", f"scan_out[{chain}]")
     connect("scan_en_buffered", "u_scan_buffer", "Y")
     connect("core_clk", "PIN", "core_clk")
@@ -145,6 +203,7 @@ def render(case, folder):
 
     core_area = (x2 - x1) * (y2 - y1)
     used = 2 * 4000 * 8000 + len(pieces) * 2 * 108 * 270 + 216 * 270 + 4320 * 270 + registers * 1350 * 270
+    used += sum(SIZES[master] * 270 for _, _, master, _ in spares)
     count = 1
     while used + 4320 * 270 < case["utilization_pct"] / 100 * core_area:
         add(f"u_logic_{count}", "LOGICx16_TEST")
@@ -293,3 +352,108 @@ def test_listed_item_without_reason_fails(case, tmp_path):
     code, output = run_check(tmp_path)
     assert code == 1
     assert "needs its reason" in output
+
+
+def test_spares_pass_with_inventory_reach_and_share(case, tmp_path):
+    render(case, tmp_path)
+    code, output = run_check(tmp_path)
+    assert code == 0, output
+    assert "spares: 1 groups, 3 cells: INVx1_ASAP7_75t_L 1, SDFHx1_ASAP7_75t_L 1, TIELOx1_ASAP7_75t_L 1" in output
+    assert "the farthest u_chain0_reg_0 at 14.96 um from group 0 (reach 25 um)" in output
+    assert "3 of 180 standard cells, 1.67% (at most 2%)" in output
+    assert "0 synchronizer first stages, 1 spare flip-flops" in output
+
+
+def test_register_out_of_spare_reach_fails(case, tmp_path):
+    bad = copy.deepcopy(case)
+    bad["spare_groups"][0]["x"] = 38016
+    render(bad, tmp_path)
+    code, output = run_check(tmp_path)
+    assert code == 1
+    assert "8 registers stand beyond SPARE_REACH 25 um of a spare group, the farthest u_chain0_reg_0 at 34.26 um from group 0" in output
+
+
+def test_spare_group_without_a_kind_fails(case, tmp_path):
+    bad = copy.deepcopy(case)
+    bad["spare_groups"][0]["leave_out"] = ["INVx1_ASAP7_75t_L"]
+    render(bad, tmp_path)
+    code, output = run_check(tmp_path)
+    assert code == 1
+    assert "1 spare groups differ from SPARE_GROUP: group 0 lacks INVx1 x1" in output
+
+
+def test_spare_input_off_the_tie_fails(case, tmp_path):
+    render(case, tmp_path)
+    path = tmp_path / "placed.def"
+    text = path.read_text()
+    assert "( spare_0_0 A ) " in text
+    text = text.replace("( spare_0_0 A ) ", "").replace("- data (", "- data ( spare_0_0 A ) (")
+    path.write_text(text)
+    code, output = run_check(tmp_path)
+    assert code == 1
+    assert "spare_0_0/A on data, not spare_0_low" in output
+
+
+def test_connected_spare_output_fails(case, tmp_path):
+    render(case, tmp_path)
+    path = tmp_path / "placed.def"
+    text = path.read_text()
+    assert text.count("( u_logic_1 A ) ") == 1
+    text = text.replace("( u_logic_1 A ) ", "").replace(
+        "END NETS", "- spare_use ( spare_0_0 Y ) ( u_logic_1 A ) + USE SIGNAL ;\nEND NETS")
+    path.write_text(text)
+    code, output = run_check(tmp_path)
+    assert code == 1
+    assert "1 spare outputs connected: spare_0_0/Y on spare_use" in output
+
+
+def test_too_many_spares_fail(case, tmp_path):
+    bad = copy.deepcopy(case)
+    bad["spare_groups"].append({"x": 32022, "y": 11070})
+    render(bad, tmp_path)
+    code, output = run_check(tmp_path)
+    assert code == 1
+    assert "spares are 3.28% of the standard cells, over 2%" in output
+
+
+def test_level_without_spares_fails(case, tmp_path):
+    bad = copy.deepcopy(case)
+    bad["spare_groups"] = []
+    render(bad, tmp_path)
+    code, output = run_check(tmp_path)
+    assert code == 1
+    assert "link_group holds no spare cells" in output
+
+
+def test_settings_without_spares_fail(case, tmp_path):
+    bad = copy.deepcopy(case)
+    del bad["settings"]["SPARE_REACH"]
+    render(bad, tmp_path)
+    code, output = run_check(tmp_path)
+    assert code == 1
+    assert "settings give no usable SPARE_GROUP" in output
+
+
+def test_spare_flip_flop_in_a_chain_fails(case, tmp_path):
+    bad = copy.deepcopy(case)
+    bad["spare_groups"][0]["chain"] = "1"
+    render(bad, tmp_path)
+    code, output = run_check(tmp_path)
+    assert code == 1
+    assert "chain 1 runs through spare flip-flop spare_0_1" in output
+    assert "chain 1: 3 registers of this level" in output
+    assert "spare_0_1/SI on u_chain1_reg_0_q, not spare_0_low" in output
+
+
+def test_spare_of_another_flavour_passes_and_is_named(case, tmp_path):
+    render(case, tmp_path)
+    path = tmp_path / "placed.def"
+    path.write_text(path.read_text().replace("spare_0_1 SDFHx1_ASAP7_75t_L", "spare_0_1 SDFHx1_ASAP7_75t_R"))
+    lef = tmp_path / "cells.lef"
+    text = lef.read_text()
+    start, end = text.index("MACRO SDFHx1_ASAP7_75t_L"), text.index("END SDFHx1_ASAP7_75t_L")
+    twin = text[start:end + len("END SDFHx1_ASAP7_75t_L")].replace("_75t_L", "_75t_R")
+    lef.write_text(text.replace("END LIBRARY", twin + "\nEND LIBRARY"))
+    code, output = run_check(tmp_path)
+    assert code == 0, output
+    assert "spare flavours changed in repair: SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_R x1" in output
