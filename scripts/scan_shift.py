@@ -12,6 +12,7 @@ import time
 from pathlib import Path
 
 SCAN_FLOP = re.compile(r"^SDF([HL])x")
+SPARE_NAME = re.compile(r"^spare_\d+_\d+$")
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB)\w*_ASAP7_75t_\w+$")
 KIT_CELL = re.compile(r"^(\w+)_ASAP7_75t_(L|R|SL)$")
 TOKEN = re.compile(r"""
@@ -306,6 +307,7 @@ class Design:
         if count == 0 or count != len(self.module.bits("scan_out")):
             raise CheckError(f"{self.module.name}: scan_in and scan_out ports do not give one count of chains")
         result = []
+        self.members = set()
         for chain in range(count):
             net = self.root(f"scan_in[{chain}]")
             registers = inversions = 0
@@ -326,7 +328,10 @@ class Design:
                 if kind == "register":
                     if element in visited:
                         raise CheckError(f"chain {chain} loops at {element}")
+                    if SPARE_NAME.match(element):
+                        raise CheckError(f"chain {chain} runs through spare flip-flop {element}")
                     visited.add(element)
+                    self.members.add(element)
                     cell = self.module.instances[element][0]
                     if SCAN_FLOP.match(cell).group(1) != "H":
                         raise CheckError(f"chain {chain} holds {element} ({cell}), which shifts on the falling edge")
@@ -347,6 +352,12 @@ class Design:
                 raise CheckError(f"chain {chain} holds no register")
             result.append({"chain": chain, "registers": registers, "parity": inversions % 2, "blocks": path})
         return result
+
+    # scan flip-flops of this module itself, in the chains or not, and the spares apart
+    def census(self):
+        flops = {name for name, (cell, _) in self.module.instances.items() if SCAN_FLOP.match(cell)}
+        spares = {name for name in flops if SPARE_NAME.match(name)}
+        return len(self.members), sorted(flops - spares - self.members), len(spares)
 
 
 # models, harness and run
@@ -502,15 +513,28 @@ def main():
         outputs = write_models(build / "cells.v", used, kit_paths, args.model)
 
         block_chains = {}
+        designs = []
         for name, module in blocks.items():
-            found = Design(module, outputs, blocks).chains({})
+            design = Design(module, outputs, blocks)
+            found = design.chains({})
+            designs.append(design)
             block_chains[name] = {chain["chain"]: (chain["registers"], chain["parity"]) for chain in found}
             for chain in found:
                 print(f"scan_shift: {name} chain {chain['chain']}: {chain['registers']} registers")
-        chains = Design(modules[args.top], outputs, blocks).chains(block_chains)
+        design = Design(modules[args.top], outputs, blocks)
+        chains = design.chains(block_chains)
+        designs.append(design)
         for chain in chains:
             through = f", through {len(chain['blocks'])} blocks" if chain["blocks"] else ""
             print(f"scan_shift: {args.top} chain {chain['chain']}: {chain['registers']} registers{through}")
+
+        # a scan flip-flop left out of every chain fails, a spare one must stay out
+        for design in designs:
+            members, outside, spares = design.census()
+            print(f"scan_shift: {design.module.name}: {members} scan flip-flops of its own in the chains, "
+                  f"{spares} spare flip-flops outside them")
+            if outside:
+                raise CheckError(f"{design.module.name}: {len(outside)} scan flip-flops in no chain, such as {outside[0]}")
         if args.trace_only:
             print("scan_shift: chains traced, not simulated")
             return 0

@@ -105,3 +105,37 @@ def test_netlist_without_cell_models_fails(tmp_path):
     result = run_netlist(tmp_path, CASES / "netlist.v")
     assert result.returncode == 1
     assert "needs --kit-models" in result.stdout
+
+
+SPARES = """ TIELOx1_ASAP7_75t_L spare_0_tie (.L(spare_0_low));
+ INVx1_ASAP7_75t_L spare_0_0 (.A(spare_0_low));
+ NAND2x1_ASAP7_75t_L spare_0_1 (.A(spare_0_low), .B(spare_0_low));
+ SDFHx1_ASAP7_75t_L spare_0_2 (.CLK(spare_0_low), .D(spare_0_low), .SE(spare_0_low), .SI(spare_0_low));
+endmodule
+module lsync_top"""
+
+
+def spare_netlist(tmp_path, old=None, new=None):
+    text = (CASES / "netlist.v").read_text()
+    assert text.count("endmodule\nmodule lsync_top") == 1
+    text = text.replace("endmodule\nmodule lsync_top", SPARES)
+    if old is not None:
+        assert old in text
+        text = text.replace(old, new)
+    netlist = tmp_path / "netlist.v"
+    netlist.write_text(text)
+    return netlist
+
+
+def test_netlist_with_spares_outputs_known(tmp_path):
+    result = run_netlist(tmp_path, spare_netlist(tmp_path), "--kit-models", str(KIT_MODELS))
+    assert result.returncode == 0, result.stdout
+    assert "0 unknown bits: pass" in result.stdout
+
+
+def test_spare_flip_flop_driving_an_output_fails(tmp_path):
+    netlist = spare_netlist(tmp_path, "flag_out (.A(flag_q)", "flag_out (.A(spare_q)")
+    netlist.write_text(netlist.read_text().replace(".SI(spare_0_low));", ".SI(spare_0_low), .QN(spare_q));"))
+    result = run_netlist(tmp_path, netlist, "--kit-models", str(KIT_MODELS))
+    assert result.returncode == 1
+    assert "SIGNAL rd_flag: " in result.stdout

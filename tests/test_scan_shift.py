@@ -108,3 +108,45 @@ def test_missing_netlist_fails(tmp_path):
     result = run(tmp_path, top=tmp_path / "absent.v")
     assert result.returncode == 1
     assert "FAIL" in result.stdout
+
+
+SPARES = """ TIELOx1_ASAP7_75t_L spare_0_tie (.L(spare_0_low));
+ INVx1_ASAP7_75t_L spare_0_0 (.A(spare_0_low));
+ SDFHx1_ASAP7_75t_L spare_0_1 (.CLK(spare_0_low),
+    .D(spare_0_low),
+    .SE(spare_0_low),
+    .SI(spare_0_low));
+ TAPCELL_ASAP7_75t_L tap_0 ();"""
+
+
+def with_spares(tmp_path):
+    part = variant(tmp_path, "part.v", " TAPCELL_ASAP7_75t_L tap_0 ();", SPARES)
+    part.write_text(part.read_text().replace(" wire se_buf;", " wire se_buf;\n wire spare_0_low;"))
+    return part
+
+
+def test_spares_beside_the_chains_shift(tmp_path):
+    result = run(tmp_path, part=with_spares(tmp_path))
+    assert result.returncode == 0, result.stdout
+    assert "part: 4 scan flip-flops of its own in the chains, 1 spare flip-flops outside them" in result.stdout
+    assert "tiny_top chain 1: 3 registers, through 2 blocks" in result.stdout
+    assert "3 chains" in result.stdout and "0 failed" in result.stdout
+
+
+def test_spare_flip_flop_in_a_chain_fails(tmp_path):
+    part = with_spares(tmp_path)
+    text = part.read_text()
+    text = text.replace(".SI(spare_0_low));", ".SI(n_buf),\n    .QN(n_spare));").replace(".SI(n_buf),\n    .QN(n_q3)", ".SI(n_spare),\n    .QN(n_q3)")
+    part.write_text(text)
+    result = run(tmp_path, part=part)
+    assert result.returncode == 1
+    assert "chain 1 runs through spare flip-flop spare_0_1" in result.stdout
+
+
+def test_scan_flip_flop_in_no_chain_fails(tmp_path):
+    part = variant(tmp_path, "part.v", " TAPCELL_ASAP7_75t_L tap_0 ();",
+                   " SDFHx1_ASAP7_75t_L stray (.CLK(clk),\n    .D(d),\n    .SE(se_buf),\n    .SI(1'b0));\n"
+                   " TAPCELL_ASAP7_75t_L tap_0 ();")
+    result = run(tmp_path, part=part)
+    assert result.returncode == 1
+    assert "part: 1 scan flip-flops in no chain, such as stray" in result.stdout
