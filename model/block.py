@@ -21,6 +21,7 @@ RELEASE_GAP = 28
 COUNT_MAX = 255
 HISTORY = 8
 KINDS = ("code", "crc", "bunch")
+RELEASES = ("1.1", "1.2")
 
 TOP_RESET = {
     0x00: 0, 0x01: 8, 0x02: 0, 0x03: 0,
@@ -62,9 +63,14 @@ class LinkState:
 
 
 class Block:
-    def __init__(self, links=LINKS, input_latency=0):
+    """release "1.1" lets a frame that fails its checks set its slot valid bit."""
+
+    def __init__(self, links=LINKS, input_latency=0, release="1.2"):
+        if release not in RELEASES:
+            raise ValueError("release must be one of %s" % ", ".join(RELEASES))
         self.link_count = links
         self.input_latency = input_latency
+        self.release_rules = release
         self.links = [LinkState() for _ in range(links)]
         self.windows = []
         self.reset()
@@ -232,7 +238,11 @@ class Block:
                     self.count_error(state, 1)
                 if self.aligned and bunch != flight["expected"]:
                     self.count_error(state, 2)
-                if not flight["spoiled"]:
+
+                # the bunch count fails a frame whether or not the time base is aligned
+                failed = not crc_ok or bunch != flight["expected"]
+                stored = not flight["spoiled"] and (not failed or self.release_rules == "1.1")
+                if stored:
                     slot = flight["slot"]
                     state.valid[slot] = True
                     words = [sum(data[8 * w + b] << (8 * b) for b in range(8)) for w in range(WORDS)]

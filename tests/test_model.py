@@ -291,8 +291,10 @@ def test_control_character_in_data_counts():
 
 # block
 
-def block_run(frames_per_link, bit_offsets, phases, cycles, orb_resets=(), writes=None, release=None):
-    model = block.Block(links=len(frames_per_link))
+def block_run(frames_per_link, bit_offsets, phases, cycles, orb_resets=(), writes=None, release="1.2",
+              pauses=None):
+    """pauses: per link, edges at which its serializer holds back its word."""
+    model = block.Block(links=len(frames_per_link), release=release)
     serializers = []
     for index, frames in enumerate(frames_per_link):
         serializer = link.Serializer(bit_offsets[index], phases[index])
@@ -300,17 +302,67 @@ def block_run(frames_per_link, bit_offsets, phases, cycles, orb_resets=(), write
             serializer.add_frame(item) if item is not None else serializer.add_missing()
         serializers.append(serializer)
     out = []
+    flights = [None] * len(frames_per_link)
+    model.expected = [[] for _ in frames_per_link]
+    model.ends = [[] for _ in frames_per_link]
+    model.phases = [[] for _ in frames_per_link]
     for edge in range(cycles):
         if writes and edge in writes:
             for node, address, value in writes[edge]:
                 model.write(node, address, value)
-        samples = [s.step() for s in serializers]
+        samples = [s.step(stopped=bool(pauses) and edge in pauses[i]) for i, s in enumerate(serializers)]
         out.append(model.step(samples, orb_reset=edge in orb_resets))
+
+        # arrivals, frame ends and ARRIVAL_PHASE of each link
+        for index, state in enumerate(model.links):
+            if state.flight is not flights[index]:
+                if flights[index] is not None:
+                    model.ends[index].append(edge)
+                if state.flight is not None:
+                    model.expected[index].append(state.flight["expected"])
+                flights[index] = state.flight
+            model.phases[index].append(model.read(1, 0x10 + index))
     return model, out
 
 
+def first_stored(bit_offset, phase, count, cycles, orb_resets=(), pauses=None):
+    """Index of the first frame that the link stores, and the expected bunch counts from there on."""
+    trial = [make_frame(serial=k, bunch=k) for k in range(count)]
+    model, _ = block_run([trial], [bit_offset], [phase], cycles, orb_resets=orb_resets, release="1.1",
+                         pauses=pauses)
+    events, _ = run_link(bit_offset, trial, valid_phase=phase)
+    first = [event[4] for _, event in events if event[0] == "end"][0]
+    return first, model.expected[0]
+
+
+def passing_frames(link_index, count, bit_offset, phase, cycles, orb_resets=(), failing=None, pauses=None):
+    """Frames whose bunch counts match the link's expected counts; failing maps a frame to its error."""
+    first, expected = first_stored(bit_offset, phase, count, cycles, orb_resets, pauses)
+    bunches = [0] * first + expected
+    frames = []
+    for k in range(count):
+        bunch = bunches[k] if k < len(bunches) else 0
+        kind = (failing or {}).get(k)
+        if kind == framing.BUNCH_WRONG:
+            bunch = (bunch + 1000) % framing.BUNCHES
+        frame = make_frame(serial=k, bunch=bunch, link_index=link_index)
+        if kind == framing.CRC_WRONG:
+            frame.corrupt_crc(0x00010000)
+        frames.append(frame)
+    return frames
+
+
+def window_of(model, link_index, frame):
+    """Index of the window that releases frame on the link, by its payload."""
+    hits = [i for i, w in enumerate(model.windows) if not w.flags[link_index]
+            and w.words[link_index] == frame.words()]
+    assert len(hits) == 1
+    return hits[0]
+
+
 def test_release_window_timing_and_flags():
-    frames = [[make_frame(serial=k, bunch=(k + 100) % 3564, link_index=i) for k in range(20)] for i in range(2)]
+    frames = [passing_frames(i, 20, offset, phase, 36 * 20, orb_resets=(35,))
+              for i, (offset, phase) in enumerate([(0, 0), (13, 5)])]
     model, out = block_run(frames, [0, 13], [0, 5], 36 * 18, orb_resets=(35,))
     starts = [w.start for w in model.windows]
     assert [b - a for a, b in zip(starts, starts[1:])] == [36] * (len(starts) - 1)
@@ -361,6 +413,74 @@ def test_orb_reset_at_cycle_35_keeps_phase():
     model.step([(False, 0)], orb_reset=True)
     boundary, phase = model.advance_time(False)
     assert boundary and not phase
+
+
+# failing frames
+
+@pytest.mark.parametrize("release", ["1.1", "1.2"])
+@pytest.mark.parametrize("kind", [framing.CRC_WRONG, framing.BUNCH_WRONG])
+def test_failing_frame_sets_no_valid_bit(kind, release):
+    cycles = 36 * 52
+    # frame 8 of link 0 fails and frame 9 passes into the next slot; frame 8 of
+    # link 1 passes and frame 40 fails into its slot a buffer turn later
+    frames = [passing_frames(0, 54, 3, 2, cycles, orb_resets=(35,), failing={8: kind}),
+              passing_frames(1, 54, 17, 7, cycles, orb_resets=(35,), failing={40: kind})]
+    model, _ = block_run(frames, [3, 17], [2, 7], cycles, orb_resets=(35,), release=release)
+    before = window_of(model, 0, frames[0][7])
+    after = window_of(model, 0, frames[0][9])
+    assert after == before + 2
+    window = model.windows[before + 1]
+    assert window.words[1] == frames[1][8].words() and not window.flags[1]
+    if release == "1.1":
+        assert window_of(model, 0, frames[0][8]) == before + 1
+        assert window_of(model, 1, frames[1][40]) == window_of(model, 1, frames[1][39]) + 1
+    else:
+        assert window.flags[0] and window.words[0] == [0] * 8
+        turn = window_of(model, 1, frames[1][39]) + 1
+        assert model.windows[turn].flags[1] and model.windows[turn].words[1] == [0] * 8
+        assert window_of(model, 1, frames[1][41]) == turn + 1
+        assert window_of(model, 1, frames[1][8]) == turn - 32
+    # the errors are counted as before, the bunch count's with the time base aligned
+    counted = [state.count[1 if kind == framing.CRC_WRONG else 2] for state in model.links]
+    assert counted == [1, 1]
+
+
+@pytest.mark.parametrize("release", ["1.1", "1.2"])
+def test_bunch_mismatch_before_alignment(release):
+    # frame 3 arrives and ends on the unaligned time base, and the orb_reset at
+    # cycle 35 keeps the phase, so its slot is released after the alignment
+    orb = 36 * 6 - 1
+    cycles = 36 * 16
+    frames = [passing_frames(0, 16, 9, 4, cycles, orb_resets=(orb,), failing={3: framing.BUNCH_WRONG})]
+    model, _ = block_run(frames, [9], [4], cycles, orb_resets=(orb,), release=release)
+    assert model.ends[0][1] < orb
+    assert model.windows[window_of(model, 0, frames[0][2])].start > orb
+    before = window_of(model, 0, frames[0][2])
+    assert window_of(model, 0, frames[0][4]) == before + 2
+    if release == "1.1":
+        assert window_of(model, 0, frames[0][3]) == before + 1
+    else:
+        assert model.windows[before + 1].flags[0] and model.windows[before + 1].words[0] == [0] * 8
+    assert model.links[0].count[2] == 0 and model.links[0].total[2] == 0
+
+
+@pytest.mark.parametrize("release", ["1.1", "1.2"])
+def test_arrival_phase_ignores_failing_frames(release):
+    # a pause of 20 edges after frame 5 moves the later frames, of which 6 and 7 fail
+    cycles = 36 * 14
+    first, _ = first_stored(5, 3, 14, cycles, (35,))
+    trial, _ = block_run([passing_frames(0, 14, 5, 3, cycles, (35,))], [5], [3], cycles, orb_resets=(35,))
+    end = trial.ends[0][5 - first]
+    pauses = [set(range(end + 1, end + 21))]
+    frames = passing_frames(0, 14, 5, 3, cycles, (35,), {6: framing.CRC_WRONG, 7: framing.CRC_WRONG}, pauses)
+    model, _ = block_run([frames], [5], [3], cycles, orb_resets=(35,), release=release, pauses=pauses)
+    phases = model.phases[0]
+    ends = model.ends[0]
+    changes = [edge for edge in range(1, cycles) if phases[edge] != phases[edge - 1]]
+    assert changes[0] == ends[0]
+    moved = ends[6 - first] if release == "1.1" else ends[8 - first]
+    assert changes[1:] == [moved]
+    assert (phases[-1] - phases[ends[0]]) % 36 in (19, 20, 21)
 
 
 # known-answer files
