@@ -15,10 +15,12 @@ SCAN_ENABLE_PIN = "SE"
 HOLD_NAME = re.compile(r"^hold\d+$")
 REPAIR_NAME = re.compile(r"^(rebuffer|load_slew|split|wire|max_length|max_cap)\d+$")
 PORT_NAME = re.compile(r"^(port_buffer|input|output)\d+$")
+SPARE_NAME = re.compile(r"^spare_(\d+)_(\d+|tie)$")
 
-CLASSES = ["flip-flops", "logic", "clock", "hold", "repair", "port", "scan enable"]
+CLASSES = ["flip-flops", "logic", "clock", "hold", "repair", "port", "scan enable", "spare"]
 CLOCK_TREE = "clock trees"
 SCAN_TREE = "scan enable tree"
+SPARES = "spare cells"
 SHARED = "shared by several units"
 UNREACHED = "connected to no register"
 
@@ -38,7 +40,9 @@ def read_lef(paths):
                     continue
                 if words[0] == "MACRO" and len(words) > 1:
                     macro = words[1]
-                    macros[macro] = {"block": False, "pins": {}}
+                    macros[macro] = {"block": False, "pins": {}, "size": None}
+                elif macro and not pin and words[0] == "SIZE" and len(words) > 3 and words[2] == "BY":
+                    macros[macro]["size"] = float(words[1]) * float(words[3].rstrip(";"))
                 elif macro and words[0] == "CLASS":
                     macros[macro]["block"] = words[1:2] == ["BLOCK"]
                 elif macro and words[0] == "PIN" and len(words) > 1:
@@ -205,9 +209,10 @@ class Level:
     def attribute(self):
         cells = [name for name, master in self.components.items()
                  if not PHYSICAL.match(master) and not self.is_block(name)]
-        unit = {}
+        unit = {name: SPARES for name in cells if SPARE_NAME.match(name)}
         clock = self.tree(self.is_clock_pin)
-        scan = self.tree(lambda instance, pin: pin == SCAN_ENABLE_PIN and self.is_unit_cell(instance))
+        scan = self.tree(lambda instance, pin: pin == SCAN_ENABLE_PIN and self.is_unit_cell(instance)
+                         and instance not in unit)
         for name in clock:
             unit[name] = CLOCK_TREE
         for name in scan:
@@ -220,7 +225,7 @@ class Level:
         labels = {}
         frontier = defaultdict(set)
         for name, label in unit.items():
-            if label in (CLOCK_TREE, SCAN_TREE):
+            if label in (CLOCK_TREE, SCAN_TREE, SPARES):
                 continue
             for pin, net in self.inputs[name]:
                 if self.is_clock_pin(name, pin) or pin == SCAN_ENABLE_PIN:
@@ -246,7 +251,7 @@ class Level:
         for name, found in labels.items():
             sources[name] = next(iter(found)) if len(found) == 1 else SHARED
         for name, label in sources.items():
-            if label in (CLOCK_TREE, SCAN_TREE):
+            if label in (CLOCK_TREE, SCAN_TREE, SPARES):
                 continue
             for net in self.outputs[name]:
                 for sink, _ in self.sinks[net]:
@@ -280,6 +285,8 @@ class Level:
     def cell_class(self, name, clock, scan):
         master = self.master(name)
         bare = name.replace("\\", "")
+        if SPARE_NAME.match(bare):
+            return "spare"
         if SEQUENTIAL.match(master):
             return "flip-flops"
         if CLOCK_GATE.match(master) or name in clock:
@@ -306,9 +313,30 @@ class Level:
         blocks = Counter(master for name, master in self.components.items() if self.is_block(name))
         return table, physical, blocks
 
+    def spare_cost(self):
+        cells = [name for name, master in self.components.items()
+                 if not PHYSICAL.match(master) and not self.is_block(name)]
+        spares = [name for name in cells if SPARE_NAME.match(name)]
+        unsized = sorted({self.master(name) for name in cells if self.macros[self.master(name)]["size"] is None})
+        if unsized:
+            raise BreakdownError(f"{self.name}: no SIZE in the LEF for {unsized[0]}, so the spares' area is unknown")
+        area = lambda names: sum(self.macros[self.master(name)]["size"] for name in names)
+        return Counter({"groups": len({SPARE_NAME.match(name).group(1) for name in spares}), "cells": len(spares),
+                        "area": area(spares), "all cells": len(cells), "all area": area(cells)})
+
+
+def describe_spares(label, cost):
+    if cost["cells"] == 0:
+        print(f"size_breakdown: {label}: no spare cells")
+        return
+    print(f"size_breakdown: {label}: spares {cost['cells']:,} cells in {cost['groups']:,} groups, "
+          f"{cost['area']:,.1f} um2, {100.0 * cost['cells'] / cost['all cells']:.2f}% of the "
+          f"{cost['all cells']:,} cells and {100.0 * cost['area'] / cost['all area']:.2f}% of their "
+          f"{cost['all area']:,.1f} um2")
+
 
 def row_order(table):
-    special = [SHARED, UNREACHED, CLOCK_TREE, SCAN_TREE]
+    special = [SHARED, UNREACHED, CLOCK_TREE, SCAN_TREE, SPARES]
     units = sorted(key for key in table if key not in special)
     return units + [key for key in special if key in table]
 
@@ -351,7 +379,8 @@ def main():
 
     try:
         macros = read_lef(args.lef)
-        table, physical, blocks = Level(args.def_file, macros, args.level, args.split).breakdown()
+        level = Level(args.def_file, macros, args.level, args.split)
+        table, physical, blocks = level.breakdown()
         for unit in args.split:
             if not any(key.startswith(unit + ": ") for key in table):
                 raise BreakdownError(f"{args.level} has no unit {unit}")
@@ -359,20 +388,29 @@ def main():
         listed = ", ".join(f"{name} {count:,}" for name, count in sorted(physical.items()))
         print(f"size_breakdown: {args.level}: {cells:,} cells; left out: {listed or 'none'}; "
               f"blocks: {', '.join(f'{n} x{c}' for n, c in sorted(blocks.items())) or 'none'}")
+        cost = level.spare_cost()
+        describe_spares(args.level, cost)
 
         everything = cells
+        whole = Counter(cost)
         for entry in args.block:
             if "=" not in entry:
                 raise BreakdownError(f"--block {entry}: expected MASTER=DEF")
             name, path = entry.split("=", 1)
             if blocks.get(name, 0) == 0:
                 raise BreakdownError(f"{args.level} has no instance of {name}")
-            block_table, _, _ = Level(path, macros, name).breakdown()
+            block = Level(path, macros, name)
+            block_table, _, _ = block.breakdown()
             block_cells = sum(sum(counts.values()) for counts in block_table.values())
             everything += blocks[name] * block_cells
             print(f"size_breakdown: {name}: {block_cells:,} cells a copy, {blocks[name]} copies")
+            block_cost = block.spare_cost()
+            describe_spares(f"{name}, one copy", block_cost)
+            for key, value in block_cost.items():
+                whole[key] += blocks[name] * value
         if args.block:
             print(f"size_breakdown: {args.level} with its blocks: {everything:,} cells")
+            describe_spares(f"{args.level} with its blocks", whole)
     except (BreakdownError, OSError) as error:
         print(f"size_breakdown: FAIL: {error}")
         return 1

@@ -22,32 +22,59 @@ def row(output, unit):
 def test_units_and_classes():
     result = run("good.def")
     assert result.returncode == 0, result.stdout
-    # flip-flops, logic, clock, hold, repair, port, scan enable, total
-    assert row(result.stdout, "u_b") == [1, 2, 1, 0, 1, 1, 0, 6]
-    assert row(result.stdout, "g_lane[*].u_lane.u_x") == [2, 1, 0, 0, 0, 0, 0, 3]
-    assert row(result.stdout, "g_lane[*].u_lane.u_x, to the pins") == [0, 1, 0, 1, 0, 0, 0, 2]
-    assert row(result.stdout, "shared by several units") == [0, 1, 0, 0, 0, 0, 0, 1]
-    assert row(result.stdout, "connected to no register") == [0, 1, 0, 0, 0, 0, 0, 1]
-    assert row(result.stdout, "clock trees") == [0, 0, 2, 0, 0, 0, 0, 2]
-    assert row(result.stdout, "scan enable tree") == [0, 0, 0, 0, 0, 0, 1, 1]
-    assert row(result.stdout, "case, all") == [4, 6, 3, 1, 1, 1, 1, 17]
+    # flip-flops, logic, clock, hold, repair, port, scan enable, spare, total
+    assert row(result.stdout, "u_b") == [1, 2, 1, 0, 1, 1, 0, 0, 6]
+    assert row(result.stdout, "g_lane[*].u_lane.u_x") == [2, 1, 0, 0, 0, 0, 0, 0, 3]
+    assert row(result.stdout, "g_lane[*].u_lane.u_x, to the pins") == [0, 1, 0, 1, 0, 0, 0, 0, 2]
+    assert row(result.stdout, "shared by several units") == [0, 1, 0, 0, 0, 0, 0, 0, 1]
+    assert row(result.stdout, "connected to no register") == [0, 1, 0, 0, 0, 0, 0, 0, 1]
+    assert row(result.stdout, "clock trees") == [0, 0, 2, 0, 0, 0, 0, 0, 2]
+    assert row(result.stdout, "scan enable tree") == [0, 0, 0, 0, 0, 0, 1, 0, 1]
+    assert row(result.stdout, "case, all") == [4, 6, 3, 1, 1, 1, 1, 0, 17]
     assert "left out: DECAP 1, FILLER 1; blocks: ram x1" in result.stdout
 
 
 def test_blocks_count_once_a_copy():
     result = run("top.def", "--block", f"grp={CASES / 'good.def'}", level="top")
     assert result.returncode == 0, result.stdout
-    assert row(result.stdout, "g_group[*]") == [0, 1, 0, 0, 0, 0, 0, 1]
-    assert row(result.stdout, "top itself") == [1, 0, 0, 0, 0, 0, 0, 1]
+    assert row(result.stdout, "g_group[*]") == [0, 1, 0, 0, 0, 0, 0, 0, 1]
+    assert row(result.stdout, "top itself") == [1, 0, 0, 0, 0, 0, 0, 0, 1]
     assert "top with its blocks: 37 cells" in result.stdout
 
 
 def test_split_unit_by_register():
     result = run("good.def", "--split", "u_b")
     assert result.returncode == 0, result.stdout
-    assert row(result.stdout, "u_b: q") == [1, 1, 0, 0, 1, 1, 0, 4]
-    assert row(result.stdout, "u_b: u_icg") == [0, 1, 1, 0, 0, 0, 0, 2]
-    assert row(result.stdout, "case, all") == [4, 6, 3, 1, 1, 1, 1, 17]
+    assert row(result.stdout, "u_b: q") == [1, 1, 0, 0, 1, 1, 0, 0, 4]
+    assert row(result.stdout, "u_b: u_icg") == [0, 1, 1, 0, 0, 0, 0, 0, 2]
+    assert row(result.stdout, "case, all") == [4, 6, 3, 1, 1, 1, 1, 0, 17]
+
+
+def test_spares_have_their_own_row_and_class():
+    result = run("spares.def")
+    assert result.returncode == 0, result.stdout
+    assert row(result.stdout, "spare cells") == [0, 0, 0, 0, 0, 0, 0, 3, 3]
+    assert row(result.stdout, "u_b") == [1, 2, 1, 0, 1, 1, 0, 0, 6]
+    assert row(result.stdout, "case, all") == [4, 6, 3, 1, 1, 1, 1, 3, 20]
+    assert "case: spares 3 cells in 1 groups, 0.5 um2, 15.00% of the 20 cells and 15.12% of their 3.0 um2" \
+        in result.stdout
+
+
+def test_spares_of_blocks_count_once_a_copy():
+    result = run("top.def", "--block", f"grp={CASES / 'spares.def'}", level="top")
+    assert result.returncode == 0, result.stdout
+    assert "top: no spare cells" in result.stdout
+    assert "top with its blocks: spares 6 cells in 2 groups, 0.9 um2, 13.95% of the 43 cells" in result.stdout
+
+
+def test_cell_without_size_fails(tmp_path):
+    lef = (CASES / "cells.lef").read_text()
+    assert "  SIZE 0.162 BY 0.27 ;\n  PIN L" in lef
+    (tmp_path / "cells.lef").write_text(lef.replace("  SIZE 0.162 BY 0.27 ;\n  PIN L", "  PIN L"))
+    result = subprocess.run([sys.executable, str(SCRIPT), "--level", "case", "--def", str(CASES / "spares.def"),
+                             "--lef", str(tmp_path / "cells.lef")], capture_output=True, text=True)
+    assert result.returncode == 1
+    assert "no SIZE in the LEF for TIELOx1_ASAP7_75t_L" in result.stdout
 
 
 def test_split_of_unknown_unit_fails():

@@ -81,3 +81,11 @@ def test_broken_layout_fails():
     result = run(*corner("SS", "ss.lib"), design="short.def")
     assert result.returncode == 1
     assert "20 components read, 21 declared" in result.stdout
+
+
+def test_spares_are_a_class_of_their_own():
+    result = run(*corner("SS", "ss.lib"), design="spares.def")
+    assert result.returncode == 0, result.stdout
+    assert "spare                  3  66.7%  33.3%  0.0%" in result.stdout
+    assert "spare        42.0    49.0     6.5    372.0" in result.stdout
+    assert "flip-flops             4  25.0%  50.0% 25.0%" in result.stdout

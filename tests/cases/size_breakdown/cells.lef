@@ -1,6 +1,7 @@
 VERSION 5.8 ;
 MACRO SDFHx1_ASAP7_75t_L
   CLASS CORE ;
+  SIZE 1.35 BY 0.27 ;
   PIN CLK
     DIRECTION INPUT ;
     USE CLOCK ;
@@ -24,6 +25,7 @@ MACRO SDFHx1_ASAP7_75t_L
 END SDFHx1_ASAP7_75t_L
 MACRO SDFHx1_ASAP7_75t_R
   CLASS CORE ;
+  SIZE 1.35 BY 0.27 ;
   PIN CLK
     DIRECTION INPUT ;
     USE CLOCK ;
@@ -43,6 +45,7 @@ MACRO SDFHx1_ASAP7_75t_R
 END SDFHx1_ASAP7_75t_R
 MACRO SDFHx1_ASAP7_75t_SL
   CLASS CORE ;
+  SIZE 1.35 BY 0.27 ;
   PIN CLK
     DIRECTION INPUT ;
     USE CLOCK ;
@@ -62,6 +65,7 @@ MACRO SDFHx1_ASAP7_75t_SL
 END SDFHx1_ASAP7_75t_SL
 MACRO ICGx1_ASAP7_75t_L
   CLASS CORE ;
+  SIZE 0.972 BY 0.27 ;
   PIN CLK
     DIRECTION INPUT ;
     USE CLOCK ;
@@ -78,6 +82,7 @@ MACRO ICGx1_ASAP7_75t_L
 END ICGx1_ASAP7_75t_L
 MACRO AND2x2_ASAP7_75t_R
   CLASS CORE ;
+  SIZE 0.324 BY 0.27 ;
   PIN A
     DIRECTION INPUT ;
   END A
@@ -90,6 +95,7 @@ MACRO AND2x2_ASAP7_75t_R
 END AND2x2_ASAP7_75t_R
 MACRO INVx1_ASAP7_75t_R
   CLASS CORE ;
+  SIZE 0.162 BY 0.27 ;
   PIN A
     DIRECTION INPUT ;
   END A
@@ -99,6 +105,7 @@ MACRO INVx1_ASAP7_75t_R
 END INVx1_ASAP7_75t_R
 MACRO INVx1_ASAP7_75t_SL
   CLASS CORE ;
+  SIZE 0.162 BY 0.27 ;
   PIN A
     DIRECTION INPUT ;
   END A
@@ -108,6 +115,7 @@ MACRO INVx1_ASAP7_75t_SL
 END INVx1_ASAP7_75t_SL
 MACRO BUFx2_ASAP7_75t_L
   CLASS CORE ;
+  SIZE 0.27 BY 0.27 ;
   PIN A
     DIRECTION INPUT ;
   END A
@@ -117,6 +125,7 @@ MACRO BUFx2_ASAP7_75t_L
 END BUFx2_ASAP7_75t_L
 MACRO BUFx2_ASAP7_75t_R
   CLASS CORE ;
+  SIZE 0.27 BY 0.27 ;
   PIN A
     DIRECTION INPUT ;
   END A
@@ -126,15 +135,26 @@ MACRO BUFx2_ASAP7_75t_R
 END BUFx2_ASAP7_75t_R
 MACRO FILLER_ASAP7_75t_R
   CLASS CORE SPACER ;
+  SIZE 0.108 BY 0.27 ;
 END FILLER_ASAP7_75t_R
 MACRO DECAPx1_ASAP7_75t_R
   CLASS CORE SPACER ;
+  SIZE 0.216 BY 0.27 ;
 END DECAPx1_ASAP7_75t_R
 MACRO TAPCELL_ASAP7_75t_L
   CLASS CORE WELLTAP ;
+  SIZE 0.108 BY 0.27 ;
 END TAPCELL_ASAP7_75t_L
+MACRO TIELOx1_ASAP7_75t_L
+  CLASS CORE TIELOW ;
+  SIZE 0.162 BY 0.27 ;
+  PIN L
+    DIRECTION OUTPUT ;
+  END L
+END TIELOx1_ASAP7_75t_L
 MACRO ram
   CLASS BLOCK ;
+  SIZE 20.0 BY 20.0 ;
   PIN clk
     DIRECTION INPUT ;
   END clk
@@ -147,6 +167,7 @@ MACRO ram
 END ram
 MACRO grp
   CLASS BLOCK ;
+  SIZE 40.0 BY 40.0 ;
   PIN clk
     DIRECTION INPUT ;
   END clk

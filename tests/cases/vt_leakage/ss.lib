@@ -19,6 +19,15 @@ library (case_ss) {
   cell (ICGx1_ASAP7_75t_SL) {
     cell_leakage_power : 150;
   }
+  cell (TIELOx1_ASAP7_75t_L) {
+    cell_leakage_power : 1;
+  }
+  cell (TIELOx1_ASAP7_75t_R) {
+    cell_leakage_power : 0.5;
+  }
+  cell (TIELOx1_ASAP7_75t_SL) {
+    cell_leakage_power : 12;
+  }
   cell (BUFx2_ASAP7_75t_L) {
     cell_leakage_power : 10;
   }
