@@ -1,0 +1,2 @@
+source $::env(LEVEL_DIR)/scan_stitch.tcl
+source $::env(FLOW_DIR)/spares.tcl
