@@ -40,8 +40,8 @@ endef
 FLOW_COMMON := $(CURDIR)/flow/common.mk $(CURDIR)/flow/cells.mk $(CURDIR)/tools/flow.mk $(CURDIR)/tools/flow_reports.tcl \
   $(CURDIR)/tools/route_repair.tcl
 FLOW_FLOORPLAN_SCRIPTS := util.tcl scan.tcl pins.tcl scan_swap.tcl tap.tcl supply_pins.tcl report.tcl report_floorplan.tcl write_def.tcl
-FLOW_PLACE_SCRIPTS := scan.tcl port_registers.tcl repair_place.tcl pins.tcl scan_enable_tree.tcl report.tcl \
-  report_timing.tcl report_place.tcl write_def.tcl
+FLOW_PLACE_SCRIPTS := scan.tcl port_registers.tcl repair_place.tcl pins.tcl scan_enable_tree.tcl global_place_done.tcl \
+  spares.tcl report.tcl report_timing.tcl report_place.tcl write_def.tcl
 FLOW_REPORT_SCRIPTS := report.tcl report_timing.tcl report_clock.tcl report_stage.tcl write_def.tcl
 FLOW_CTS_SCRIPTS := route.mk util.tcl clock_prepare.tcl scan_reorder.tcl clock_finish.tcl $(FLOW_REPORT_SCRIPTS)
 FLOW_GRT_SCRIPTS := $(FLOW_REPORT_SCRIPTS)
