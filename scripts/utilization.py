@@ -5,6 +5,9 @@ import sys
 from collections import defaultdict
 
 
+SPARE_NAME = re.compile(r"^spare_\d+_(\d+|tie)$")
+
+
 class CheckError(Exception):
     pass
 
@@ -70,7 +73,7 @@ def read_def(path):
             elif section == "components" and words[0] == "-":
                 if len(words) < 3:
                     raise CheckError(f"{path}:{number}: cannot parse '{line.strip()}'")
-                design["components"].append(words[2])
+                design["components"].append((words[1], words[2]))
     if design["units"] is None:
         raise CheckError(f"{path}: no UNITS")
     if not design["rows"]:
@@ -109,11 +112,14 @@ def core_box(design, sites):
 def utilization(path, masters, sites):
     design = read_def(path)
     area = defaultdict(float)
-    for name in design["components"]:
+    for instance, name in design["components"]:
         if name not in masters:
             raise CheckError(f"{path}: master {name} is in no LEF")
         width, height = masters[name]["size"]
-        area[kind_of(name, masters[name])] += width * height
+        kind = kind_of(name, masters[name])
+        area[kind] += width * height
+        if kind == "cell" and SPARE_NAME.match(instance):
+            area["spare"] += width * height
     box, core = core_box(design, sites)
     used = area["cell"] + area["tap"] + area["macro"]
     return 100.0 * used / core, core, area
@@ -153,8 +159,9 @@ def main():
             value, stage_core, area = utilization(path, masters, sites)
             if abs(stage_core - core) > 1e-6:
                 raise CheckError(f"the {stage} core ({stage_core:.1f} um2) is not the floorplan's ({core:.1f} um2)")
-            print(f"utilization: {args.level} {stage} {value:.2f}% (cells {area['cell']:.1f}, "
-                  f"taps {area['tap']:.1f}, macros {area['macro']:.1f}, fill and decap {area['fill']:.1f} um2)")
+            print(f"utilization: {args.level} {stage} {value:.2f}% (cells {area['cell']:.1f}, of them spares "
+                  f"{area['spare']:.1f}, taps {area['tap']:.1f}, macros {area['macro']:.1f}, "
+                  f"fill and decap {area['fill']:.1f} um2)")
     except (CheckError, OSError, ValueError, IndexError) as error:
         print(f"utilization: FAIL: {error}")
         return 1

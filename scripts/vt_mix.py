@@ -7,14 +7,15 @@ from collections import Counter
 FLAVOURS = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
 STANDARD_CELL = re.compile(r"^(\w+)_ASAP7_75t_(\w+)$")
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+SPARE_NAME = re.compile(r"^spare_\d+_(\d+|tie)$")
 
 
 class CheckError(Exception):
     pass
 
 
-def def_masters(path):
-    masters = []
+def def_instances(path):
+    instances = []
     declared = None
     inside = False
     with open(path) as stream:
@@ -32,23 +33,23 @@ def def_masters(path):
             elif inside and words[0] == "-":
                 if len(words) < 3:
                     raise CheckError(f"{path}:{number}: cannot parse '{line.strip()}'")
-                masters.append(words[2])
+                instances.append((words[1], words[2]))
     if declared is None:
         raise CheckError(f"{path}: no COMPONENTS section")
     if inside:
         raise CheckError(f"{path}: COMPONENTS section does not end")
-    if len(masters) != declared:
-        raise CheckError(f"{path}: {len(masters)} components read, {declared} declared")
-    return masters
+    if len(instances) != declared:
+        raise CheckError(f"{path}: {len(instances)} components read, {declared} declared")
+    return instances
 
 
 # a flat netlist as the router writes it: one module, one instance a statement
-def netlist_masters(path):
+def netlist_instances(path):
     with open(path) as stream:
         text = re.sub(r"//[^\n]*|/\*.*?\*/", " ", stream.read(), flags=re.S)
     skip = {"module", "input", "output", "inout", "wire", "assign", "reg", "supply0", "supply1"}
     modules = 0
-    masters = []
+    instances = []
     for statement in text.split(";"):
         words = statement.split()
         while words and words[0] == "endmodule":
@@ -61,16 +62,17 @@ def netlist_masters(path):
             continue
         if len(words) < 2 or not re.match(r"^[A-Za-z_]\w*$", words[0]):
             raise CheckError(f"{path}: cannot parse the statement '{' '.join(words)[:80]}'")
-        masters.append(words[0])
+        instances.append((words[1].lstrip("\\"), words[0]))
     if modules != 1:
         raise CheckError(f"{path}: {modules} modules, expected one flat module")
-    return masters
+    return instances
 
 
-def classify(masters):
+def classify(instances):
     counts = Counter()
+    spares = Counter()
     other = Counter()
-    for master in masters:
+    for name, master in instances:
         match = STANDARD_CELL.match(master)
         if match:
             if match.group(2) not in FLAVOURS:
@@ -79,11 +81,13 @@ def classify(masters):
                 counts["physical"] += 1
             else:
                 counts[FLAVOURS[match.group(2)]] += 1
+                if SPARE_NAME.match(name):
+                    spares[FLAVOURS[match.group(2)]] += 1
         elif "ASAP7" in master:
             raise CheckError(f"cannot read the flavour of {master}")
         else:
             other[master] += 1
-    return counts, other
+    return counts, spares, other
 
 
 def shares(counts):
@@ -93,13 +97,23 @@ def shares(counts):
     return cells, {name: 100.0 * counts[name] / cells for name in FLAVOURS.values()}
 
 
-def describe(label, counts, limit):
+# the spare groups are mostly LVT, so the share must also hold without them,
+# to keep them from hiding a growth of SLVT in the working cells
+def describe(label, counts, spares, limit):
     cells, share = shares(counts)
-    verdict = "pass" if share["SLVT"] <= limit else "FAIL"
+    if spares:
+        working, working_share = shares(counts - spares)
+        passed = share["SLVT"] <= limit and working_share["SLVT"] <= limit
+        spare_text = (f"{sum(spares.values())} spare cells among them ("
+                      + ", ".join(f"{name} {spares[name]}" for name in FLAVOURS.values())
+                      + f"), SLVT {working_share['SLVT']:.1f}% of the {working} others")
+    else:
+        passed = share["SLVT"] <= limit
+        spare_text = "no spare cells"
     print(f"vt_mix: {label}: {cells} cells, LVT {share['LVT']:.1f}%, RVT {share['RVT']:.1f}%, "
-          f"SLVT {share['SLVT']:.1f}% (at most {limit:g}%), {verdict}; "
+          f"SLVT {share['SLVT']:.1f}% (at most {limit:g}%), {'pass' if passed else 'FAIL'}; {spare_text}; "
           f"{counts['physical']} taps, fill and decap cells left out")
-    return verdict == "pass"
+    return passed
 
 
 def main():
@@ -114,12 +128,12 @@ def main():
     args = parser.parse_args()
 
     try:
-        read = def_masters if args.def_file else netlist_masters
-        masters = read(args.def_file or args.netlist)
-        counts, other = classify(masters)
-        passed = describe(f"{args.level} alone", counts, args.limit)
+        read = def_instances if args.def_file else netlist_instances
+        counts, spares, other = classify(read(args.def_file or args.netlist))
+        passed = describe(f"{args.level} alone", counts, spares, args.limit)
 
         total = Counter(counts)
+        total_spares = Counter(spares)
         for entry in args.block:
             if "=" not in entry:
                 raise CheckError(f"--block {entry}: expected MASTER=FILE")
@@ -127,14 +141,16 @@ def main():
             copies = other.pop(name, 0)
             if copies == 0:
                 raise CheckError(f"{args.level} has no instance of {name}")
-            block_counts, block_other = classify(read(path))
-            passed &= describe(f"{name}", block_counts, args.limit)
+            block_counts, block_spares, block_other = classify(read(path))
+            passed &= describe(f"{name}", block_counts, block_spares, args.limit)
             for key, value in block_counts.items():
                 total[key] += copies * value
+            for key, value in block_spares.items():
+                total_spares[key] += copies * value
             for key, value in block_other.items():
                 other[key] += copies * value
         if args.block:
-            passed &= describe(f"{args.level} with its blocks", total, args.limit)
+            passed &= describe(f"{args.level} with its blocks", total, total_spares, args.limit)
         if other:
             listed = ", ".join(f"{name} x{count}" for name, count in sorted(other.items()))
             print(f"vt_mix: not standard cells, left out: {listed}")

@@ -51,3 +51,9 @@ def test_missing_def_fails():
     result = run("--floorplan", str(CASES / "floorplan.def"), "--placed", str(CASES / "absent.def"))
     assert result.returncode == 1
     assert "FAIL" in result.stdout
+
+
+def test_spares_count_as_cells_and_are_named():
+    result = run("--floorplan", str(CASES / "floorplan.def"), "--placed", str(CASES / "placed_spares.def"))
+    assert result.returncode == 0, result.stdout
+    assert "placed 73.00% (cells 48.0, of them spares 5.0, taps 5.0" in result.stdout
