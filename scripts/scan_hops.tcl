@@ -155,6 +155,7 @@ dict for {class count} $classes {
 # every scan input of a register: where its hop starts, the hold buffers
 # on it, the level at which the two clock paths meet and its length
 set hops 0
+set spares 0
 set levels [dict create]
 set level_holds [dict create]
 set length 0.0
@@ -167,6 +168,10 @@ foreach inst [$block getInsts] {
     fail "scan input of [$inst getName] is open"
   }
   lassign [data_start [$scan_in getNet]] kind source count start
+  if {$kind eq "cell" && [regexp {^spare_\d+_tie$} [$source getName]]} {
+    incr spares
+    continue
+  }
   lassign [location $scan_in] x y
   if {$kind eq "port"} {
     lassign [port_location $start] start_x start_y
@@ -203,7 +208,7 @@ foreach bterm [$block getBTerms] {
 if {!$hops} {
   fail "no scan registers"
 }
-puts "scan_hops: scan inputs $hops"
+puts "scan_hops: scan inputs $hops, spare flip-flops on their ties $spares"
 foreach level [lsort -dictionary [dict keys $levels]] {
   puts "scan_hops: paths meet at level $level: [dict get $levels $level] hops, [dict get $level_holds $level] hold buffers"
 }
