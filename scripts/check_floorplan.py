@@ -845,7 +845,7 @@ def check_spares(level, design, masters, settings, report):
     report.note(f"spares: {len(groups)} groups, {len(spares)} cells: "
                 + ", ".join(f"{master} {count}" for master, count in sorted(inventory.items())))
 
-    # kinds and counts; the flavour may change in repair, the function and drive not
+    # kinds and counts, in which repair may change a flavour but not a function or drive
     wrong_mix = []
     swapped = Counter()
     for group, members in sorted(groups.items()):
@@ -867,7 +867,7 @@ def check_spares(level, design, masters, settings, report):
         report.note("spare flavours changed in repair: "
                     + ", ".join(f"{change} x{count}" for change, count in sorted(swapped.items())))
 
-    # pins: inputs on the group's own tie net, outputs open
+    # inputs on the group's own tie net, outputs open
     untied = []
     driven = []
     foreign = []
@@ -895,7 +895,7 @@ def check_spares(level, design, masters, settings, report):
     report.check(not driven, f"{len(driven)} spare outputs connected: " + "; ".join(driven[:3]))
     report.check(not foreign, f"{len(foreign)} spare tie nets reach other pins: " + "; ".join(foreign[:3]))
 
-    # reach: every register of the level near the centre of a group
+    # every register near the centre of a group
     unplaced = [name for name in spares if components[name]["x"] is None]
     if not report.check(not unplaced, f"{len(unplaced)} spare cells are not placed, such as "
                         f"{unplaced[0] if unplaced else None}"):
@@ -928,7 +928,7 @@ def check_spares(level, design, masters, settings, report):
     report.check(far == 0, f"{far} registers stand beyond SPARE_REACH {reach:g} um of a spare group, the farthest "
                  f"{name} at {distance:.2f} um from group {group}", f"check_floorplan/{level}/spare_reach")
 
-    # share of the level's standard cells
+    # share of the standard cells
     cells = sum(1 for component in components.values()
                 if kind_of(component["master"], masters[component["master"]]) == "cell")
     share = 100.0 * len(spares) / cells
