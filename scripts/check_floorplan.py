@@ -54,7 +54,7 @@ PIN_RULES = {
 
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
-SPARE_NAME = re.compile(r"^spare_(\d+)_(\d+|tie)$")
+SPARE_NAME = re.compile(r"^spare_(\d+)_(?:(\d+)|(?:(\d+)_(\w+)_)?tie)$")
 FLAVOUR = re.compile(r"_ASAP7_75t_(L|R|SL)$")
 
 
@@ -827,22 +827,24 @@ def check_spares(level, design, masters, settings, report):
     components = design["components"]
     units = design["units"]
 
-    # groups by name
+    # groups by name: the cells, and their ties, one for the group or one for
+    # each input (spare_<group>_<index>_<pin>_tie)
     groups = defaultdict(lambda: {"cells": [], "ties": []})
     misnamed = []
     for name, component in components.items():
         match = SPARE_NAME.match(name)
         if match:
-            groups[int(match.group(1))]["ties" if match.group(2) == "tie" else "cells"].append(name)
+            groups[int(match.group(1))]["cells" if match.group(2) else "ties"].append(name)
         elif name.startswith("spare_"):
             misnamed.append(name)
-    report.check(not misnamed, f"{len(misnamed)} instances named spare_ outside the spare_<group>_<index> form, "
+    report.check(not misnamed, f"{len(misnamed)} instances named spare_ outside the spare cell and tie forms, "
                  f"such as {misnamed[0] if misnamed else None}")
     spares = [name for group in groups.values() for name in group["cells"] + group["ties"]]
     if not report.check(spares, f"{level} holds no spare cells"):
         return
     inventory = Counter(components[name]["master"] for name in spares)
-    report.note(f"spares: {len(groups)} groups, {len(spares)} cells: "
+    ties = sum(len(group["ties"]) for group in groups.values())
+    report.note(f"spares: {len(groups)} groups, {len(spares) - ties} cells and {ties} ties: "
                 + ", ".join(f"{master} {count}" for master, count in sorted(inventory.items())))
 
     # kinds and counts, in which repair may change a flavour but not a function or drive
@@ -850,11 +852,11 @@ def check_spares(level, design, masters, settings, report):
     swapped = Counter()
     for group, members in sorted(groups.items()):
         found = Counter(spare_kind(components[name]["master"]) for name in members["cells"])
-        ties = [spare_kind(components[name]["master"]) for name in members["ties"]]
+        tie_kinds = {spare_kind(components[name]["master"]) for name in members["ties"]}
         faults = [f"lacks {kind} x{count}" for kind, count in sorted((mix - found).items())]
         faults += [f"has {kind} x{count} too many" for kind, count in sorted((found - mix).items())]
-        if ties != [tie_kind]:
-            faults.append(f"has ties {ties}, not one {tie_kind}")
+        if tie_kinds != {tie_kind}:
+            faults.append(f"has ties {sorted(tie_kinds)}, not {tie_kind}")
         if faults:
             wrong_mix.append(f"group {group} " + ", ".join(faults))
         for name in members["cells"] + members["ties"]:
@@ -867,31 +869,43 @@ def check_spares(level, design, masters, settings, report):
         report.note("spare flavours changed in repair: "
                     + ", ".join(f"{change} x{count}" for change, count in sorted(swapped.items())))
 
-    # inputs on the group's own tie net, outputs open
+    # every input on a net of a tie of its own group, which reaches nothing
+    # else, and outputs open
     untied = []
     driven = []
     foreign = []
     for group, members in sorted(groups.items()):
-        tie_net = f"spare_{group}_low"
+        tie_nets = {}
         for name in members["ties"]:
             outputs = [pin for pin, way in netlist.master(name)["pins"].items() if way == "OUTPUT"]
-            if [netlist.net_of.get((name, pin)) for pin in outputs] != [tie_net]:
-                untied.append(f"{name} does not drive {tie_net}")
-        expected = {(name, pin) for name in members["ties"]
-                    for pin, way in netlist.master(name)["pins"].items() if way == "OUTPUT"}
+            nets = [netlist.net_of.get((name, pin)) for pin in outputs]
+            if len(nets) != 1 or nets[0] is None:
+                untied.append(f"{name} drives {nets}")
+                continue
+            tie_nets[nets[0]] = (name, outputs[0])
+        inputs = set()
         for name in members["cells"]:
             for pin, way in netlist.master(name)["pins"].items():
                 net = netlist.net_of.get((name, pin))
                 if way == "INPUT":
-                    expected.add((name, pin))
-                    if net != tie_net:
-                        untied.append(f"{name}/{pin} on {net}, not {tie_net}")
+                    inputs.add((name, pin))
+                    if net not in tie_nets:
+                        untied.append(f"{name}/{pin} on {net}, not on a tie of group {group}")
                 elif way == "OUTPUT" and net is not None:
                     driven.append(f"{name}/{pin} on {net}")
-        others = set(design["nets"].get(tie_net, [])) - expected
-        if others:
-            foreign.append(f"{tie_net} also reaches {sorted(others)[:2]}")
-    report.check(not untied, f"{len(untied)} spare inputs or ties off their group's tie net: " + "; ".join(untied[:3]))
+        for net, (tie, output) in sorted(tie_nets.items()):
+            loads = set(design["nets"][net]) - {(tie, output)}
+            match = SPARE_NAME.match(tie)
+            if match.group(3):
+                wanted = {(f"spare_{group}_{match.group(3)}", match.group(4))}
+                if loads != wanted:
+                    untied.append(f"{tie} reaches {sorted(loads)[:2]}, not {sorted(wanted)}")
+                    continue
+            if not loads:
+                untied.append(f"{tie} reaches no spare input")
+            if loads - inputs:
+                foreign.append(f"{net} also reaches {sorted(loads - inputs)[:2]}")
+    report.check(not untied, f"{len(untied)} spare inputs or ties off their group's ties: " + "; ".join(untied[:3]))
     report.check(not driven, f"{len(driven)} spare outputs connected: " + "; ".join(driven[:3]))
     report.check(not foreign, f"{len(foreign)} spare tie nets reach other pins: " + "; ".join(foreign[:3]))
 
@@ -903,7 +917,7 @@ def check_spares(level, design, masters, settings, report):
     centres = {}
     for group, members in groups.items():
         points = [component_centre(components[name], masters[components[name]["master"]], units)
-                  for name in members["cells"] + members["ties"]]
+                  for name in members["cells"] or members["ties"]]
         centres[group] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
     registers = [name for name, component in components.items()
                  if "CLK" in masters[component["master"]]["pins"] and name not in spares

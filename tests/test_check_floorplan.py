@@ -115,9 +115,13 @@ def render(case, folder):
     spare_masters = [master for master, count in zip(spare_words[::2], spare_words[1::2]) for _ in range(int(count))]
     spares = []
     for group, spot in enumerate(case["spare_groups"]):
-        masters = [("tie", "TIELOx1_ASAP7_75t_L")]
-        masters += [(str(index), master) for index, master in enumerate(spare_masters)
-                    if master not in spot.get("leave_out", [])]
+        masters = [(str(index), master) for index, master in enumerate(spare_masters)
+                   if master not in spot.get("leave_out", [])]
+        if spot.get("tie_each_input"):
+            masters += [(f"{index}_{pin}_tie", "TIELOx1_ASAP7_75t_L") for index, master in list(masters)
+                        for pin in SPARE_INPUTS[master]]
+        else:
+            masters.insert(0, ("tie", "TIELOx1_ASAP7_75t_L"))
         width = sum(SIZES[master] for _, master in masters)
         for slot in free:
             if slot[2] == spot["y"] and slot[0] <= spot["x"] and spot["x"] + width <= slot[1]:
@@ -168,14 +172,14 @@ def render(case, folder):
     stitched = {}
     for group, name, master, spot in spares:
         if name.endswith("_tie"):
-            connect(f"spare_{group}_low", name, "L")
-        elif master.startswith("SDF") and "chain" in spot:
+            connect(name.replace("_tie", "_low"), name, "L")
+            continue
+        pins = SPARE_INPUTS[master]
+        if master.startswith("SDF") and "chain" in spot:
             stitched[spot["chain"]] = name
-            for pin in ("CLK", "D", "SE"):
-                connect(f"spare_{group}_low", name, pin)
-        else:
-            for pin in SPARE_INPUTS[master]:
-                connect(f"spare_{group}_low", name, pin)
+            pins = ["CLK", "D", "SE"]
+        for pin in pins:
+            connect(f"{name}_{pin}_low" if spot.get("tie_each_input") else f"spare_{group}_low", name, pin)
 
     registers = 0
     for chain, clock in sorted(case["chains"].items()):
@@ -358,8 +362,9 @@ def test_spares_pass_with_inventory_reach_and_share(case, tmp_path):
     render(case, tmp_path)
     code, output = run_check(tmp_path)
     assert code == 0, output
-    assert "spares: 1 groups, 3 cells: INVx1_ASAP7_75t_L 1, SDFHx1_ASAP7_75t_L 1, TIELOx1_ASAP7_75t_L 1" in output
-    assert "the farthest u_chain0_reg_0 at 14.96 um from group 0 (reach 25 um)" in output
+    assert "spares: 1 groups, 2 cells and 1 ties: INVx1_ASAP7_75t_L 1, SDFHx1_ASAP7_75t_L 1, TIELOx1_ASAP7_75t_L 1" \
+        in output
+    assert "the farthest u_chain0_reg_0 at 15.08 um from group 0 (reach 25 um)" in output
     assert "3 of 180 standard cells, 1.67% (at most 2%)" in output
     assert "0 synchronizer first stages, 1 spare flip-flops" in output
 
@@ -370,7 +375,7 @@ def test_register_out_of_spare_reach_fails(case, tmp_path):
     render(bad, tmp_path)
     code, output = run_check(tmp_path)
     assert code == 1
-    assert "8 registers stand beyond SPARE_REACH 25 um of a spare group, the farthest u_chain0_reg_0 at 34.26 um from group 0" in output
+    assert "8 registers stand beyond SPARE_REACH 25 um of a spare group, the farthest u_chain0_reg_0 at 34.43 um from group 0" in output
 
 
 def test_spare_group_without_a_kind_fails(case, tmp_path):
@@ -391,7 +396,7 @@ def test_spare_input_off_the_tie_fails(case, tmp_path):
     path.write_text(text)
     code, output = run_check(tmp_path)
     assert code == 1
-    assert "spare_0_0/A on data, not spare_0_low" in output
+    assert "spare_0_0/A on data, not on a tie of group 0" in output
 
 
 def test_connected_spare_output_fails(case, tmp_path):
@@ -442,7 +447,7 @@ def test_spare_flip_flop_in_a_chain_fails(case, tmp_path):
     assert code == 1
     assert "chain 1 runs through spare flip-flop spare_0_1" in output
     assert "chain 1: 3 registers of this level" in output
-    assert "spare_0_1/SI on u_chain1_reg_0_q, not spare_0_low" in output
+    assert "spare_0_1/SI on u_chain1_reg_0_q, not on a tie of group 0" in output
 
 
 def test_spare_of_another_flavour_passes_and_is_named(case, tmp_path):
@@ -457,3 +462,27 @@ def test_spare_of_another_flavour_passes_and_is_named(case, tmp_path):
     code, output = run_check(tmp_path)
     assert code == 0, output
     assert "spare flavours changed in repair: SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_R x1" in output
+
+
+def test_spares_with_a_tie_for_each_input_pass(case, tmp_path):
+    good = copy.deepcopy(case)
+    good["spare_groups"][0]["tie_each_input"] = True
+    good["settings"]["SPARE_GROUP"] = "INVx1_ASAP7_75t_L 1"
+    render(good, tmp_path)
+    code, output = run_check(tmp_path)
+    assert code == 0, output
+    assert "spares: 1 groups, 1 cells and 1 ties: INVx1_ASAP7_75t_L 1, TIELOx1_ASAP7_75t_L 1" in output
+
+
+def test_tie_of_another_input_fails(case, tmp_path):
+    bad = copy.deepcopy(case)
+    bad["spare_groups"][0]["tie_each_input"] = True
+    render(bad, tmp_path)
+    path = tmp_path / "placed.def"
+    text = path.read_text()
+    assert "( spare_0_1 D )" in text and "( spare_0_1 SE )" in text
+    path.write_text(text.replace("( spare_0_1 D )", "( spare_0_1 XX )").replace("( spare_0_1 SE )", "( spare_0_1 D )")
+                    .replace("( spare_0_1 XX )", "( spare_0_1 SE )"))
+    code, output = run_check(tmp_path)
+    assert code == 1
+    assert "spare_0_1_D_tie reaches [('spare_0_1', 'SE')], not [('spare_0_1', 'D')]" in output
