@@ -168,7 +168,7 @@ foreach inst [$block getInsts] {
     fail "scan input of [$inst getName] is open"
   }
   lassign [data_start [$scan_in getNet]] kind source count start
-  if {$kind eq "cell" && [regexp {^spare_\d+_tie$} [$source getName]]} {
+  if {$kind eq "cell" && [regexp {^spare_\d+_(\d+_\w+_)?tie$} [$source getName]]} {
     incr spares
     continue
   }

@@ -15,7 +15,7 @@ SCAN_ENABLE_PIN = "SE"
 HOLD_NAME = re.compile(r"^hold\d+$")
 REPAIR_NAME = re.compile(r"^(rebuffer|load_slew|split|wire|max_length|max_cap)\d+$")
 PORT_NAME = re.compile(r"^(port_buffer|input|output)\d+$")
-SPARE_NAME = re.compile(r"^spare_(\d+)_(\d+|tie)$")
+SPARE_NAME = re.compile(r"^spare_(\d+)_(\d+|(\d+_\w+_)?tie)$")
 
 CLASSES = ["flip-flops", "logic", "clock", "hold", "repair", "port", "scan enable", "spare"]
 CLOCK_TREE = "clock trees"

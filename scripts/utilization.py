@@ -5,7 +5,7 @@ import sys
 from collections import defaultdict
 
 
-SPARE_NAME = re.compile(r"^spare_\d+_(\d+|tie)$")
+SPARE_NAME = re.compile(r"^spare_\d+_(\d+|(\d+_\w+_)?tie)$")
 
 
 class CheckError(Exception):

@@ -7,7 +7,7 @@ from collections import Counter
 FLAVOURS = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
 STANDARD_CELL = re.compile(r"^(\w+)_ASAP7_75t_(\w+)$")
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
-SPARE_NAME = re.compile(r"^spare_\d+_(\d+|tie)$")
+SPARE_NAME = re.compile(r"^spare_\d+_(\d+|(\d+_\w+_)?tie)$")
 
 
 class CheckError(Exception):

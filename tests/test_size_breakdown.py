@@ -60,6 +60,16 @@ def test_spares_have_their_own_row_and_class():
         in result.stdout
 
 
+def test_tie_for_each_input_is_a_spare(tmp_path):
+    text = (CASES / "spares.def").read_text()
+    assert text.count("spare_0_tie") == 2
+    (tmp_path / "spares.def").write_text(text.replace("spare_0_tie", "spare_0_0_A_tie"))
+    result = subprocess.run([sys.executable, str(SCRIPT), "--level", "case", "--def", str(tmp_path / "spares.def"),
+                             "--lef", str(CASES / "cells.lef")], capture_output=True, text=True)
+    assert result.returncode == 0, result.stdout
+    assert row(result.stdout, "spare cells") == [0, 0, 0, 0, 0, 0, 0, 3, 3]
+
+
 def test_spares_of_blocks_count_once_a_copy():
     result = run("top.def", "--block", f"grp={CASES / 'spares.def'}", level="top")
     assert result.returncode == 0, result.stdout

@@ -90,7 +90,8 @@ def test_netlist_spares_are_found(tmp_path):
     netlist = tmp_path / "spares.v"
     netlist.write_text((CASES / "good.v").read_text().replace(
         " TAPCELL_ASAP7_75t_L tap_0 ();",
-        " TIELOx1_ASAP7_75t_L spare_0_tie (.L(spare_0_low));\n INVx1_ASAP7_75t_L spare_0_0 (.A(spare_0_low));\n"
+        " TIELOx1_ASAP7_75t_L spare_0_0_A_tie (.L(spare_0_0_A_low));\n"
+        " INVx1_ASAP7_75t_L spare_0_0 (.A(spare_0_0_A_low));\n"
         " TAPCELL_ASAP7_75t_L tap_0 ();"))
     result = run("--netlist", str(netlist))
     assert result.returncode == 0, result.stdout

@@ -24,7 +24,7 @@ write("floorplan.def", base)
 write("floorplan_over.def", base + [("extra", "HALF")])
 write("placed.def", base + [(f"buf_{index}", "BUF") for index in range(3)])
 write("placed_spares.def", base + [(f"buf_{index}", "BUF") for index in range(3)]
-      + [("spare_0_tie", "HALF"), ("spare_0_0", "BUF"), ("spare_0_1", "HALF")])
+      + [("spare_0_tie", "HALF"), ("spare_0_0", "BUF"), ("spare_1_0_A_tie", "HALF")])
 write("routed.def", base + [(f"buf_{index}", "BUF") for index in range(4)]
       + [(f"fill_{index}", "FILLER_TEST") for index in range(5)])
 write("unknown.def", base + [("odd", "NOSUCHCELL")])

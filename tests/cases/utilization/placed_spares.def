@@ -34,6 +34,6 @@ COMPONENTS 21 ;
     - buf_2 BUF + PLACED ( 2000 2000 ) N ;
     - spare_0_tie HALF + PLACED ( 2000 2000 ) N ;
     - spare_0_0 BUF + PLACED ( 2000 2000 ) N ;
-    - spare_0_1 HALF + PLACED ( 2000 2000 ) N ;
+    - spare_1_0_A_tie HALF + PLACED ( 2000 2000 ) N ;
 END COMPONENTS
 END DESIGN
