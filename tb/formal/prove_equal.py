@@ -15,8 +15,9 @@ case must end in a counterexample.
 """
 import argparse
 import pathlib
-import subprocess
 import sys
+
+from sby_run import check_names, run_cases
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 FORMAL = ROOT / "tb" / "formal"
@@ -116,7 +117,8 @@ STEP_PROOF = START + """
   end
 """
 
-# name: (top, rtl module copied as the top or None, edits, appended proof, equal)
+# name: (top, rtl module copied as the top or None, edits to that module or
+# else to the miter, appended proof, equal)
 CASES = {
     "align_restart_inverted": align_case(
         "(!locked && search_valid && comma_any && at_frame && comma_here && comma_count != '0)"
@@ -137,25 +139,36 @@ CASES = {
 SOURCES = ["lsync_pkg.sv", "comma_align.sv", "dec_8b10b.sv", "frame_check.sv", "gearbox.sv"]
 
 
+def edited_copy(name, source, edits, proof, out):
+    text = source.read_text()
+    where = source.relative_to(ROOT)
+    for old, new in edits:
+        if text.count(old) != 1:
+            sys.exit(f"{name}: the text to change is not found once in {where}")
+        text = text.replace(old, new)
+    if text.count("\nendmodule") != 1:
+        sys.exit(f"{name}: {where} does not hold one module")
+    text = text.replace("\nendmodule", "\n" + proof + "\nendmodule")
+    (out / "src").mkdir(parents=True, exist_ok=True)
+    copy = out / "src" / source.name
+    copy.write_text(text)
+    return copy
+
+
 def write_case(name, case, out):
     top, copied, edits, proof = case[:4]
     files = [ROOT / "rtl" / f for f in SOURCES]
     if copied:
-        text = (ROOT / "rtl" / f"{copied}.sv").read_text()
-        for old, new in edits:
-            if text.count(old) != 1:
-                sys.exit(f"{name}: the text to change is not found once in rtl/{copied}.sv")
-            text = text.replace(old, new)
-        if text.count("\nendmodule") != 1:
-            sys.exit(f"{name}: rtl/{copied}.sv does not hold one module")
-        text = text.replace("\nendmodule", "\n" + proof + "\nendmodule")
-        (out / "src").mkdir(parents=True, exist_ok=True)
-        (out / "src" / f"{copied}.sv").write_text(text)
-        files = [out / "src" / f"{copied}.sv" if f.name == f"{copied}.sv" else f for f in files]
+        copy = edited_copy(name, ROOT / "rtl" / f"{copied}.sv", edits, proof, out)
+        files = [copy if f.name == copy.name else f for f in files]
+    elif edits:
+        files.append(edited_copy(name, FORMAL / f"{top}.sv", edits, "", out))
     else:
         files.append(FORMAL / f"{top}.sv")
-    (out / f"{name}.sby").write_text(f"""[options]
+    sby_file = out / f"{name}.sby"
+    sby_file.write_text(f"""[options]
 mode prove
+aigsmt z3
 
 [engines]
 abc pdr
@@ -169,33 +182,25 @@ async2sync
 [files]
 {chr(10).join(str(f) for f in files)}
 """)
+    return sby_file
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--out", default=str(ROOT / "build" / "bench_tb" / "formal"))
+    parser.add_argument("--out", default=str(ROOT / "build" / "formal" / "equal"))
     parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--budget", type=int, help="seconds for the whole run")
+    parser.add_argument("--jobs", type=int, default=1)
     parser.add_argument("cases", nargs="*", default=list(CASES))
     args = parser.parse_args()
-    failed = 0
+    check_names(args.cases, CASES)
+    runs = []
     for name in args.cases:
-        case = CASES[name]
-        out = pathlib.Path(args.out) / name
+        out = pathlib.Path(args.out).resolve() / name
         out.mkdir(parents=True, exist_ok=True)
-        write_case(name, case, out)
-        try:
-            run = subprocess.run(["sby", "-f", "-d", str(out / "work"), str(out / f"{name}.sby")],
-                                 capture_output=True, text=True, timeout=args.timeout)
-            (out / "sby.log").write_text(run.stdout + run.stderr)
-            lines = run.stdout.strip().splitlines()
-            status = lines[-1].split("] ", 1)[-1] if lines else "no output"
-        except subprocess.TimeoutExpired:
-            status = f"time-out after {args.timeout} s"
-        good = ("DONE (PASS" in status) if case[4] else ("DONE (FAIL" in status)
-        failed += not good
-        print(f"{name:24s} expected {'equal' if case[4] else 'different':9s} {'ok  ' if good else 'MISS'} {status}")
-    print(f"{len(args.cases) - failed} passed, {failed} failed")
-    sys.exit(1 if failed else 0)
+        runs.append((name, write_case(name, CASES[name], out), CASES[name][4]))
+    missed = run_cases(runs, args.jobs, args.timeout, args.budget)
+    sys.exit(1 if missed else 0)
 
 
 if __name__ == "__main__":

@@ -11,11 +11,10 @@ without its hold in reset), its count of written entries or the polarity of
 its leaving entry changed, and must end in a counterexample.
 """
 import argparse
-import os
 import pathlib
-import signal
-import subprocess
 import sys
+
+from sby_run import check_names, run_cases
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 FORMAL = ROOT / "tb" / "formal"
@@ -34,7 +33,6 @@ CASES = {
     "history_in_reset": ([(LAST_ENTRY, LAST_ENTRY.replace(" && !lane_reset_q", ""))], False),
 }
 
-
 def write_case(name, edits, equal, out):
     lane = ROOT / "rtl" / "error_lane.sv"
     if edits:
@@ -49,9 +47,11 @@ def write_case(name, edits, equal, out):
     files = [ROOT / "rtl" / "lsync_pkg.sv", ROOT / "rtl" / "clock_gate.sv",
              ROOT / "tb" / "models" / "ICGx1_ASAP7_75t_L.sv", FORMAL / "error_lane_cleared.sv",
              lane, FORMAL / "history_miter.sv"]
-    (out / f"{name}.sby").write_text(f"""[options]
+    sby_file = out / f"{name}.sby"
+    sby_file.write_text(f"""[options]
 mode prove
 multiclock on
+aigsmt z3
 
 [engines]
 abc pdr
@@ -63,37 +63,26 @@ prep -top history_miter
 [files]
 {chr(10).join(str(f) for f in files)}
 """)
+    return sby_file
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=str(ROOT / "build" / "formal" / "history"))
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--budget", type=int, help="seconds for the whole run")
+    parser.add_argument("--jobs", type=int, default=1)
     parser.add_argument("cases", nargs="*", default=list(CASES))
     args = parser.parse_args()
-    failed = 0
+    check_names(args.cases, CASES)
+    runs = []
     for name in args.cases:
         edits, equal = CASES[name]
-        out = pathlib.Path(args.out) / name
+        out = pathlib.Path(args.out).resolve() / name
         out.mkdir(parents=True, exist_ok=True)
-        write_case(name, edits, equal, out)
-        run = subprocess.Popen(["sby", "-f", "-d", str(out / "work"), str(out / f"{name}.sby")],
-                               stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, process_group=0)
-        try:
-            output = run.communicate(timeout=args.timeout)[0]
-            lines = output.strip().splitlines()
-            status = lines[-1].split("] ", 1)[-1] if lines else "no output"
-        except subprocess.TimeoutExpired:
-            # the engines run in their own processes, which would outlive sby
-            os.killpg(run.pid, signal.SIGKILL)
-            output = run.communicate()[0]
-            status = f"time-out after {args.timeout} s"
-        (out / "sby.log").write_text(output)
-        good = ("DONE (PASS" in status) if equal else ("DONE (FAIL" in status)
-        failed += not good
-        print(f"{name:18s} expected {'equal' if equal else 'different':9s} {'ok  ' if good else 'MISS'} {status}")
-    print(f"{len(args.cases) - failed} passed, {failed} failed")
-    sys.exit(1 if failed else 0)
+        runs.append((name, write_case(name, edits, equal, out), equal))
+    missed = run_cases(runs, args.jobs, args.timeout, args.budget)
+    sys.exit(1 if missed else 0)
 
 
 if __name__ == "__main__":
