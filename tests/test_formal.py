@@ -6,6 +6,8 @@ import pytest
 ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "tb" / "formal"))
 
+import prove_equal  # noqa: E402
+import prove_history  # noqa: E402
 from sby_run import read_status, run_cases  # noqa: E402
 
 DESIGN = ROOT / "tests" / "cases" / "formal" / "toggle.sv"
@@ -112,3 +114,17 @@ def test_missing_tool_is_missed(tmp_path, capsys, monkeypatch):
     cases = [("proof", sby_case(tmp_path, "proof"), True), ("control", sby_case(tmp_path, "control"), False)]
     assert run_cases(cases, timeout=120) == 2
     assert capsys.readouterr().out.count("MISS sby not found") == 2
+
+
+@pytest.mark.parametrize("script", [prove_equal, prove_history])
+def test_every_proof_has_controls(script):
+    proofs = {name for name, case in script.CASES.items() if case[-1] is True}
+    controls = {name for name, case in script.CASES.items() if case[-1] is False}
+    assert set(script.CONTROLS) == proofs
+    listed = {control for names in script.CONTROLS.values() for control in names}
+    assert listed == controls
+
+
+def test_each_aligner_proof_has_its_own_control():
+    first, second = (set(prove_equal.CONTROLS[name]) for name in ("align_count_inverted", "align_restart_inverted"))
+    assert first - second and second - first

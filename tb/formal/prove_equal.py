@@ -117,6 +117,9 @@ STEP_PROOF = START + """
   end
 """
 
+DECODE_ASSUME = "    assume (al_first[0] == al_first[1] || !locked);\n"
+GEARBOX_ASSUME = "    assume (dec_first[0] == dec_first[1] || !dec_locked);\n"
+
 # name: (top, rtl module copied as the top or None, edits to that module or
 # else to the miter, appended proof, equal)
 CASES = {
@@ -125,15 +128,32 @@ CASES = {
         " || (at_frame && (locked_next || comma_count_next != '0))", True),
     "align_count_inverted": align_case(
         "restart || (at_frame && (locked_next || comma_count_next == '0))", True),
+    "align_lock_inverted": align_case(
+        "restart || (at_frame && (!locked_next || comma_count_next != '0))", False),
+    "align_restart_locked": align_case(
+        "(locked && search_valid && comma_any && !(at_frame && comma_here && comma_count != '0))"
+        " || (at_frame && (locked_next || comma_count_next != '0))", False),
     "align_first_stuck": align_case("1'b0", False),
     "decode_first_unlocked": ("decode_miter", None, [], "", True),
+    "decode_first_free": ("decode_miter", None, [(DECODE_ASSUME, "")], "", False),
     "check_first_unlocked": ("frame_check", "frame_check", [CHECK_PORT], CHECK_PROOF, True),
     "check_first_free": ("frame_check", "frame_check", [CHECK_PORT],
                          CHECK_PROOF.replace("assume (dec_first_other == dec_first || !dec_locked);", ""), False),
     "gearbox_first_unlocked": ("gearbox_miter", None, [], "", True),
+    "gearbox_first_free": ("gearbox_miter", None, [(GEARBOX_ASSUME, "")], "", False),
     "check_step_unreset": ("frame_check", "frame_check", [], STEP_PROOF, True),
     "check_step_lost": ("frame_check", "frame_check", [], STEP_PROOF.replace(
         "    step_other <= {step_other[2:0], start};", "    step_other <= {step_other[1:0], start, 1'b0};"), False),
+}
+
+# each proof and the controls that must end in a counterexample
+CONTROLS = {
+    "align_restart_inverted": ["align_restart_locked", "align_first_stuck"],
+    "align_count_inverted": ["align_lock_inverted", "align_first_stuck"],
+    "decode_first_unlocked": ["decode_first_free"],
+    "check_first_unlocked": ["check_first_free"],
+    "gearbox_first_unlocked": ["gearbox_first_free"],
+    "check_step_unreset": ["check_step_lost"],
 }
 
 SOURCES = ["lsync_pkg.sv", "comma_align.sv", "dec_8b10b.sv", "frame_check.sv", "gearbox.sv"]

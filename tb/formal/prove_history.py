@@ -33,6 +33,9 @@ CASES = {
     "history_in_reset": ([(LAST_ENTRY, LAST_ENTRY.replace(" && !lane_reset_q", ""))], False),
 }
 
+CONTROLS = {"history_equal": ["history_unwritten", "history_early", "history_polarity", "history_in_reset"]}
+
+
 def write_case(name, edits, equal, out):
     lane = ROOT / "rtl" / "error_lane.sv"
     if edits:
