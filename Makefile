@@ -1,6 +1,7 @@
 .DEFAULT_GOAL := all
 
 include tools/*.mk
+include tb/formal/formal.mk
 
 .PHONY: all
 all: ci-flow
@@ -11,7 +12,7 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 ci_base = build/flow/$(1)/$(2)/asap7/$(1)/base
 
 .PHONY: ci ci-tests ci-function ci-equiv ci-early ci-slack
-ci: ci-tests ci-function ci-flow ci-equiv ci-early ci-slack
+ci: ci-tests check-formal ci-function ci-flow ci-equiv ci-early ci-slack
 
 # the final netlists come from the flow
 ci-equiv: ci-flow
@@ -33,7 +34,8 @@ ci-slack: ci-flow
 # sign-off of the layout: both levels rebuilt to GDS as far as their inputs
 # changed and their hand-off views built, each level's sign-off in turn (the
 # partition first, since the top reads its result), then the project's own
-# checks; every step runs, and the target fails if any failed
+# checks and the formal proofs; every step runs, and the target fails if
+# any failed
 SIGNOFF_ARGS ?= --record
 .PHONY: signoff signoff-layout
 signoff: signoff-layout
@@ -41,7 +43,7 @@ signoff-layout: gds-link_group gds-lsync_top handoff-link_group handoff-lsync_to
 	@status=0; \
 	signoff run signoff/link_group.toml $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/lsync_top.toml $(SIGNOFF_ARGS) || status=1; \
-	for check in check-floorplan check-clocks own-checks; do \
+	for check in check-floorplan check-clocks own-checks check-formal; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "signoff: not signed off"; fi; \

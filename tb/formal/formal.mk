@@ -1,0 +1,19 @@
+# formal proofs beside their controls, each of which must end in a
+# counterexample; include from the project's Makefile
+
+FORMAL_BUILD ?= build/formal
+FORMAL_JOBS ?= 2
+FORMAL_TIMEOUT ?= 600
+FORMAL_BUDGET ?= 600
+
+.PHONY: check-formal
+
+# both scripts run, and the target fails if either missed a case
+check-formal:
+	@export TMPDIR=/tmp; status=0; \
+	for script in prove_equal prove_history; do \
+	  python3 tb/formal/$$script.py --jobs $(FORMAL_JOBS) --timeout $(FORMAL_TIMEOUT) --budget $(FORMAL_BUDGET) \
+	    --out $(FORMAL_BUILD)/$$script || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "check-formal: failed"; fi; \
+	exit $$status
