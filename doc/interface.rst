@@ -158,17 +158,22 @@ sets no valid bit (see `Elastic buffer`_), so its release window flags the
 link and outputs zeros, as for a slot that no frame filled. Its errors are
 counted as above. Latency, throughput and the input latency are the same for
 failing and good frames. Of the registers only ``ARRIVAL_PHASE`` reads
-stored frames (see `Elastic buffer`_). ``MASK_STATUS`` gives the mask
-without the slot valid bit and does not show a failing frame, and the
-``COUNT_*`` registers count its errors as before.
+stored frames, and a failing frame updates it like a good one (see
+`Elastic buffer`_). ``MASK_STATUS`` gives the mask without the slot valid
+bit, so a failing frame reaches it only through its error counts and the
+thresholds, and the ``COUNT_*`` registers count its errors as before.
 
 The bunch-count mismatch that keeps a frame from setting its valid bit is
 taken whether or not the time base is aligned, because a partition does not
-see the aligned bit. Before the first ``orb_reset`` every link is masked, so
-the difference from an aligned-only rule shows only for a frame that
-arrives before that ``orb_reset`` and is released after it, when that
-``orb_reset`` leaves the cycle phase unchanged. Such a frame is flagged if
-its bunch count mismatched the unaligned time base.
+see the aligned bit. Until the first ``orb_reset`` after core reset every
+link is masked, and an ``orb_reset`` that moves the phase clears every
+valid bit. The difference from a rule that takes bunch-count mismatches
+only while aligned therefore shows only when that first ``orb_reset``
+leaves the cycle phase unchanged, for a frame whose last word is accepted
+before it and which is released after it. Such a frame is flagged if its
+bunch count mismatched the unaligned time base. A frame whose last word is
+accepted after that ``orb_reset`` is judged against the aligned time base
+either way.
 
 Elastic buffer
 --------------
@@ -195,9 +200,10 @@ last symbol to the write stage's acceptance of that word. It is the same on
 every link, for every bit offset and every offset value, and at most 16
 cycles. The register ``ARRIVAL_PHASE`` gives the local cycle in which the
 write stage accepted the last word of the link's latest stored frame. A
-stored frame is one that set its valid bit, so a failing frame, a frame cut
-by loss of lock and a frame dropped by a phase change leave
-``ARRIVAL_PHASE`` unchanged.
+stored frame is one whose last word is accepted with the link locked since
+its arrival and no phase change in that time, whether or not it passed its
+checks, so a failing frame updates ``ARRIVAL_PHASE`` and a frame cut by
+loss of lock or dropped by a phase change does not.
 
 A frame stays in the buffer for ``RELEASE_DEPTH + OFFSET`` BX, whose legal
 range is 3 to 31. With a sum in that range no read of a slot meets a write
@@ -367,7 +373,7 @@ address      name                  bits  reset  function
 ============ ===================== ===== ====== =========================================
 0x00 to 0x07 ``OFFSET``            6     0      signed offset of local link 0 to 7, in BX
 0x08         ``LOCK_STATUS``       8     read   bit ``k``: local link ``k`` locked
-0x10 to 0x17 ``ARRIVAL_PHASE``     6     63     cycle of the last word's acceptance of the latest frame that set its valid bit
+0x10 to 0x17 ``ARRIVAL_PHASE``     6     63     cycle of the last word's acceptance of the latest stored frame
 ============ ===================== ===== ====== =========================================
 
 Resets
@@ -474,9 +480,10 @@ window and write of one slot         In the legal range they never meet. At a su
                                      it, the flag follows the slot's valid bit at the       with offsets of 0; windows before a
                                      window's first read, so a frame whose first word was   frame's first word release the frame of
                                      accepted before that read is flagged, and otherwise    32 BX before, 32 windows just after a
-                                     the window releases what the slot held. A frame whose  first word (one a slot) flag it, and a
-                                     last word is written after the window has released     slot released just after its last word
-                                     its slot sets the valid bit again. A read that meets a and read again is flagged. Reads that
+                                     the window releases what the slot held. A frame that   first word (one a slot) flag it, and a
+                                     passed its checks and whose last word is written after slot released just after its last word
+                                     the window has released its slot sets the valid bit    and read again is flagged. Reads that
+                                     again. A read that meets a
                                      word of its slot still waiting in the write stage      meet a waiting word are not made.
                                      gives undefined words, and the design's simulation
                                      model reports it as an assertion failure.

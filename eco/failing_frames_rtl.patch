@@ -8,17 +8,36 @@
    input  logic                      phase_clear,
    input  logic [SEQ_BITS-1:0]       offset,
    input  logic                      rel_read,
-@@ -94,7 +95,8 @@
+@@ -77,6 +78,7 @@
+   logic [WORD_BITS-1:0]                   head_data;
+   logic [SRAM_ADDR_BITS-1:0]              head_address;
+   logic                                   push;
++  logic                                   push_complete;
+   logic                                   push_set;
+   logic                                   pop;
+ 
+@@ -94,7 +96,10 @@
    end
  
    assign push = word_valid;
 -  assign push_set = word_index == 3'(WORDS_PER_FRAME - 1) && frame_ok && !frame_kill;
++  assign push_complete = word_index == 3'(WORDS_PER_FRAME - 1) && frame_ok && !frame_kill;
++
 +  // the frame checks end with the last word, so a failing frame is written but sets no valid bit
-+  assign push_set = word_index == 3'(WORDS_PER_FRAME - 1) && frame_ok && !frame_kill && !frame_failed;
++  assign push_set = push_complete && !frame_failed;
    assign pop = !rel_read && head_busy;
  
    always_ff @(posedge clk) begin
-@@ -317,6 +319,7 @@
+@@ -279,7 +284,7 @@
+     if (reset) begin
+       frame_stored <= 1'b0;
+     end else begin
+-      frame_stored <= push && push_set;
++      frame_stored <= push && push_complete;
+     end
+   end
+ 
+@@ -317,6 +322,7 @@
    always_ff @(posedge clk) begin
      if (!reset) begin
        read_write_conflict : assert (!(rel_read && slot_pending));
