@@ -234,9 +234,14 @@ estimate_parasitics -placement
 
 # setup is repaired here only where the tree left a miss: on a design that
 # meets, the repair resizes and buffers for area and margin, which added
-# about 8,000 buffers a partition and left less slack than it found
-if {[worst_slack -max] < 0} {
+# about 8,000 buffers a partition and left less slack than it found. A
+# narrow miss gets the repair that changes a few cells at a time, since
+# the full repair took 6,764 buffers to mend 1.5 ps on one endpoint
+set tree_slack [worst_slack -max]
+if {$tree_slack < -$::env(CTS_NARROW_MISS)} {
   repair_timing_helper -setup
+} elseif {$tree_slack < 0} {
+  repair_timing_helper -setup -few_cells
 }
 repair_timing_helper -hold
 detailed_placement

@@ -6,7 +6,7 @@
 estimate_parasitics -placement
 remove_buffers
 repair_design
-repair_timing -setup -skip_last_gasp -repair_tns 100
+repair_timing -setup -skip_last_gasp -repair_tns 100 {*}[env_var_or_empty PLACE_REPAIR_ARGS]
 repair_design
 detailed_placement
 estimate_parasitics -placement

@@ -2,6 +2,8 @@
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock_finish.tcl
+# a setup miss after the tree under 2% of the core period, in ps
+export CTS_NARROW_MISS = 14
 export LAYOUT_SDC = $(SDC_FILE)
 export CLOCK_WIRE_LAYER = M5
 export CLOCK_TRUNK_LAYERS = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)

@@ -34,6 +34,9 @@ export PLACE_DENSITY = 0.68
 # they left about 5,500 inverter pairs that buffer removal cannot take out,
 # and the repair after placement closes setup without them
 export GPL_KEEP_OVERFLOW = 0
+# setup at placement is closed by sizing; a buffering pass that ran on a
+# placement whose sizing ended at +27 ps added 6,585 buffers for 8 ps
+export PLACE_REPAIR_ARGS = -skip_buffering
 export PORT_REGISTER_SIDES = west east
 
 # views of the routed partition, one corner a session
