@@ -244,14 +244,14 @@ VSS   84     M9    8.54 to 248.54, every 40     32.864 to 472.864, every 40
      - 26.1 mW, 0.26 mW
      - S10, on R54
    * - current of each rail at 0.7 V
-     - 859 mA
-     - drop check on R34 (release 1.0)
+     - 849 mA
+     - S10, on R54
    * - mean current a feed point, VDD and VSS
-     - 9.4 mA and 10.2 mA
-     - drop check on R34 (release 1.0)
+     - 9.3 mA and 10.1 mA
+     - S10, on R54
    * - largest current in one grid segment, VDD and VSS
-     - 6.44 mA and 7.49 mA
-     - drop check on R34 (release 1.0)
+     - 6.36 mA and 7.40 mA
+     - S10, on R54
    * - leakage of the standard cells of all levels, TT
      - 744.0 uW
      - R53, R54
@@ -267,24 +267,34 @@ VSS   84     M9    8.54 to 248.54, every 40     32.864 to 472.864, every 40
 
 The power is that of the workload simulation at TT on the layouts of release
 1.1, and the top counts each partition with the 94.7 mW of the partition's
-own run. The current rows are those of release 1.0 and were not read again;
-the block's power fell by 1.2% since.
+own run. The current rows are read from the top's drop check in S10 by
+``scripts/rail_currents.py``, from the check's segment currents of each rail
+(``ir/VDD.current.csv`` and ``ir/VSS.current.csv`` of the run's folder,
+column ``Current``). A feed point's current is the sum over the segments
+that leave its box, because every node inside the box is held at the
+supply, and the boxes and the supply are those of the check's own script
+for the net (``ir/VDD.tcl``, ``ir/VSS.tcl``). The mean divides the rail's
+sum by its feed points, and the largest segment is the largest value of
+the column. The feed points of each rail carry the power over 0.7 V to
+within 0.01%, and the script fails where they differ by more than 1%.
 The simulation has no cell delays, so glitch power is left out. The power
 check weighs each cell's leakage states by the simulated activity and gives
 0.26 mW for the top's cells on R54, where the kit's leakage figures summed
 without activity give 0.29 mW (*Erfurt-LSYNC plan*, section
 "Threshold flavours"). The leakage row is such a sum.
 
-In release 1.0, the top's drop check on R34 computed the power of its own cells on that
-layout, took each partition's power from the same partition run, and found
-601 mW in all, from which the currents follow. It spreads each partition's
-load along the partition's M6 supply pins. The largest segment currents lie
-in the M9 straps just north of the northern row of feed points (x = 68.54 um
-on VDD, 208.54 um on VSS). Both rails are worst at a clock buffer at the
-north-east corner (270, 515 um), north of the last row of feed points and,
-for VSS, 21.5 um east of its last column, so VSS reads the larger drop. On
-R54 the worst points are a leaf clock buffer (256.3, 306.5 um) on VDD and a
-late clock buffer of the output registers (251.6, 501.1 um) on VSS. A
+The top's drop check in S10 takes the power of its own cells on R54 and
+each partition's power from the partition's run S9, 594.1 mW in all, from
+which the currents follow (848.6 mA a rail). It spreads each partition's
+load along the partition's M6 supply pins. The busiest feed points are in
+the northern row, 11.75 mA on VDD at (68.54, 492.864 um) and 13.94 mA on
+VSS at (208.54, 472.864 um), and the largest segment currents lie in the M9
+straps just north of them. Inside a partition (S9) each rail carries
+135.2 mA over the 645 pieces of its M6 pins, and no segment more than
+0.51 mA. The worst points of the drop on R54 are a leaf clock buffer
+(256.3, 306.5 um) on VDD and a late clock buffer of the output registers
+(251.6, 501.1 um) on VSS. VSS reads the larger drop, and its feed points
+stop 20 um further south and 20 um further west than those of VDD. A
 partition's drop is measured from ideal sources at its own pins. The readings
 of about 1.5% that the layout checks of R30 and R33 gave for the top counted
 none of the partitions' current (run record *Closure of both levels: supply,
