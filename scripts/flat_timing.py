@@ -178,12 +178,23 @@ def figures_of(text, clocks):
                                 block.group(1), re.M)}
             if len(parts) == 4:
                 figures[f"{block.group(3)}_skew_ps"] = abs(float(block.group(2)) - parts["clock uncertainty"])
-        sinks = re.search(r"^flat: sinks (\d+)$", text, re.M)
-        early = re.search(r"^flat: sink_early (\S+) ", text, re.M)
-        late = re.search(r"^flat: sink_late (\S+) ", text, re.M)
-        if sinks and early and late:
-            figures["sinks"] = int(sinks.group(1))
-            figures["sink_skew_ps"] = float(late.group(1)) - float(early.group(1))
+        arrivals = {}
+        for kind in ("sink", "macro"):
+            count = re.search(rf"^flat: {kind}s (\d+)$", text, re.M)
+            early = re.search(rf"^flat: {kind}_early (\S+) ", text, re.M)
+            late = re.search(rf"^flat: {kind}_late (\S+) ", text, re.M)
+            if count:
+                figures[f"{kind}s"] = int(count.group(1))
+            if early and late:
+                arrivals[kind] = (float(early.group(1)), float(late.group(1)))
+        if "sink" in arrivals:
+            early, late = arrivals["sink"]
+            figures["sink_skew_ps"] = late - early
+            if "macro" in arrivals:
+                early = min(early, arrivals["macro"][0])
+                late = max(late, arrivals["macro"][1])
+            if "macro" in arrivals or figures.get("macros") == 0:
+                figures["sink_skew_with_macros_ps"] = late - early
     return figures
 
 
@@ -221,18 +232,20 @@ def session(args, corner, mode, sdc, netlists, spefs, one_pin, build):
     return corner, mode, figures, listed
 
 
-def readme(path, verdict, estimated, clocks, rows, limit, one_pin_counts, open_pins):
+def readme(path, verdict, estimated, clocks, rows, limit, macro_sinks, one_pin_counts, open_pins):
     parasitics = "estimated from the placement" if estimated else "extracted"
     skew = "measured on the built clock trees" if clocks == "propagated" else \
         "not measured, because the clocks are ideal"
-    rule = "====== ====== ========= ========= ========= ========= ======"
+    rule = "====== ====== ========= ========= ========= ========= ========= ======"
     lines = ["Flat timing", "===========", "",
              f"Verdict: {verdict}.", "",
              f"Parasitics are {parasitics}, and the core-clock skew is {skew}. "
              "The judged skew is the spread of the clock's arrival over the flip-flops of every level, "
              "the latest late arrival less the earliest early one, derates included and no common path "
-             "credited, so it bounds the skew of any pair. Macros and clock gates are no sinks and are "
-             f"left out. Its limit is {limit:g} ps. The path skew is the timer's largest skew between "
+             "credited, so it bounds the skew of any pair. The same spread is judged again with the "
+             f"clock pins of the macros among the sinks ({macro_sinks} expected), because the SRAMs launch "
+             "and capture paths to and from the flip-flops. Clock gates are no sinks. Both spreads have "
+             f"the limit of {limit:g} ps. The path skew is the timer's largest skew between "
              "registers joined by a path, with CRPR and less the uncertainty, and counts the clock gates' "
              "enable checks too. It is reported, not judged.", "",
              "The parasitics hold no net that has no wire. The one-pin nets of the layouts "
@@ -244,7 +257,7 @@ def readme(path, verdict, estimated, clocks, rows, limit, one_pin_counts, open_p
     if open_pins:
         lines += [f"- ``{pin}``" for pin in open_pins] + [""]
     lines += [rule,
-             "corner mode   setup ps  hold ps   skew ps   path skew copies",
+             "corner mode   setup ps  hold ps   skew ps   w. macros path skew copies",
              rule]
     for row in rows:
         figures = row["figures"]
@@ -252,7 +265,8 @@ def readme(path, verdict, estimated, clocks, rows, limit, one_pin_counts, open_p
         path_skew = max((figures[name] for name in ("setup_skew_ps", "hold_skew_ps") if name in figures),
                         default=None)
         lines.append(f"{row['corner']:<6} {row['mode']:<6} {value('setup_wns_ps'):<9} {value('hold_wns_ps'):<9} "
-                     f"{value('sink_skew_ps'):<9} {(f'{path_skew:.1f}' if path_skew is not None else '-'):<9} "
+                     f"{value('sink_skew_ps'):<9} {value('sink_skew_with_macros_ps'):<9} "
+                     f"{(f'{path_skew:.1f}' if path_skew is not None else '-'):<9} "
                      f"{figures.get('block_copies', 0):.0f}")
     lines += [rule, "", "The worst paths from the partitions into the top, in ps:", "",
               "====== ====== ========= =========", "corner mode   setup ps  hold ps",
@@ -282,6 +296,8 @@ def main():
     parser.add_argument("--clocks", choices=["propagated", "ideal"], default="propagated")
     parser.add_argument("--skew-clock", default="core_clk")
     parser.add_argument("--skew-limit", type=float, default=120.0, help="ps")
+    parser.add_argument("--macro-sinks", type=int, default=0,
+                        help="clock pins of macros that the skew clock reaches, judged with the flip-flops")
     parser.add_argument("--estimated", action="store_true",
                         help="accept estimated parasitics or ideal clocks as a qualified pass")
     parser.add_argument("--timer", default=os.environ.get("CHECKS_TIMER"), help="default $CHECKS_TIMER")
@@ -349,7 +365,7 @@ def main():
         wanted = ["setup_wns_ps", "hold_wns_ps", "block_copies", "unannotated_drivers", "partly_annotated_drivers",
                   "block_to_top_setup_ps", "block_to_top_hold_ps"]
         if args.clocks == "propagated":
-            wanted += ["sink_skew_ps", "setup_skew_ps", "hold_skew_ps"]
+            wanted += ["sink_skew_ps", "sink_skew_with_macros_ps", "setup_skew_ps", "hold_skew_ps"]
         for name in wanted:
             if name not in figures:
                 faults.append(f"{corner} {mode}: no {name} in the log")
@@ -371,8 +387,12 @@ def main():
         for name in ("setup_wns_ps", "hold_wns_ps"):
             if figures.get(name, 0) < 0:
                 faults.append(f"{corner} {mode}: {name} {figures[name]:.1f}")
-        if figures.get("sink_skew_ps", 0) > args.skew_limit:
-            faults.append(f"{corner} {mode}: sink_skew_ps {figures['sink_skew_ps']:.1f} over {args.skew_limit:g}")
+        for name in ("sink_skew_ps", "sink_skew_with_macros_ps"):
+            if figures.get(name, 0) > args.skew_limit:
+                faults.append(f"{corner} {mode}: {name} {figures[name]:.1f} over {args.skew_limit:g}")
+        if args.clocks == "propagated" and figures.get("macros") != args.macro_sinks:
+            faults.append(f"{corner} {mode}: {figures.get('macros', 'no')} macro clock pins among the sinks of "
+                          f"{args.skew_clock}, {args.macro_sinks} expected")
         shown = ", ".join(f"{name} {value:g}" for name, value in figures.items())
         print(f"flat_timing: {corner} {mode}: {shown}")
 
@@ -391,8 +411,8 @@ def main():
         verdict = "PASS"
     if verdict.startswith("PASS") and open_pins:
         verdict += f", with {len(open_pins)} driver pins on no net and so without parasitics"
-    readme(build / "README.rst", verdict, estimated, args.clocks, rows, args.skew_limit, one_pin_counts,
-           sorted(open_pins))
+    readme(build / "README.rst", verdict, estimated, args.clocks, rows, args.skew_limit, args.macro_sinks,
+           one_pin_counts, sorted(open_pins))
     (build / "result.json").write_text(json.dumps({"verdict": verdict, "estimated": estimated,
                                                    "clocks": args.clocks, "one_pin_nets": one_pin_counts,
                                                    "open_pins": sorted(open_pins), "rows": rows},

@@ -65,30 +65,38 @@ if {$propagated} {
   report_clock_skew -hold -clock $::env(FLAT_CLOCK) -digits 2
   report_clock_latency -clock $::env(FLAT_CLOCK) -digits 2
 
-  # sinks of the tree: the flip-flops of every level, without macros and clock gates
-  set sinks 0
-  set early ""
-  set late ""
+  # sinks of the tree: the flip-flops of every level, and apart from them the
+  # clock pins of the macros (the SRAMs), but no clock gate
+  foreach kind {sink macro} {
+    set count($kind) 0
+    set early($kind) ""
+    set late($kind) ""
+  }
   foreach pin [all_registers -clock $::env(FLAT_CLOCK) -edge_triggered -clock_pins] {
     set master [get_lib_cells -of_objects [get_cells -of_objects $pin]]
-    if {![get_property $master is_sequential] || [get_property $master is_clock_gate]
-        || [get_property $master is_memory] || [get_property $master is_macro]} {
+    if {[get_property $master is_memory] || [get_property $master is_macro]} {
+      set kind macro
+    } elseif {[get_property $master is_sequential] && ![get_property $master is_clock_gate]} {
+      set kind sink
+    } else {
       continue
     }
     set min [get_property $pin arrival_min_rise]
     set max [get_property $pin arrival_max_rise]
-    if {$early eq "" || $min < [lindex $early 0]} {
-      set early [list $min [get_full_name $pin]]
+    if {$early($kind) eq "" || $min < [lindex $early($kind) 0]} {
+      set early($kind) [list $min [get_full_name $pin]]
     }
-    if {$late eq "" || $max > [lindex $late 0]} {
-      set late [list $max [get_full_name $pin]]
+    if {$late($kind) eq "" || $max > [lindex $late($kind) 0]} {
+      set late($kind) [list $max [get_full_name $pin]]
     }
-    incr sinks
+    incr count($kind)
   }
-  puts "flat: sinks $sinks"
-  if {$sinks} {
-    puts "flat: sink_early [lindex $early 0] [lindex $early 1]"
-    puts "flat: sink_late [lindex $late 0] [lindex $late 1]"
+  foreach kind {sink macro} {
+    puts "flat: ${kind}s $count($kind)"
+    if {$count($kind)} {
+      puts "flat: ${kind}_early [lindex $early($kind) 0] [lindex $early($kind) 1]"
+      puts "flat: ${kind}_late [lindex $late($kind) 0] [lindex $late($kind) 1]"
+    }
   }
 }
 report_checks -path_delay max -group_path_count 5 -format end -digits 2

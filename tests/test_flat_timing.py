@@ -25,12 +25,12 @@ def timer():
     return command
 
 
-def run(tmp_path, *levels, top="top", modes=None, extra=(), timer_command=None):
+def run(tmp_path, *levels, top="top", modes=None, extra=(), timer_command=None, memory=False):
     arguments = [sys.executable, str(SCRIPT), "--top", "tiny_top", "--block", "blk",
                  "--timer", timer_command or timer(),
                  "--build", str(tmp_path / "build"), *levels, *extra]
     for corner, paths in LIBS.items():
-        for path in paths:
+        for path in paths + ([CASES / "tiny_ram.lib"] if memory else []):
             arguments += ["--liberty", corner, str(path)]
     for mode, sdc in (modes or {"func": CASES / "func.sdc", "shift": CASES / "shift.sdc"}).items():
         arguments += ["--mode", f"{mode}={sdc}"]
@@ -68,6 +68,44 @@ def test_skew_over_limit_fails(tmp_path):
     result = run(tmp_path, *extracted("top_skewed"))
     assert result.returncode == 1
     assert "sink_skew_ps" in result.stdout and "over 120" in result.stdout
+
+
+def test_memory_clock_pins_judged_with_the_flip_flops(tmp_path):
+    result = run(tmp_path, *extracted("top_ram", block="blk_ram"), extra=["--macro-sinks", "2"], memory=True)
+    assert result.returncode == 0, result.stdout
+    assert result.stdout.splitlines()[-1] == "flat_timing: PASS"
+    for row in json.loads((tmp_path / "build" / "result.json").read_text())["rows"]:
+        assert row["figures"]["sinks"] == 6
+        assert row["figures"]["macros"] == 2
+        assert row["figures"]["sink_skew_ps"] <= row["figures"]["sink_skew_with_macros_ps"] < 120
+
+
+# the memories take the clock eight buffers ahead of every flip-flop, and
+# the input arrives later to keep its hold met behind those buffers
+def test_early_memory_clock_over_limit_fails(tmp_path):
+    modes = {}
+    for mode in ("func", "shift"):
+        modes[mode] = tmp_path / f"{mode}.sdc"
+        modes[mode].write_text((CASES / f"{mode}.sdc").read_text().replace("set_input_delay 100",
+                                                                           "set_input_delay 400"))
+    result = run(tmp_path, *extracted("top_ram_early", block="blk_ram"), modes=modes,
+                 extra=["--macro-sinks", "2"], memory=True)
+    assert result.returncode == 1
+    assert "ss func: sink_skew_with_macros_ps" in result.stdout and "over 120" in result.stdout
+    assert "sink_skew_ps" not in result.stdout.splitlines()[-1]
+    rows = {(row["corner"], row["mode"]): row["figures"]
+            for row in json.loads((tmp_path / "build" / "result.json").read_text())["rows"]}
+    assert rows[("ss", "func")]["sink_skew_ps"] < 120 < rows[("ss", "func")]["sink_skew_with_macros_ps"]
+    for figures in rows.values():
+        assert figures["setup_wns_ps"] > 0 and figures["hold_wns_ps"] > 0
+
+
+@pytest.mark.parametrize("block, expected, found", [("blk_ram", 3, 2), ("blk", 2, 0)])
+def test_other_count_of_memory_clock_pins_fails(tmp_path, block, expected, found):
+    top = "top_ram" if block == "blk_ram" else "top"
+    result = run(tmp_path, *extracted(top, block=block), extra=["--macro-sinks", str(expected)], memory=True)
+    assert result.returncode == 1
+    assert f"ss func: {found} macro clock pins among the sinks of core_clk, {expected} expected" in result.stdout
 
 
 def test_negative_setup_fails(tmp_path):

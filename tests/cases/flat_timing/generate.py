@@ -3,6 +3,9 @@
 # description of a tiny two-level design: a top with two copies of a block,
 # and a top whose last register takes its clock through eight buffers. The
 # spare block adds an inverter on a one-pin net and one whose output is open.
+# The RAM block adds a memory on a clock pin of its own, which the RAM tops
+# drive from a root of its own, beside the flip-flops' root or eight buffers
+# ahead of their clock.
 from pathlib import Path
 
 FOLDER = Path(__file__).resolve().parent
@@ -23,6 +26,83 @@ BLOCK = {
 SPARE_BLOCK = dict(BLOCK, cells=BLOCK["cells"] + [
     ("u_spare.inv[0]", "INVx1_ASAP7_75t_R", {"A": "n1", "Y": "u_spare.y[0]"}),
     ("u_open", "INVx1_ASAP7_75t_R", {"A": "n1"})])
+
+
+# the memory's output is a one-pin net, so that its driver takes a net of no
+# capacitance and the block has no open pin
+RAM_BLOCK = dict(BLOCK, ports=[("clk", "input"), ("clk_ram", "input"), ("d", "input"), ("q", "output")],
+                 cells=BLOCK["cells"] + [("u_ram", "tiny_ram", {"clk": "clk_ram", "d": "n2", "q": "ram_q"})])
+
+RAM_LIBERTY = """library (tiny_ram) {
+  delay_model : table_lookup;
+  time_unit : "1ps";
+  voltage_unit : "1V";
+  current_unit : "1mA";
+  capacitive_load_unit (1, ff);
+  pulling_resistance_unit : "1kohm";
+  leakage_power_unit : "1pW";
+  nom_process : 1;
+  nom_voltage : 0.63;
+  nom_temperature : 100;
+  cell (tiny_ram) {
+    area : 10;
+    memory () {
+      type : ram;
+      address_width : 1;
+      word_width : 1;
+    }
+    pin (clk) {
+      direction : input;
+      capacitance : 1;
+      clock : true;
+    }
+    pin (d) {
+      direction : input;
+      capacitance : 1;
+      timing () {
+        related_pin : "clk";
+        timing_type : setup_rising;
+        rise_constraint (scalar) { values ("20"); }
+        fall_constraint (scalar) { values ("20"); }
+      }
+      timing () {
+        related_pin : "clk";
+        timing_type : hold_rising;
+        rise_constraint (scalar) { values ("10"); }
+        fall_constraint (scalar) { values ("10"); }
+      }
+    }
+    pin (q) {
+      direction : output;
+      max_capacitance : 100;
+      timing () {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        cell_rise (scalar) { values ("100"); }
+        cell_fall (scalar) { values ("100"); }
+        rise_transition (scalar) { values ("10"); }
+        fall_transition (scalar) { values ("10"); }
+      }
+    }
+  }
+}
+"""
+
+
+def top_ram(early):
+    cells = [("root", "BUFx4_ASAP7_75t_R", {"A": "core_clk", "Y": "ck"}),
+             ("ram_root", "BUFx4_ASAP7_75t_R", {"A": "core_clk", "Y": "ck_ram"})]
+    clock = "ck"
+    if early:
+        for index in range(8):
+            cells.append((f"delay{index}", "BUFx2_ASAP7_75t_R", {"A": clock, "Y": f"ck{index}"}))
+            clock = f"ck{index}"
+    cells += [("t0", FLOP, {"CLK": clock, "D": "din", "QN": "a"}),
+              ("u_blk0", "blk", {"clk": clock, "clk_ram": "ck_ram", "d": "a", "q": "b"}),
+              ("u_blk1", "blk", {"clk": clock, "clk_ram": "ck_ram", "d": "b", "q": "c"}),
+              ("t1", FLOP, {"CLK": clock, "D": "c", "QN": "dout"})]
+    return {"name": "tiny_top", "ports": [("core_clk", "input"), ("din", "input"), ("dout", "output")],
+            "cells": cells}
 
 
 def top(skewed):
@@ -158,3 +238,11 @@ header = "// written by generate.py in this folder\n"
 (FOLDER / "blk_spare.def").write_text("# written by generate.py in this folder\n" + def_file(SPARE_BLOCK))
 (FOLDER / "top.def").write_text("# written by generate.py in this folder\n" + def_file(top(False)))
 (FOLDER / "blk.lef").write_text("# written by generate.py in this folder\n" + BLOCK_LEF)
+(FOLDER / "blk_ram.v").write_text(header + verilog(RAM_BLOCK))
+(FOLDER / "blk_ram.spef").write_text(spef(RAM_BLOCK))
+(FOLDER / "blk_ram.def").write_text("# written by generate.py in this folder\n" + def_file(RAM_BLOCK))
+(FOLDER / "top_ram.v").write_text(header + verilog(top_ram(False)))
+(FOLDER / "top_ram.spef").write_text(spef(top_ram(False)))
+(FOLDER / "top_ram_early.v").write_text(header + verilog(top_ram(True)))
+(FOLDER / "top_ram_early.spef").write_text(spef(top_ram(True)))
+(FOLDER / "tiny_ram.lib").write_text("/* written by generate.py in this folder */\n" + RAM_LIBERTY)

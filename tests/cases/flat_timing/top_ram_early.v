@@ -1,0 +1,33 @@
+// written by generate.py in this folder
+module tiny_top (core_clk, din, dout);
+ input core_clk;
+ input din;
+ output dout;
+ wire ck;
+ wire ck_ram;
+ wire ck0;
+ wire ck1;
+ wire ck2;
+ wire ck3;
+ wire ck4;
+ wire ck5;
+ wire ck6;
+ wire ck7;
+ wire a;
+ wire b;
+ wire c;
+ BUFx4_ASAP7_75t_R root (.A(core_clk), .Y(ck));
+ BUFx4_ASAP7_75t_R ram_root (.A(core_clk), .Y(ck_ram));
+ BUFx2_ASAP7_75t_R delay0 (.A(ck), .Y(ck0));
+ BUFx2_ASAP7_75t_R delay1 (.A(ck0), .Y(ck1));
+ BUFx2_ASAP7_75t_R delay2 (.A(ck1), .Y(ck2));
+ BUFx2_ASAP7_75t_R delay3 (.A(ck2), .Y(ck3));
+ BUFx2_ASAP7_75t_R delay4 (.A(ck3), .Y(ck4));
+ BUFx2_ASAP7_75t_R delay5 (.A(ck4), .Y(ck5));
+ BUFx2_ASAP7_75t_R delay6 (.A(ck5), .Y(ck6));
+ BUFx2_ASAP7_75t_R delay7 (.A(ck6), .Y(ck7));
+ DFFHQNx1_ASAP7_75t_R t0 (.CLK(ck7), .D(din), .QN(a));
+ blk u_blk0 (.clk(ck7), .clk_ram(ck_ram), .d(a), .q(b));
+ blk u_blk1 (.clk(ck7), .clk_ram(ck_ram), .d(b), .q(c));
+ DFFHQNx1_ASAP7_75t_R t1 (.CLK(ck7), .D(c), .QN(dout));
+endmodule
