@@ -114,7 +114,7 @@ check-flat-timing: $(CHECKS_FLAT_DEPENDS)
 	  $(foreach level,$(CHECKS_LEVELS),--def $(level)=$(call checks_def,$(level))) \
 	  $(foreach lib,$(call checks_libs,SS),--liberty ss $(lib)) $(foreach lib,$(call checks_libs,FF),--liberty ff $(lib)) \
 	  --mode func=constraints/lsync_top_func.sdc --mode shift=constraints/lsync_top_shift.sdc \
-	  --skew-clock core_clk --skew-limit 120 --jobs $(CHECKS_TIMER_JOBS) $(CHECKS_ESTIMATED) \
+	  --skew-clock core_clk --skew-limit 120 --macro-sinks 48 --jobs $(CHECKS_TIMER_JOBS) $(CHECKS_ESTIMATED) \
 	  --build $(CHECKS_BUILD)/flat_timing/$(CHECKS_STAGE)
 
 # each level's drop from its own sign-off report, against its share of 3%
