@@ -239,10 +239,12 @@ class Block:
                 if self.aligned and bunch != flight["expected"]:
                     self.count_error(state, 2)
 
+                if not flight["spoiled"]:
+                    state.arrival_phase = (self.cycle + self.input_latency) % CYCLES
+
                 # the bunch count fails a frame whether or not the time base is aligned
                 failed = not crc_ok or bunch != flight["expected"]
-                stored = not flight["spoiled"] and (not failed or self.release_rules == "1.1")
-                if stored:
+                if not flight["spoiled"] and (not failed or self.release_rules == "1.1"):
                     slot = flight["slot"]
                     state.valid[slot] = True
                     words = [sum(data[8 * w + b] << (8 * b) for b in range(8)) for w in range(WORDS)]
@@ -250,7 +252,6 @@ class Block:
                     for symbol in undefined:
                         masks[symbol // 8] |= 0xFF << (8 * (symbol % 8))
                     state.content[slot] = (words, masks)
-                    state.arrival_phase = (self.cycle + self.input_latency) % CYCLES
 
     def release(self):
         if self.cycle == 0:

@@ -465,21 +465,19 @@ def test_bunch_mismatch_before_alignment(release):
 
 
 @pytest.mark.parametrize("release", ["1.1", "1.2"])
-def test_arrival_phase_ignores_failing_frames(release):
+def test_arrival_phase_follows_failing_frames(release):
     # a pause of 20 edges after frame 5 moves the later frames, of which 6 and 7 fail
     cycles = 36 * 14
     first, _ = first_stored(5, 3, 14, cycles, (35,))
     trial, _ = block_run([passing_frames(0, 14, 5, 3, cycles, (35,))], [5], [3], cycles, orb_resets=(35,))
     end = trial.ends[0][5 - first]
     pauses = [set(range(end + 1, end + 21))]
-    frames = passing_frames(0, 14, 5, 3, cycles, (35,), {6: framing.CRC_WRONG, 7: framing.CRC_WRONG}, pauses)
+    frames = passing_frames(0, 14, 5, 3, cycles, (35,), {6: framing.CRC_WRONG, 7: framing.BUNCH_WRONG}, pauses)
     model, _ = block_run([frames], [5], [3], cycles, orb_resets=(35,), release=release, pauses=pauses)
     phases = model.phases[0]
     ends = model.ends[0]
     changes = [edge for edge in range(1, cycles) if phases[edge] != phases[edge - 1]]
-    assert changes[0] == ends[0]
-    moved = ends[6 - first] if release == "1.1" else ends[8 - first]
-    assert changes[1:] == [moved]
+    assert changes == [ends[0], ends[6 - first]]
     assert (phases[-1] - phases[ends[0]]) % 36 in (19, 20, 21)
 
 
