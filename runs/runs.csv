@@ -53,3 +53,4 @@ R51,lsync_top,final and GDS,41.3,0.0,6.8,not recorded,0,not recorded,working tre
 R52,lsync_top,final and GDS,27.8,0.0,7.0,not recorded,0,not recorded,working tree on 21a9ff5 with the RTL of bab84c0
 R53,link_group,final and GDS,12.0,0.0,10.3,2 edges,0,6937.4,working tree on f914ef2
 R54,lsync_top,final and GDS,14.7,0.0,7.5,1 edge,0,12562.2,working tree on f914ef2 with the RTL of bab84c0
+P4,lsync_top,final,4.1,0.0,7.1,0 edges,0,12687.0,working tree on b106ae0 with the top netlist of the RTL of 47714d7
