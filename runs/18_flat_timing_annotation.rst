@@ -147,3 +147,44 @@ Not run or not checked
   gets no zero net, and would fail the check if it drove a one-pin net.
 - ``make signoff`` was not run, and ``doc/release_1.0.rst`` and
   ``doc/integration.rst``, which quote the flat figures, were not changed.
+
+Follow-up: the SRAMs' clock pins
+--------------------------------
+
+The judged skew was the spread of ``core_clk`` over the flip-flops alone,
+and the 48 SRAM clock pins were left out with the clock gates. The SRAMs
+capture the write paths of the link pipeline and launch the read paths to
+the partitions' outputs, so their clock arrival counts like a
+flip-flop's. Since commit 301ffa3 the check judges the spread a second
+time with the SRAM clock pins among the sinks, against the same 120 ps,
+and fails when it does not find exactly the 48 that the make target
+expects. New tests show the pass, a memory clocked eight buffers ahead of
+every flip-flop that takes the spread over the limit while the flip-flops
+stay within it, and a wrong count of memory clock pins.
+
+Run C7 is ``make check-flat-timing`` on the release 1.1 results of S9 and
+S10: the netlists that the own checks wrote from the final databases, and
+the SPEF and DEF of R53 and R54. It set ``checks_netlist`` and
+``checks_results`` to those files, left ``CHECKS_FLAT_DEPENDS`` empty and
+ran one timer thread. It passed, and every other figure equals that of
+the own checks of S10 (ps)::
+
+  flat: sink_early 294.983734 u_error_acct.g_lane[45].u_lane.lane_reset_q$_DFF_P_/CLK
+  flat: sink_late 393.123322 u_out_stage.out_data[615]$_DFF_P_/CLK
+  flat: macros 48
+  flat: macro_early 288.385590 g_group[3].u_group/g_lane[6].u_lane.u_buffer.u_sram.u_macro/clk
+  flat: macro_late 380.161926 g_group[5].u_group/g_lane[0].u_lane.u_buffer.u_sram.u_macro/clk
+
+====== ====== =============== ================= =======
+corner mode   flip-flops      with the SRAMs    limit
+====== ====== =============== ================= =======
+ss     func   98.1            104.7             120
+ff     func   65.6            65.6              120
+====== ====== =============== ================= =======
+
+The ``shift`` mode gives the same spreads. At SS the earliest SRAM clock
+pin is 6.6 ps earlier than the earliest flip-flop, so the spread grows by
+that much and keeps 15.3 ps of the limit. At FF every SRAM lies within the
+flip-flops' spread. ``make signoff`` has not been run with the changed
+check, and the README and the integration notes still give the spread of
+the flip-flops alone.
