@@ -53,4 +53,11 @@ R51,lsync_top,final and GDS,41.3,0.0,6.8,not recorded,0,not recorded,working tre
 R52,lsync_top,final and GDS,27.8,0.0,7.0,not recorded,0,not recorded,working tree on 21a9ff5 with the RTL of bab84c0
 R53,link_group,final and GDS,12.0,0.0,10.3,2 edges,0,6937.4,working tree on f914ef2
 R54,lsync_top,final and GDS,14.7,0.0,7.5,1 edge,0,12562.2,working tree on f914ef2 with the RTL of bab84c0
+R55,link_group,final and GDS,17.7,0.0,10.1,not recorded,not recorded,7077.5,working tree on 9295d87 (spares with one tie a group)
+R56,lsync_top,final and GDS,29.9,0.0,6.8,not recorded,not recorded,12351.1,working tree on 9295d87 (spares with one tie a group)
+R57,link_group,final and GDS,46.1,0.0,10.3,not recorded,not recorded,7303.2,working tree on 9295d87 (a tie for each spare input)
+R58,link_group,final and GDS,41.5,0.0,11.6,not recorded,not recorded,not recorded,working tree on 7cb373d (placement repair without buffering)
+R59,lsync_top,final and GDS,4.6,0.0,7.2,not recorded,not recorded,not recorded,working tree on 7cb373d
+R60,link_group,final and GDS,14.9,0.0,10.4,2 edges,0,7040.3,221324f
+R61,lsync_top,final and GDS,16.0,0.0,7.4,1 edge,0,12662.8,221324f
 P4,lsync_top,final,4.1,0.0,7.1,0 edges,0,12687.0,working tree on b106ae0 with the top netlist of the RTL of 47714d7
