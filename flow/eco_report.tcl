@@ -1,0 +1,40 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_DIR)/report.tcl
+load_design $::env(STAGE).odb $::env(STAGE).sdc
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(STAGE).spef
+}
+
+# data pins of the registers whose next state the change gates
+set endpoints {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {u_buffer\.(entry_set\[[0-9]+\]|frame_stored)\$} $name] && [$inst findITerm D] ne "NULL"} {
+    lappend endpoints [get_pins -of_objects [get_cells [$inst getName]] -filter "name == D"]
+  }
+}
+if {![llength $endpoints]} {
+  utl::error FLW 860 "no entry_set or frame_stored register"
+}
+
+set summary [open $::env(REPORTS_DIR)/$::env(STAGE)_change_timing.txt w]
+summary_put $summary changed_registers [llength $endpoints]
+foreach scene $::env(CORNERS) {
+  summary_put $summary "setup_wns_ps $scene" [format %.1f [worst_slack -max -scene $scene]]
+  summary_put $summary "hold_wns_ps $scene" [format %.1f [worst_slack -min -scene $scene]]
+  foreach {check delay} {setup max hold min} {
+    set paths [find_timing_paths -to $endpoints -path_delay $delay -scene $scene -group_path_count 1 -sort_by_slack]
+    if {![llength $paths]} {
+      utl::error FLW 861 "no $check path to the changed registers at $scene"
+    }
+    set path [lindex $paths 0]
+    summary_put $summary "changed_${check}_ps $scene" [format "%.1f %s -> %s" [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+  report_checks -to $endpoints -path_delay max -scenes $scene -fields {slew cap fanout} -digits 1 \
+    > $::env(REPORTS_DIR)/$::env(STAGE)_change_setup_$scene.rpt
+  report_checks -to $endpoints -path_delay min -scenes $scene -fields {slew cap fanout} -digits 1 \
+    > $::env(REPORTS_DIR)/$::env(STAGE)_change_hold_$scene.rpt
+}
+close $summary
