@@ -18,8 +18,21 @@ if {![llength $endpoints]} {
   utl::error FLW 860 "no entry_set or frame_stored register"
 }
 
+# outputs of the spares in use, which the base has none of
+set spare_outputs {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^spare_[0-9]+_[0-9]+$} [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+        lappend spare_outputs [sta::db_to_sta_pin $iterm]
+      }
+    }
+  }
+}
+
 set summary [open $::env(REPORTS_DIR)/$::env(STAGE)_change_timing.txt w]
 summary_put $summary changed_registers [llength $endpoints]
+summary_put $summary spares_in_use [llength $spare_outputs]
 foreach scene $::env(CORNERS) {
   summary_put $summary "setup_wns_ps $scene" [format %.1f [worst_slack -max -scene $scene]]
   summary_put $summary "hold_wns_ps $scene" [format %.1f [worst_slack -min -scene $scene]]
@@ -31,6 +44,16 @@ foreach scene $::env(CORNERS) {
     set path [lindex $paths 0]
     summary_put $summary "changed_${check}_ps $scene" [format "%.1f %s -> %s" [get_property $path slack] \
       [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+  if {[llength $spare_outputs]} {
+    foreach {check delay} {setup max hold min} {
+      set path [lindex [find_timing_paths -through $spare_outputs -path_delay $delay -scene $scene \
+        -group_path_count 1 -sort_by_slack] 0]
+      summary_put $summary "spares_${check}_ps $scene" [format "%.1f %s -> %s" [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+    report_checks -through $spare_outputs -path_delay max -scenes $scene -fields {slew cap fanout} -digits 1 \
+      > $::env(REPORTS_DIR)/$::env(STAGE)_spares_setup_$scene.rpt
   }
   report_checks -to $endpoints -path_delay max -scenes $scene -fields {slew cap fanout} -digits 1 \
     > $::env(REPORTS_DIR)/$::env(STAGE)_change_setup_$scene.rpt
