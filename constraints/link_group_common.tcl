@@ -23,6 +23,13 @@ if {![info exists ::env(TIMING_VIEW)] || !$::env(TIMING_VIEW)} {
 }
 set_load 5 [all_outputs]
 
+# the ring and scan outputs reach the next partition's pins straight across
+# the channel, with no cell of the top between, and its input pins allow
+# less than 60 ps where their own wire follows
+set partition_outputs [get_ports {ring_out_* scan_out*}]
+set_load 10 $partition_outputs
+set_max_transition 40 $partition_outputs
+
 # port budgets, against the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]

@@ -60,40 +60,58 @@ proc pin_location {iterm} {
 # net's edge, so of the leaves near the pin the one whose feeding net has
 # the sharpest edge is taken, as timed with the SRAMs hung so far. The
 # buffer stands beside the buffer that the net feeds, so the net grows by
-# no wire; the SRAM buffer drives the rest of the way.
+# no wire; the SRAM buffer drives the rest of the way. A buffer that already
+# has an SRAM buffer beside it is taken again only where no other is in
+# reach, and the SRAM buffers of one feed stand a few rows above and below
+# it: two SRAM buffers and their feed side by side in one row of a pair
+# channel gave the partition's worst static drop (1.01% on VSS).
 set block [ord::get_db_block]
 set reach [dbu $::env(CLOCK_LEAF_REACH)]
 set index 0
+set fed [dict create]
 foreach entry $::sram_clock_pins {
   lassign $entry iterm root_name
   set leaves [clock_leaf_buffers [$block findNet $root_name]]
   lassign [pin_location $iterm] pin_x pin_y
   set choice ""
-  set best ""
-  foreach leaf $leaves {
-    set box [$leaf getBBox]
-    set distance [expr {abs([$box xCenter] - $pin_x) + abs([$box yCenter] - $pin_y)}]
-    set upper [clock_driver [[$leaf findITerm A] getNet]]
-    if {$distance > $reach || $upper eq "" || [$upper findITerm A] eq "NULL"} {
-      continue
+  foreach shared {0 1} {
+    set best ""
+    foreach leaf $leaves {
+      set box [$leaf getBBox]
+      set distance [expr {abs([$box xCenter] - $pin_x) + abs([$box yCenter] - $pin_y)}]
+      set upper [clock_driver [[$leaf findITerm A] getNet]]
+      if {$distance > $reach || $upper eq "" || [$upper findITerm A] eq "NULL"} {
+        continue
+      }
+      if {!$shared && [dict exists $fed [$upper getName]]} {
+        continue
+      }
+      set slew [get_property [get_pins [$upper getName]/A] slew_max]
+      if {$best eq "" || $slew < $best} {
+        set best $slew
+        set choice $upper
+        set choice_leaf $leaf
+        set choice_distance $distance
+      }
     }
-    set slew [get_property [get_pins [$upper getName]/A] slew_max]
-    if {$best eq "" || $slew < $best} {
-      set best $slew
-      set choice $upper
-      set choice_leaf $leaf
-      set choice_distance $distance
+    if {$choice ne ""} {
+      break
     }
   }
   if {$choice eq ""} {
     utl::error FLW 990 "no leaf buffer of $root_name within $::env(CLOCK_LEAF_REACH) um of [[$iterm getInst] getName]"
   }
+  dict incr fed [$choice getName]
+  set count [dict get $fed [$choice getName]]
   set feed [[$choice findITerm A] getNet]
   set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   $iterm connect $feed
   set box [$choice getBBox]
+  set rows [expr {($count % 2 ? 1 : -1) * (($count + 1) / 2) * $::env(CLOCK_SRAM_BUFFER_ROWS)}]
+  set y [expr {[$box yCenter] + $rows * [[site] getHeight]}]
+  set y [expr {min(max($y, [[$block getCoreArea] yMin]), [[$block getCoreArea] yMax])}]
   insert_buffer -buffer_cell $::env(CLOCK_LEAF_MACRO_BUFFER) -load_pins $pin \
-    -location [list [um [$box xCenter]] [um [$box yCenter]]] -buffer_name sram_clock_$index -net_name sram_clock_$index
+    -location [list [um [$box xCenter]] [um $y]] -buffer_name sram_clock_$index -net_name sram_clock_$index
   puts [format "clock: %s hangs beside %s, %.1f um away, on the input of %s at %.1f ps" \
     [[$iterm getInst] getName] [$choice_leaf getName] [um $choice_distance] [$choice getName] $best]
   incr index
@@ -221,6 +239,40 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "clock: $buffered ports given a buffer, $beside of them beside a port that reaches only a partition"
+
+# clock buffers off the row ends at macros
+# a row that ends at a macro's halo meets no strap for its last few um, and
+# a clock buffer there, which switches every cycle, sends its current along
+# the thin rails alone: the partition's worst static drop (1.01% on VSS)
+# lay under clock buffers at such row ends in the SRAM pair channels
+set keep [dbu $::env(CLOCK_ROW_END_KEEP)]
+set core [$block getCoreArea]
+set moved 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ni $::env(CLOCK_BUFFERS) && $master ne $::env(CLOCK_LEAF_MACRO_BUFFER)} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] != [$box yMin] || [$box xMin] < [$row_box xMin] || [$box xMax] > [$row_box xMax]} {
+      continue
+    }
+    set x [$box xMin]
+    if {[$row_box xMax] < [$core xMax] && [$row_box xMax] - [$box xMax] < $keep} {
+      set x [expr {[$row_box xMax] - $keep - [$box dx]}]
+    } elseif {[$row_box xMin] > [$core xMin] && [$box xMin] - [$row_box xMin] < $keep} {
+      set x [expr {[$row_box xMin] + $keep}]
+    }
+    if {$x != [$box xMin] && $x >= [$row_box xMin] && $x + [$box dx] <= [$row_box xMax]} {
+      $inst setLocation $x [$box yMin]
+      incr moved
+    }
+    break
+  }
+}
+puts "clock: $moved clock buffers moved off the row ends at macros"
 
 # scan chains in the order of the tree
 source $::env(FLOW_DIR)/scan_reorder.tcl
