@@ -20,15 +20,17 @@ eco-link_group: $(ECO_RESULTS)/gds.done
 # the change follows the content of the base's database itself, so that it
 # is made again whenever the base is written anew
 $(ECO_RESULTS)/eco.hash: FORCE $(ECO_BASE_STAMPS)/gds.done
-	$(call flow_hash,$(addprefix $(ECO_BASE)/6_final.,odb sdc spef) $(CURDIR)/tools/eco.mk \
-	  $(CURDIR)/flow/$(ECO_SCRIPT) $(addprefix $(CURDIR)/flow/,$(ECO_REPORT_SCRIPTS)))
+	$(call flow_hash,$(addprefix $(ECO_BASE)/6_final.,odb def sdc spef) $(CURDIR)/tools/eco.mk \
+	  $(CURDIR)/flow/$(ECO_SCRIPT) $(addprefix $(CURDIR)/flow/,$(ECO_REPORT_SCRIPTS)) \
+	  $(CURDIR)/scripts/def_changes.py)
 
 # the change on a copy of the base's final database, then the flow's own
 # final report (database, DEF, netlist, parasitics), the stage report, the
-# timing of the changed registers before and after, and the GDS
+# timing of the changed registers before and after, the layers that differ
+# from the base, and the GDS
 $(ECO_RESULTS)/gds.done: $(ECO_RESULTS)/eco.hash
 	rm -f $(ECO_RESULTS)/6_* $(ECO_RESULTS)/gds.done
-	$(foreach kind,odb sdc spef,cp $(ECO_BASE)/6_final.$(kind) $(ECO_RESULTS)/6_0_base.$(kind) &&) true
+	$(foreach kind,odb def sdc spef,cp $(ECO_BASE)/6_final.$(kind) $(ECO_RESULTS)/6_0_base.$(kind) &&) true
 	$(call eco_run,$(ECO_SCRIPT),6_0_eco)
 	cp $(ECO_RESULTS)/6_0_base.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(ECO_RESULTS)/6_0_base.sdc $(ECO_RESULTS)/6_final.sdc
@@ -37,6 +39,9 @@ $(ECO_RESULTS)/gds.done: $(ECO_RESULTS)/eco.hash
 	  DRC_REPORT=$(ECO_REPORTS)/6_eco_drc.rpt
 	$(call eco_run,eco_report.tcl,6_eco_report_base) STAGE=6_0_base
 	$(call eco_run,eco_report.tcl,6_eco_report) STAGE=6_final
+	python3 scripts/def_changes.py --base $(ECO_RESULTS)/6_0_base.def --changed $(ECO_RESULTS)/6_final.def \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef --nets $(ECO_REPORTS)/6_eco_rerouted.tsv \
+	  > $(ECO_REPORTS)/6_eco_layers.txt
 	$(call eco_make) do-gds
 	@touch $@
 
