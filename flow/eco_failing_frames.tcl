@@ -139,12 +139,13 @@ if {![llength $lanes]} {
   utl::error FLW 852 "no u_buffer.frame_stored register"
 }
 
-# push_set in the netlist
-# the change is push_set && !frame_failed in each lane's elastic buffer,
-# and push_set is read by the next state of entry_set[i] and frame_stored
-# alone. Synthesis leaves it, or its complement, as a net without its name:
-# the net nearest those registers that every one of them reads and that
-# reaches no other register, port or macro.
+# push_complete in the netlist
+# the change makes push_set = push_complete && !frame_failed in each lane's
+# elastic buffer, where push_set alone was, and push_set is read by the next
+# state of entry_set[i] alone, push_complete by entry_set[i] and frame_stored.
+# Synthesis leaves push_complete, or its complement, as a net without its
+# name: the net nearest those registers that every one of them reads and
+# that reaches no other register, port or macro.
 proc fan_in {net depth} {
   set nets [dict create]
   set front [list $net]
@@ -239,15 +240,17 @@ proc forced {register target} {
 
 set points [dict create]
 foreach lane $lanes {
-  set changed_registers [list [register ${lane}u_buffer.frame_stored]]
+  set stored [register ${lane}u_buffer.frame_stored]
+  set entries {}
   for {set i 0} {[dict exists $registers ${lane}u_buffer.entry_set\[$i\]]} {incr i} {
-    lappend changed_registers [register ${lane}u_buffer.entry_set\[$i\]]
+    lappend entries [register ${lane}u_buffer.entry_set\[$i\]]
   }
-  if {[llength $changed_registers] < 2} {
+  if {![llength $entries]} {
     utl::error FLW 853 "no ${lane}u_buffer.entry_set register"
   }
-  set ends [lsort [lmap inst $changed_registers {expr {"[$inst getName]/D"}}]]
-  set cones [lmap inst $changed_registers {fan_in [[$inst findITerm D] getNet] 8}]
+  set readers [concat $entries [list $stored]]
+  set ends [lsort [lmap inst $readers {expr {"[$inst getName]/D"}}]]
+  set cones [lmap inst $readers {fan_in [[$inst findITerm D] getNet] 8}]
 
   set candidates {}
   dict for {name level} [lindex $cones 0] {
@@ -273,15 +276,35 @@ foreach lane $lanes {
     }
   }
   if {$found eq ""} {
-    utl::error FLW 854 "no net of ${lane}u_buffer that reaches only [join [lmap inst $changed_registers {plain [$inst getName]}]]"
+    utl::error FLW 854 "no net of ${lane}u_buffer that reaches only [join [lmap inst $readers {plain [$inst getName]}]]"
   }
 
-  set values [lsort -unique [lmap inst $changed_registers {forced $inst $found}]]
-  set values [lsearch -all -inline -not -exact $values ""]
-  if {[llength $values] != 1} {
-    utl::error FLW 855 "the polarity of [plain [$found getName]] in ${lane}u_buffer is [expr {[llength $values] ? "ambiguous" : "not found"}]"
+  # frame_stored is push && push_complete, so the value that forces it to 0
+  # is push_complete's 0: the net's own polarity
+  set value [forced $stored $found]
+  if {$value eq ""} {
+    utl::error FLW 855 "no plain path from [plain [$stored getName]] to [plain [$found getName]]"
   }
-  dict set points $lane [dict create net $found value [lindex $values 0] registers $changed_registers]
+
+  # the gate takes the loads that lead to entry_set alone
+  set entry_ends [lsort [lmap inst $entries {expr {"[$inst getName]/D"}}]]
+  set pins {}
+  foreach iterm [$found getITerms] {
+    if {[$iterm isInputSignal] && [output [$iterm getInst]] ne ""} {
+      set reached [fan_out [[output [$iterm getInst]] getNet]]
+      if {[llength $reached] && [lsort -unique [concat $reached $entry_ends]] eq $entry_ends} {
+        lappend pins $iterm
+      }
+    }
+  }
+  set covered {}
+  foreach iterm $pins {
+    lappend covered {*}[fan_out [[output [$iterm getInst]] getNet]]
+  }
+  if {[lsort -unique $covered] ne $entry_ends} {
+    utl::error FLW 859 "the loads of [plain [$found getName]] that lead to entry_set alone do not reach every entry_set of $lane"
+  }
+  dict set points $lane [dict create net $found value $value pins $pins registers $entries]
 }
 
 # free spares
@@ -369,12 +392,14 @@ proc new_net {name} {
   return $net
 }
 
-# a spare cell with its inputs in pin order, where an inverter may also be a
-# NAND2 with both inputs on its one signal
-proc make {kinds role point inputs} {
-  set cell [take $kinds $role $point]
+# a spare cell of one of some kinds, with its inputs in pin order as its
+# kind gives them; an inverter may also be a NAND2 or NOR2 with both inputs
+# on its one signal
+proc make {choices role point} {
+  set cell [take [dict keys $choices] $role $point]
+  set inputs [dict get $choices [kind_of $cell]]
   set pins [lsort [lmap iterm [$cell getITerms] {expr {[$iterm isInputSignal] ? [[$iterm getMTerm] getName] : [continue]}}]]
-  foreach pin $pins input [lrange [concat $inputs $inputs] 0 [llength $pins]-1] {
+  foreach pin $pins input $inputs {
     wire $cell $pin $input
   }
   set net [new_net $role]
@@ -382,26 +407,34 @@ proc make {kinds role point inputs} {
   return $net
 }
 
-# a wire may run for some 20 um a unit of drive of the cell at its end (an
-# x1 cell moves about 5 fF within the 60 ps slew limit); a longer one is cut
-# by the free BUFx2 that leaves the shorter of the two wires, each against
-# its drive, where that gains
-set reach_per_drive [dbu 20]
-
-proc stretch {inst point} {
-  return [expr {[distance $inst $point] / ($::reach_per_drive * [drive $inst])}]
+proc inverter {x role point} {
+  return [make [dict create INV [list $x] NAND2 [list $x $x] NOR2 [list $x $x]] $role $point]
 }
 
-proc carry {net point role} {
+# a wire may run for some 20 um a unit of drive of the cell at its end, less
+# 4 um for each pin on it (an x1 cell moves about 5 fF within the 60 ps
+# slew limit); a longer one is cut by the free BUFx2 that leaves the shorter
+# of the two wires, each against its drive, where that gains and the detour
+# stays under 10 um
+set reach_per_drive [dbu 20]
+set reach_per_pin [dbu 4]
+set detour [dbu 10]
+
+proc stretch {inst point {pins 1}} {
+  return [expr {([distance $inst $point] + $::reach_per_pin * $pins) / ($::reach_per_drive * [drive $inst])}]
+}
+
+proc carry {net point role {pins 1}} {
   set source [[driver $net] getInst]
   set best ""
-  set best_stretch [stretch $source $point]
+  set best_stretch [stretch $source $point $pins]
   if {$best_stretch <= 1} {
     return $net
   }
+  set direct [distance $source $point]
   foreach inst $::free {
-    if {[kind_of $inst] eq "BUF"} {
-      set cost [expr {max([stretch $source [centre [list $inst]]], [stretch $inst $point])}]
+    if {[kind_of $inst] eq "BUF" && [distance $source [centre [list $inst]]] + [distance $inst $point] < $direct + $::detour} {
+      set cost [expr {max([stretch $source [centre [list $inst]]], [stretch $inst $point $pins])}]
       if {$cost < $best_stretch} {
         set best $inst
         set best_stretch $cost
@@ -411,20 +444,24 @@ proc carry {net point role} {
   if {$best eq ""} {
     return $net
   }
-  set copy [make BUF "${role}_[llength $::used]" [centre [list $best]] [list $net]]
-  return [carry $copy $point $role]
+  set copy [make [dict create BUF [list $net]] "${role}_[llength $::used]" [centre [list $best]]]
+  return [carry $copy $point $role $pins]
 }
 
-# the free spare of a kind whose longest wire to some cells, each against
-# the drive of the cell at its end, is the shortest
-proc nearest_for {kind sources} {
+# the free spare of a kind that leaves the least of the slews, as the base
+# has them plus the new wire, of the nets that it reads (within 55 ps) and
+# of the wire that it drives to a point, each against its limit
+proc nearest_for {kind nets sink} {
   set best ""
   foreach inst $::free {
     if {[kind_of $inst] ne $kind} {
       continue
     }
     set point [centre [list $inst]]
-    set cost [tcl::mathfunc::max {*}[lmap source $sources {stretch $source $point}]]
+    set cost [stretch $inst $sink]
+    foreach net $nets {
+      set cost [expr {max($cost, [added_slew [driver [tap $net $point]] $point] / 55.0)}]
+    }
     if {$best eq "" || $cost < $best_cost} {
       set best $inst
       set best_cost $cost
@@ -439,73 +476,51 @@ proc read_at {net point role} {
 }
 
 # the gate on a net x: where x must be 1 while frame_failed is,
-# x | !good = NAND2(!x, good); where it must be 0, x & good = OA21(good, good, x)
+# x | !good = NAND2(!x, good) or OAI21(!x, !x, good); where it must be 0,
+# x & good = OA21(good, good, x)
 proc gate {x value role point good} {
   if {$value} {
-    set cell [take NAND2 $role $point]
-    set x_n [make {INV NAND2} ${role}_n [centre [list $cell]] [list $x]]
+    set cell [take {NAND2 OAI21} $role $point]
+    set x_n [inverter $x ${role}_n [centre [list $cell]]]
     set net [new_net $role]
-    wire $cell A $x_n
-    wire $cell B $good
+    if {[kind_of $cell] eq "NAND2"} {
+      wire $cell A $x_n
+      wire $cell B $good
+    } else {
+      wire $cell A1 $x_n
+      wire $cell A2 $x_n
+      wire $cell B $good
+    }
     wire $cell Y $net
     return $net
   }
-  return [make OA21 $role $point [list $good $good $x]]
+  return [make [dict create OA21 [list $good $good $x]] $role $point]
 }
 
 global_route -start_incremental
 
-# the gate on push_set
-# good = !(err_crc | err_bunch) is made by an OA21 with both OR inputs on
-# err_crc, for its double drive, where the longer wire from the two
-# registers, against their drive, is the shortest. Where the cell that
-# drives the net p of push_set or its complement is a plain gate that one
-# input can force, that input x takes the gate, so that the cell still
-# drives p's loads; else p's loads take it.
+# push_set
+# the loads of push_complete toward entry_set take push_complete gated by
+# good = !(err_crc | err_bunch), which an OA21 with both OR inputs on
+# err_crc makes for its double drive, where the longer wire from the two
+# registers, against their drive, is the shortest
 set changed {}
 foreach lane $lanes {
   set point [dict get $points $lane]
   set p [dict get $point net]
   set value [dict get $point value]
-
-  # up a chain of buffers and inverters while each drives the next alone
-  set pins [lmap iterm [$p getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  set cell [[driver $p] getInst]
-  while {[kind_of $cell] in {BUF INV}} {
-    set pins [inputs $cell]
-    if {[kind_of $cell] eq "INV"} {
-      set value [expr {!$value}]
-    }
-    set net [[lindex $pins 0] getNet]
-    if {[llength [$net getITerms]] != 2} {
-      break
-    }
-    set cell [[driver $net] getInst]
-  }
-  if {[regexp {^(N?)(AND|OR)[2-5]$} [kind_of $cell] -> inverted family]} {
-    set controlling [expr {$family eq "OR"}]
-    if {$value == ($controlling ^ ($inverted eq "N"))} {
-      set choices {}
-      foreach iterm [inputs $cell] {
-        set source [[driver [$iterm getNet]] getInst]
-        lappend choices [list [expr {[drive $source] < 1}] [expr {-[get_property [sta::db_to_sta_pin $iterm] slack_max]}] $iterm]
-      }
-      set pins [list [lindex [lsort -index 0 -integer [lsort -index 1 -real $choices]] 0 2]]
-      set value $controlling
-    }
-  }
-  set x [[lindex $pins 0] getNet]
+  set pins [dict get $point pins]
   set here [centre [lmap iterm $pins {$iterm getInst}]]
 
   # the gate first, near the pins it feeds, with good still to come
   set good_here [new_net ${lane}frame_good_here]
-  set gated [gate $x $value ${lane}u_buffer.push_set_eco $here $good_here]
+  set gated [gate $p $value ${lane}u_buffer.push_set $here $good_here]
+  set gated [carry $gated $here ${lane}u_buffer.push_set_copy [llength $pins]]
   foreach iterm $pins {
     wire [$iterm getInst] [[$iterm getMTerm] getName] $gated
   }
   dict set goods $lane [list $good_here $here]
-  lappend changed [list $lane [plain [$p getName]] [dict get $point value] \
-    [join [lmap iterm $pins {plain [$iterm getName]}] " "] [plain [$x getName]] $value \
+  lappend changed [list $lane [plain [$p getName]] $value [join [lmap iterm $pins {plain [$iterm getName]}] " "] \
     [join [lmap inst [dict get $point registers] {plain [$inst getName]}] " "]]
 }
 
@@ -513,7 +528,7 @@ foreach lane $lanes {
   lassign [dict get $goods $lane] good_here here
   set err_crc [register ${lane}u_check.err_crc]
   set err_bunch [register ${lane}u_check.err_bunch]
-  set best [nearest_for OA21 [list $err_crc $err_bunch]]
+  set best [nearest_for OA21 [list [qn $err_crc] [qn $err_bunch]] $here]
   if {$best eq ""} {
     utl::error FLW 856 "no free OA21 spare left for ${lane}frame_good"
   }
@@ -565,7 +580,7 @@ foreach row $used {
 close $stream
 
 set stream [open $::env(REPORTS_DIR)/6_eco_push_set.tsv w]
-puts $stream "lane\tpush_set_net\tforced_to\tgated_pins\tgated_net\tgated_to\tregisters"
+puts $stream "lane\tpush_complete_net\tforced_to\tgated_pins\tregisters"
 foreach row $changed {
   puts $stream [join $row \t]
 }
@@ -588,6 +603,6 @@ dict for {master count} $spares_before {
   puts $stream "$master\t$count\t[expr {$count - $left}]\t$left"
 }
 close $stream
-puts "eco: push_set gated in [llength $changed] lanes, [llength $used] spares used, [dict size $touched] nets routed anew"
+puts "eco: push_set made in [llength $changed] lanes, [llength $used] spares used, [dict size $touched] nets routed anew"
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -6,16 +6,17 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/$::env(STAGE).spef
 }
 
-# data pins of the registers whose next state the change gates
+# data pins of the registers whose next state the change gates, entry_set of
+# each lane's elastic buffer
 set endpoints {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [string map {\\ {}} [$inst getName]]
-  if {[regexp {u_buffer\.(entry_set\[[0-9]+\]|frame_stored)\$} $name] && [$inst findITerm D] ne "NULL"} {
+  if {[regexp {u_buffer\.entry_set\[[0-9]+\]\$} $name] && [$inst findITerm D] ne "NULL"} {
     lappend endpoints [get_pins -of_objects [get_cells [$inst getName]] -filter "name == D"]
   }
 }
 if {![llength $endpoints]} {
-  utl::error FLW 860 "no entry_set or frame_stored register"
+  utl::error FLW 860 "no entry_set register"
 }
 
 # outputs of the spares in use, which the base has none of
