@@ -10,17 +10,31 @@ ECO_VIEWS := $(ECO_WORK)/views_eco
 ECO_SCRIPT := eco_failing_frames.tcl
 ECO_REPORT_SCRIPTS := util.tcl report.tcl report_timing.tcl report_clock.tcl report_stage.tcl eco_report.tcl
 
-eco_make = $(call flow_make,link_group) FLOW_VARIANT=eco
-eco_run = $(call flow_run,link_group,$(1),$(2)) FLOW_VARIANT=eco
+ECO_REGISTERS := $(CURDIR)/build/synth/link_group_eco/register_changes.txt
 
-.PHONY: eco-link_group views-link_group_eco
+eco_make = $(call flow_make,link_group) FLOW_VARIANT=eco
+eco_run = $(call flow_run,link_group,$(1),$(2)) FLOW_VARIANT=eco ECO_REGISTERS=$(ECO_REGISTERS)
+
+.PHONY: eco-link_group eco-registers views-link_group_eco
+
+# the registers whose next state the changed RTL changes, from the two
+# synthesized netlists
+eco-registers: $(ECO_REGISTERS)
+
+$(ECO_REGISTERS): build/synth/link_group/synth.v build/synth/link_group_eco/synth.v scripts/register_changes.py
+	python3 scripts/register_changes.py --base build/synth/link_group/synth.v \
+	  --changed build/synth/link_group_eco/synth.v --top link_group \
+	  $(addprefix --lib ,$(filter-out %fakeram_256x64.lib,$(EQUIV_LIBS))) \
+	  --macro-lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
+	  --work build/synth/link_group_eco/register_changes --out $@.new | tail -1
+	mv $@.new $@
 
 eco-link_group: $(ECO_RESULTS)/gds.done
 
 # the change follows the content of the base's database itself, so that it
 # is made again whenever the base is written anew
-$(ECO_RESULTS)/eco.hash: FORCE $(ECO_BASE_STAMPS)/gds.done
-	$(call flow_hash,$(addprefix $(ECO_BASE)/6_final.,odb def sdc spef) $(CURDIR)/tools/eco.mk \
+$(ECO_RESULTS)/eco.hash: FORCE $(ECO_BASE_STAMPS)/gds.done $(ECO_REGISTERS)
+	$(call flow_hash,$(addprefix $(ECO_BASE)/6_final.,odb def sdc spef) $(ECO_REGISTERS) $(CURDIR)/tools/eco.mk \
 	  $(CURDIR)/flow/$(ECO_SCRIPT) $(addprefix $(CURDIR)/flow/,$(ECO_REPORT_SCRIPTS)) \
 	  $(CURDIR)/scripts/def_changes.py)
 
