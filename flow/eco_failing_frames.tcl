@@ -307,6 +307,20 @@ foreach lane $lanes {
   dict set points $lane [dict create net $found value $value pins $pins registers $entries]
 }
 
+# the registers gated here must be those whose next state the changed RTL
+# changes, as the comparison of the two synthesized netlists lists them
+if {![info exists ::env(ECO_REGISTERS)] || ![file exists $::env(ECO_REGISTERS)]} {
+  utl::error FLW 862 "no list of the registers that the change changes (ECO_REGISTERS)"
+}
+set stream [open $::env(ECO_REGISTERS)]
+set listed [lsort [split [string trim [read $stream]] \n]]
+close $stream
+set gated [lsort [concat {*}[lmap lane $lanes {lmap inst [dict get $points $lane registers] {
+  regsub {\$.*$} [plain [$inst getName]] {}}}]]]
+if {$listed ne $gated} {
+  utl::error FLW 863 "the synthesized netlists change [llength $listed] registers, and the script would gate [llength $gated]: [join [lrange [concat [lmap name $listed {expr {$name in $gated ? [continue] : $name}}] [lmap name $gated {expr {$name in $listed ? [continue] : $name}}]] 0 3]]"
+}
+
 # free spares
 # a spare is free while every input sits on a tie net and its output drives nothing
 proc tie_net {net} {
