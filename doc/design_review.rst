@@ -399,3 +399,102 @@ in a zero-delay run.
      - the function check of sign-off with lock, design and bench only
        (``build/review_hist/function-top``), all three passing, bench 16 of
        16 items. Coverage and mutants were not run
+
+Failing frames set no valid bit
+-------------------------------
+
+Release 1.2 keeps a frame that fails its CRC or bunch-count check from
+setting its slot valid bit (*Erfurt-LSYNC interface*, sections "Frame
+checks" and "Elastic buffer"). The specification and the RTL change at
+9295d87 were reviewed by an engineer with no part in them, who worked the
+cases below through the RTL with the testbench's simulator on runs of
+their own. Findings 22 and 23 led to changes of the specification at
+7cb373d, and findings 24 to 26 to its wording. The change keeps the
+partition's pins, so the partition cannot see the time base's aligned bit,
+and the rule takes the bunch-count check whether or not the time base is
+aligned. This departs from a rule that takes bunch-count mismatches only
+while aligned, in the one case that the specification names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 22
+     - The change had no bench. With the release 1.1 reference model, the
+       runs ``wrap`` (edge 9831, links 4 and 17), ``lock`` (edge 2750,
+       link 28), ``errors`` (edge 2822, link 3) and ``reset_mid`` (edge
+       11452) fail on the changed RTL at the first failing frame's
+       window, which the RTL flags and the model releases.
+     - serious
+     - The testbench's model takes the new rule, as a patch beside the
+       RTL's (``eco/failing_frames_bench.patch``), and a failing-frame
+       sequence checks each case of the specification by frame. Done at
+       6d92481.
+     - every run of ``designs/link_group_eco.json`` and
+       ``designs/lsync_top_eco.json``; the failing-frame sequence, which
+       ``errors`` runs after its own sequence (``+test=failing`` runs it
+       alone)
+   * - 23
+     - With the first form of the change, ``ARRIVAL_PHASE`` stayed at 63
+       after core reset until the first ``orb_reset``, because every frame
+       mismatched the unaligned time base and failing frames did not update
+       it. A core reset with link bunch counts 1000 above the local count
+       read 21, 32, 6, 26, 1, 12, 31 and 6 on links 0 to 7 in release 1.1
+       and 63 on all eight with the change.
+     - serious
+     - ``frame_stored`` takes the frame's completion before the checks, so
+       a failing frame updates ``ARRIVAL_PHASE`` like a good one and only
+       the slot valid bit sees the checks. Done at 7cb373d.
+     - ``ARRIVAL_PHASE`` across failing frames in the failing-frame
+       sequence
+   * - 24
+     - The specification placed the difference from an aligned-only rule
+       at a frame's arrival. A frame that arrives before the first
+       ``orb_reset`` after core reset and ends after it is judged against
+       the aligned time base under both rules, since both take the check
+       at the frame's end.
+     - minor
+     - The specification names the frame's last word and the first
+       ``orb_reset`` after core reset. Done at 7cb373d.
+     - the unaligned bunch-count case of the failing-frame sequence, with
+       an aligning ``orb_reset`` that keeps the phase
+   * - 25
+     - "``MASK_STATUS`` does not show a failing frame" is wrong with
+       ``THRESH_CRC`` at 0, where one failing frame's error masks the link
+       at the next orbit boundary.
+     - minor
+     - Reworded: a failing frame reaches ``MASK_STATUS`` only through its
+       counted errors and the thresholds. Done at 7cb373d.
+     - ``errors``, thresholds of 0 at the end of its history sweep
+   * - 26
+     - The row "window and write of one slot" of the requests that meet
+       still let every late last word set the valid bit again.
+     - minor
+     - The row names frames that passed their checks. Done at 7cb373d.
+     - by reading; no run writes a failing frame's last word after its
+       slot's window
+   * - 27
+     - The assertion ``failed_with_last_word``, the only check that the
+       checks' result meets the frame's last word, had never been seen to
+       fail.
+     - note
+     - In a copy with ``frame_failed`` registered one cycle late, the
+       ``errors`` run stops at 1,781 ns on the assertion in
+       ``g_group[0].u_group.g_lane[3]``. This is the assertion's control.
+     - ``errors`` on that copy, run for the review and not committed
+   * - --
+     - The checks' result against the last word's acceptance, the valid
+       bit's set from the SRAM pin registers at a depth plus offset of
+       3 BX, a failing frame before and after a good one in one slot, a
+       failing frame's last word waiting in the write stage during a window
+       (16 to 969 such words a run), loss of lock and phase changes during
+       a failing frame (by reading), core reset, error counts and the
+       outputs, and a first ``orb_reset`` that moves the phase.
+     - no fault found
+     - --
+     - the runs above on the changed RTL and model
