@@ -61,3 +61,7 @@ R59,lsync_top,final and GDS,4.6,0.0,7.2,not recorded,not recorded,not recorded,w
 R60,link_group,final and GDS,14.9,0.0,10.4,2 edges,0,7040.3,221324f
 R61,lsync_top,final and GDS,16.0,0.0,7.4,1 edge,0,12662.8,221324f
 P4,lsync_top,final,4.1,0.0,7.1,0 edges,0,12687.0,working tree on b106ae0 with the top netlist of the RTL of 47714d7
+M1,link_group,metal-only change to GDS,17.6,0.0,10.1,not run,0,7077.5,working tree on 7cb373d on the base of R55 (new next states at the D pins; 165 pins over the transition limit)
+M2,link_group,metal-only change to GDS,28.2,0.0,10.3,not run,0,7181.5,working tree on 2108388 on a base of the working tree on 2108388 (push_complete gated toward frame_stored too)
+M3,link_group,metal-only change to GDS,28.2,0.0,10.3,not run,0,7181.5,4dc893e on a base of the working tree on 2108388
+M4,link_group,metal-only change to GDS,12.0,0.0,12.5,not run,0,7072.7,4dc893e on a base of the working tree on 03b18e8
