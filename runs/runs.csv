@@ -65,3 +65,12 @@ M1,link_group,metal-only change to GDS,17.6,0.0,10.1,not run,0,7077.5,working tr
 M2,link_group,metal-only change to GDS,28.2,0.0,10.3,not run,0,7181.5,working tree on 2108388 on a base of the working tree on 2108388 (push_complete gated toward frame_stored too)
 M3,link_group,metal-only change to GDS,28.2,0.0,10.3,not run,0,7181.5,4dc893e on a base of the working tree on 2108388
 M4,link_group,metal-only change to GDS,12.0,0.0,12.5,not run,0,7072.7,4dc893e on a base of the working tree on 03b18e8
+R62,link_group,final and GDS,24.2,0.0,10.8,not recorded,0,not recorded,working tree on 221324f (SRAM clock buffers six rows apart)
+R63,link_group,final and GDS,28.2,0.0,10.3,not recorded,0,7181.5,2905c77
+R63,lsync_top,final and GDS,18.9,0.0,6.4,not recorded,0,not recorded,2905c77
+R64,link_group,final and GDS,12.0,0.0,12.5,not recorded,0,7072.7,working tree on 2905c77 (routed repair recovers area)
+R64,lsync_top,final and GDS,9.6,0.0,7.0,not recorded,0,12520.4,working tree on 2905c77 (routed repair recovers area)
+R65,link_group,final and GDS,1.8,0.0,11.1,not recorded,0,6927.6,99527fa
+R65,lsync_top,final and GDS,2.1,0.0,8.3,not recorded,0,12129.7,99527fa
+R66,link_group,final and GDS,14.1,0.0,11.4,4 edges,0,6775.5,062addc
+R66,lsync_top,final and GDS,1.5,0.0,8.7,1 edge,0,12053.5,062addc
