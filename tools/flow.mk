@@ -184,9 +184,15 @@ doc/images/%_routed.png: $(call flow_stamps,%)/final.done $(CURDIR)/flow/save_im
 .PHONY: pictures ci-flow check-floorplan
 pictures: $(foreach level,$(FLOW_LEVELS),doc/images/$(level)_placed.png doc/images/$(level)_routed.png)
 
+# the clock checks read the base or, with FLOW_CHECK_VARIANT=eco, the
+# release 1.2 change and its partition views
+FLOW_CHECK_VARIANT ?= base
+flow_check_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(FLOW_CHECK_VARIANT)
+FLOW_CHECK_VIEWS = $(if $(filter eco,$(FLOW_CHECK_VARIANT)),$(FLOW_BUILD)/link_group/views_eco,$(FLOW_VIEWS))
+
 FLOW_CELL_LEFS := $(foreach flavour,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 FLOW_CHECK_LEFS_link_group := $(FLOW_CELL_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
-FLOW_CHECK_LEFS_lsync_top := $(FLOW_CELL_LEFS) $(FLOW_VIEWS)/link_group.lef
+FLOW_CHECK_LEFS_lsync_top = $(FLOW_CELL_LEFS) $(FLOW_CHECK_VIEWS)/link_group.lef
 
 check-floorplan: $(foreach level,$(FLOW_LEVELS),$(call flow_stamps,$(level))/place.done)
 	$(foreach level,$(FLOW_LEVELS),python3 scripts/check_floorplan.py --level $(level) \
@@ -212,7 +218,7 @@ FLOW_CORNER_TAG_SS := ss
 FLOW_CORNER_TAG_TT := tt
 FLOW_CORNER_TAG_FF := ff
 flow_corner_libs = $(foreach family,AO INVBUF OA SEQ SIMPLE,$(wildcard $(FLOW_LIB_DIR)/asap7sc7p5t_$(family)_*VT_$(2)_nldm_*.lib*)) \
-  $(if $(filter link_group,$(1)),$(FLOW_LIB_DIR)/fakeram_256x64.lib,$(FLOW_VIEWS)/link_group_$(FLOW_CORNER_TAG_$(2)).lib)
+  $(if $(filter link_group,$(1)),$(FLOW_LIB_DIR)/fakeram_256x64.lib,$(FLOW_CHECK_VIEWS)/link_group_$(FLOW_CORNER_TAG_$(2)).lib)
 
 define flow_clock_slew
 .PHONY: check-clock-slew-$(1)-$(2)-$(3)
@@ -221,9 +227,9 @@ check-clock-slew-$(1)-$(2)-$(3): $(call flow_stamps,$(1))/final.done
 	@CLOCK_SLEW_LABEL="$(1) $(2) $(3)" \
 	CLOCK_SLEW_LEFS="$(FLOW_TECH_LEF) $(FLOW_CHECK_LEFS_$(1))" \
 	CLOCK_SLEW_LIBS="$(call flow_corner_libs,$(1),$(2))" \
-	CLOCK_SLEW_DEF=$(call flow_results,$(1))/6_final.def \
+	CLOCK_SLEW_DEF=$(call flow_check_results,$(1))/6_final.def \
 	CLOCK_SLEW_SDC=$(CURDIR)/constraints/$(1)_$(3).sdc \
-	CLOCK_SLEW_SPEF=$(call flow_results,$(1))/6_final.spef \
+	CLOCK_SLEW_SPEF=$(call flow_check_results,$(1))/6_final.spef \
 	CLOCK_SLEW_LIMIT=$(FLOW_CLOCK_SLEW_LIMIT) \
 	$(CHECK_EXE) -no_init -exit $(CURDIR)/scripts/clock_slew.tcl > $(FLOW_BUILD)/$(1)/checks/clock_slew_$(2)_$(3).log 2>&1; \
 	status=$$$$?; grep '^clock_slew:' $(FLOW_BUILD)/$(1)/checks/clock_slew_$(2)_$(3).log || \
@@ -233,7 +239,7 @@ endef
 define flow_clock_layers
 .PHONY: check-clock-layers-$(1)
 check-clock-layers-$(1): $(call flow_stamps,$(1))/final.done
-	python3 scripts/clock_layers.py --def $(call flow_results,$(1))/6_final.def \
+	python3 scripts/clock_layers.py --def $(call flow_check_results,$(1))/6_final.def \
 	  $(addprefix --lef ,$(FLOW_CHECK_LEFS_$(1))) $(addprefix --clock ,$(FLOW_CLOCKS)) \
 	  --layers $(FLOW_TRUNK_LAYERS_$(1))
 endef

@@ -30,15 +30,21 @@ handoff_run = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # the flow's results are copied first and the views built from the copies.
 # the flow may be rerun meanwhile, so the copies are compared again at the
 # end, and the hand-off fails if they no longer match.
+# release 1.2 hands off the change: the partition's metal-only change and
+# the top's base layout merged with it
+handoff_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/eco
+HANDOFF_DONE_link_group = $(ECO_RESULTS)/gds.done
+HANDOFF_DONE_lsync_top = $(call flow_stamps,lsync_top)/eco.done
+
 define handoff_level
 .PHONY: handoff-$(1)
-handoff-$(1): $(call flow_stamps,$(1))/gds.done $(2)
+handoff-$(1): $(HANDOFF_DONE_$(1)) $(2)
 	rm -rf $(HANDOFF_ROOT)/$(1) $(HANDOFF_ROOT)/work/$(1)
 	mkdir -p $(HANDOFF_ROOT)/$(1)
-	$(foreach kind,odb def gds,cp $(call flow_results,$(1))/6_final.$(kind) $(HANDOFF_ROOT)/$(1)/$(1).$(kind) &&) true
+	$(foreach kind,odb def gds,cp $(call handoff_results,$(1))/6_final.$(kind) $(HANDOFF_ROOT)/$(1)/$(1).$(kind) &&) true
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_run,$(1),handoff_$(corner),CORNERS=$(corner)) &&) true
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_run,$(1),handoff_$(mode),CORNERS=slow HANDOFF_MODE=$(mode)) &&) true
-	@$(foreach kind,odb def gds,cmp -s $(call flow_results,$(1))/6_final.$(kind) $(HANDOFF_ROOT)/$(1)/$(1).$(kind) || \
+	@$(foreach kind,odb def gds,cmp -s $(call handoff_results,$(1))/6_final.$(kind) $(HANDOFF_ROOT)/$(1)/$(1).$(kind) || \
 	  { echo "handoff: 6_final.$(kind) of $(1) changed during the hand-off"; exit 1; } &&) true
 endef
 
