@@ -32,20 +32,28 @@ ci-slack: ci-flow
 	$(foreach level,$(CI_LEVELS),python3 scripts/check_slack.py $(level) final $(call ci_base,$(level),logs)/6_final_report.log &&) true
 
 # sign-off of the layout: both levels rebuilt to GDS as far as their inputs
-# changed and their hand-off views built, each level's sign-off in turn (the
-# partition first, since the top reads its result), then the project's own
-# checks and the formal proofs; every step runs, and the target fails if
-# any failed
+# changed, the release 1.2 change made on the partition's routed base and
+# the top merged with it, the hand-off views built from the change, each
+# configuration's sign-off in turn (the base of both levels, then the
+# change), then the project's own checks on the base and on the change and
+# the formal proofs; every step runs, and the target fails if any failed
 SIGNOFF_ARGS ?= --record
+SIGNOFF_STEPS := link_group lsync_top link_group_eco lsync_top_eco
 .PHONY: signoff signoff-layout
 signoff: signoff-layout
-signoff-layout: gds-link_group gds-lsync_top handoff-link_group handoff-lsync_top
+signoff-layout: gds-link_group gds-lsync_top eco-link_group views-link_group_eco eco-lsync_top \
+  handoff-link_group handoff-lsync_top
 	@status=0; \
-	signoff run signoff/link_group.toml $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/lsync_top.toml $(SIGNOFF_ARGS) || status=1; \
-	for check in check-floorplan check-clocks own-checks check-formal; do \
-	  $(MAKE) --no-print-directory $$check || status=1; \
+	for config in $(SIGNOFF_STEPS); do \
+	  signoff run signoff/$$config.toml $(SIGNOFF_ARGS) || status=1; \
 	done; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	for variant in base eco; do \
+	  $(MAKE) --no-print-directory check-clocks FLOW_CHECK_VARIANT=$$variant || status=1; \
+	  $(MAKE) --no-print-directory own-checks CHECKS_VARIANT=$$variant CHECKS_BUILD=build/checks/$$variant \
+	    || status=1; \
+	done; \
+	$(MAKE) --no-print-directory check-formal || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: not signed off"; fi; \
 	exit $$status
 

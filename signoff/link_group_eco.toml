@@ -13,7 +13,7 @@ gds = "build/flow/link_group/results/asap7/link_group/eco/6_final.gds"
 [frozen]
 start = "build/flow/link_group/results/asap7/link_group/base/6_final.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
-reason = "release 1.2 is made from the spare cells of the routed base by changing metal and vias alone, so the masks of the cells, the fill, the pins and the outline of release 1.1 serve again"
+reason = "release 1.2 is made from the spare cells of the routed base by changing metal and vias alone, so the masks of the base's cells and fill, its pins and its outline serve unchanged"
 
 [[mode]]
 name = "func"
