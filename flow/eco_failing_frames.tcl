@@ -40,29 +40,22 @@ proc kind_of {inst} {
   return $kind
 }
 
-# the drive of a cell, from the x in its name (xp33 counts as a third). A
-# flip-flop's output stage is about a third of its x: the QN of an SDFHx3
-# rose by 44 ps on 21 um of new wire, as an x1 buffer's would
+# the drive of a cell, from the x in its name (xp33 counts as a third)
 proc drive {inst} {
   if {![regexp {x([0-9]*)(p([0-9]+))?[a-z]*_} [[$inst getMaster] getName] -> whole - part]} {
     return 1.0
   }
-  set x [expr {($whole eq "" ? 0.0 : double($whole)) + ($part eq "" ? 0.0 : double("0.$part"))}]
-  if {[sequential $inst]} {
-    set x [expr {$x / 3.0}]
-  }
-  return $x
+  return [expr {($whole eq "" ? 0.0 : double($whole)) + ($part eq "" ? 0.0 : double("0.$part"))}]
 }
 
 # a signal may be read from its own net or from any net that buffers copy
 # it to. The copy is taken whose driver's slew, as the base has it, grows
-# least when a wire to the point is added (about 4.6 ps a um and 7 ps a pin
-# for an x1 cell, less for a stronger one; half that slope left 23 pins
-# over 60 ps on the routed change).
+# least when a wire to the point is added (about 2.3 ps a um and 7 ps a pin
+# for an x1 cell, less for a stronger one).
 proc added_slew {iterm point} {
   set inst [$iterm getInst]
   set slew [get_property [sta::db_to_sta_pin $iterm] slew_max]
-  return [expr {$slew + (4.6 * [um [distance $inst $point]] + 7.0) / [drive $inst]}]
+  return [expr {$slew + (2.3 * [um [distance $inst $point]] + 7.0) / [drive $inst]}]
 }
 
 proc tap {net point} {
@@ -432,14 +425,12 @@ proc inverter {x role point} {
   return [make [dict create INV [list $x] NAND2 [list $x $x] NOR2 [list $x $x]] $role $point]
 }
 
-# a wire may run for some 10 um a unit of drive of the cell at its end, less
+# a wire may run for some 20 um a unit of drive of the cell at its end, less
 # 4 um for each pin on it (an x1 cell moves about 5 fF within the 60 ps
 # slew limit); a longer one is cut by the free BUFx2 that leaves the shorter
 # of the two wires, each against its drive, where that gains and the detour
-# stays under 10 um. An OA21x2 with all three inputs on the signal serves
-# as a buffer of twice the drive where no BUFx2 is free; a group holds one
-# BUFx2 and two OA21x2
-set reach_per_drive [dbu 10]
+# stays under 10 um
+set reach_per_drive [dbu 20]
 set reach_per_pin [dbu 4]
 set detour [dbu 10]
 
@@ -451,13 +442,12 @@ proc carry {net point role {pins 1}} {
   set source [[driver $net] getInst]
   set best ""
   set best_stretch [stretch $source $point $pins]
-  if {$best_stretch <= 1 && [added_slew [driver $net] $point] <= 50.0} {
+  if {$best_stretch <= 1} {
     return $net
   }
-  set best_stretch [expr {max($best_stretch, 1.0)}]
   set direct [distance $source $point]
   foreach inst $::free {
-    if {[kind_of $inst] in {BUF OA21} && [distance $source [centre [list $inst]]] + [distance $inst $point] < $direct + $::detour} {
+    if {[kind_of $inst] eq "BUF" && [distance $source [centre [list $inst]]] + [distance $inst $point] < $direct + $::detour} {
       set cost [expr {max([stretch $source [centre [list $inst]]], [stretch $inst $point $pins])}]
       if {$cost < $best_stretch} {
         set best $inst
@@ -468,8 +458,7 @@ proc carry {net point role {pins 1}} {
   if {$best eq ""} {
     return $net
   }
-  set copy [make [dict create [kind_of $best] [expr {[kind_of $best] eq "BUF" ? [list $net] : [list $net $net $net]}]] \
-    "${role}_[llength $::used]" [centre [list $best]]]
+  set copy [make [dict create BUF [list $net]] "${role}_[llength $::used]" [centre [list $best]]]
   return [carry $copy $point $role $pins]
 }
 
@@ -491,41 +480,6 @@ proc nearest_for {kind nets sink} {
       set best $inst
       set best_cost $cost
     }
-  }
-  if {$best eq ""} {
-    return {}
-  }
-  return [list $best $best_cost]
-}
-
-# the output of an inverter that the base drives from a net or one of its
-# buffered copies: the signal in the other polarity, often from a strong
-# cell beside the register, where the register's own output is weak
-proc inverted_copy {net point} {
-  set best ""
-  set best_slew ""
-  set front [list $net]
-  while {[llength $front]} {
-    set next {}
-    foreach copy $front {
-      foreach iterm [$copy getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || [[output $inst] getNet] eq "NULL"} {
-          continue
-        }
-        set kind [kind_of $inst]
-        if {$kind eq "BUF"} {
-          lappend next [[output $inst] getNet]
-        } elseif {$kind eq "INV"} {
-          set slew [added_slew [output $inst] $point]
-          if {$best eq "" || $slew < $best_slew} {
-            set best [[output $inst] getNet]
-            set best_slew $slew
-          }
-        }
-      }
-    }
-    set front $next
   }
   return $best
 }
@@ -588,35 +542,18 @@ foreach lane $lanes {
   lassign [dict get $goods $lane] good_here here
   set err_crc [register ${lane}u_check.err_crc]
   set err_bunch [register ${lane}u_check.err_bunch]
-  # good from the registers' outputs by an OA21, or from the base's own
-  # inverters of them by a NOR2, whichever leaves the smaller slews
-  set choice [nearest_for OA21 [list [qn $err_crc] [qn $err_bunch]] $here]
-  set crc_true [inverted_copy [qn $err_crc] $here]
-  set bunch_true [inverted_copy [qn $err_bunch] $here]
-  set gate OA21
-  if {$crc_true ne "" && $bunch_true ne ""} {
-    set other [nearest_for NOR2 [list $crc_true $bunch_true] $here]
-    if {[llength $other] && (![llength $choice] || [lindex $other 1] < [lindex $choice 1])} {
-      set choice $other
-      set gate NOR2
-    }
+  set best [nearest_for OA21 [list [qn $err_crc] [qn $err_bunch]] $here]
+  if {$best eq ""} {
+    utl::error FLW 856 "no free OA21 spare left for ${lane}frame_good"
   }
-  if {![llength $choice]} {
-    utl::error FLW 856 "no free OA21 or NOR2 spare left for ${lane}frame_good"
-  }
-  set cell [take $gate ${lane}frame_good [centre [list [lindex $choice 0]]]]
+  set cell [take OA21 ${lane}frame_good [centre [list $best]]]
   set at [centre [list $cell]]
+  set crc_n [read_at [qn $err_crc] $at ${lane}u_check.err_crc_copy]
+  set bunch_n [read_at [qn $err_bunch] $at ${lane}u_check.err_bunch_copy]
   set good [new_net ${lane}frame_good]
-  if {$gate eq "OA21"} {
-    set crc_n [read_at [qn $err_crc] $at ${lane}u_check.err_crc_copy]
-    set bunch_n [read_at [qn $err_bunch] $at ${lane}u_check.err_bunch_copy]
-    wire $cell A1 $crc_n
-    wire $cell A2 $crc_n
-    wire $cell B $bunch_n
-  } else {
-    wire $cell A [read_at $crc_true $at ${lane}u_check.err_crc_true]
-    wire $cell B [read_at $bunch_true $at ${lane}u_check.err_bunch_true]
-  }
+  wire $cell A1 $crc_n
+  wire $cell A2 $crc_n
+  wire $cell B $bunch_n
   wire $cell [[[output $cell] getMTerm] getName] $good
   set good [carry $good $here ${lane}frame_good_copy]
 
