@@ -181,8 +181,17 @@ doc/images/%_routed.png: $(call flow_stamps,%)/final.done $(CURDIR)/flow/save_im
 	  IMAGE=$(CURDIR)/$@ IMAGE_DETAIL=$(CURDIR)/doc/images/$*_routed_detail.png \
 	  $(PICTURE_EXE) -no_init -exit $(CURDIR)/flow/save_image_routed.tcl
 
+# the partition with the spares and nets of the release 1.2 change marked,
+# drawn with KLayout's Python module
+PICTURE_PYTHON ?= $(PYTHON_EXE)
+doc/images/link_group_change.png: $(ECO_RESULTS)/gds.done scripts/eco_picture.py
+	$(PICTURE_PYTHON) scripts/eco_picture.py --def $(ECO_RESULTS)/6_final.def \
+	  $(addprefix --lef ,$(FLOW_CELL_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef) \
+	  --spares $(ECO_REPORTS)/6_eco_spares.tsv --nets $(ECO_REPORTS)/6_eco_nets.txt --image $@
+
 .PHONY: pictures ci-flow check-floorplan
-pictures: $(foreach level,$(FLOW_LEVELS),doc/images/$(level)_placed.png doc/images/$(level)_routed.png)
+pictures: $(foreach level,$(FLOW_LEVELS),doc/images/$(level)_placed.png doc/images/$(level)_routed.png) \
+  doc/images/link_group_change.png
 
 # the clock checks read the base or, with FLOW_CHECK_VARIANT=eco, the
 # release 1.2 change and its partition views
