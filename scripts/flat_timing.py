@@ -280,6 +280,21 @@ def readme(path, verdict, estimated, clocks, rows, limit, macro_sinks, one_pin_c
     Path(path).write_text("\n".join(lines))
 
 
+def read_pending(path):
+    rows = {}
+    if not path.exists():
+        return rows
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        words = line.split(None, 1)
+        if not words or not words[0].startswith("check_flat_timing/"):
+            continue
+        reason = words[1].strip() if len(words) > 1 else ""
+        if len(reason.split()) < 3:
+            raise CheckError(f"{path}:{number}: {words[0]} needs its reason")
+        rows[words[0]] = reason
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser(description="timing of the whole hierarchy at SS and FF in both modes")
     parser.add_argument("--top", required=True)
@@ -304,6 +319,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=1800, help="seconds a session")
     parser.add_argument("--build", required=True)
+    parser.add_argument("--pending", default="signoff/pending",
+                        help="open items; a slack miss listed as check_flat_timing/CORNER_MODE/FIGURE stays open")
     args = parser.parse_args()
 
     build = Path(args.build).resolve()
@@ -357,8 +374,14 @@ def main():
         print(f"flat_timing: FAIL: {error}")
         return 1
 
+    try:
+        pending = read_pending(Path(args.pending))
+    except CheckError as error:
+        print(f"flat_timing: FAIL: {error}")
+        return 1
     rows = []
     faults = []
+    open_items = []
     open_pins = set()
     for corner, mode, figures, listed in results:
         rows.append({"corner": corner, "mode": mode, "figures": figures})
@@ -385,8 +408,14 @@ def main():
         if figures.get("block_copies", 0) < 1:
             faults.append(f"{corner} {mode}: no instance of {args.block} took its parasitics")
         for name in ("setup_wns_ps", "hold_wns_ps"):
-            if figures.get(name, 0) < 0:
+            item = f"check_flat_timing/{corner}_{mode}/{name}"
+            missed = figures.get(name, 0) < 0
+            if missed and item in pending:
+                open_items.append(f"{corner} {mode}: {name} {figures[name]:.1f} ({item}: {pending[item]})")
+            elif missed:
                 faults.append(f"{corner} {mode}: {name} {figures[name]:.1f}")
+            elif item in pending:
+                faults.append(f"{item} is listed in {args.pending} but passes: {name} {figures.get(name, 0):.1f}")
         for name in ("sink_skew_ps", "sink_skew_with_macros_ps"):
             if figures.get(name, 0) > args.skew_limit:
                 faults.append(f"{corner} {mode}: {name} {figures[name]:.1f} over {args.skew_limit:g}")
@@ -411,6 +440,10 @@ def main():
         verdict = "PASS"
     if verdict.startswith("PASS") and open_pins:
         verdict += f", with {len(open_pins)} driver pins on no net and so without parasitics"
+    for line in open_items:
+        print(f"flat_timing: OPEN: {line}")
+    if verdict.startswith("PASS") and open_items:
+        verdict += f", but for {len(open_items)} open items of {args.pending}"
     readme(build / "README.rst", verdict, estimated, args.clocks, rows, args.skew_limit, args.macro_sinks,
            one_pin_counts, sorted(open_pins))
     (build / "result.json").write_text(json.dumps({"verdict": verdict, "estimated": estimated,

@@ -29,6 +29,8 @@ def run(tmp_path, *levels, top="top", modes=None, extra=(), timer_command=None, 
     arguments = [sys.executable, str(SCRIPT), "--top", "tiny_top", "--block", "blk",
                  "--timer", timer_command or timer(),
                  "--build", str(tmp_path / "build"), *levels, *extra]
+    if "--pending" not in extra:
+        arguments += ["--pending", str(tmp_path / "no_pending")]
     for corner, paths in LIBS.items():
         for path in paths + ([CASES / "tiny_ram.lib"] if memory else []):
             arguments += ["--liberty", corner, str(path)]
@@ -217,3 +219,30 @@ def test_estimated_parasitics_need_the_estimate_flag(tmp_path, placements):
     assert result.returncode == 0, result.stdout
     assert "PASS as an estimate (parasitics estimated from the placement)" in result.stdout
     assert "estimated from the placement" in (tmp_path / "build" / "README.rst").read_text()
+
+
+def test_listed_setup_miss_stays_open(tmp_path):
+    tight = tmp_path / "tight.sdc"
+    tight.write_text((CASES / "func.sdc").read_text().replace("-period 693", "-period 60"))
+    pending = tmp_path / "pending"
+    pending.write_text("check_flat_timing/ss_func/setup_wns_ps  a miss listed for the test\n"
+                       "check_flat_timing/ff_func/setup_wns_ps  a miss listed for the test\n")
+    result = run(tmp_path, *extracted(), modes={"func": tight}, extra=("--pending", str(pending)))
+    assert "flat_timing: OPEN: ss func: setup_wns_ps -" in result.stdout
+    assert result.returncode == 0, result.stdout
+
+
+def test_listed_item_that_passes_fails(tmp_path):
+    pending = tmp_path / "pending"
+    pending.write_text("check_flat_timing/ss_func/setup_wns_ps  a miss listed for the test\n")
+    result = run(tmp_path, *extracted(), extra=("--pending", str(pending)))
+    assert result.returncode == 1
+    assert "is listed in" in result.stdout and "but passes" in result.stdout
+
+
+def test_listed_item_without_reason_fails(tmp_path):
+    pending = tmp_path / "pending"
+    pending.write_text("check_flat_timing/ss_func/setup_wns_ps\n")
+    result = run(tmp_path, *extracted(), extra=("--pending", str(pending)))
+    assert result.returncode == 1
+    assert "needs its reason" in result.stdout
