@@ -681,6 +681,84 @@ above them and one root beside the port. The tree is RVT, since the enable
 does not switch in functional mode. It holds 374 cells in a partition and
 734 at the top, with a worst load slew of 58 ps at SS on global routes.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry groups of spare cells, so that a later functional fix can
+be made in metal and via layers alone. A group holds the cells that such a
+fix most often needs: inverters and a buffer for polarity and drive, NAND2
+and NOR2 as general gates (a NAND2 or NOR2 with both inputs on one net is
+an inverter), AOI21 and OAI21 with their non-inverting forms AO21 and OA21
+for an enable or a clear on a register's next state, an XOR2 for a
+comparison or parity, and one scan flip-flop for a state bit that a fix
+adds. OA21x2 is doubled, since gating a next state with a condition is the
+most common fix and an OA21x2 with its three inputs on one net is also a
+repeater of twice a BUFx2's drive.
+
+============== ===== ===========================================
+cell           count use
+============== ===== ===========================================
+``INVx1``      2     polarity
+``BUFx2``      1     drive, long wires
+``NAND2x1``    2     gate, inverter
+``NOR2x1``     1     gate, inverter
+``AOI21x1``    1     and-or-invert
+``OAI21x1``    1     or-and-invert
+``AO21x1``     1     and-or
+``OA21x2``     2     or-and, repeater
+``XOR2x1``     1     compare, parity
+``SDFHx1``     1     an added register, in RVT
+``TIELOx1``    30    one on each spare input
+============== ===== ===========================================
+
+Every input of a spare has a tie cell of its own and every output is open.
+The placement and routed repairs take a tie that holds several pins for a
+pin over its limits, and 20 such ties kept the routed repair from keeping
+its rounds, so one tie a group was given up. The gates and ties are kept
+from repair, resizing and buffer removal. The flip-flop is not, because a
+kept flip-flop stops the clock tree builder, and nothing reaches its pins.
+
+Groups are placed right after global placement (``flow/spares.tcl``), at
+points that the script finds from the rows and the placed registers: the
+candidates lie on a 2.5 um grid over the rows and off every block and
+macro, and a greedy cover takes the point that brings the most registers
+within 25 um until every register of the level has a group within that
+reach (a margin of 1.5 um allows for legalization). A register is every
+instance with a clock pin other than the spares, blocks and SRAMs, the clock
+gates included. The floorplan check measures each register's distance to
+the centre of the nearest group's gates and flip-flop after placement.
+
+The figures below are those of the release 1.2 layouts (R64), from
+``scripts/check_floorplan.py``, ``scripts/size_breakdown.py`` and
+``scripts/vt_leakage.py`` (leakage of the standard cells at SS, 0.63 V and
+100 C).
+
+============================== ============ ============ ===========
+figure                         partition    top          block
+============================== ============ ============ ===========
+groups                         21           25           151
+gates and flip-flops           273          325          1,963
+ties                           630          750          4,530
+cells                          903          1,075        6,493
+share of the routed cells      2.02%        1.58%        1.93%
+share at placement             2.10%        1.75%
+area, um2                      58.8         70.0         422.8
+leakage at SS, uW              3.0          3.3          21.3
+farthest register, um          21.58        23.80
+============================== ============ ============ ===========
+
+The partition's share at placement is over the plan's 2%, and stands in
+``signoff/pending``: the ties take 30 of a group's 43 cells, and the
+release's placement needed 21 groups where earlier ones needed 19. The
+spares leak 0.5% of the block's standard-cell leakage at SS.
+
+A metal-only change takes free spares by kind and distance, lifts their
+dont-touch flag for the edit, moves each used input off its tie (which then
+drives nothing) onto the signal, gives the output a net, and routes only the
+nets whose connections changed. The partition's release 1.2 change used 29
+of its spares (run record *Release 1.2 as a metal-only change of the
+partition*).
+
 Library and derates
 -------------------
 
@@ -848,16 +926,17 @@ Placed size
 ~~~~~~~~~~~
 
 The requirements estimated about 42,000 placed instances a partition and
-33,000 at the top, about 285,000 in all. The routed layouts of release 1.1,
-runs R53 (``link_group``) and R54 (``lsync_top``), place 42,188 cells a
-partition and 68,242 at the top, 321,370 in all, with taps, fill, decap and
-macros not counted. These figures are the planned size. Release 1.0 (R32
-and R34) placed 48,538 and 77,399 cells, 368,627 in all; the run record
-*Area recovery: repair buffers, scan enable trees and the error history*
-traces the difference.
+33,000 at the top, about 285,000 in all. The routed layouts of release 1.2,
+run R64 of both levels, place 44,808 cells a partition and 68,205 at the
+top, 337,053 in all with 6,493 spare cells, taps, fill, decap and macros not
+counted. These figures are the planned size. Release 1.1 (R53 and R54)
+placed 42,188 and 68,242 cells, 321,370 in all, with no spares; release 1.0
+(R32 and R34) placed 368,627. The run records *Area recovery: repair
+buffers, scan enable trees and the error history* and *Spare cells in the
+base of both levels* trace the differences.
 
 The tables are the output of ``scripts/size_breakdown.py`` on the flow's
-final DEF of R53 and R54, which the release run of 1.1 rebuilt unchanged,
+final DEF of R64, which the release run of 1.2 rebuilt unchanged,
 read with the kit's LEF, the SRAM's LEF and the partition's abstract. They
 count every cell of a level by the RTL unit that it serves and by its class.
 A register, clock gate or macro belongs to the unit in its instance name,
@@ -866,65 +945,68 @@ with the nearest register or macro that it feeds. A cell that feeds none,
 such as the inverter and buffers between an output register and its pin, is
 counted with the nearest one that drives it, in the row marked "to the
 pins", and a cell equally near to two units is counted as shared. Clock and
-scan enable buffers are found by the pins that they reach, and hold, repair
-and port buffers by the names that layout gives them. Logic is every other
-standard cell, including the buffers and inverters of synthesis and the
-gates that timing repair restructured.
+scan enable buffers are found by the pins that they reach, hold, repair and
+port buffers by the names that layout gives them, and spare cells by their
+names. Logic is every other standard cell, including the buffers and
+inverters of synthesis and the gates that timing repair restructured.
 
-===================================== ========== ====== ===== ===== ====== ==== =========== ======
-unit                                  flip-flops  logic clock  hold repair port scan enable  total
-===================================== ========== ====== ===== ===== ====== ==== =========== ======
-g_lane[*].u_lane                              16     86     0     0     17    0           0    119
-g_lane[*].u_lane.u_align                   1,336  4,878     0     1  1,481    0           0  7,696
-g_lane[*].u_lane.u_align, to the pins          0      0     0     0      8    0           0      8
-g_lane[*].u_lane.u_buffer                  3,384  8,583     0   629  2,012    0           0 14,608
-g_lane[*].u_lane.u_check                   1,296  5,366     0     0  1,288    0           0  7,950
-g_lane[*].u_lane.u_decode                    408  2,775     0     0    327    0           0  3,510
-g_lane[*].u_lane.u_gearbox                   592    884     0     0    200    0           0  1,676
-g_lane[*].u_lane.u_rx                        168      8     0   490      7  164           0    837
-link_group itself                            666    609     0   158    693   45           0  2,171
-link_group itself, to the pins                 0    560     0     0    458    0           0  1,018
-u_node                                       110    348     0     1     96    6           0    561
-u_node, to the pins                            0      9     0     0     10    0           0     19
-u_regs                                       112    236     0     0     65    0           0    413
-shared by several units                        0    686     0     0    240    0           0    926
-clock trees                                    0      0   302     0      0    0           0    302
-scan enable tree                               0      0     0     0      0    0         374    374
-link_group, all                            8,088 25,028   302 1,279  6,902  215         374 42,188
-===================================== ========== ====== ===== ===== ====== ==== =========== ======
+===================================== ========== ====== ===== ===== ====== ==== =========== ===== ======
+unit                                  flip-flops  logic clock  hold repair port scan enable spare  total
+===================================== ========== ====== ===== ===== ====== ==== =========== ===== ======
+g_lane[*].u_lane                              16     87     0     0     10    0           0     0    113
+g_lane[*].u_lane.u_align                   1,336  4,866     0     9  1,949    0           0     0  8,160
+g_lane[*].u_lane.u_align, to the pins          0      0     0     0     13    0           0     0     13
+g_lane[*].u_lane.u_buffer                  3,384  8,555     0   695  2,477    0           0     0 15,111
+g_lane[*].u_lane.u_check                   1,296  5,349     0    11  1,444    0           0     0  8,100
+g_lane[*].u_lane.u_decode                    408  2,770     0    17    339    0           0     0  3,534
+g_lane[*].u_lane.u_gearbox                   592    885     0     2    272    0           0     0  1,751
+g_lane[*].u_lane.u_rx                        168      8     0   506      9  164           0     0    855
+link_group itself                            666    606     0   174  1,040   44           0     0  2,530
+link_group itself, to the pins                 0    560     0    68    458    0           0     0  1,086
+u_node                                       110    347     0     1    112    6           0     0    576
+u_node, to the pins                            0      9     0     0     11    0           0     0     20
+u_regs                                       112    237     0     2     94    0           0     0    445
+shared by several units                        0    667     0     1    258    0           0     0    926
+clock trees                                    0      0   312     0      0    0           0     0    312
+scan enable tree                               0      0     0     0      0    0         373     0    373
+spare cells                                    0      0     0     0      0    0           0   903    903
+link_group, all                            8,088 24,946   312 1,486  8,486  214         373   903 44,808
+===================================== ========== ====== ===== ===== ====== ==== =========== ===== ======
 
-========================= ========== ====== ===== ===== ====== ===== =========== ======
-unit                      flip-flops  logic clock  hold repair  port scan enable  total
-========================= ========== ====== ===== ===== ====== ===== =========== ======
-g_group[*]                         0     73     0     3    651 1,008           0  1,735
-g_group[*], to the pins            0      0     0     0    173     0           0    173
-u_bx_counter                      51    117     0     0     30     0           0    198
-u_error_acct                  12,757 21,141    48   440  7,736     2           0 42,124
-u_link_mask                      144    336     0    18    369     0           0    867
-u_out_stage                    3,133  3,171     0 2,723  1,190     0           0 10,217
-u_out_stage, to the pins           0  3,133     0   250  5,398     0           0  8,781
-u_release_ctrl                    78    232     0     0     51     0           0    361
-u_reset_ctrl                     104     99     0     0     28     2           0    233
-u_reset_ctrl, to the pins          0      0     0     0      3     0           0      3
-u_ring_node                      117    289     0     3    126     0           0    535
-u_top_regs                       179    610     0     1    431     0           0  1,221
-shared by several units            0     69     0     0     42     0           0    111
-clock trees                        0      0   949     0      0     0           0    949
-scan enable tree                   0      0     0     0      0     0         734    734
-lsync_top, all                16,563 29,270   997 3,438 16,228 1,012         734 68,242
-========================= ========== ====== ===== ===== ====== ===== =========== ======
+========================= ========== ====== ===== ===== ====== ===== =========== ===== ======
+unit                      flip-flops  logic clock  hold repair  port scan enable spare  total
+========================= ========== ====== ===== ===== ====== ===== =========== ===== ======
+g_group[*]                         0     75     0     0    662 1,009           0     0  1,746
+g_group[*], to the pins            0      0     0     0    168     0           0     0    168
+u_bx_counter                      51    117     0     1     30     0           0     0    199
+u_error_acct                  12,757 21,247    48   368  7,676     2           0     0 42,098
+u_link_mask                      144    332     0     7    369     0           0     0    852
+u_out_stage                    3,133  3,171     0 1,681  1,303     0           0     0  9,288
+u_out_stage, to the pins           0  3,133     0    90  5,383     0           0     0  8,606
+u_release_ctrl                    78    234     0     0     54     0           0     0    366
+u_reset_ctrl                     104     99     0     0     25     2           0     0    230
+u_reset_ctrl, to the pins          0      0     0     0      3     0           0     0      3
+u_ring_node                      117    289     0     2    121     0           0     0    529
+u_top_regs                       179    614     0     0    433     0           0     0  1,226
+shared by several units            0     63     0     0     38     0           0     0    101
+clock trees                        0      0   984     0      0     0           0     0    984
+scan enable tree                   0      0     0     0      0     0         734     0    734
+spare cells                        0      0     0     0      0     0           0 1,075  1,075
+lsync_top, all                16,563 29,374 1,032 2,149 16,265 1,013         734 1,075 68,205
+========================= ========== ====== ===== ===== ====== ===== =========== ===== ======
 
 Flip-flops, logic and clock cells, the cells that carry the function, are
-33,418 of a partition's cells (79%) and 46,830 of the top's (69%). Hold,
-repair and port buffers are 8,396 (20%) and 20,678 (30%), and the scan
-enable trees 374 and 734. Of the top's 1,012 port buffers, 1,008 are the
-``BUFx4`` in the ``g_group[*]`` row, one on each of the 1,008 link inputs in
-the column of rows west of the partitions. The partition is now 188 cells
-above the requirements' estimate. The top exceeds it by 35,242 cells, most
-of them in the error accounting, which holds 42,124 of the top's 68,242
-cells. Its register groups are given below, summed from the same script
-with ``--split u_error_acct`` on R54. Cells that lie equally near to two
-groups are counted apart.
+33,346 of a partition's cells (74%) and 46,969 of the top's (69%). Hold,
+repair and port buffers are 10,186 (23%) and 19,427 (28%), the scan enable
+trees 373 and 734, and the spares 903 and 1,075. Against release 1.1 the
+partition holds 1,584 more repair cells, most of them in ``u_align`` and
+``u_buffer``, and the top 1,289 fewer hold buffers. Of the top's 1,013 port
+buffers, 1,009 stand in the ``g_group[*]`` row, most of them the ``BUFx4`` on
+each of the 1,008 link inputs in the column of rows west of the partitions.
+The error accounting still holds most of the top's cells. Its
+register groups are given below as release 1.1 had them, summed from the
+same script with ``--split u_error_acct`` on R54; the RTL of the top did
+not change in release 1.2.
 
 =================================== ========== ====== ===== ===== ====== ======
 error accounting, R54               flip-flops  logic clock  hold repair  total
@@ -949,10 +1031,10 @@ reaches it. The split counts the history's two port buffers with its
 repair cells.
 
 The port hold buffers that the release 1.0 plan named as recoverable
-changed with the scan order and the clock step: 250 hold buffers now lie
-between the output registers and ``out_*`` (1,431 in R33), and the
-``u_rx`` row of the partition holds 490, most of them between a ``lnk_data``
-pin and its input register. Both groups are there because each port's hold
+changed with the scan order and the clock step: 90 hold buffers lie
+between the output registers and ``out_*`` on R64 (250 in R54, 1,431 in
+R33), and the ``u_rx`` row of the partition holds 506, most of them between
+a ``lnk_data`` pin and its input register. Both groups are there because each port's hold
 budget is 0 ps outside the block, counted from the mean clock arrival at
 the port registers, with no part of the clock path taken as common. A
 chip register on the same clock adds its clock-to-output and wire outside
@@ -964,8 +1046,8 @@ limits.
 The other cells outside the function stay. The repair buffers serve setup,
 slew and load limits, and one of them on each output drives the pin and is
 the buffer that sign-off asks for at every port. Of the top's repair cells,
-5,398 drive the 3,133 output pins from their registers across the strip,
+5,383 drive the 3,133 output pins from their registers across the strip,
 and the rest mostly lie on the long wires from the partition pins into the
 strip and on the running totals' adders. The hold buffers in front of the
-output registers (2,723) serve the paths from the partitions into the
+output registers (1,681) serve the paths from the partitions into the
 output registers, which are clocked a stage late.
