@@ -7,9 +7,9 @@ its slot valid bit. In the partition this is one term in each lane's elastic buf
 ``push_set`` becomes ``push_complete && !frame_failed``, with
 ``frame_failed = err_crc || err_bunch`` from the frame checker's registers.
 After the design review of the change, ``frame_stored`` (ARRIVAL_PHASE)
-still reads ``push_complete``. The change is made on the routed release 1.1
-partition from its spare cells, with metal and vias alone (runs M1 to M4
-of the table of runs).
+still reads ``push_complete``. The change is made on the routed base of
+the partition with spare cells (R64 in the release) from those spares, with
+metal and vias alone (runs M1 to M4 of the table of runs).
 
 Registers that change
 ---------------------
@@ -127,6 +127,22 @@ lvs, routing, power, ir and drc passed, and antenna has no rules on this
 kit. The frozen check counted 0 cells added, removed, resized or moved and
 116 nets rerouted. Power on the workload was 96.4 mW for M3 and 95.7 mW
 for M4.
+
+Other bases and other slew models
+---------------------------------
+
+The base of M4 is R64, which the release keeps. On R66, whose repairs kept
+the platform's thin drives and ``SDFHx4`` out (run record *Spare cells in
+the base of both levels*), the frame checker's registers of lanes 0 and 1
+lie 14 um from the nearest spare group, and the same script left 23 pins
+over 60 ps (M5). A stricter slew model (twice the slope of a new wire, a
+flip-flop's output taken as a third of its drive, a NOR2 on the inverters
+that the base drives from the error registers, an OA21x2 as a repeater)
+left 11 (M6). Buffers added beside the weak drivers, with every base cell
+kept in place and the fill laid again, mended the slews but missed setup by
+13 ps on the new logic (M7), so that fallback was not kept. The stricter
+model then left 16 pins over the limit on R64 (M8), where the script of
+4dc893e leaves none, and the release keeps 4dc893e's script.
 
 Not checked
 -----------
