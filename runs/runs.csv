@@ -76,5 +76,5 @@ R66,link_group,final and GDS,14.1,0.0,11.4,4 edges,0,6775.5,062addc
 R66,lsync_top,final and GDS,1.5,0.0,8.7,1 edge,0,12053.5,062addc
 M5,link_group,metal-only change to GDS,14.1,0.0,11.4,not run,0,6775.5,4dc893e on the base of R66 (23 pins over the transition limit)
 M6,link_group,metal-only change to GDS,14.1,0.0,11.4,not run,0,6775.5,working tree on 802b512 on the base of R66 (stricter slew model; 11 pins over the transition limit)
-M7,link_group,metal-only change to GDS,-13.2,-105.6,11.6,not run,0,not recorded,working tree on 802b512 on the base of R66 (new buffers with the base cells kept in place; no pin over the limit)
+M7,link_group,metal-only change to GDS,-13.2,not recorded,11.6,not run,0,not recorded,working tree on 802b512 on the base of R66 (new buffers with the base cells kept in place; no pin over the limit)
 M8,link_group,metal-only change to GDS,6.5,0.0,12.5,not run,0,7072.7,ce73945 on the base of R64 (stricter slew model; 16 pins over the transition limit)
