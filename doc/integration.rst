@@ -11,8 +11,12 @@ place, connect, clock, reset, supply and test the block. Ports and registers
 are specified in *Erfurt-LSYNC interface*, and the sizes and budgets are
 derived in *Erfurt-LSYNC plan*.
 
-The figures are those of the routed layouts of runs R32 (``link_group``) and
-R34 (``lsync_top``), built from the RTL of commit 0b2291b. R34 differs from
+Release 1.2 keeps the outline, pins, port budgets, clocks and modes of the
+earlier releases. Its layouts are run R64 of both levels with the metal-only
+change of the partition on top (section `Spare cells and metal-only
+changes`_). Figures not marked otherwise are those of the routed layouts of
+runs R32 (``link_group``) and R34 (``lsync_top``), built from the RTL of
+commit 0b2291b. R34 differs from
 the earlier R33 in the top's M8 and M9 straps, and its outline, pins and scan
 chains are those of R33. A figure that has not been measured on these
 layouts names the earlier run that gave it.
@@ -337,6 +341,41 @@ so a chain's output polarity follows its stitching. Run C2 shifted every
 chain of the layouts of commit 50e30bf, in the polarity of each, with ones,
 zeros and a 64-bit pattern, and every chain passed. No shift check has been
 recorded on R32, R33 or R34.
+
+Spare cells and metal-only changes
+----------------------------------
+
+Both levels carry groups of spare cells, placed so that every register lies
+within 25 um of a group (*Erfurt-LSYNC plan*, section "Spare cells"). Each
+group holds two ``INVx1``, a ``BUFx2``, two ``NAND2x1``, a ``NOR2x1``, an
+``AOI21x1``, an ``OAI21x1``, an ``AO21x1``, two ``OA21x2``, an ``XOR2x1`` and
+an ``SDFHx1``, with a ``TIELOx1`` on each input. Instances are named
+``spare_<group>_<index>``, their ties ``spare_<group>_<index>_<pin>_tie`` on
+the nets ``spare_<group>_<index>_<pin>_low``.
+
+============ ====== ============ ====== ===================
+level        groups gates, flops ties   left after release 1.2
+============ ====== ============ ====== ===================
+link_group   21     273          630    244 gates and flops
+lsync_top    25     325          750    325 gates and flops
+============ ====== ============ ====== ===================
+
+A later functional fix is made on the routed database of the level as a
+scripted stage: synthesize the changed RTL, compare its registers' next
+states with the base's by name (``scripts/register_changes.py``), take the
+free spares nearest the changed logic, move their inputs off the ties, route
+only the nets whose connections changed, and write the results as a flow
+variant of their own. ``flow/eco_failing_frames.tcl`` and ``tools/eco.mk``
+do this for release 1.2 and serve as the pattern. The change is checked by
+the sign-off configuration of the changed level, which holds the base's cells,
+fill, pins, pin order and outline in a ``[frozen]`` table and proves the final
+netlist equal to the changed RTL, and by the top's configuration with the
+changed partition's views. The stage report gives the spares used and left,
+the nets rerouted and the layers whose shapes changed.
+
+Release 1.2's change rerouted 116 nets of the partition on M1 to M6 and V1
+to V5, so a respin with it needs every metal and via mask of the partition
+and none of its base layers. The top's own layout did not change.
 
 Views and corners
 -----------------
