@@ -3,6 +3,8 @@ import argparse
 import math
 import re
 from pathlib import Path
+
+from pending_items import PendingError, read_pending
 import sys
 from collections import Counter, defaultdict
 
@@ -84,21 +86,6 @@ class Report:
     def note(self, message):
         print(f"check_floorplan: {message}")
 
-
-def read_pending(path, level):
-    rows = {}
-    if not path.exists():
-        return rows
-    prefix = f"check_floorplan/{level}/"
-    for number, line in enumerate(path.read_text().splitlines(), 1):
-        words = line.split(None, 1)
-        if not words or words[0].startswith("#") or not words[0].startswith(prefix):
-            continue
-        reason = words[1].strip() if len(words) > 1 else ""
-        if len(reason.split()) < 3:
-            raise CheckError(f"{path}:{number}: {words[0]} needs its reason")
-        rows[words[0]] = reason
-    return rows
 
 
 def read_settings(path):
@@ -963,8 +950,8 @@ def main():
     args = parser.parse_args()
 
     try:
-        report = Report(read_pending(Path(args.pending), args.level))
-    except (CheckError, OSError) as error:
+        report = Report(read_pending(Path(args.pending), f"check_floorplan/{args.level}/"))
+    except (PendingError, CheckError, OSError) as error:
         print(f"check_floorplan: FAIL: cannot check: {error}")
         return 1
     try:

@@ -11,6 +11,8 @@ import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
+from pending_items import PendingError, read_pending
+
 HERE = Path(__file__).resolve().parent
 ROLES = {"ss": "slow", "ff": "fast"}
 
@@ -280,20 +282,6 @@ def readme(path, verdict, estimated, clocks, rows, limit, macro_sinks, one_pin_c
     Path(path).write_text("\n".join(lines))
 
 
-def read_pending(path):
-    rows = {}
-    if not path.exists():
-        return rows
-    for number, line in enumerate(path.read_text().splitlines(), 1):
-        words = line.split(None, 1)
-        if not words or not words[0].startswith("check_flat_timing/"):
-            continue
-        reason = words[1].strip() if len(words) > 1 else ""
-        if len(reason.split()) < 3:
-            raise CheckError(f"{path}:{number}: {words[0]} needs its reason")
-        rows[words[0]] = reason
-    return rows
-
 
 def main():
     parser = argparse.ArgumentParser(description="timing of the whole hierarchy at SS and FF in both modes")
@@ -375,8 +363,8 @@ def main():
         return 1
 
     try:
-        pending = read_pending(Path(args.pending))
-    except CheckError as error:
+        pending = read_pending(Path(args.pending), "check_flat_timing/")
+    except (PendingError, OSError) as error:
         print(f"flat_timing: FAIL: {error}")
         return 1
     rows = []
