@@ -239,79 +239,82 @@ VSS   84     M9    8.54 to 248.54, every 40     32.864 to 472.864, every 40
      - value
      - run
    * - power of the block, workload at TT
-     - 594.1 mW
-     - S10, on R54
+     - 600.2 mW
+     - S14, on R64 with the change
    * - power of one partition, of which its SRAMs
-     - 94.7 mW, 56.7 mW
-     - S9, on R53
+     - 95.7 mW, 56.7 mW
+     - S13, on R64 with the change
    * - power of the top's own cells, of which leakage
      - 26.1 mW, 0.26 mW
-     - S10, on R54
+     - S14, on R64
    * - current of each rail at 0.7 V
-     - 849 mA
-     - S10, on R54
+     - 857 mA
+     - S14, on R64 with the change
    * - mean current a feed point, VDD and VSS
-     - 9.3 mA and 10.1 mA
-     - S10, on R54
+     - 9.42 mA and 10.21 mA
+     - S14, on R64 with the change
    * - largest current in one grid segment, VDD and VSS
-     - 6.36 mA and 7.40 mA
-     - S10, on R54
-   * - leakage of the standard cells of all levels, TT
-     - 744.0 uW
-     - R53, R54
+     - 6.43 mA and 7.47 mA
+     - S14, on R64 with the change
+   * - leakage of the standard cells of all levels, SS and TT
+     - 4,250.2 uW and 575.4 uW
+     - R64 with the change
    * - static drop of a partition, VDD and VSS
-     - 0.43% and 0.53%
-     - S9, on R53
+     - 0.46% and 0.50%
+     - S13, on R64 with the change
    * - static drop of the top, VDD and VSS
-     - 1.21% and 1.65%
-     - S10, on R54
+     - 1.20% and 1.65%
+     - S14, on R64 with the change
    * - share of the 3% left to the chip, VDD and VSS
-     - 1.37% and 0.82%
-     - S9, S10
+     - 1.34% and 0.85%
+     - S13, S14
 
 The power is that of the workload simulation at TT on the layouts of release
-1.1, and the top counts each partition with the 94.7 mW of the partition's
-own run. The current rows are read from the top's drop check in S10 by
-``scripts/rail_currents.py``, from the check's segment currents of each rail
-(``ir/VDD.current.csv`` and ``ir/VSS.current.csv`` of the run's folder,
-column ``Current``). A feed point's current is the sum over the segments
-that leave its box, because every node inside the box is held at the
-supply, and the boxes and the supply are those of the check's own script
+1.2, and the top counts each partition with the 95.7 mW of the changed
+partition's own run. The current rows are read from the top's drop check in
+S14 by ``scripts/rail_currents.py``, from the check's segment currents of
+each rail (``ir/VDD.current.csv`` and ``ir/VSS.current.csv`` of the run's
+folder, column ``Current``). A feed point's current is the sum over the
+segments that leave its box, because every node inside the box is held at
+the supply, and the boxes and the supply are those of the check's own script
 for the net (``ir/VDD.tcl``, ``ir/VSS.tcl``). The mean divides the rail's
 sum by its feed points, and the largest segment is the largest value of
 the column. The feed points of each rail carry the power over 0.7 V to
 within 0.01%, and the script fails where they differ by more than 1%.
 The simulation has no cell delays, so glitch power is left out. The power
 check weighs each cell's leakage states by the simulated activity and gives
-0.26 mW for the top's cells on R54, where the kit's leakage figures summed
-without activity give 0.29 mW (*Erfurt-LSYNC plan*, section
-"Threshold flavours"). The leakage row is such a sum.
+0.26 mW for the top's cells, where the kit's leakage figures summed without
+activity give 0.29 mW (*Erfurt-LSYNC plan*, section "Threshold flavours").
+The leakage row is such a sum (``scripts/vt_leakage.py``), fill, decap and
+taps left out.
 
-The top's drop check in S10 takes the power of its own cells on R54 and
-each partition's power from the partition's run S9, 594.1 mW in all, from
-which the currents follow (848.6 mA a rail). It spreads each partition's
-load along the partition's M6 supply pins. The busiest feed points are in
-the northern row, 11.75 mA on VDD at (68.54, 492.864 um) and 13.94 mA on
-VSS at (208.54, 472.864 um), and the largest segment currents lie in the M9
-straps just north of them. Inside a partition (S9) each rail carries
-135.2 mA over the 645 pieces of its M6 pins, and no segment more than
-0.51 mA. The worst points of the drop on R54 are a leaf clock buffer
-(256.3, 306.5 um) on VDD and a late clock buffer of the output registers
-(251.6, 501.1 um) on VSS. VSS reads the larger drop, and its feed points
-stop 20 um further south and 20 um further west than those of VDD. A
-partition's drop is measured from ideal sources at its own pins. The readings
-of about 1.5% that the layout checks of R30 and R33 gave for the top counted
-none of the partitions' current (run record *Closure of both levels: supply,
-port buffers, clock trees and hold*, section "Static IR drop at the top").
+The top's drop check in S14 takes the power of its own cells and each
+partition's power from the changed partition's run S13, 600.2 mW in all,
+from which the currents follow (857.4 mA a rail). It spreads each
+partition's load along the partition's M6 supply pins. The busiest feed
+points are in the northern row, 11.87 mA on VDD at (68.54, 492.864 um) and
+14.08 mA on VSS at (208.54, 472.864 um), and the largest segment currents
+lie in the M9 straps just north of them. Inside a partition (S13) each rail
+carries 136.7 mA over the 645 pieces of its M6 pins, and no segment more
+than 0.51 mA. The worst points of the drop are a late clock buffer of the
+output registers (250.7, 510.6 um) on VDD and an output register (251.6,
+510.3 um) on VSS. VSS reads the larger drop, and its feed points stop 20 um
+further south and 20 um further west than those of VDD. A partition's drop
+is measured from ideal sources at its own pins. The readings of about 1.5%
+that the layout checks of R30 and R33 gave for the top counted none of the
+partitions' current (run record *Closure of both levels: supply, port
+buffers, clock trees and hold*, section "Static IR drop at the top").
 
 The static drop of each rail is limited to 3% from ideal sources at the feed
 points, 1% inside a partition and 2% in the top's grid. The two levels take
-1.63% of VDD and 2.18% of VSS (S9, S10), which leaves 1.37% (9.6 mV) on VDD
-and 0.82% (5.8 mV) on VSS to the chip for the package and the bumps. These shares are
-lower bounds, because the top's worst point is one of its own cells and not
-a partition pin, so no cell sees both levels' worst drop. The power of the
-SRAMs is only what the kit's model and the sign-off configuration state, so
-the currents and drops are estimates.
+1.66% of VDD and 2.15% of VSS (S13, S14), which leaves 1.34% (9.4 mV) on VDD
+and 0.85% (5.9 mV) on VSS to the chip for the package and the bumps. These
+shares are lower bounds, because the top's worst point is one of its own
+cells and not a partition pin, so no cell sees both levels' worst drop. The
+power of the SRAMs is only what the kit's model and the sign-off
+configuration state, so the currents and drops are estimates. The power of
+release 1.2 stands 1.0% above release 1.1's 594.1 mW (*Erfurt-LSYNC release
+1.2*, section "Open items").
 
 Scan
 ----

@@ -78,3 +78,4 @@ M5,link_group,metal-only change to GDS,14.1,0.0,11.4,not run,0,6775.5,4dc893e on
 M6,link_group,metal-only change to GDS,14.1,0.0,11.4,not run,0,6775.5,working tree on 802b512 on the base of R66 (stricter slew model; 11 pins over the transition limit)
 M7,link_group,metal-only change to GDS,-13.2,not recorded,11.6,not run,0,not recorded,working tree on 802b512 on the base of R66 (new buffers with the base cells kept in place; no pin over the limit)
 M8,link_group,metal-only change to GDS,6.5,0.0,12.5,not run,0,7072.7,ce73945 on the base of R64 (stricter slew model; 16 pins over the transition limit)
+E1,lsync_top,final and GDS,-16.0,-16.0,7.8,not recorded,0,11964.1,working tree on dbd9884 (the top's flow SDC aims scan_in[0] to [2] 40 ps further; the partition as R64)
