@@ -236,6 +236,15 @@ clone had just written, and passed at both levels. ``make pictures`` on the
 same clone afterwards drew every picture of ``doc/images`` equal, byte for
 byte, to the committed ones.
 
+Continuous integration
+----------------------
+
+``.ci/run`` on a fresh clone of c0ff579 (the release record's commit) with
+an empty HOME took 1,956 s (33 minutes) and ended with exit 0: 266 tests,
+18 proofs as expected, the function checks of both base levels, both levels
+to GDS, the floorplan and clock checks, equivalence, early sign-off and the
+slack gate.
+
 Not covered
 -----------
 
