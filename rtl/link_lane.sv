@@ -133,6 +133,11 @@ module link_lane
   assign arrival = dec_valid && dec_frame && dec_locked;
   assign lock_clear = lock_lost || !dec_locked;
 
+  // failing frame
+  logic frame_failed;
+
+  assign frame_failed = err_crc || err_bunch;
+
   elastic_buf u_buffer (
     .clk           (clk),
     .reset         (reset),
@@ -143,6 +148,7 @@ module link_lane
     .arrival_seq   (arrival_seq),
     .arrival_clear (arrival_clear),
     .lock_clear    (lock_clear),
+    .frame_failed  (frame_failed),
     .phase_clear   (phase_clear),
     .offset        (offset[SEQ_BITS-1:0]),
     .rel_read      (rel_read),

@@ -132,5 +132,27 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after placement, so the RTL ties the scan outputs low"
 
-# the hand-off views are those of the release 1.2 change, judged in its
-# configuration
+# hand-off views, rebuilt by make handoff
+[[rebuilt]]
+committed = "views/link_group/link_group.lef"
+built = "build/handoff/link_group/link_group.lef"
+
+[[rebuilt]]
+committed = "views/link_group/link_group_ss.lib"
+built = "build/handoff/link_group/link_group_ss.lib"
+
+[[rebuilt]]
+committed = "views/link_group/link_group_tt.lib"
+built = "build/handoff/link_group/link_group_tt.lib"
+
+[[rebuilt]]
+committed = "views/link_group/link_group_ff.lib"
+built = "build/handoff/link_group/link_group_ff.lib"
+
+[[rebuilt]]
+committed = "views/link_group/link_group_func.sdc"
+built = "build/handoff/link_group/link_group_func.sdc"
+
+[[rebuilt]]
+committed = "views/link_group/link_group_shift.sdc"
+built = "build/handoff/link_group/link_group_shift.sdc"

@@ -164,5 +164,27 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after placement, so the RTL ties the scan outputs low"
 
-# the hand-off views are those of the release 1.2 change, judged in its
-# configuration
+# hand-off views, rebuilt by make handoff
+[[rebuilt]]
+committed = "views/lsync_top/lsync_top.lef"
+built = "build/handoff/lsync_top/lsync_top.lef"
+
+[[rebuilt]]
+committed = "views/lsync_top/lsync_top_ss.lib"
+built = "build/handoff/lsync_top/lsync_top_ss.lib"
+
+[[rebuilt]]
+committed = "views/lsync_top/lsync_top_tt.lib"
+built = "build/handoff/lsync_top/lsync_top_tt.lib"
+
+[[rebuilt]]
+committed = "views/lsync_top/lsync_top_ff.lib"
+built = "build/handoff/lsync_top/lsync_top_ff.lib"
+
+[[rebuilt]]
+committed = "views/lsync_top/lsync_top_func.sdc"
+built = "build/handoff/lsync_top/lsync_top_func.sdc"
+
+[[rebuilt]]
+committed = "views/lsync_top/lsync_top_shift.sdc"
+built = "build/handoff/lsync_top/lsync_top_shift.sdc"
