@@ -9,13 +9,8 @@ CHECKS_TIMER_JOBS ?= 2
 CHECKS_LEVELS := link_group lsync_top
 CHECKS_PLATFORM = $(FLOW_HOME)/platforms/asap7
 
-# the layout flow's results; this file is read before the flow's own include.
-# CHECKS_VARIANT=eco checks the release 1.2 change, whose placement is the
-# base's, so utilization is always read from the base
-CHECKS_VARIANT ?= base
-checks_results = build/flow/$(1)/results/asap7/$(1)/$(CHECKS_VARIANT)
-checks_base_results = build/flow/$(1)/results/asap7/$(1)/base
-checks_variant_suffix = $(if $(filter eco,$(CHECKS_VARIANT)),_eco)
+# the layout flow's results; this file is read before the flow's own include
+checks_results = build/flow/$(1)/results/asap7/$(1)/base
 
 # final: routed netlists, extracted parasitics and final DEFs; place: the
 # placed levels, with parasitics estimated and flat timing a qualified pass at best
@@ -64,7 +59,7 @@ check-scan-shift: checks-netlists
 	  --block $(call checks_netlist,link_group) $(CHECKS_SCAN_ARGS) --build $(CHECKS_BUILD)/scan_shift/lsync_top
 
 # reset in four states, of the RTL and of the synthesized levels
-CHECKS_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/lsync_top$(checks_variant_suffix).json"))["files"]))')
+CHECKS_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/lsync_top.json"))["files"]))')
 
 check-reset-sim: check-reset-sim-rtl check-reset-sim-synth
 
@@ -75,7 +70,7 @@ check-reset-sim-rtl:
 check-reset-sim-synth:
 	python3 scripts/reset_sim.py --simulator '$(CHECKS_RTL_SIMULATOR)' --build $(CHECKS_BUILD)/reset_sim/synth \
 	  --source rtl/lsync_pkg.sv --netlist build/synth/lsync_top/synth.v \
-	  --netlist build/synth/link_group$(checks_variant_suffix)/synth.v \
+	  --netlist build/synth/link_group/synth.v \
 	  --kit-models $(CHECKS_PLATFORM)/verilog/stdcell --model tb/models/fakeram_256x64.sv
 
 # threshold flavours of each level, and of the top with its six partitions
@@ -87,14 +82,14 @@ check-vt-mix:
 	  --block link_group=$(call checks_def,link_group)
 
 # the partition's utilization against the floorplan's 62%
-CHECKS_ROUTED_DEF = $(wildcard $(call checks_base_results,link_group)/6_final.def)
+CHECKS_ROUTED_DEF = $(wildcard $(call checks_results,link_group)/6_final.def)
 
 check-utilization:
 	python3 scripts/utilization.py --level link_group --target 62 --tolerance 1 \
 	  $(addprefix --lef ,$(CHECKS_PLATFORM)/lef/asap7_tech_1x_201209.lef $(FLOW_CHECK_LEFS_link_group)) \
-	  --settings $(call checks_base_results,link_group)/settings.txt \
-	  --floorplan $(call checks_base_results,link_group)/2_floorplan.def \
-	  --placed $(call checks_base_results,link_group)/3_place.def \
+	  --settings $(call checks_results,link_group)/settings.txt \
+	  --floorplan $(call checks_results,link_group)/2_floorplan.def \
+	  --placed $(call checks_results,link_group)/3_place.def \
 	  $(addprefix --routed ,$(CHECKS_ROUTED_DEF))
 
 # flat timing at SS and FF in both modes; at the placement it needs
@@ -126,8 +121,8 @@ check-flat-timing: $(CHECKS_FLAT_DEPENDS)
 # each level's drop from its own sign-off report, against its share of 3%
 check-ir-share:
 	python3 scripts/ir_share.py --total 3 \
-	  --level link_group build/signoff/link_group$(checks_variant_suffix)/report.json 1 \
-	  --level lsync_top build/signoff/lsync_top$(checks_variant_suffix)/report.json 2
+	  --level link_group build/signoff/link_group/report.json 1 \
+	  --level lsync_top build/signoff/lsync_top/report.json 2
 
 # every check runs, and the target fails if any failed
 own-checks:

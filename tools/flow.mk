@@ -181,23 +181,11 @@ doc/images/%_routed.png: $(call flow_stamps,%)/final.done $(CURDIR)/flow/save_im
 	  IMAGE=$(CURDIR)/$@ IMAGE_DETAIL=$(CURDIR)/doc/images/$*_routed_detail.png \
 	  $(PICTURE_EXE) -no_init -exit $(CURDIR)/flow/save_image_routed.tcl
 
-# the partition with the spares and nets of the release 1.2 change marked,
-# drawn with KLayout's Python module
-PICTURE_PYTHON ?= $(PYTHON_EXE)
-doc/images/link_group_change.png: $(ECO_RESULTS)/gds.done scripts/eco_picture.py
-	$(PICTURE_PYTHON) scripts/eco_picture.py --def $(ECO_RESULTS)/6_final.def \
-	  $(addprefix --lef ,$(FLOW_CELL_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef) \
-	  --spares $(ECO_REPORTS)/6_eco_spares.tsv --nets $(ECO_REPORTS)/6_eco_nets.txt --image $@
-
 .PHONY: pictures ci-flow check-floorplan
-pictures: $(foreach level,$(FLOW_LEVELS),doc/images/$(level)_placed.png doc/images/$(level)_routed.png) \
-  doc/images/link_group_change.png
+pictures: $(foreach level,$(FLOW_LEVELS),doc/images/$(level)_placed.png doc/images/$(level)_routed.png)
 
-# the clock checks read the base or, with FLOW_CHECK_VARIANT=eco, the
-# release 1.2 change and its partition views
-FLOW_CHECK_VARIANT ?= base
-flow_check_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(FLOW_CHECK_VARIANT)
-FLOW_CHECK_VIEWS = $(if $(filter eco,$(FLOW_CHECK_VARIANT)),$(FLOW_BUILD)/link_group/views_eco,$(FLOW_VIEWS))
+flow_check_results = $(call flow_results,$(1))
+FLOW_CHECK_VIEWS = $(FLOW_VIEWS)
 
 FLOW_CELL_LEFS := $(foreach flavour,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 FLOW_CHECK_LEFS_link_group := $(FLOW_CELL_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef

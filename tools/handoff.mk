@@ -30,11 +30,9 @@ handoff_run = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # the flow's results are copied first and the views built from the copies.
 # the flow may be rerun meanwhile, so the copies are compared again at the
 # end, and the hand-off fails if they no longer match.
-# release 1.2 hands off the change: the partition's metal-only change and
-# the top's base layout merged with it
-handoff_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/eco
-HANDOFF_DONE_link_group = $(ECO_RESULTS)/gds.done
-HANDOFF_DONE_lsync_top = $(call flow_stamps,lsync_top)/eco.done
+handoff_results = $(call flow_results,$(1))
+HANDOFF_DONE_link_group = $(call flow_stamps,link_group)/gds.done
+HANDOFF_DONE_lsync_top = $(call flow_stamps,lsync_top)/gds.done
 
 define handoff_level
 .PHONY: handoff-$(1)

@@ -27,23 +27,3 @@ $(SYNTH_DIR)/$(1)/synth.v: tools/synth.tcl designs/$(1).json $$(call synth_files
 endef
 
 $(foreach level,$(SYNTH_LEVELS),$(eval $(call synth_level,$(level))))
-
-# the partition's changed RTL of release 1.2, synthesized from the patched
-# copy by the same script; the copy is made afresh whenever a patch or a
-# source file changes, so the run follows a hash of the inputs' content
-SYNTH_ECO_DIR := $(SYNTH_DIR)/link_group_eco
-SYNTH_ECO_SOURCE := build/eco/src
-synth_eco_files = $(patsubst rtl/%,$(SYNTH_ECO_SOURCE)/rtl/%,$(call synth_files,link_group))
-
-.PHONY: synth-link_group_eco
-synth-link_group_eco: $(SYNTH_ECO_DIR)/synth.v
-
-$(SYNTH_ECO_DIR)/inputs.hash: FORCE $(SYNTH_ECO_SOURCE)/applied tools/synth.tcl designs/link_group.json $(wildcard constraints/*)
-	$(call flow_hash,$(abspath tools/synth.tcl designs/link_group.json $(synth_eco_files) $(wildcard constraints/*)))
-
-$(SYNTH_ECO_DIR)/synth.v: $(SYNTH_ECO_DIR)/inputs.hash
-	find $(SYNTH_ECO_DIR) -mindepth 1 ! -name inputs.hash -delete
-	gatesyn tools/synth.tcl link_group $(SYNTH_ECO_DIR) $(SYNTH_SDC_link_group) \
-	  $(synth_eco_files) > $(SYNTH_ECO_DIR)/synth.log 2>&1 \
-	  || (tail -20 $(SYNTH_ECO_DIR)/synth.log; exit 1)
-	grep -E 'FLOW-04[0-6]' $(SYNTH_ECO_DIR)/synth.log || true
