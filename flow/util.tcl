@@ -87,3 +87,32 @@ proc macros {} {
   set block [ord::get_db_block]
   return [lmap name [lsort -dictionary $names] {$block findInst $name}]
 }
+
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# the drive of a cell, from the x in its name (xp33 counts as a third)
+proc drive {master_name} {
+  if {![regexp {x([0-9]*)(p([0-9]+))?[a-z]*_} $master_name -> whole - part]} {
+    return 1.0
+  }
+  return [expr {($whole eq "" ? 0.0 : double($whole)) + ($part eq "" ? 0.0 : double("0.$part"))}]
+}
+
+# slew model of a metal-only change: a new wire from an output adds about
+# 2.3 ps a um and 7 ps for its pin for an x1 driver, less for a stronger
+# one, to the slew that the output has now
+proc wire_slew {slew drive length} {
+  return [expr {$slew + (2.3 * $length + 7.0) / $drive}]
+}
+
+# the longest such wire that keeps the slew within limit, in um
+proc wire_reach {slew drive limit} {
+  return [expr {max(0.0, (($limit - $slew) * $drive - 7.0) / 2.3)}]
+}
