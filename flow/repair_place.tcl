@@ -3,6 +3,8 @@
 # the top), so the buffers are taken out and rebuilt from the placement:
 # slew and load first, then setup on placed wires; the scan enable tree
 # is kept. Hold waits for the clock tree, since ideal clocks mislead it.
+# the detailed placement step sets no dont-use list of its own
+set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 remove_buffers
 repair_design

@@ -1,11 +1,13 @@
 source $::env(FLOW_DIR)/util.tcl
 
 # spare groups for metal-only changes, at points chosen on the rows so that
-# every register of the level lies within reach of a group
+# a new wire from every register's output to its group keeps the slew limit
 set block [ord::get_db_block]
 set db [ord::get_db]
 set step [dbu $::env(SPARE_STEP)]
-set reach [dbu $::env(SPARE_REACH)]
+set reach_cap [dbu $::env(SPARE_REACH)]
+set slew_limit $::env(SPARE_SLEW_LIMIT)
+set slew_margin $::env(SPARE_SLEW_MARGIN)
 
 proc spare_inside {x y boxes} {
   foreach box $boxes {
@@ -17,22 +19,64 @@ proc spare_inside {x y boxes} {
   return 0
 }
 
-# rows, blocks and registers
+proc spare_listed {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# the spare masters keep to the flow's cell list like every other step
+foreach name [concat [dict keys $::env(SPARE_GROUP)] $::env(SPARE_TIE)] {
+  if {[spare_listed $name]} {
+    utl::error FLW 971 "spare cell $name is on the dont-use list"
+  }
+}
+
+# rows and blocks
 set row_boxes {}
 foreach row [$block getRows] {
   set box [$row getBBox]
   lappend row_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 set blockages {}
-set registers {}
 foreach inst [$block getInsts] {
-  set box [$inst getBBox]
   if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
     lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  } elseif {[$inst findITerm CLK] ne "NULL"} {
-    lappend registers [list [$box xCenter] [$box yCenter]]
   }
 }
+
+# reach of each register: the longest new wire from its output that keeps
+# the slew limit by the change's slew model, from the output slew on the
+# placed wires, less a margin for the repairs still to come
+estimate_parasitics -placement
+set registers {}
+set shortest ""
+foreach inst [$block getInsts] {
+  if {[$inst findITerm CLK] eq "NULL" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set slew 0.0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set slew [expr {max($slew, [get_property [sta::db_to_sta_pin $iterm] slew_max])}]
+    }
+  }
+  set master [[$inst getMaster] getName]
+  set reach [dbu [wire_reach $slew [drive $master] [expr {$slew_limit - $slew_margin}]]]
+  set reach [expr {min($reach, $reach_cap)}]
+  set box [$inst getBBox]
+  lappend registers [list [$box xCenter] [$box yCenter] $reach]
+  if {$shortest eq "" || $reach < [lindex $shortest 1]} {
+    set shortest [list [$inst getName] $reach $master $slew]
+  }
+}
+lassign $shortest name reach master slew
+puts [format "spares: %d registers, the shortest reach %.2f um at %s (%s, output slew %.1f ps)" \
+  [llength $registers] [um $reach] $name $master $slew]
 
 # candidate points on a fine grid of the rows, and the registers counted in
 # bins of the same grid
@@ -49,27 +93,44 @@ for {set x [expr {$x0 + $step / 2}]} {$x < [$core xMax]} {incr x $step} {
 }
 set bins [dict create]
 foreach register $registers {
-  lassign $register x y
-  dict incr bins [list [expr {($x - $x0) / $step}] [expr {($y - $y0) / $step}]]
+  lassign $register x y reach
+  set bin [list [expr {($x - $x0) / $step}] [expr {($y - $y0) / $step}]]
+  if {![dict exists $bins $bin] || $reach < [dict get $bins $bin]} {
+    dict set bins $bin $reach
+  }
 }
 
 # greedy cover: a bin counts as reached when its far corner is, with room
-# for the group to move in legalization
+# for the group to move in legalization. Each candidate's reachable bins
+# are listed once, and the point that reaches most bins still open is taken.
 set drift [dbu $::env(SPARE_DRIFT)]
 set margin [expr {0.71 * $step + $drift}]
+set reached [dict create]
+foreach candidate $candidates {
+  lassign $candidate cx cy
+  set near {}
+  dict for {bin reach} $bins {
+    lassign $bin bx by
+    set dx [expr {$x0 + ($bx + 0.5) * $step - $cx}]
+    set dy [expr {$y0 + ($by + 0.5) * $step - $cy}]
+    if {hypot($dx, $dy) + $margin <= $reach} {
+      lappend near $bin
+    }
+  }
+  if {[llength $near]} {
+    dict set reached $candidate $near
+  }
+}
+set open $bins
 set points {}
-while {[dict size $bins]} {
+while {[dict size $open]} {
   set best ""
   set best_count 0
-  foreach candidate $candidates {
-    lassign $candidate cx cy
+  dict for {candidate near} $reached {
     set count 0
-    dict for {bin number} $bins {
-      lassign $bin bx by
-      set dx [expr {$x0 + ($bx + 0.5) * $step - $cx}]
-      set dy [expr {$y0 + ($by + 0.5) * $step - $cy}]
-      if {hypot($dx, $dy) + $margin <= $reach} {
-        incr count $number
+    foreach bin $near {
+      if {[dict exists $open $bin]} {
+        incr count
       }
     }
     if {$count > $best_count} {
@@ -81,21 +142,15 @@ while {[dict size $bins]} {
     break
   }
   lappend points $best
-  lassign $best cx cy
-  dict for {bin number} $bins {
-    lassign $bin bx by
-    set dx [expr {$x0 + ($bx + 0.5) * $step - $cx}]
-    set dy [expr {$y0 + ($by + 0.5) * $step - $cy}]
-    if {hypot($dx, $dy) + $margin <= $reach} {
-      dict unset bins $bin
-    }
+  foreach bin [dict get $reached $best] {
+    dict unset open $bin
   }
 }
 set cover_points [llength $points]
 
 # any register still out of reach gets a group of its own
 foreach register $registers {
-  lassign $register x y
+  lassign $register x y reach
   set near 0
   foreach point $points {
     lassign $point px py
@@ -109,8 +164,8 @@ foreach register $registers {
   }
 }
 
-# one group a point, each input on a tie cell of its own, since a tie
-# that holds several pins counts against the repair's limits
+# one group a point. SPARE_TIES = input gives each input a tie cell of its
+# own, group one tie for all the group's inputs, kept from repair.
 set group_masters {}
 foreach {name count} $::env(SPARE_GROUP) {
   set master [$db findMaster $name]
@@ -122,12 +177,32 @@ foreach {name count} $::env(SPARE_GROUP) {
   }
 }
 set tie_master [$db findMaster $::env(SPARE_TIE)]
+
+proc spare_tie {block tie_master name x y} {
+  set tie [odb::dbInst_create $block $tie_master ${name}_tie]
+  set net [odb::dbNet_create $block ${name}_low]
+  foreach tie_iterm [$tie getITerms] {
+    if {[$tie_iterm isOutputSignal]} {
+      $tie_iterm connect $net
+    }
+  }
+  $tie setLocation $x $y
+  $tie setPlacementStatus PLACED
+  return [list $tie $net]
+}
+
 set kept {}
 set cells 0
 set group 0
 foreach point $points {
   lassign $point x y
   set offset [expr {-[dbu $::env(SPARE_GROUP_HALF_WIDTH)]}]
+  if {$::env(SPARE_TIES) eq "group"} {
+    lassign [spare_tie $block $tie_master spare_${group} [expr {$x + $offset}] $y] tie group_net
+    set offset [expr {$offset + [$tie_master getWidth]}]
+    lappend kept $tie
+    incr cells
+  }
   set index 0
   foreach master $group_masters {
     set inst [odb::dbInst_create $block $master spare_${group}_$index]
@@ -142,17 +217,13 @@ foreach point $points {
       if {![$iterm isInputSignal]} {
         continue
       }
-      set name spare_${group}_${index}_[[$iterm getMTerm] getName]
-      set tie [odb::dbInst_create $block $tie_master ${name}_tie]
-      set net [odb::dbNet_create $block ${name}_low]
-      foreach tie_iterm [$tie getITerms] {
-        if {[$tie_iterm isOutputSignal]} {
-          $tie_iterm connect $net
-        }
+      if {$::env(SPARE_TIES) eq "group"} {
+        $iterm connect $group_net
+        continue
       }
+      set name spare_${group}_${index}_[[$iterm getMTerm] getName]
+      lassign [spare_tie $block $tie_master $name [expr {$x + $offset}] $y] tie net
       $iterm connect $net
-      $tie setLocation [expr {$x + $offset}] $y
-      $tie setPlacementStatus PLACED
       set offset [expr {$offset + [$tie_master getWidth]}]
       lappend kept $tie
       incr cells
