@@ -17,10 +17,10 @@ synth: $(addprefix synth-,$(SYNTH_LEVELS))
 define synth_level
 synth-$(1): $(SYNTH_DIR)/$(1)/synth.v
 
-$(SYNTH_DIR)/$(1)/synth.v: tools/synth.tcl designs/$(1).json $$(call synth_files,$(1)) $$(wildcard constraints/*)
+$(SYNTH_DIR)/$(1)/synth.v: tools/synth.tcl flow/cells.mk designs/$(1).json $$(call synth_files,$(1)) $$(wildcard constraints/*)
 	rm -rf $(SYNTH_DIR)/$(1)
 	mkdir -p $(SYNTH_DIR)/$(1)
-	gatesyn tools/synth.tcl $(1) $(SYNTH_DIR)/$(1) $$(SYNTH_SDC_$(1)) $$(SYNTH_BLACKBOXES_$(1)) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE_CELLS)' gatesyn tools/synth.tcl $(1) $(SYNTH_DIR)/$(1) $$(SYNTH_SDC_$(1)) $$(SYNTH_BLACKBOXES_$(1)) \
 	  $$(call synth_files,$(1)) > $(SYNTH_DIR)/$(1)/synth.log 2>&1 \
 	  || (tail -20 $(SYNTH_DIR)/$(1)/synth.log; exit 1)
 	grep -E 'FLOW-04[0-6]' $(SYNTH_DIR)/$(1)/synth.log || true

@@ -37,13 +37,10 @@ read_lef -library $platform/lef/fakeram_256x64.lef
 flow_source $platform/setRC.tcl
 
 # cells
-# flops keep to LVT cells with a scan twin (SDFH, SDFL), so that layout can swap them in.
-# scan flops and clock gates come later or by instance, and the drives under 1x stay out,
-# as in the platform.
-set_dont_use {
-  *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHL* DLL*
-  DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL
-}
+# the flow's list, which every layout step applies too, and the rules of synthesis alone:
+# flops keep to LVT cells with a scan twin (SDFH, SDFL), so that layout can swap them in,
+# and scan flops come later, by the swap
+set_dont_use [concat $::env(DONT_USE_CELLS) {SDF* DHL* DLL* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL}]
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 set_port_buffer BUFx2_ASAP7_75t_L
 
