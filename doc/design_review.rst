@@ -403,17 +403,22 @@ in a zero-delay run.
 Failing frames set no valid bit
 -------------------------------
 
-Release 1.2 keeps a frame that fails its CRC or bunch-count check from
-setting its slot valid bit (*Erfurt-LSYNC interface*, sections "Frame
-checks" and "Elastic buffer"). The specification and the RTL change at
-9295d87 were reviewed by an engineer with no part in them, who worked the
-cases below through the RTL with the testbench's simulator on runs of
-their own. Findings 22 and 23 led to changes of the specification at
-7cb373d, and findings 24 to 26 to its wording. The change keeps the
-partition's pins, so the partition cannot see the time base's aligned bit,
-and the rule takes the bunch-count check whether or not the time base is
-aligned. This departs from a rule that takes bunch-count mismatches only
-while aligned, in the one case that the specification names.
+A frame that fails its CRC or bunch-count check is written to its slot but
+sets no slot valid bit (*Erfurt-LSYNC interface*, sections "Frame checks"
+and "Elastic buffer"). The rule came with release 1.2, and its
+specification and RTL at 9295d87 had an independent review, which worked
+the cases below through the RTL with the testbench's simulator on runs of
+its own. Findings 22 and 23 led to changes of the specification at
+7cb373d, and findings 24 to 26 to its wording. The partition has no pin for
+the time base's aligned bit, so the rule takes the bunch-count check
+whether or not the time base is aligned. This departs from a rule that
+takes bunch-count mismatches only while aligned, in the one case that the
+specification names.
+
+The runs of this section were made on the sources of release 1.2, in which
+the rule's RTL and bench were patches applied to a copy. Since e200753 the
+RTL and the bench hold the rule themselves, and no run of the bench on
+them has been recorded yet.
 
 .. list-table::
    :header-rows: 1
@@ -425,27 +430,26 @@ while aligned, in the one case that the specification names.
      - fix
      - covered by
    * - 22
-     - The change had no bench. With the release 1.1 reference model, the
+     - The rule had no bench. With the release 1.1 reference model, the
        runs ``wrap`` (edge 9831, links 4 and 17), ``lock`` (edge 2750,
        link 28), ``errors`` (edge 2822, link 3) and ``reset_mid`` (edge
-       11452) fail on the changed RTL at the first failing frame's
+       11452) fail on the RTL with the rule at the first failing frame's
        window, which the RTL flags and the model releases.
      - serious
-     - The testbench's model takes the new rule, as a patch beside the
-       RTL's (``eco/failing_frames_bench.patch``), and a failing-frame
-       sequence checks each case of the specification by frame. Done at
-       6d92481.
-     - every run of ``designs/link_group_eco.json`` and
-       ``designs/lsync_top_eco.json``; the failing-frame sequence, which
+     - The testbench's model takes the rule, and a failing-frame sequence
+       checks each case of the specification by frame. Done at 6d92481 as
+       a patch of the bench, which the bench holds since e200753.
+     - every bench run at both levels (``designs/link_group.json`` and
+       ``designs/lsync_top.json``); the failing-frame sequence, which
        ``errors`` runs after its own sequence (``+test=failing`` runs it
        alone)
    * - 23
-     - With the first form of the change, ``ARRIVAL_PHASE`` stayed at 63
+     - With the rule's first form, ``ARRIVAL_PHASE`` stayed at 63
        after core reset until the first ``orb_reset``, because every frame
        mismatched the unaligned time base and failing frames did not update
        it. A core reset with link bunch counts 1000 above the local count
        read 21, 32, 6, 26, 1, 12, 31 and 6 on links 0 to 7 in release 1.1
-       and 63 on all eight with the change.
+       and 63 on all eight with the rule.
      - serious
      - ``frame_stored`` takes the frame's completion before the checks, so
        a failing frame updates ``ARRIVAL_PHASE`` like a good one and only
@@ -497,4 +501,4 @@ while aligned, in the one case that the specification names.
        outputs, and a first ``orb_reset`` that moves the phase.
      - no fault found
      - --
-     - the runs above on the changed RTL and model
+     - the runs above on the RTL and model with the rule

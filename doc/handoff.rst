@@ -3,14 +3,18 @@ Hand-off views
 
 Both levels of Erfurt-LSYNC, the partition ``link_group`` and the top
 ``lsync_top``, are handed to chip integration as a set of views built from
-each level's final routed database. From release 1.2 these are the
-databases of the change: the partition's metal-only change of its base
-(R64) and the top's base layout merged with it. ``make handoff`` builds
-them into ``build/handoff/<level>/``, lists every view in a manifest and
-copies the small views that integration reads into the committed folder
-``views/``. The committed views and the manifest are those of hand-off run
-H6, built by the release run's clone of release 1.2 (run record *Release 1.2
-sign-off*).
+each level's final routed database. Each level has one layout, and
+``make handoff`` builds its views from that layout into
+``build/handoff/<level>/``, lists every view in a manifest and copies the
+small views that integration reads into the committed folder ``views/``.
+
+.. 1.3 figures pending
+
+The committed views and the manifest are those of release 1.2, hand-off run
+H6, built by the release run's clone (run record *Release 1.2 sign-off*).
+Release 1.2 handed off the partition's metal-only change of its layout R64
+and the top's layout R64 merged with it. The views of the new layouts take
+their place when both levels are handed off again.
 
 Views
 -----
@@ -33,8 +37,8 @@ netlist with supplies     ``_pg.v``                           no
 constraints               ``_<mode>.sdc``      func, shift    yes
 ========================= ==================== ============== =========
 
-The GDS, the DEF and the database are copies of the final results of the
-change (``results/asap7/<level>/eco`` of the flow's build folder).
+The GDS, the DEF and the database are copies of the flow's final results
+(``build/flow/<level>/results/asap7/<level>/base``).
 The GDS of the top holds the partition's layout, and the SRAM cells in both
 are empty. Only the router reads its database, so other tools take the DEF.
 

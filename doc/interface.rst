@@ -161,7 +161,7 @@ failing and good frames. Of the registers only ``ARRIVAL_PHASE`` reads
 stored frames, and a failing frame updates it like a good one (see
 `Elastic buffer`_). ``MASK_STATUS`` gives the mask without the slot valid
 bit, so a failing frame reaches it only through its error counts and the
-thresholds, and the ``COUNT_*`` registers count its errors as before.
+thresholds.
 
 The bunch-count mismatch that keeps a frame from setting its valid bit is
 taken whether or not the time base is aligned, because a partition does not

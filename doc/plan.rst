@@ -70,6 +70,9 @@ comparator drives the 20-way selection in the same cycle. The lock, miss and
 idle rules, the CRC preset and the slot valid-bit rules are those of the
 "Link format" and "Elastic buffer" sections of *Erfurt-LSYNC interface*. The
 slot valid bits are 32 flip-flops a link and lie in the link's own logic.
+The frame checker's result reaches the write stage with the frame's last
+word, so a frame that fails its checks is written like any other and only
+its valid bit is withheld.
 
 Elastic buffer schedule
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -628,6 +631,35 @@ transition of at most 40 ps at every corner, and the trees are built to meet
 it at SS. At least 90% of the trunk wire above the last buffer level is on
 the named layers, M5 and M6 in the partitions and M6 and M7 in the top.
 
+SRAM clocks
+~~~~~~~~~~~
+
+The eight ``fakeram_256x64`` macros of a partition take ``core_clk`` on
+every cycle. ``sram_256x64`` connects the clock and the enable straight to
+the macro's ``clk`` and ``ce_in``, and the enable comes from the SRAM pin
+registers of ``elastic_buf``, which are set in the cycle after a release
+read (``rel_read``) or after the write stage hands a word to the port.
+Reads take the 8 cycles of the release window in every 36, and a link
+writes one word every four valid cycles, eight a BX, so the array is
+enabled on about 16 cycles of every 36 and idle on the rest.
+
+The power check reads the macro's typical-only view, whose power charges
+every clock edge, enabled or not. In release 1.2 this gave the eight SRAMs
+56.7 mW of the partition's 95.7 mW (S13), about 7.1 mW a macro against the
+3 mW that the supply plan takes. The figure is an estimate, because the
+macro has no other view, and what an edge without the enable draws in the
+macro is not known.
+
+Even so, the SRAM clocks are not gated. Their pins are inside the
+120 ps skew budget through the hierarchy (`Clock skew budget`_), which in
+release 1.2 measured 113.6 ps with the 48 SRAM clock pins (the own checks
+with S14). A clock gate in front of a macro adds its insertion delay and
+its own spread at those pins. Each SRAM read also carries its wire and the
+link mask in one cycle (`SRAM read path`_), which the requirements name as
+a risk, and any latency or skew added to the macro clock comes out of that
+path. Gating the SRAM clocks is therefore an architecture change, and it
+needs a design review before its RTL is written.
+
 Resets and modes
 ----------------
 
@@ -728,10 +760,14 @@ instance with a clock pin other than the spares, blocks and SRAMs, the clock
 gates included. The floorplan check measures each register's distance to
 the centre of the nearest group's gates and flip-flop after placement.
 
+.. 1.3 figures pending
+
 The figures below are those of the release 1.2 layouts (R64), from
 ``scripts/check_floorplan.py``, ``scripts/size_breakdown.py`` and
 ``scripts/vt_leakage.py`` (leakage of the standard cells at SS, 0.63 V and
 100 C).
+
+.. 1.3 figures pending
 
 ============================== ============ ============ ===========
 figure                         partition    top          block
@@ -747,17 +783,19 @@ leakage at SS, uW              3.0          3.3          21.3
 farthest register, um          21.58        23.80
 ============================== ============ ============ ===========
 
-The partition's share at placement is over the plan's 2%, and stands in
-``signoff/pending``: the ties take 30 of a group's 43 cells, and the
-release's placement needed 21 groups where earlier ones needed 19. The
+.. 1.3 figures pending
+
+In release 1.2 the partition's share at placement is over the plan's 2%,
+and stands in ``signoff/pending``. The ties take 30 of a group's 43 cells,
+and that placement needed 21 groups where earlier ones needed 19. The
 spares leak 0.5% of the block's standard-cell leakage at SS.
 
 A metal-only change takes free spares by kind and distance, lifts their
 dont-touch flag for the edit, moves each used input off its tie (which then
 drives nothing) onto the signal, gives the output a net, and routes only the
-nets whose connections changed. The partition's release 1.2 change used 29
-of its spares (run record *Release 1.2 as a metal-only change of the
-partition*).
+nets whose connections changed. Release 1.2 made the failing-frame rule
+this way, from 29 of the partition's spares (run record *Release 1.2 as a
+metal-only change of the partition*), before the rule entered the RTL.
 
 Library and derates
 -------------------
@@ -909,10 +947,14 @@ derive them from the synthesized cell area, are 231.9 x 78.3 um for
 an east strip of 35.3 um). Placement, scan, clock tree and hold repair raise
 the partition to 72.9% once routed (runs R23 and R32).
 
-The RTL was frozen at commit 98961a4 and changed once after it, in commit
-0b2291b, because the equivalence reference found reads that could leave
-their arrays and x constants (run record *Out-of-range reads and x
-constants*). The outlines are fixed in the level configurations at
+The RTL was frozen at commit 98961a4. It changed in commit 0b2291b,
+because the equivalence reference found reads that could leave their arrays
+and x constants (run record *Out-of-range reads and x constants in the
+RTL*), and in commits 91a29b3 and bab84c0, which took the synchronous clear
+out of the error history (run record *History without synchronous clear*).
+Commit e200753 brought in the rule that a frame failing its checks sets no
+slot valid bit, which release 1.2 had made in metal and via layers alone.
+The outlines are fixed in the level configurations at
 232.320 x 78.336 um for ``link_group`` (18,199 um2, within the 18,200 um2
 goal) and 273.792 x 518.400 um for ``lsync_top`` (141,934 um2, within
 142,200 um2), on the top's track grid. The partition's is what the
@@ -926,19 +968,25 @@ Placed size
 ~~~~~~~~~~~
 
 The requirements estimated about 42,000 placed instances a partition and
-33,000 at the top, about 285,000 in all. The routed layouts of release 1.2,
-run R64 of both levels, place 44,808 cells a partition and 68,205 at the
-top, 337,053 in all with 6,493 spare cells, taps, fill, decap and macros not
-counted. These figures are the planned size. Release 1.1 (R53 and R54)
-placed 42,188 and 68,242 cells, 321,370 in all, with no spares; release 1.0
-(R32 and R34) placed 368,627. The run records *Area recovery: repair
+33,000 at the top, about 285,000 in all.
+
+.. 1.3 figures pending
+
+The routed layouts of release 1.2, run R64 of both levels, place 44,808
+cells a partition and 68,205 at the top, 337,053 in all with 6,493 spare
+cells, taps, fill, decap and macros not counted. These figures stand as
+the planned size until the layouts of release 1.3 are counted. Release 1.1
+(R53 and R54) placed 42,188 and 68,242 cells, 321,370 in all, with no
+spares; release 1.0 (R32 and R34) placed 368,627. The run records *Area recovery: repair
 buffers, scan enable trees and the error history* and *Spare cells in the
 base of both levels* trace the differences.
 
-The tables are the output of ``scripts/size_breakdown.py`` on the flow's
-final DEF of R64, which the release run of 1.2 rebuilt unchanged,
-read with the kit's LEF, the SRAM's LEF and the partition's abstract. They
-count every cell of a level by the RTL unit that it serves and by its class.
+.. 1.3 figures pending
+
+The tables are release 1.2's, the output of ``scripts/size_breakdown.py``
+on the flow's final DEF of R64, which the release run of 1.2 rebuilt
+unchanged, read with the kit's LEF, the SRAM's LEF and the partition's
+abstract. They count every cell of a level by the RTL unit that it serves and by its class.
 A register, clock gate or macro belongs to the unit in its instance name,
 and the copies of a generate loop share one row. Every other cell is counted
 with the nearest register or macro that it feeds. A cell that feeds none,
@@ -949,6 +997,8 @@ scan enable buffers are found by the pins that they reach, hold, repair and
 port buffers by the names that layout gives them, and spare cells by their
 names. Logic is every other standard cell, including the buffers and
 inverters of synthesis and the gates that timing repair restructured.
+
+.. 1.3 figures pending
 
 ===================================== ========== ====== ===== ===== ====== ==== =========== ===== ======
 unit                                  flip-flops  logic clock  hold repair port scan enable spare  total
@@ -973,6 +1023,8 @@ spare cells                                    0      0     0     0      0    0 
 link_group, all                            8,088 24,946   312 1,486  8,486  214         373   903 44,808
 ===================================== ========== ====== ===== ===== ====== ==== =========== ===== ======
 
+.. 1.3 figures pending
+
 ========================= ========== ====== ===== ===== ====== ===== =========== ===== ======
 unit                      flip-flops  logic clock  hold repair  port scan enable spare  total
 ========================= ========== ====== ===== ===== ====== ===== =========== ===== ======
@@ -995,9 +1047,11 @@ spare cells                        0      0     0     0      0     0           0
 lsync_top, all                16,563 29,374 1,032 2,149 16,265 1,013         734 1,075 68,205
 ========================= ========== ====== ===== ===== ====== ===== =========== ===== ======
 
-Flip-flops, logic and clock cells, the cells that carry the function, are
-33,346 of a partition's cells (74%) and 46,969 of the top's (69%). Hold,
-repair and port buffers are 10,186 (23%) and 19,427 (28%), the scan enable
+.. 1.3 figures pending
+
+On R64, flip-flops, logic and clock cells, the cells that carry the
+function, are 33,346 of a partition's cells (74%) and 46,969 of the top's
+(69%). Hold, repair and port buffers are 10,186 (23%) and 19,427 (28%), the scan enable
 trees 373 and 734, and the spares 903 and 1,075. Against release 1.1 the
 partition holds 1,584 more repair cells, most of them in ``u_align`` and
 ``u_buffer``, and the top 1,289 fewer hold buffers. Of the top's 1,013 port
@@ -1030,10 +1084,12 @@ bit of entry 7, which holds 0 until an entry written after core reset
 reaches it. The split counts the history's two port buffers with its
 repair cells.
 
+.. 1.3 figures pending
+
 The port hold buffers that the release 1.0 plan named as recoverable
 changed with the scan order and the clock step: 90 hold buffers lie
-between the output registers and ``out_*`` on R64 (250 in R54, 1,431 in
-R33), and the ``u_rx`` row of the partition holds 506, most of them between
+between the output registers and ``out_*`` on R64 of release 1.2 (250 in
+R54, 1,431 in R33), and the ``u_rx`` row of the partition holds 506, most of them between
 a ``lnk_data`` pin and its input register. Both groups are there because each port's hold
 budget is 0 ps outside the block, counted from the mean clock arrival at
 the port registers, with no part of the clock path taken as common. A
@@ -1043,10 +1099,12 @@ budget that chip integration confirms should let repair leave them out.
 This has not been tried, since the 0 ps is set in the specification's port
 limits.
 
+.. 1.3 figures pending
+
 The other cells outside the function stay. The repair buffers serve setup,
 slew and load limits, and one of them on each output drives the pin and is
-the buffer that sign-off asks for at every port. Of the top's repair cells,
-5,383 drive the 3,133 output pins from their registers across the strip,
+the buffer that sign-off asks for at every port. Of the top's repair cells
+on R64, 5,383 drive the 3,133 output pins from their registers across the strip,
 and the rest mostly lie on the long wires from the partition pins into the
 strip and on the running totals' adders. The hold buffers in front of the
 output registers (1,681) serve the paths from the partitions into the
