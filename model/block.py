@@ -63,7 +63,10 @@ class LinkState:
 
 
 class Block:
-    """release "1.1" lets a frame that fails its checks set its slot valid bit."""
+    """A frame that fails its CRC or bunch-count check is written to its slot but sets no
+    valid bit, so its window is flagged. release "1.1" takes the rule of that release, under
+    which such a frame sets the bit and is released.
+    """
 
     def __init__(self, links=LINKS, input_latency=0, release="1.2"):
         if release not in RELEASES:

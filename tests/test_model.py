@@ -417,6 +417,10 @@ def test_orb_reset_at_cycle_35_keeps_phase():
 
 # failing frames
 
+def test_failing_frame_rule_is_the_default():
+    assert block.Block(links=1).release_rules == "1.2"
+
+
 @pytest.mark.parametrize("release", ["1.1", "1.2"])
 @pytest.mark.parametrize("kind", [framing.CRC_WRONG, framing.BUNCH_WRONG])
 def test_failing_frame_sets_no_valid_bit(kind, release):
