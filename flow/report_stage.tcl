@@ -1,6 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/report_timing.tcl
 source $::env(FLOW_DIR)/report_clock.tcl
+source $::env(FLOW_DIR)/report_spares.tcl
 load_design $::env(STAGE).odb $::env(STAGE).sdc
 set_propagated_clock [all_clocks]
 
@@ -31,6 +32,7 @@ summary_put $summary parasitics $::env(PARASITICS)
 report_cells $summary
 report_slack $summary
 report_clocks $summary $::env(CORNERS)
+report_spare_reach $summary
 
 # congestion left by the global route, as markers of its last report; the
 # router writes that report only where overflow remains, and the stage

@@ -1,0 +1,68 @@
+source $::env(FLOW_DIR)/util.tcl
+
+# reach of the spares: the slew that the metal-only change's model gives
+# for a new wire from each register's output to the centre of the nearest
+# spare group, on the stage's own parasitics, one row a register
+proc report_spare_reach {summary} {
+  set block [ord::get_db_block]
+  set sums [dict create]
+  set registers {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[regexp {^spare_([0-9]+)_[0-9]+$} $name -> group]} {
+      dict lappend sums $group [list [$box xCenter] [$box yCenter]]
+    } elseif {[$inst findITerm CLK] ne "NULL" && ![[$inst getMaster] isBlock] && ![string match spare_* $name]} {
+      lappend registers $inst
+    }
+  }
+  if {![dict size $sums]} {
+    summary_put $summary spare_reach "no spare groups"
+    return
+  }
+  set centres {}
+  dict for {group points} $sums {
+    set x 0.0
+    set y 0.0
+    foreach point $points {
+      lassign $point px py
+      set x [expr {$x + $px}]
+      set y [expr {$y + $py}]
+    }
+    lappend centres [list $group [um [expr {$x / [llength $points]}]] [um [expr {$y / [llength $points]}]]]
+  }
+
+  set stream [open $::env(REPORTS_DIR)/$::env(STAGE)_spare_reach.tsv w]
+  puts $stream "register\tmaster\tdrive\tslew_ps\tgroup\tdistance_um\tmodel_slew_ps"
+  set worst {-1 "" "" 0 0}
+  foreach inst $registers {
+    set master [[$inst getMaster] getName]
+    set slew 0.0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set slew [expr {max($slew, [get_property [sta::db_to_sta_pin $iterm] slew_max])}]
+      }
+    }
+    set box [$inst getBBox]
+    set x [um [$box xCenter]]
+    set y [um [$box yCenter]]
+    set nearest ""
+    foreach centre $centres {
+      lassign $centre group gx gy
+      set distance [expr {hypot($x - $gx, $y - $gy)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+        set nearest [list $group $distance]
+      }
+    }
+    lassign $nearest group distance
+    set model [wire_slew $slew [drive $master] $distance]
+    puts $stream [format "%s\t%s\t%g\t%.1f\t%s\t%.2f\t%.1f" [$inst getName] $master [drive $master] $slew $group $distance $model]
+    if {$model > [lindex $worst 0]} {
+      set worst [list $model [$inst getName] $master $distance $group]
+    }
+  }
+  close $stream
+  lassign $worst model name master distance group
+  summary_put $summary spare_reach [format "%d registers, worst %.1f ps at %s (%s) %.2f um from group %s" \
+    [llength $registers] $model $name $master $distance $group]
+}
