@@ -22,7 +22,7 @@ export CHECKS_SIMULATOR ?= poppy sim -nospecify --threads $(CHECKS_THREADS) --to
 export CHECKS_TIMER ?= laypnr -exit -no_init -threads $(CHECKS_TIMER_THREADS)
 export CHECKS_RTL_SIMULATOR ?= poppy sim --threads $(CHECKS_THREADS) --seed 1 --top {top} {files}
 
-.PHONY: own-checks check-scan-shift check-reset-sim check-reset-sim-rtl check-reset-sim-synth check-vt-mix \
+.PHONY: own-checks check-spare-reach check-dont-use check-scan-shift check-reset-sim check-reset-sim-rtl check-reset-sim-synth check-vt-mix \
   check-utilization check-flat-timing check-ir-share checks-netlists print-CHECKS_SIMULATOR print-CHECKS_TIMER \
   print-CHECKS_RTL_SIMULATOR
 
@@ -124,10 +124,22 @@ check-ir-share:
 	  --level link_group build/signoff/link_group/report.json 1 \
 	  --level lsync_top build/signoff/lsync_top/report.json 2
 
+# reach of the spare groups by the metal-only change's slew model, on the
+# final layouts; and no cell of the flow's dont-use list in the final DEFs
+# but the clock gates that the RTL names behind its wrapper and the
+# platform's filler
+check-spare-reach:
+	python3 scripts/spare_reach.py --limit 60 $(foreach level,$(CHECKS_LEVELS),\
+	  --level $(level) build/flow/$(level)/reports/asap7/$(level)/base/6_final_spare_reach.tsv)
+
+check-dont-use:
+	$(foreach level,$(CHECKS_LEVELS),python3 scripts/check_dont_use.py --def $(call checks_results,$(level))/6_final.def \
+	  --cells-mk flow/cells.mk --allow 'ICGx1_ASAP7_75t_L=*.u_icg' --allow 'FILLERxp5_ASAP7_75t_*=FILLER_*' &&) true
+
 # every check runs, and the target fails if any failed
 own-checks:
 	@failed=""; \
-	for check in scan-shift reset-sim-rtl reset-sim-synth vt-mix utilization flat-timing ir-share; do \
+	for check in scan-shift reset-sim-rtl reset-sim-synth vt-mix utilization flat-timing ir-share spare-reach dont-use; do \
 	  $(MAKE) --no-print-directory check-$$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks: failed:$$failed"; exit 1; fi; \

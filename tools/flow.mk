@@ -42,7 +42,7 @@ FLOW_COMMON := $(CURDIR)/flow/common.mk $(CURDIR)/flow/cells.mk $(CURDIR)/tools/
 FLOW_FLOORPLAN_SCRIPTS := util.tcl scan.tcl pins.tcl scan_swap.tcl tap.tcl supply_pins.tcl report.tcl report_floorplan.tcl write_def.tcl
 FLOW_PLACE_SCRIPTS := scan.tcl port_registers.tcl repair_place.tcl pins.tcl scan_enable_tree.tcl global_place_done.tcl \
   spares.tcl report.tcl report_timing.tcl report_place.tcl write_def.tcl
-FLOW_REPORT_SCRIPTS := report.tcl report_timing.tcl report_clock.tcl report_stage.tcl write_def.tcl
+FLOW_REPORT_SCRIPTS := report.tcl report_timing.tcl report_clock.tcl report_spares.tcl report_stage.tcl write_def.tcl util.tcl
 FLOW_CTS_SCRIPTS := route.mk util.tcl clock_prepare.tcl scan_reorder.tcl clock_finish.tcl $(FLOW_REPORT_SCRIPTS)
 FLOW_GRT_SCRIPTS := $(FLOW_REPORT_SCRIPTS)
 FLOW_ROUTE_SCRIPTS := $(FLOW_REPORT_SCRIPTS)
@@ -252,4 +252,4 @@ FLOW_CLOCK_CHECKS := $(foreach level,$(FLOW_LEVELS),check-clock-layers-$(level) 
 check-clocks: $(foreach level,$(FLOW_LEVELS),$(call flow_stamps,$(level))/final.done)
 	$(MAKE) --no-print-directory -j $(CHECK_JOBS) -k $(FLOW_CLOCK_CHECKS)
 
-ci-flow: gds-link_group gds-lsync_top check-floorplan check-clocks
+ci-flow: gds-link_group gds-lsync_top check-floorplan check-clocks check-dont-use
