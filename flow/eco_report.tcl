@@ -5,23 +5,38 @@ set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/$::env(STAGE).spef
 }
+set block [ord::get_db_block]
 
-# data pins of the registers whose next state the change gates, entry_set of
-# each lane's elastic buffer
+# endpoints after the touched nets, as the change listed them; every one
+# must exist in the base too, since the change adds no cell or port
+set listing $::env(REPORTS_DIR)/6_eco_endpoints.tsv
+if {![file exists $listing]} {
+  utl::error FLW 860 "no list of the change's endpoints $listing"
+}
+set stream [open $listing]
+gets $stream
 set endpoints {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [string map {\\ {}} [$inst getName]]
-  if {[regexp {u_buffer\.entry_set\[[0-9]+\]\$} $name] && [$inst findITerm D] ne "NULL"} {
-    lappend endpoints [get_pins -of_objects [get_cells [$inst getName]] -filter "name == D"]
+while {[gets $stream line] >= 0} {
+  lassign [split $line \t] kind name pin
+  set term NULL
+  if {$kind eq "cell" && [$block findInst $name] ne "NULL"} {
+    set term [[$block findInst $name] findITerm $pin]
+  } elseif {$kind eq "port"} {
+    set term [$block findBTerm $name]
   }
+  if {$term eq "NULL"} {
+    utl::error FLW 862 "endpoint not found in $::env(STAGE): $line"
+  }
+  lappend endpoints [sta::db_to_sta_pin $term]
 }
+close $stream
 if {![llength $endpoints]} {
-  utl::error FLW 860 "no entry_set register"
+  utl::error FLW 863 "the change lists no endpoint after its nets"
 }
 
-# outputs of the spares in use, which the base has none of
+# outputs of the spares in use
 set spare_outputs {}
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   if {[regexp {^spare_[0-9]+_[0-9]+$} [$inst getName]]} {
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
@@ -32,7 +47,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 set summary [open $::env(REPORTS_DIR)/$::env(STAGE)_change_timing.txt w]
-summary_put $summary changed_registers [llength $endpoints]
+summary_put $summary changed_endpoints [llength $endpoints]
 summary_put $summary spares_in_use [llength $spare_outputs]
 foreach scene $::env(CORNERS) {
   summary_put $summary "setup_wns_ps $scene" [format %.1f [worst_slack -max -scene $scene]]
@@ -40,7 +55,7 @@ foreach scene $::env(CORNERS) {
   foreach {check delay} {setup max hold min} {
     set paths [find_timing_paths -to $endpoints -path_delay $delay -scene $scene -group_path_count 1 -sort_by_slack]
     if {![llength $paths]} {
-      utl::error FLW 861 "no $check path to the changed registers at $scene"
+      utl::error FLW 861 "no $check path to the changed endpoints at $scene"
     }
     set path [lindex $paths 0]
     summary_put $summary "changed_${check}_ps $scene" [format "%.1f %s -> %s" [get_property $path slack] \
@@ -48,8 +63,12 @@ foreach scene $::env(CORNERS) {
   }
   if {[llength $spare_outputs]} {
     foreach {check delay} {setup max hold min} {
-      set path [lindex [find_timing_paths -through $spare_outputs -path_delay $delay -scene $scene \
-        -group_path_count 1 -sort_by_slack] 0]
+      set paths [find_timing_paths -through $spare_outputs -path_delay $delay -scene $scene \
+        -group_path_count 1 -sort_by_slack]
+      if {![llength $paths]} {
+        utl::error FLW 861 "no $check path through the spares in use at $scene"
+      }
+      set path [lindex $paths 0]
       summary_put $summary "spares_${check}_ps $scene" [format "%.1f %s -> %s" [get_property $path slack] \
         [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
     }

@@ -1,13 +1,7 @@
 source $::env(FLOW_DIR)/util.tcl
 
-proc scan_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
+# the old name, which scan_reorder.tcl still calls
+interp alias {} scan_driver {} driver
 
 proc scan_input_port {net} {
   foreach bterm [$net getBTerms] {
@@ -31,7 +25,7 @@ proc scan_clock_root {inst} {
     if {$port ne ""} {
       return $port
     }
-    set driver [scan_driver $net]
+    set driver [driver $net]
     if {$driver eq ""} {
       return ""
     }
@@ -62,7 +56,7 @@ proc net_source {net} {
     if {$port ne ""} {
       return [list port $port]
     }
-    set driver [scan_driver $net]
+    set driver [driver $net]
     if {$driver eq ""} {
       return [list none ""]
     }
@@ -195,7 +189,7 @@ proc scan_net_of {iterm name} {
 }
 
 proc scan_drop_tie {net} {
-  set driver [scan_driver $net]
+  set driver [driver $net]
   if {$driver eq ""} {
     return
   }

@@ -1,4 +1,5 @@
 # the router's shell reads no script arguments, so the database comes in SCAN_HOPS_ODB
+source [file join [file dirname [file normalize [info script]]] .. flow util.tcl]
 
 proc fail {message} {
   puts "scan_hops: FAIL: $message"
@@ -14,15 +15,6 @@ if {[catch {read_db $::env(SCAN_HOPS_ODB)} message]} {
 set block [ord::get_db_block]
 set units [expr {double([$block getDbUnitsPerMicron])}]
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
 proc pass_through {inst} {
   return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
 }
@@ -37,7 +29,7 @@ proc data_start {net} {
         return [list port [$bterm getName] $holds $bterm]
       }
     }
-    set driver [driver_of $net]
+    set driver [driver $net]
     if {$driver eq ""} {
       return [list none "" $holds ""]
     }
@@ -67,7 +59,7 @@ proc clock_path {inst} {
       return $nets
     }
     lappend nets [$net getName]
-    set driver [driver_of $net]
+    set driver [driver $net]
     if {$driver eq ""} {
       return $nets
     }
