@@ -296,5 +296,54 @@ if {$tree_slack < -$::env(CTS_NARROW_MISS)} {
   repair_timing_helper -setup -few_cells
 }
 repair_timing_helper -hold
+
+# registers within reach of the spares
+# a register whose output cannot reach its nearest spare group within the
+# slew limit less SPARE_SIZE_MARGIN, by the metal-only change's model, takes
+# the next drive of its kind while one is free, and is then kept from the
+# later repairs, whose area recovery would give the drive back
+source $::env(FLOW_DIR)/report_spares.tcl
+set centres [spare_centres]
+set target [expr {$::env(SPARE_SLEW_LIMIT) - $::env(SPARE_SIZE_MARGIN)}]
+set sized {}
+foreach inst [expr {[llength $centres] ? [spare_registers] : {}}] {
+  while {[lindex [spare_reach_of $inst $centres] 3] > $target} {
+    if {![regexp {^(.*x)([0-9]+)(_ASAP7_.*)$} [[$inst getMaster] getName] -> stem strength flavour]} {
+      break
+    }
+    set stronger [lindex [get_lib_cells -quiet $stem[expr {$strength + 1}]$flavour] 0]
+    if {$stronger eq "" || [get_property $stronger dont_use]} {
+      break
+    }
+    replace_cell [get_cells [$inst getName]] $stronger
+    lappend sized [$inst getName]
+  }
+}
+set sized [lsort -unique $sized]
+
+# a register that its load keeps out of reach at its strongest drive drives
+# a buffer beside it instead, which takes the load over, so that a new wire
+# from its output starts from a light net at any drive
+set buffered {}
+foreach inst [expr {[llength $centres] ? [spare_registers] : {}}] {
+  if {[lindex [spare_reach_of $inst $centres] 3] <= $target} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set buffer [insert_buffer -buffer_cell $::env(SPARE_REACH_BUFFER) -net [get_nets [[$iterm getNet] getName]] \
+      -location [list [um [$box xCenter]] [um [$box yCenter]]] -buffer_name reach_buffer -net_name reach_net]
+    set_dont_touch $buffer
+  }
+  lappend buffered [$inst getName]
+}
+set kept [lmap name $sized {expr {$name in $buffered ? [continue] : $name}}]
+if {[llength $kept]} {
+  set_dont_touch [get_cells $kept]
+}
+puts "clock: [llength $kept] registers take a stronger drive and [llength $buffered] a buffer to reach their spare group"
 detailed_placement
 estimate_parasitics -placement

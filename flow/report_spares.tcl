@@ -1,24 +1,14 @@
 source $::env(FLOW_DIR)/util.tcl
 
-# reach of the spares: the slew that the metal-only change's model gives
-# for a new wire from each register's output to the centre of the nearest
-# spare group, on the stage's own parasitics, one row a register
-proc report_spare_reach {summary} {
-  set block [ord::get_db_block]
+# centres of the spare groups in um, and the registers that a metal-only
+# change may read from
+proc spare_centres {} {
   set sums [dict create]
-  set registers {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set box [$inst getBBox]
-    if {[regexp {^spare_([0-9]+)_[0-9]+$} $name -> group]} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^spare_([0-9]+)_[0-9]+$} [$inst getName] -> group]} {
+      set box [$inst getBBox]
       dict lappend sums $group [list [$box xCenter] [$box yCenter]]
-    } elseif {[$inst findITerm CLK] ne "NULL" && ![[$inst getMaster] isBlock] && ![string match spare_* $name]} {
-      lappend registers $inst
     }
-  }
-  if {![dict size $sums]} {
-    summary_put $summary spare_reach "no spare groups"
-    return
   }
   set centres {}
   dict for {group points} $sums {
@@ -31,31 +21,62 @@ proc report_spare_reach {summary} {
     }
     lappend centres [list $group [um [expr {$x / [llength $points]}]] [um [expr {$y / [llength $points]}]]]
   }
+  return $centres
+}
 
+proc spare_registers {} {
+  set registers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst findITerm CLK] ne "NULL" && ![[$inst getMaster] isBlock] && ![string match spare_* [$inst getName]]} {
+      lappend registers $inst
+    }
+  }
+  return $registers
+}
+
+proc output_slew {inst} {
+  set slew 0.0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set slew [expr {max($slew, [get_property [sta::db_to_sta_pin $iterm] slew_max])}]
+    }
+  }
+  return $slew
+}
+
+# the nearest group and its distance, the output's slew, and the model's
+# slew of a new wire from the output to the group
+proc spare_reach_of {inst centres} {
+  set box [$inst getBBox]
+  set x [um [$box xCenter]]
+  set y [um [$box yCenter]]
+  set nearest ""
+  foreach centre $centres {
+    lassign $centre group gx gy
+    set distance [expr {hypot($x - $gx, $y - $gy)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+      set nearest [list $group $distance]
+    }
+  }
+  lassign $nearest group distance
+  set slew [output_slew $inst]
+  return [list $group $distance $slew [wire_slew $slew [drive [[$inst getMaster] getName]] $distance]]
+}
+
+# reach of the spares on the stage's own parasitics, one row a register
+proc report_spare_reach {summary} {
+  set centres [spare_centres]
+  if {![llength $centres]} {
+    summary_put $summary spare_reach "no spare groups"
+    return
+  }
+  set registers [spare_registers]
   set stream [open $::env(REPORTS_DIR)/$::env(STAGE)_spare_reach.tsv w]
   puts $stream "register\tmaster\tdrive\tslew_ps\tgroup\tdistance_um\tmodel_slew_ps"
   set worst {-1 "" "" 0 0}
   foreach inst $registers {
     set master [[$inst getMaster] getName]
-    set slew 0.0
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        set slew [expr {max($slew, [get_property [sta::db_to_sta_pin $iterm] slew_max])}]
-      }
-    }
-    set box [$inst getBBox]
-    set x [um [$box xCenter]]
-    set y [um [$box yCenter]]
-    set nearest ""
-    foreach centre $centres {
-      lassign $centre group gx gy
-      set distance [expr {hypot($x - $gx, $y - $gy)}]
-      if {$nearest eq "" || $distance < [lindex $nearest 1]} {
-        set nearest [list $group $distance]
-      }
-    }
-    lassign $nearest group distance
-    set model [wire_slew $slew [drive $master] $distance]
+    lassign [spare_reach_of $inst $centres] group distance slew model
     puts $stream [format "%s\t%s\t%g\t%.1f\t%s\t%.2f\t%.1f" [$inst getName] $master [drive $master] $slew $group $distance $model]
     if {$model > [lindex $worst 0]} {
       set worst [list $model [$inst getName] $master $distance $group]
