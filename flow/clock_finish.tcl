@@ -321,9 +321,11 @@ foreach inst [expr {[llength $centres] ? [spare_registers] : {}}] {
 }
 set sized [lsort -unique $sized]
 
-# a register that its load keeps out of reach at its strongest drive drives
-# a buffer beside it instead, which takes the load over, so that a new wire
-# from its output starts from a light net at any drive
+# a register that its load keeps beyond the limit less SPARE_BUFFER_MARGIN
+# at its strongest drive drives a buffer beside it instead, which takes the
+# load over, so that a new wire from its output starts from a light net at
+# any drive
+set target [expr {$::env(SPARE_SLEW_LIMIT) - $::env(SPARE_BUFFER_MARGIN)}]
 set buffered {}
 foreach inst [expr {[llength $centres] ? [spare_registers] : {}}] {
   if {[lindex [spare_reach_of $inst $centres] 3] <= $target} {
@@ -340,10 +342,17 @@ foreach inst [expr {[llength $centres] ? [spare_registers] : {}}] {
   }
   lappend buffered [$inst getName]
 }
-set kept [lmap name $sized {expr {$name in $buffered ? [continue] : $name}}]
+
+
+# the later repairs would give drive back or swap a register to a slower
+# flavour where setup has slack, which took 298 registers of a partition
+# past the limit again (R70), and an x1 output reaches no further than
+# about 10 um even on a light net (R71), so every register keeps the cell
+# that this step leaves it
+set kept [lmap inst [spare_registers] {$inst getName}]
 if {[llength $kept]} {
   set_dont_touch [get_cells $kept]
 }
-puts "clock: [llength $kept] registers take a stronger drive and [llength $buffered] a buffer to reach their spare group"
+puts "clock: [llength $sized] registers take a stronger drive and [llength $buffered] a buffer to reach their spare group, [llength $kept] keep their cell"
 detailed_placement
 estimate_parasitics -placement
