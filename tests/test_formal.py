@@ -128,3 +128,21 @@ def test_every_proof_has_controls(script):
 def test_each_aligner_proof_has_its_own_control():
     first, second = (set(prove_equal.CONTROLS[name]) for name in ("align_count_inverted", "align_restart_inverted"))
     assert first - second and second - first
+
+
+@pytest.mark.parametrize("name", list(prove_equal.CASES))
+def test_every_case_is_written(tmp_path, name):
+    # each edit must still find its text once in the RTL or the miter
+    case = prove_equal.CASES[name]
+    text = prove_equal.write_case(name, case, tmp_path).read_text()
+    assert "start_reset.sv" in text
+    assert ("-D OUTPUTS_ONLY" in text) != case[-1]
+
+
+def test_lane_cases_cut_the_aligner_decoder_and_macro(tmp_path):
+    for name in ["lane_marks_unlocked", *prove_equal.CONTROLS["lane_marks_unlocked"]]:
+        (tmp_path / name).mkdir()
+        text = prove_equal.write_case(name, prove_equal.CASES[name], tmp_path / name).read_text()
+        for module in ["comma_align", "dec_8b10b", "sram_256x64"]:
+            assert f"--blackboxed-module {module} " in text
+        assert "cutpoint -blackbox\nchformal -remove c:g_copy*\nprep -top lane_miter\n" in text

@@ -12,44 +12,30 @@ module decode_miter
   input logic                locked
 );
 
-  logic [15:0] dec_data [2];
-  logic        dec_valid [2];
-  logic        dec_first [2];
-  logic        dec_locked [2];
-  logic [1:0]  dec_errors [2];
-
+  // each copy's ports connect by name: its inputs to the miter's, its
+  // outputs to the copy's own signals
   for (genvar k = 0; k < 2; k++) begin : g_copy
-    dec_8b10b u_decode (
-      .clk        (clk),
-      .reset      (reset),
-      .al_data    (al_data),
-      .al_valid   (al_valid),
-      .al_first   (al_first[k]),
-      .locked     (locked),
-      .dec_data   (dec_data[k]),
-      .dec_valid  (dec_valid[k]),
-      .dec_first  (dec_first[k]),
-      .dec_locked (dec_locked[k]),
-      .dec_errors (dec_errors[k])
-    );
+    logic [15:0] dec_data;
+    logic        dec_valid;
+    logic        dec_first;
+    logic        dec_locked;
+    logic [1:0]  dec_errors;
+
+    dec_8b10b u_decode (.*, .al_first (al_first[k]));
   end
 
-  logic started = 1'b0;
+  logic started;
 
-  always_ff @(posedge clk) begin
-    started <= 1'b1;
-  end
+  start_reset u_start (.*);
 
   always_comb begin
     assume (al_first[0] == al_first[1] || !locked);
-    if (!started) begin
-      assume (reset);
-    end else begin
-      assert (dec_data[0] == dec_data[1]);
-      assert (dec_valid[0] == dec_valid[1]);
-      assert (dec_locked[0] == dec_locked[1]);
-      assert (dec_first[0] == dec_first[1] || !dec_locked[0]);
-      assert (dec_errors[0] == dec_errors[1] || !dec_locked[0]);
+    if (started) begin
+      assert (g_copy[0].dec_data == g_copy[1].dec_data);
+      assert (g_copy[0].dec_valid == g_copy[1].dec_valid);
+      assert (g_copy[0].dec_locked == g_copy[1].dec_locked);
+      assert (g_copy[0].dec_first == g_copy[1].dec_first || !g_copy[0].dec_locked);
+      assert (g_copy[0].dec_errors == g_copy[1].dec_errors || !g_copy[0].dec_locked);
     end
   end
 

@@ -11,39 +11,27 @@ module gearbox_miter
   input logic        dec_locked
 );
 
-  logic [WORD_BITS-1:0] word_data [2];
-  logic                 word_valid [2];
-  logic [2:0]           word_index [2];
-
+  // each copy's ports connect by name: its inputs to the miter's, its
+  // outputs to the copy's own signals
   for (genvar k = 0; k < 2; k++) begin : g_copy
-    gearbox u_gearbox (
-      .clk        (clk),
-      .reset      (reset),
-      .dec_data   (dec_data),
-      .dec_valid  (dec_valid),
-      .dec_first  (dec_first[k]),
-      .dec_locked (dec_locked),
-      .word_data  (word_data[k]),
-      .word_valid (word_valid[k]),
-      .word_index (word_index[k])
-    );
+    logic [WORD_BITS-1:0] word_data;
+    logic                 word_valid;
+    logic [2:0]           word_index;
+
+    gearbox u_gearbox (.*, .dec_first (dec_first[k]));
   end
 
-  logic started = 1'b0;
+  logic started;
 
-  always_ff @(posedge clk) begin
-    started <= 1'b1;
-  end
+  start_reset u_start (.*);
 
   always_comb begin
     assume (dec_first[0] == dec_first[1] || !dec_locked);
-    if (!started) begin
-      assume (reset);
-    end else begin
-      assert (word_valid[0] == word_valid[1]);
-      if (word_valid[0]) begin
-        assert (word_index[0] == word_index[1]);
-        assert (word_data[0] == word_data[1]);
+    if (started) begin
+      assert (g_copy[0].word_valid == g_copy[1].word_valid);
+      if (g_copy[0].word_valid) begin
+        assert (g_copy[0].word_index == g_copy[1].word_index);
+        assert (g_copy[0].word_data == g_copy[1].word_data);
       end
     end
   end

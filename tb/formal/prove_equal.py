@@ -6,12 +6,17 @@ comma_align asserts it of the changed expression (align_*). The decoder
 carries such a difference only into pairs that are not locked
 (decode_miter), and the frame checker and the gearbox ignore frame marks of
 pairs that are not locked (check_first_unlocked, a copy of frame_check with
-the CRC register of a second frame mark beside its own, and gearbox_miter);
-the lane's glue reads dec_first and dec_errors only together with
-dec_locked. The frame checker's step line without its reset loads the same
-expected bunch count by every frame end (check_step_unreset). Each proof
-runs in sby from a start of zeros with reset in the first cycle; a control
-case must end in a counterexample.
+the CRC register of a second frame mark beside its own, and gearbox_miter).
+The lane's glue passes no such difference on either: two lanes whose
+aligner, decoder and SRAM macro are cut out, and whose decoders' frame marks
+and error counts may differ in pairs not locked, give the same outputs, so
+the same error counts, and drive their macros alike, the buffer's
+frame_failed term included (lane_miter, lane_marks_unlocked). The frame
+checker's step line without its reset loads the same expected bunch count
+by every frame end (check_step_unreset). Each proof runs in sby with abc pdr
+from a start of zeros with reset in the first cycle; a control case must end
+in a counterexample, and is run with OUTPUTS_ONLY defined, which leaves a
+miter's lemmas out of it.
 """
 import argparse
 import pathlib
@@ -22,12 +27,11 @@ from sby_run import check_names, run_cases
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 FORMAL = ROOT / "tb" / "formal"
 
+# reset in the first cycle, the checks from the second on
 START = """
-  logic proof_started = 1'b0;
+  logic proof_started;
 
-  always_ff @(posedge clk) begin
-    proof_started <= 1'b1;
-  end
+  start_reset u_proof_start (.clk (clk), .reset (reset), .started (proof_started));
 """
 
 AL_FIRST = "restart || (at_frame && (locked_next || comma_count_next != '0))"
@@ -36,7 +40,6 @@ AL_FIRST = "restart || (at_frame && (locked_next || comma_count_next != '0))"
 def align_case(changed, equal):
     proof = START + f"""
   always_comb begin
-    if (!proof_started) assume (reset);
     if (!reset) assert (({changed}) == ({AL_FIRST}) || !locked_next);
   end
 """
@@ -65,7 +68,6 @@ CHECK_PROOF = START + """
 
   always_comb begin
     assume (dec_first_other == dec_first || !dec_locked);
-    if (!proof_started) assume (reset);
     if (proof_started) begin
       assert (crc_other == crc || !active);
       assert (!(frame_end && dec_locked) || crc_other == crc);
@@ -112,16 +114,36 @@ STEP_PROOF = START + """
   end
 
   always_comb begin
-    if (!proof_started) assume (reset);
     if (proof_started) assert (!(frame_end && dec_locked) || bunch_expected_other == bunch_expected);
   end
 """
 
 DECODE_ASSUME = "    assume (al_first[0] == al_first[1] || !locked);\n"
 GEARBOX_ASSUME = "    assume (dec_first[0] == dec_first[1] || !dec_locked);\n"
+LANE_ASSUME = "    assume (`SAME(u_lane.dec_first) || !`FIRST(u_lane.dec_locked));\n"
 
-# name: (top, rtl module copied as the top or None, edits to that module or
-# else to the miter, appended proof, equal)
+# a lane whose error count leaves it without the lock
+LANE_CODE = ("assign err_code = dec_errors & {2{dec_locked}};", "assign err_code = dec_errors;")
+
+# a lane whose frame_failed term is any code error since reset, in pairs
+# locked or not; it stands in place of the checks, since a search for a frame
+# that passes its CRC does not end in time
+LANE_FAILED = ("  assign frame_failed = err_crc || err_bunch;\n", """  logic code_seen;
+
+  always_ff @(posedge clk) begin
+    code_seen <= !reset && (code_seen || dec_errors != '0);
+  end
+
+  assign frame_failed = code_seen;
+""")
+
+# the modules that a miter's copies are proved without: each instance's
+# outputs become free inputs, which the miter relates; the copies' own
+# assertions (the buffer's, on what the lane's neighbours keep) are left out
+CUT = {"lane_miter": ["comma_align", "dec_8b10b", "sram_256x64"]}
+
+# name: (top, rtl module copied as the top or into the miter, or None, edits
+# to that module or else to the miter, appended proof, equal)
 CASES = {
     "align_restart_inverted": align_case(
         "(!locked && search_valid && comma_any && at_frame && comma_here && comma_count != '0)"
@@ -144,6 +166,10 @@ CASES = {
     "check_step_unreset": ("frame_check", "frame_check", [], STEP_PROOF, True),
     "check_step_lost": ("frame_check", "frame_check", [], STEP_PROOF.replace(
         "    step_other <= {step_other[2:0], start};", "    step_other <= {step_other[1:0], start, 1'b0};"), False),
+    "lane_marks_unlocked": ("lane_miter", None, [], "", True),
+    "lane_first_free": ("lane_miter", None, [(LANE_ASSUME, "")], "", False),
+    "lane_code_unmasked": ("lane_miter", "link_lane", [LANE_CODE], "", False),
+    "lane_failed_codes": ("lane_miter", "link_lane", [LANE_FAILED], "", False),
 }
 
 # each proof and the controls that must end in a counterexample
@@ -154,9 +180,12 @@ CONTROLS = {
     "check_first_unlocked": ["check_first_free"],
     "gearbox_first_unlocked": ["gearbox_first_free"],
     "check_step_unreset": ["check_step_lost"],
+    "lane_marks_unlocked": ["lane_first_free", "lane_code_unmasked", "lane_failed_codes"],
 }
 
-SOURCES = ["lsync_pkg.sv", "comma_align.sv", "dec_8b10b.sv", "frame_check.sv", "gearbox.sv"]
+SOURCES = ["lsync_pkg.sv", "link_rx.sv", "comma_align.sv", "dec_8b10b.sv", "frame_check.sv", "gearbox.sv",
+           "elastic_buf.sv", "sram_256x64.sv", "link_lane.sv"]
+MODELS = ["fakeram_256x64.sv"]
 
 
 def edited_copy(name, source, edits, proof, out):
@@ -176,15 +205,19 @@ def edited_copy(name, source, edits, proof, out):
 
 
 def write_case(name, case, out):
-    top, copied, edits, proof = case[:4]
-    files = [ROOT / "rtl" / f for f in SOURCES]
+    top, copied, edits, proof, equal = case
+    files = [ROOT / "rtl" / f for f in SOURCES] + [ROOT / "tb" / "models" / f for f in MODELS]
     if copied:
         copy = edited_copy(name, ROOT / "rtl" / f"{copied}.sv", edits, proof, out)
         files = [copy if f.name == copy.name else f for f in files]
-    elif edits:
-        files.append(edited_copy(name, FORMAL / f"{top}.sv", edits, "", out))
-    else:
-        files.append(FORMAL / f"{top}.sv")
+    files.append(FORMAL / "start_reset.sv")
+    if top != copied:
+        miter = FORMAL / f"{top}.sv"
+        files.append(edited_copy(name, miter, edits, "", out) if edits and not copied else miter)
+    options = "".join(f"--blackboxed-module {module} " for module in CUT.get(top, []))
+    if not equal:
+        options += "-D OUTPUTS_ONLY "
+    cut = "cutpoint -blackbox\nchformal -remove c:g_copy*\n" if top in CUT else ""
     sby_file = out / f"{name}.sby"
     sby_file.write_text(f"""[options]
 mode prove
@@ -194,8 +227,8 @@ aigsmt z3
 abc pdr
 
 [script]
-read_slang --top {top} {" ".join(f.name for f in files)}
-prep -top {top}
+read_slang --top {top} {options}{" ".join(f.name for f in files)}
+{cut}prep -top {top}
 setundef -zero -init
 async2sync
 
