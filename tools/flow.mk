@@ -55,7 +55,7 @@ FORCE:
 
 define flow_level
 $(call flow_stamps,$(1))/floorplan.hash: FORCE $(SYNTH_BUILD)/$(1)/synth.v $(2)
-	$$(call flow_hash,$(SYNTH_BUILD)/$(1)/synth.v $(wildcard $(CURDIR)/constraints/*) \
+	$$(call flow_hash,$(SYNTH_BUILD)/$(1)/synth.v $(wildcard $(CURDIR)/constraints/$(1)* $(CURDIR)/constraints/corner_derates.tcl) \
 	  $(FLOW_COMMON) $(CURDIR)/flow/$(1)/config.mk \
 	  $(wildcard $(addprefix $(CURDIR)/flow/$(1)/,$(FLOW_FLOORPLAN_LEVEL))) \
 	  $(addprefix $(CURDIR)/flow/,$(FLOW_FLOORPLAN_SCRIPTS)) $(2))

@@ -17,7 +17,7 @@ synth: $(addprefix synth-,$(SYNTH_LEVELS))
 define synth_level
 synth-$(1): $(SYNTH_DIR)/$(1)/synth.v
 
-$(SYNTH_DIR)/$(1)/synth.v: tools/synth.tcl flow/cells.mk designs/$(1).json $$(call synth_files,$(1)) $$(wildcard constraints/*)
+$(SYNTH_DIR)/$(1)/synth.v: tools/synth.tcl flow/cells.mk designs/$(1).json $$(call synth_files,$(1)) $$(wildcard constraints/$(1)* constraints/corner_derates.tcl)
 	rm -rf $(SYNTH_DIR)/$(1)
 	mkdir -p $(SYNTH_DIR)/$(1)
 	DONT_USE_CELLS='$(FLOW_DONT_USE_CELLS)' gatesyn tools/synth.tcl $(1) $(SYNTH_DIR)/$(1) $$(SYNTH_SDC_$(1)) $$(SYNTH_BLACKBOXES_$(1)) \
