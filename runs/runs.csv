@@ -79,3 +79,18 @@ M6,link_group,metal-only change to GDS,14.1,0.0,11.4,not run,0,6775.5,working tr
 M7,link_group,metal-only change to GDS,-13.2,not recorded,11.6,not run,0,not recorded,working tree on 802b512 on the base of R66 (new buffers with the base cells kept in place; no pin over the limit)
 M8,link_group,metal-only change to GDS,6.5,0.0,12.5,not run,0,7072.7,ce73945 on the base of R64 (stricter slew model; 16 pins over the transition limit)
 E1,lsync_top,final and GDS,-16.0,-16.0,7.8,not recorded,0,11964.1,working tree on dbd9884 (the top's flow SDC aims scan_in[0] to [2] 40 ps further; the partition as R64)
+R67,link_group,final and GDS,0.9,0.0,12.1,2 edges,0,6726.0,d97b56d (one dont-use list in every step; spares by reach at placement with a 14 um floor and one tie a group)
+R67,lsync_top,final and GDS,5.4,0.0,8.4,not recorded,0,12170.5,d97b56d
+R68,link_group,final and GDS,2.4,0.0,11.4,not recorded,0,6743.9,working tree on ecc8722 (registers out of the spares' reach sized up to x3 after the clock tree and kept)
+R69,link_group,final and GDS,57.3,0.0,11.9,not recorded,0,6982.8,fdf58bf (as R68 and a BUFx4 behind each register still out of reach)
+R69,lsync_top,final and GDS,7.9,0.0,8.6,not recorded,0,12397.2,fdf58bf
+R70,link_group,final and GDS,7.1,0.0,12.7,not recorded,0,6781.2,working tree on fdf58bf (spare group of 12 cells; sizing aims at 56 ps and buffering at 58 ps)
+R70,lsync_top,final and GDS,3.9,0.0,8.2,not recorded,0,12187.0,working tree on fdf58bf
+R71,link_group,final and GDS,8.6,0.0,12.5,not recorded,0,6780.6,working tree on fdf58bf (as R70 and every register that keeps its own load kept at its cell after the reach step)
+R71,lsync_top,final and GDS,12.9,0.0,8.5,not recorded,0,12175.1,working tree on fdf58bf
+R72,link_group,final and GDS,3.7,0.0,10.2,not recorded,0,6820.2,working tree on fdf58bf (as R71 with the buffered registers kept at their cells too)
+R72,lsync_top,final and GDS,3.1,0.0,8.3,not recorded,0,12309.4,working tree on fdf58bf
+R73,link_group,final and GDS,3.0,0.0,10.7,not recorded,0,6850.5,working tree on fdf58bf (as R72 with the sizing aimed at 52 ps)
+R73,lsync_top,final and GDS,4.0,0.0,8.8,not recorded,0,12189.0,working tree on fdf58bf
+R74,lsync_top,final and GDS,1.0,0.0,7.2,not recorded,0,12216.6,working tree on 05b1a9d (outputs' hold aimed 10 ps beyond their budget in layout; the partition as R73)
+R75,lsync_top,final and GDS,25.1,0.0,8.5,not recorded,0,12274.3,7e1902b (as R74 and paths into the partitions aimed 25 ps beyond setup; scan inputs without setup in layout; the partition rebuilt equal to R73)
