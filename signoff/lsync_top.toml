@@ -158,6 +158,13 @@ scheme = "qualified"
 from = ["u_ring_node.fetch_value_q"]
 reason = "the fetched register value, loaded before the acknowledge rises and held until the next request"
 
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["scan_in"]
+to = ["g_group[*].u_group.scan_in"]
+reason = "scan data: the functional mode holds scan_en at 0, so no scan flip-flop selects its scan input, and its setup is timed in the shift mode alone; equivalence with scan_en at 0 and the scan inputs free proves that they reach no register"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
