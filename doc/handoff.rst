@@ -8,13 +8,10 @@ each level's final routed database. Each level has one layout, and
 ``build/handoff/<level>/``, lists every view in a manifest and copies the
 small views that integration reads into the committed folder ``views/``.
 
-.. 1.3 figures pending
-
-The committed views and the manifest are those of release 1.2, hand-off run
-H6, built by the release run's clone (run record *Release 1.2 sign-off*).
-Release 1.2 handed off the partition's metal-only change of its layout R64
-and the top's layout R64 merged with it. The views of the new layouts take
-their place when both levels are handed off again.
+The committed views and the manifest are those of release 1.3, hand-off run
+H7, built by the release run's clone from the layouts R73 of the partition
+and R75 of the top (run record *Release 1.3 sign-off*). Their abstracts keep
+release 1.2's outline, pins and pin order.
 
 Views
 -----

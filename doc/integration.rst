@@ -348,37 +348,66 @@ recorded on R32, R33 or R34.
 Spare cells and metal-only changes
 ----------------------------------
 
-Both levels carry groups of spare cells, placed so that every register lies
-within 25 um of a group (*Erfurt-LSYNC plan*, section "Spare cells"). Each
-group holds two ``INVx1``, a ``BUFx2``, two ``NAND2x1``, a ``NOR2x1``, an
-``AOI21x1``, an ``OAI21x1``, an ``AO21x1``, two ``OA21x2``, an ``XOR2x1`` and
-an ``SDFHx1``, with a ``TIELOx1`` on each input. Instances are named
-``spare_<group>_<index>``, their ties ``spare_<group>_<index>_<pin>_tie`` on
-the nets ``spare_<group>_<index>_<pin>_low``.
+Both levels carry groups of spare cells (*Erfurt-LSYNC plan*, section
+"Spare cells"). Each group holds two ``INVx1``, a ``BUFx2``, a
+``NAND2x1``, a ``NOR2x1``, an ``AOI21x1``, an ``OAI21x1``, an ``AO21x1``, an
+``OA21x2``, an ``XOR2x1`` and an ``SDFHx1``, with every input on one
+``TIELOx1``. Instances are named ``spare_<group>_<index>``, the tie
+``spare_<group>_tie`` on the net ``spare_<group>_low``. Every register lies
+where a new wire from its output to the centre of its nearest group keeps
+60 ps by the slew model below, except those that ``signoff/pending``
+lists.
 
-============ ====== ============ ====== ===================
-level        groups gates, flops ties   left after release 1.2
-============ ====== ============ ====== ===================
-link_group   21     273          630    244 gates and flops
-lsync_top    25     325          750    325 gates and flops
-============ ====== ============ ====== ===================
+============ ====== ============ ====== ============================
+level        groups gates, flops ties   worst new wire, model (R73,
+                                        R75)
+============ ====== ============ ====== ============================
+link_group   59     649          59     62.3 ps, 5 registers over 60
+lsync_top    85     935          85     60.3 ps, 1 register over 60
+============ ====== ============ ====== ============================
 
-A later functional fix is made on the routed database of the level as a
-scripted stage: synthesize the changed RTL, compare its registers' next
-states with the base's by name (``scripts/register_changes.py``), take the
-free spares nearest the changed logic, move their inputs off the ties, route
-only the nets whose connections changed, and write the results as a flow
-variant of their own. ``flow/eco_failing_frames.tcl`` and ``tools/eco.mk``
-do this for release 1.2 and serve as the pattern. The change is checked by
-the sign-off configuration of the changed level, which holds the base's cells,
-fill, pins, pin order and outline in a ``[frozen]`` table and proves the final
-netlist equal to the changed RTL, and by the top's configuration with the
-changed partition's views. The stage report gives the spares used and left,
-the nets rerouted and the layers whose shapes changed.
+A later functional fix is made on the released routed database of the level
+as a stage of its own, in the flow variant ``eco``:
 
-Release 1.2's change rerouted 116 nets of the partition on M1 to M6 and V1
-to V5, so a respin with it needs every metal and via mask of the partition
-and none of its base layers. The top's own layout did not change.
+1. Synthesize the changed RTL and list the registers whose next state
+   changes (``make eco-registers``, which compares the two synthesized
+   netlists register by register with ``scripts/register_changes.py``).
+2. Write the change script on the procedures of ``flow/eco_spares.tcl``.
+   It loads ``6_0_base.odb`` with its SDC and parasitics, calls
+   ``eco_start``, takes free spares by kind and distance (``eco_take``,
+   ``eco_nearest``, ``eco_gate``, ``eco_inverter``), moves their inputs off
+   the tie onto the signal (``eco_wire``), cuts a long wire with free
+   ``BUFx2`` spares (``eco_carry``), calls ``eco_reroute`` and
+   ``eco_write_reports``, and writes ``6_1_fill.odb``. No cell is added,
+   removed, moved or resized. A tie stays in place when its inputs are taken.
+3. Run ``make eco-link_group ECO_SCRIPT=<script> ECO_BASE=<released
+   partition>``, then ``make views-link_group_eco`` and ``make eco-lsync_top
+   ECO_TOP_BASE=<released top>``. ``ECO_WORK`` and ``ECO_TOP_WORK`` move the
+   work folders away from ``build/flow``. Without ``ECO_SCRIPT`` the targets
+   stop before anything is built.
+4. Check the stage's reports in ``reports/asap7/link_group/eco``: no router
+   marker or antenna fault, no slew or capacitance violation, setup and hold
+   met into the endpoints after the touched nets (before and after the
+   change), 0 cells added, removed, moved or resized in the DEF comparison
+   (``6_eco_layers.txt``, whose last line lists the changed layers and so
+   the masks that a respin needs), and only the touched nets rerouted.
+5. Sign the change off in a configuration of its own, a copy of
+   ``signoff/link_group.toml`` whose files name the change's DEF, GDS and
+   synthesized netlist, with a ``[frozen]`` table that keeps the base's
+   layers, pins, pin order and outline against the released DEF. The top's
+   configuration takes the changed partition's views and the merged GDS.
+
+The slew model of a new wire adds 2.3 ps a um and 7 ps for its pin, both
+divided by the driver's drive, to the slew that the driver has in the base.
+A spare far from the logic that it serves can leave a pin over the
+transition limit, which the stage report and sign-off's ``electrical``
+check show. Release 1.2 made the failing-frame rule in this way from 29
+spares of its partition, rerouting 116 nets on M1 to M6. The stage and the
+top merge in their present form have been run once, with a trial change of
+two spares as a buffer before one register on a copy of the release 1.2
+layouts, which was not kept. Those spares have a tie on each input, so the
+procedures have not been run on a group with one tie. ``make eco-registers``, the equivalence run on a
+change's netlist and sign-off of a change have not been run in this form.
 
 Views and corners
 -----------------

@@ -723,72 +723,85 @@ and NOR2 as general gates (a NAND2 or NOR2 with both inputs on one net is
 an inverter), AOI21 and OAI21 with their non-inverting forms AO21 and OA21
 for an enable or a clear on a register's next state, an XOR2 for a
 comparison or parity, and one scan flip-flop for a state bit that a fix
-adds. OA21x2 is doubled, since gating a next state with a condition is the
-most common fix and an OA21x2 with its three inputs on one net is also a
-repeater of twice a BUFx2's drive.
+adds. An OA21x2 with its three inputs on one net is also a repeater of twice
+a BUFx2's drive. Groups stand about 14 um apart, so a fix that needs a second
+cell of one kind takes it from the next group.
 
 ============== ===== ===========================================
 cell           count use
 ============== ===== ===========================================
 ``INVx1``      2     polarity
 ``BUFx2``      1     drive, long wires
-``NAND2x1``    2     gate, inverter
+``NAND2x1``    1     gate, inverter
 ``NOR2x1``     1     gate, inverter
 ``AOI21x1``    1     and-or-invert
 ``OAI21x1``    1     or-and-invert
 ``AO21x1``     1     and-or
-``OA21x2``     2     or-and, repeater
+``OA21x2``     1     or-and, repeater
 ``XOR2x1``     1     compare, parity
 ``SDFHx1``     1     an added register, in RVT
-``TIELOx1``    30    one on each spare input
+``TIELOx1``    1     one for every input of the group
 ============== ===== ===========================================
 
-Every input of a spare has a tie cell of its own and every output is open.
-The placement and routed repairs take a tie that holds several pins for a
-pin over its limits, and 20 such ties kept the routed repair from keeping
-its rounds, so one tie a group was given up. The gates and ties are kept
-from repair, resizing and buffer removal. The flip-flop is not, because a
-kept flip-flop stops the clock tree builder, and nothing reaches its pins.
+Every input of a group is held low by one tie cell, and every output is
+open. The tie's net and the group's gates are kept from repair, resizing and
+buffer removal. The routed repair warns about such a tie (a constant output
+that holds too many pins) and leaves it, as the dont-touch asks. In release
+1.2 each input had a tie of its own (30 of a group's 43 cells), because the
+routed repair of that time undid its first round for ties that held several
+pins. The flip-flop is not kept, because a kept flip-flop stops the clock
+tree builder, and nothing reaches its pins.
 
 Groups are placed right after global placement (``flow/spares.tcl``), at
-points that the script finds from the rows and the placed registers: the
-candidates lie on a 2.5 um grid over the rows and off every block and
-macro, and a greedy cover takes the point that brings the most registers
-within 25 um until every register of the level has a group within that
-reach (a margin of 1.5 um allows for legalization). A register is every
-instance with a clock pin other than the spares, blocks and SRAMs, the clock
-gates included. The floorplan check measures each register's distance to
-the centre of the nearest group's gates and flip-flop after placement.
+points that the script finds from the rows and the placed registers. Each
+register's reach is the longest new wire from its output that keeps the
+60 ps slew limit by the slew model of a metal-only change. The model adds
+2.3 ps a um of wire and 7 ps for the new pin, both divided by the output's
+drive, to the output's present slew. At placement the reach is taken from
+the slew on the placed wires, and it is never less than 14 um nor more than
+25 um. The candidates lie on a 2.5 um grid over the rows and off every
+block and macro, and a greedy cover takes the point that brings the most
+registers within their reach until every register of the level has a group
+(a margin of 1.5 um allows for legalization). A register is every instance
+with a clock pin other than the spares, blocks and SRAMs, the clock gates
+included.
 
-.. 1.3 figures pending
+Note that at placement nearly every flip-flop is still the x1 drive that
+synthesis gave it, with an output slew that leaves less than 14 um, so the
+cover is set by the 14 um floor. A group beside every weak register would
+need more cells than the spares' share of 2%. Each stage's report therefore
+lists every register with its nearest group and the model's slew
+(``STAGE_spare_reach.tsv``), and ``scripts/spare_reach.py`` holds the final
+layouts to 60 ps. The floorplan check measures each register's distance to
+the centre of the nearest group after placement.
 
-The figures below are those of the release 1.2 layouts (R64), from
-``scripts/check_floorplan.py``, ``scripts/size_breakdown.py`` and
-``scripts/vt_leakage.py`` (leakage of the standard cells at SS, 0.63 V and
-100 C).
+The figures below are those of the release 1.3 layouts (R73 of the
+partition, R75 of the top), from ``scripts/check_floorplan.py``,
+``scripts/size_breakdown.py``, ``scripts/vt_leakage.py`` (leakage of the
+standard cells at SS, 0.63 V and 100 C) and ``scripts/spare_reach.py``.
 
-.. 1.3 figures pending
+=============================== ============ ============ ===========
+figure                          partition    top          block
+=============================== ============ ============ ===========
+groups                          59           85           439
+gates and flip-flops            649          935          4,829
+ties                            59           85           439
+cells                           708          1,020        5,268
+share of the routed cells       1.61%        1.41%        1.57%
+share at placement              1.72%        1.69%
+area, um2                       79.1         114.0        588.6
+leakage at SS, uW               6.9          9.9          51.3
+farthest register, placed, um   12.38        14.72
+worst model slew, routed, ps    62.3         60.3
+registers over 60 ps, routed    5            1
+=============================== ============ ============ ===========
 
-============================== ============ ============ ===========
-figure                         partition    top          block
-============================== ============ ============ ===========
-groups                         21           25           151
-gates and flip-flops           273          325          1,963
-ties                           630          750          4,530
-cells                          903          1,075        6,493
-share of the routed cells      2.02%        1.58%        1.93%
-share at placement             2.10%        1.75%
-area, um2                      58.8         70.0         422.8
-leakage at SS, uW              3.0          3.3          21.3
-farthest register, um          21.58        23.80
-============================== ============ ============ ===========
-
-.. 1.3 figures pending
-
-In release 1.2 the partition's share at placement is over the plan's 2%,
-and stands in ``signoff/pending``. The ties take 30 of a group's 43 cells,
-and that placement needed 21 groups where earlier ones needed 19. The
-spares leak 0.5% of the block's standard-cell leakage at SS.
+Against release 1.2 the block holds 1,225 fewer spare cells in 288 more
+groups. The spares leak 1.0% of the block's standard-cell leakage at SS.
+After the clock tree, 4,287 of the partition's 8,088 registers were sized
+up and 815 drive a buffer beside them, and at the top 4,969 and 98 of
+16,611, so that a new wire from their outputs reaches their groups. The registers still over
+60 ps stand in ``signoff/pending``.
 
 A metal-only change takes free spares by kind and distance, lifts their
 dont-touch flag for the edit, moves each used input off its tie (which then
@@ -812,6 +825,48 @@ a typical view, takes its 10% typical-view derate and the aging derate on top.
 The maximum transition is 60 ps on data nets and 40 ps on clock nets. Setup
 uncertainty is 21 ps and hold uncertainty 8 ps. All of these are set in the
 constraints by corner from the installed kit.
+
+Cell rules
+~~~~~~~~~~
+
+One list of cells that no step may choose stands in ``flow/cells.mk``
+(``FLOW_DONT_USE_CELLS``). Synthesis, global placement, the placement repair,
+the clock tree and its hold repair, global routing and the routed repair all
+apply it, and the spare insertion stops on a spare master that it names.
+The detailed placement and detailed routing steps set no list of their own,
+so the placement repair and the routed repair, which run in them, set it
+themselves.
+
+================================ =============================================
+cells                            reason
+================================ =============================================
+``*x1p*``, ``*xp*``              the platform's thin drives, as in its own list
+``DFFHQx4``, ``DFFLQx4``         no scan twin for the swap after the floorplan
+``DFFASRHQNx1``                  asynchronous set and reset, which the design
+                                 does not use
+``ICG*``                         clock gates only by instance, behind the
+                                 ``clock_gate`` wrapper
+``SDFHx4``                       clock pin of 0.626 fF against 0.466 to
+                                 0.477 fF for x1 to x3; the repairs had made
+                                 5,600 of a partition's 8,088 flip-flops x4,
+                                 at about 1 mW a partition
+================================ =============================================
+
+Synthesis adds rules of its own: scan flip-flops, latches and flip-flops
+other than LVT are kept from it, since the scan swap after the floorplan
+puts every register on the scan twin of its LVT flip-flop. The platform's
+own list also bars every scan flip-flop (``SDF*``). The project lets in
+``SDFH`` and ``SDFL`` of x1 to x3, because every register becomes one and
+the repairs must size them.
+
+Two masters of the list stand in the layouts by name. ``ICGx1_ASAP7_75t_L``
+is the cell that the ``clock_gate`` wrapper instantiates (instance
+``u_icg``), in the 48 history gates of error accounting at the top.
+``FILLERxp5`` is the platform's filler, the only one that closes a gap of a
+single site, and holds no logic. ``scripts/check_dont_use.py`` reads each
+final DEF and the list, allows these two by master and instance name, and
+fails on any other cell of the list. It runs in CI after the flow and among
+the own checks of ``make signoff``.
 
 Threshold flavours
 ~~~~~~~~~~~~~~~~~~
@@ -970,93 +1025,89 @@ Placed size
 The requirements estimated about 42,000 placed instances a partition and
 33,000 at the top, about 285,000 in all.
 
-.. 1.3 figures pending
+The routed layouts of release 1.3, R73 of the partition and R75 of the top,
+place 43,946 cells a partition and 72,101 at the top, 335,777 in all with
+5,268 spare cells, taps, fill, decap and macros not counted. Release 1.2
+(R64) placed 44,808 and 68,205 cells, 337,053 in all with 6,493 spares,
+release 1.1 (R53 and R54) 42,188 and 68,242, 321,370 in all with no spares,
+and release 1.0 (R32 and R34) 368,627. The run records *Area recovery:
+repair buffers, scan enable trees and the error history*, *Spare cells in
+the base of both levels* and *Cell rules and spare reach in both levels*
+trace the differences.
 
-The routed layouts of release 1.2, run R64 of both levels, place 44,808
-cells a partition and 68,205 at the top, 337,053 in all with 6,493 spare
-cells, taps, fill, decap and macros not counted. These figures stand as
-the planned size until the layouts of release 1.3 are counted. Release 1.1
-(R53 and R54) placed 42,188 and 68,242 cells, 321,370 in all, with no
-spares; release 1.0 (R32 and R34) placed 368,627. The run records *Area recovery: repair
-buffers, scan enable trees and the error history* and *Spare cells in the
-base of both levels* trace the differences.
+The tables are the output of ``scripts/size_breakdown.py`` on the flow's
+final DEFs of R73 and R75, read with the kit's LEF, the SRAM's LEF and the
+partition's abstract. They count every cell of a level by the RTL unit that
+it serves and by its class. A register, clock gate or macro belongs to the
+unit in its instance name, and the copies of a generate loop share one row.
+Every other cell is counted with the nearest register or macro that it
+feeds. A cell that feeds none, such as the inverter and buffers between an
+output register and its pin, is counted with the nearest one that drives
+it, in the row marked "to the pins", and a cell equally near to two units is
+counted as shared. Clock and scan enable buffers are found by the pins that
+they reach, hold, repair and port buffers by the names that layout gives
+them, and spare cells by their names. Logic is every other standard cell,
+including the buffers and inverters of synthesis, the gates that timing
+repair restructured and the buffers that give a register its reach to the
+spares.
 
-.. 1.3 figures pending
-
-The tables are release 1.2's, the output of ``scripts/size_breakdown.py``
-on the flow's final DEF of R64, which the release run of 1.2 rebuilt
-unchanged, read with the kit's LEF, the SRAM's LEF and the partition's
-abstract. They count every cell of a level by the RTL unit that it serves and by its class.
-A register, clock gate or macro belongs to the unit in its instance name,
-and the copies of a generate loop share one row. Every other cell is counted
-with the nearest register or macro that it feeds. A cell that feeds none,
-such as the inverter and buffers between an output register and its pin, is
-counted with the nearest one that drives it, in the row marked "to the
-pins", and a cell equally near to two units is counted as shared. Clock and
-scan enable buffers are found by the pins that they reach, hold, repair and
-port buffers by the names that layout gives them, and spare cells by their
-names. Logic is every other standard cell, including the buffers and
-inverters of synthesis and the gates that timing repair restructured.
-
-.. 1.3 figures pending
-
-===================================== ========== ====== ===== ===== ====== ==== =========== ===== ======
-unit                                  flip-flops  logic clock  hold repair port scan enable spare  total
-===================================== ========== ====== ===== ===== ====== ==== =========== ===== ======
-g_lane[*].u_lane                              16     87     0     0     10    0           0     0    113
-g_lane[*].u_lane.u_align                   1,336  4,866     0     9  1,949    0           0     0  8,160
-g_lane[*].u_lane.u_align, to the pins          0      0     0     0     13    0           0     0     13
-g_lane[*].u_lane.u_buffer                  3,384  8,555     0   695  2,477    0           0     0 15,111
-g_lane[*].u_lane.u_check                   1,296  5,349     0    11  1,444    0           0     0  8,100
-g_lane[*].u_lane.u_decode                    408  2,770     0    17    339    0           0     0  3,534
-g_lane[*].u_lane.u_gearbox                   592    885     0     2    272    0           0     0  1,751
-g_lane[*].u_lane.u_rx                        168      8     0   506      9  164           0     0    855
-link_group itself                            666    606     0   174  1,040   44           0     0  2,530
-link_group itself, to the pins                 0    560     0    68    458    0           0     0  1,086
-u_node                                       110    347     0     1    112    6           0     0    576
-u_node, to the pins                            0      9     0     0     11    0           0     0     20
-u_regs                                       112    237     0     2     94    0           0     0    445
-shared by several units                        0    667     0     1    258    0           0     0    926
-clock trees                                    0      0   312     0      0    0           0     0    312
-scan enable tree                               0      0     0     0      0    0         373     0    373
-spare cells                                    0      0     0     0      0    0           0   903    903
-link_group, all                            8,088 24,946   312 1,486  8,486  214         373   903 44,808
-===================================== ========== ====== ===== ===== ====== ==== =========== ===== ======
-
-.. 1.3 figures pending
+====================================== ========== ====== ===== ===== ====== ==== =========== ===== ======
+unit                                   flip-flops  logic clock  hold repair port scan enable spare  total
+====================================== ========== ====== ===== ===== ====== ==== =========== ===== ======
+g_lane[*].u_lane                               16     81     0     0     10    0           0     0    107
+g_lane[*].u_lane.u_align                    1,336  4,824     0    13  1,507    0           0     0  7,680
+g_lane[*].u_lane.u_align, to the pins           0      0     0     0     12    0           0     0     12
+g_lane[*].u_lane.u_buffer                   3,384  9,052     0   589  2,108    0           0     0 15,133
+g_lane[*].u_lane.u_buffer, to the pins          0      1     0     0      0    0           0     0      1
+g_lane[*].u_lane.u_check                    1,296  5,503     0     5  1,350    0           0     0  8,154
+g_lane[*].u_lane.u_decode                     408  2,834     0     4    322    0           0     0  3,568
+g_lane[*].u_lane.u_gearbox                    592    954     0     0    174    0           0     0  1,720
+g_lane[*].u_lane.u_rx                         168      8     0   625     11  163           0     0    975
+link_group itself                             666    615     0   172    795   45           0     0  2,293
+link_group itself, to the pins                  0    559     0     0    433    0           0     0    992
+u_node                                        110    356     0     0    104    0           0     0    570
+u_node, to the pins                             0      9     0     0      9    0           0     0     18
+u_regs                                        112    259     0     1     72    0           0     0    444
+shared by several units                         0    661     0     0    240    0           0     0    901
+clock trees                                     0      0   299     0      0    0           0     0    299
+scan enable tree                                0      0     0     0      0    0         371     0    371
+spare cells                                     0      0     0     0      0    0           0   708    708
+link_group, all                             8,088 25,716   299 1,409  7,147  208         371   708 43,946
+====================================== ========== ====== ===== ===== ====== ==== =========== ===== ======
 
 ========================= ========== ====== ===== ===== ====== ===== =========== ===== ======
 unit                      flip-flops  logic clock  hold repair  port scan enable spare  total
 ========================= ========== ====== ===== ===== ====== ===== =========== ===== ======
-g_group[*]                         0     75     0     0    662 1,009           0     0  1,746
-g_group[*], to the pins            0      0     0     0    168     0           0     0    168
-u_bx_counter                      51    117     0     1     30     0           0     0    199
-u_error_acct                  12,757 21,247    48   368  7,676     2           0     0 42,098
-u_link_mask                      144    332     0     7    369     0           0     0    852
-u_out_stage                    3,133  3,171     0 1,681  1,303     0           0     0  9,288
-u_out_stage, to the pins           0  3,133     0    90  5,383     0           0     0  8,606
-u_release_ctrl                    78    234     0     0     54     0           0     0    366
-u_reset_ctrl                     104     99     0     0     25     2           0     0    230
-u_reset_ctrl, to the pins          0      0     0     0      3     0           0     0      3
-u_ring_node                      117    289     0     2    121     0           0     0    529
-u_top_regs                       179    614     0     0    433     0           0     0  1,226
-shared by several units            0     63     0     0     38     0           0     0    101
-clock trees                        0      0   984     0      0     0           0     0    984
-scan enable tree                   0      0     0     0      0     0         734     0    734
-spare cells                        0      0     0     0      0     0           0 1,075  1,075
-lsync_top, all                16,563 29,374 1,032 2,149 16,265 1,013         734 1,075 68,205
+g_group[*]                         0     72     0     0    728 1,008           0     0  1,808
+g_group[*], to the pins            0      0     0     0    170     0           0     0    170
+u_bx_counter                      51    111     0     1     30     0           0     0    193
+u_error_acct                  12,757 20,991    48   663  8,968     1           0     0 43,428
+u_link_mask                      144    347     0     8    496     0           0     0    995
+u_out_stage                    3,133  3,166     0 1,630  2,997     0           0     0 10,926
+u_out_stage, to the pins           0  3,133     0 1,137  5,351     0           0     0  9,621
+u_release_ctrl                    78    242     0     0     34     0           0     0    354
+u_reset_ctrl                     104    101     0     6     28     3           0     0    242
+u_reset_ctrl, to the pins          0      0     0     0      1     0           0     0      1
+u_ring_node                      117    298     0     0    147     0           0     0    562
+u_top_regs                       179    621     0     0    274     0           0     0  1,074
+shared by several units            0     72     0     0     46     0           0     0    118
+clock trees                        0      0   856     0      0     0           0     0    856
+scan enable tree                   0      0     0     0      0     0         733     0    733
+spare cells                        0      0     0     0      0     0           0 1,020  1,020
+lsync_top, all                16,563 29,154   904 3,445 19,270 1,012         733 1,020 72,101
 ========================= ========== ====== ===== ===== ====== ===== =========== ===== ======
 
-.. 1.3 figures pending
-
-On R64, flip-flops, logic and clock cells, the cells that carry the
-function, are 33,346 of a partition's cells (74%) and 46,969 of the top's
-(69%). Hold, repair and port buffers are 10,186 (23%) and 19,427 (28%), the scan enable
-trees 373 and 734, and the spares 903 and 1,075. Against release 1.1 the
-partition holds 1,584 more repair cells, most of them in ``u_align`` and
-``u_buffer``, and the top 1,289 fewer hold buffers. Of the top's 1,013 port
-buffers, 1,009 stand in the ``g_group[*]`` row, most of them the ``BUFx4`` on
-each of the 1,008 link inputs in the column of rows west of the partitions.
+On R73 and R75, flip-flops, logic and clock cells, the cells that carry the
+function, are 34,103 of a partition's cells (78%) and 46,621 of the top's
+(65%). Hold, repair and port buffers are 8,764 (20%) and 23,727 (33%), the
+scan enable trees 371 and 733, and the spares 708 and 1,020. Against release
+1.2 the partition holds 1,339 fewer repair cells and the top 1,296 more hold
+buffers:
+the top's layout aims the outputs' hold 10 ps beyond their budget (run
+record *Release 1.3 sign-off*), which puts 1,137 hold buffers between the
+output registers and ``out_*`` (90 on R64). Of the top's 1,012 port
+buffers, 1,008 stand in the ``g_group[*]`` row, the ``BUFx4`` on each of the
+1,008 link inputs in the column of rows west of the partitions.
 The error accounting still holds most of the top's cells. Its
 register groups are given below as release 1.1 had them, summed from the
 same script with ``--split u_error_acct`` on R54; the RTL of the top did
@@ -1084,28 +1135,27 @@ bit of entry 7, which holds 0 until an entry written after core reset
 reaches it. The split counts the history's two port buffers with its
 repair cells.
 
-.. 1.3 figures pending
-
 The port hold buffers that the release 1.0 plan named as recoverable
-changed with the scan order and the clock step: 90 hold buffers lie
-between the output registers and ``out_*`` on R64 of release 1.2 (250 in
-R54, 1,431 in R33), and the ``u_rx`` row of the partition holds 506, most of them between
-a ``lnk_data`` pin and its input register. Both groups are there because each port's hold
-budget is 0 ps outside the block, counted from the mean clock arrival at
-the port registers, with no part of the clock path taken as common. A
+changed with the scan order, the clock step and the top's layout margin:
+1,137 hold buffers lie between the output registers and ``out_*`` on R75
+(90 on R64 of release 1.2, 250 in R54, 1,431 in R33), and the ``u_rx`` row
+of the partition holds 625, most of them between a ``lnk_data`` pin and its
+input register. Both groups are there because each port's hold budget is
+0 ps outside the block, counted from the mean clock arrival at the port
+registers, with no part of the clock path taken as common. On R75 the top's
+layout adds 10 ps to the outputs' hold budget, because flat timing refers
+it to the whole block's mean arrival (run record *Release 1.3 sign-off*). A
 chip register on the same clock adds its clock-to-output and wire outside
 the block on the input side, and its wire on the output side, so a hold
 budget that chip integration confirms should let repair leave them out.
 This has not been tried, since the 0 ps is set in the specification's port
 limits.
 
-.. 1.3 figures pending
-
 The other cells outside the function stay. The repair buffers serve setup,
 slew and load limits, and one of them on each output drives the pin and is
 the buffer that sign-off asks for at every port. Of the top's repair cells
-on R64, 5,383 drive the 3,133 output pins from their registers across the strip,
-and the rest mostly lie on the long wires from the partition pins into the
-strip and on the running totals' adders. The hold buffers in front of the
-output registers (1,681) serve the paths from the partitions into the
-output registers, which are clocked a stage late.
+on R75, 5,351 drive the 3,133 output pins from their registers across the
+strip, and the rest mostly lie on the long wires from the partition pins
+into the strip and on the running totals' adders. The hold buffers in front
+of the output registers (1,630) serve the paths from the partitions into
+the output registers, which are clocked a stage late.
