@@ -136,15 +136,19 @@ def read_geometry(tokens):
             raise CheckError(f"{tokens.path}:{line}: cannot parse '{word} {' '.join(words)}' in a port or OBS")
 
 
+def check_end(tokens, line, kind, name):
+    end = tokens.take()
+    if end != name:
+        raise CheckError(f"{tokens.path}:{line}: {kind} {name} ends as END {end}")
+
+
 def read_pin(tokens, name):
     pin = {"direction": None, "use": "SIGNAL", "ports": [], "other": []}
     while True:
         line = tokens.line()
         word = tokens.take()
         if word == "END":
-            end = tokens.take()
-            if end != name:
-                raise CheckError(f"{tokens.path}:{line}: PIN {name} ends as END {end}")
+            check_end(tokens, line, "PIN", name)
             pin["geometry"] = tuple(sorted((port_class, tuple(sorted(shapes)))
                                            for port_class, shapes in pin["ports"]))
             return pin
@@ -169,9 +173,7 @@ def read_macro(tokens, name):
         line = tokens.line()
         word = tokens.take()
         if word == "END":
-            end = tokens.take()
-            if end != name:
-                raise CheckError(f"{tokens.path}:{line}: MACRO {name} ends as END {end}")
+            check_end(tokens, line, "MACRO", name)
             if macro["size"] is None:
                 raise CheckError(f"{tokens.path}: MACRO {name} has no SIZE")
             return macro
