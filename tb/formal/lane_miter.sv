@@ -1,18 +1,7 @@
-// two lanes on the same inputs whose decoders' frame marks and error counts
-// may differ in pairs not locked: everything that leaves the lanes agrees,
-// the error outputs that the error counts read, the read data and flags that
-// the buffer's slot valid bits and so its frame_failed term decide, and the
-// frame strobe
-//
-// The script cuts the aligner, the decoder and the SRAM macro out of each
-// copy, so that their outputs are free, and proves the rest of
-// rtl/link_lane.sv as it stands: the lane's glue with the frame checker, the
-// gearbox and the buffer. The cut outputs are related as the proofs before
-// this one leave them: the aligner's mutants change only al_first, which only
-// the decoder reads; the decoders agree in data, valid and lock, and in frame
-// mark and error count wherever dec_locked is high (decode_miter). A macro's
-// read data depends only on what its pins did before, so the two macros read
-// the same data for as long as their pins agree, which is asserted.
+// the script cuts the aligner, decoder and SRAM macro out of each copy, so
+// their outputs are free here; the assumptions relate them as decode_miter
+// leaves them, and the macros' pins are asserted equal, since a macro's read
+// data follows from what its pins did before
 module lane_miter
   import lsync_pkg::*;
 (
