@@ -11,10 +11,10 @@ place, connect, clock, reset, supply and test the block. Ports and registers
 are specified in *Erfurt-LSYNC interface*, and the sizes and budgets are
 derived in *Erfurt-LSYNC plan*.
 
-Release 1.2 keeps the outline, pins, port budgets, clocks and modes of the
-earlier releases. Its layouts are run R64 of both levels with the metal-only
-change of the partition on top (section `Spare cells and metal-only
-changes`_). Figures not marked otherwise are those of the routed layouts of
+Release 1.3 keeps the outline, pins, pin order, port budgets, clocks and
+modes of the earlier releases. Its layouts are runs R73 of the partition and
+R75 of the top, with the failing-frame rule of release 1.2 in the RTL.
+Figures not marked otherwise are those of the routed layouts of
 runs R32 (``link_group``) and R34 (``lsync_top``), built from the RTL of
 commit 0b2291b. R34 differs from
 the earlier R33 in the top's M8 and M9 straps, and its outline, pins and scan
@@ -239,40 +239,40 @@ VSS   84     M9    8.54 to 248.54, every 40     32.864 to 472.864, every 40
      - value
      - run
    * - power of the block, workload at TT
-     - 600.2 mW
-     - S14, on R64 with the change
+     - 567.6 mW
+     - S18, on R73 and R75
    * - power of one partition, of which its SRAMs
-     - 95.7 mW, 56.7 mW
-     - S13, on R64 with the change
+     - 90.5 mW, 56.7 mW
+     - S17, on R73
    * - power of the top's own cells, of which leakage
-     - 26.1 mW, 0.26 mW
-     - S14, on R64
+     - 24.5 mW, 0.34 mW
+     - S18, on R75
    * - current of each rail at 0.7 V
-     - 857 mA
-     - S14, on R64 with the change
+     - 811 mA
+     - S18
    * - mean current a feed point, VDD and VSS
-     - 9.42 mA and 10.21 mA
-     - S14, on R64 with the change
+     - 8.91 mA and 9.65 mA
+     - S18
    * - largest current in one grid segment, VDD and VSS
-     - 6.43 mA and 7.47 mA
-     - S14, on R64 with the change
+     - 6.08 mA and 7.07 mA
+     - S18
    * - leakage of the standard cells of all levels, SS and TT
-     - 4,250.2 uW and 575.4 uW
-     - R64 with the change
+     - 4,941.9 uW and 685.6 uW
+     - R73 and R75
    * - static drop of a partition, VDD and VSS
-     - 0.46% and 0.50%
-     - S13, on R64 with the change
+     - 0.40% and 0.55%
+     - S17
    * - static drop of the top, VDD and VSS
-     - 1.20% and 1.65%
-     - S14, on R64 with the change
+     - 1.20% and 1.53%
+     - S18
    * - share of the 3% left to the chip, VDD and VSS
-     - 1.34% and 0.85%
-     - S13, S14
+     - 1.39% and 0.92%
+     - S17, S18
 
 The power is that of the workload simulation at TT on the layouts of release
-1.2, and the top counts each partition with the 95.7 mW of the changed
-partition's own run. The current rows are read from the top's drop check in
-S14 by ``scripts/rail_currents.py``, from the check's segment currents of
+1.3, and the top counts each partition with the 90.5 mW of the partition's
+own run. The current rows are read from the top's drop check in
+S18 by ``scripts/rail_currents.py``, from the check's segment currents of
 each rail (``ir/VDD.current.csv`` and ``ir/VSS.current.csv`` of the run's
 folder, column ``Current``). A feed point's current is the sum over the
 segments that leave its box, because every node inside the box is held at
@@ -282,39 +282,34 @@ sum by its feed points, and the largest segment is the largest value of
 the column. The feed points of each rail carry the power over 0.7 V to
 within 0.01%, and the script fails where they differ by more than 1%.
 The simulation has no cell delays, so glitch power is left out. The power
-check weighs each cell's leakage states by the simulated activity and gives
-0.26 mW for the top's cells, where the kit's leakage figures summed without
-activity give 0.29 mW (*Erfurt-LSYNC plan*, section "Threshold flavours").
-The leakage row is such a sum (``scripts/vt_leakage.py``), fill, decap and
-taps left out.
+check weighs each cell's leakage states by the simulated activity. The
+leakage row is the kit's leakage figures summed without activity
+(``scripts/vt_leakage.py``), fill, decap and taps left out.
 
-The top's drop check in S14 takes the power of its own cells and each
-partition's power from the changed partition's run S13, 600.2 mW in all,
-from which the currents follow (857.4 mA a rail). It spreads each
-partition's load along the partition's M6 supply pins. The busiest feed
-points are in the northern row, 11.87 mA on VDD at (68.54, 492.864 um) and
-14.08 mA on VSS at (208.54, 472.864 um), and the largest segment currents
-lie in the M9 straps just north of them. Inside a partition (S13) each rail
-carries 136.7 mA over the 645 pieces of its M6 pins, and no segment more
-than 0.51 mA. The worst points of the drop are a late clock buffer of the
-output registers (250.7, 510.6 um) on VDD and an output register (251.6,
-510.3 um) on VSS. VSS reads the larger drop, and its feed points stop 20 um
-further south and 20 um further west than those of VDD. A partition's drop
-is measured from ideal sources at its own pins. The readings of about 1.5%
-that the layout checks of R30 and R33 gave for the top counted none of the
-partitions' current (run record *Closure of both levels: supply, port
-buffers, clock trees and hold*, section "Static IR drop at the top").
+The top's drop check in S18 takes the power of its own cells and each
+partition's power from the partition's run S17, 567.6 mW in all, from which
+the currents follow (810.9 mA a rail). It spreads each partition's load
+along the partition's M6 supply pins. The busiest feed points are in the
+northern row, 11.23 mA on VDD at (68.54, 492.864 um) and 13.32 mA on VSS at
+(208.54, 472.864 um), and the largest segment currents lie in the M9 straps
+just north of them. Inside a partition (S17) each rail carries 129.3 mA over
+the 645 pieces of its M6 pins, and no segment more than 0.51 mA. The worst
+points of the drop are core-clock leaf buffers of the strip, at (268.6,
+145.0 um) on VDD and (256.6, 514.6 um) on VSS. VSS reads the larger drop,
+and its feed points stop 20 um further south and 20 um further west than
+those of VDD. A partition's drop is measured from ideal sources at its own
+pins.
 
 The static drop of each rail is limited to 3% from ideal sources at the feed
 points, 1% inside a partition and 2% in the top's grid. The two levels take
-1.66% of VDD and 2.15% of VSS (S13, S14), which leaves 1.34% (9.4 mV) on VDD
-and 0.85% (5.9 mV) on VSS to the chip for the package and the bumps. These
+1.61% of VDD and 2.08% of VSS (S17, S18), which leaves 1.39% (9.7 mV) on VDD
+and 0.92% (6.5 mV) on VSS to the chip for the package and the bumps. These
 shares are lower bounds, because the top's worst point is one of its own
 cells and not a partition pin, so no cell sees both levels' worst drop. The
 power of the SRAMs is only what the kit's model and the sign-off
 configuration state, so the currents and drops are estimates. The power of
-release 1.2 stands 1.0% above release 1.1's 594.1 mW (*Erfurt-LSYNC release
-1.2*, section "Open items").
+release 1.3 stands 5.4% below release 1.2's 600.2 mW (*Erfurt-LSYNC release
+1.3*, section "Figures").
 
 Scan
 ----
@@ -427,8 +422,8 @@ FF     0.77 V, 0 C   hold, with 10% early derate
 The SRAMs have a typical view only and take a 10% derate for it with the
 aging derate on top, so every path through them is an estimate. The views
 that the chip reads, their files and the runs that wrote them are listed in
-*Hand-off views*. The committed views are those of hand-off run H5, built
-on the layouts of R53 and R54 (release 1.1).
+*Hand-off views*. The committed views are those of hand-off run H7, built
+on the layouts of R73 and R75 (release 1.3).
 
 Known limits
 ------------

@@ -644,16 +644,16 @@ writes one word every four valid cycles, eight a BX, so the array is
 enabled on about 16 cycles of every 36 and idle on the rest.
 
 The power check reads the macro's typical-only view, whose power charges
-every clock edge, enabled or not. In release 1.2 this gave the eight SRAMs
-56.7 mW of the partition's 95.7 mW (S13), about 7.1 mW a macro against the
-3 mW that the supply plan takes. The figure is an estimate, because the
+every clock edge, enabled or not. This gives the eight SRAMs 56.7 mW of the
+partition's 90.5 mW (S17), about 7.1 mW a macro against the 3 mW that the
+supply plan takes. The figure is an estimate, because the
 macro has no other view, and what an edge without the enable draws in the
 macro is not known.
 
 Even so, the SRAM clocks are not gated. Their pins are inside the
-120 ps skew budget through the hierarchy (`Clock skew budget`_), which in
-release 1.2 measured 113.6 ps with the 48 SRAM clock pins (the own checks
-with S14). A clock gate in front of a macro adds its insertion delay and
+120 ps skew budget through the hierarchy (`Clock skew budget`_), which
+measures 116.1 ps with the 48 SRAM clock pins (the own checks with S18).
+A clock gate in front of a macro adds its insertion delay and
 its own spread at those pins. Each SRAM read also carries its wire and the
 link mask in one cycle (`SRAM read path`_), which the requirements name as
 a risk, and any latency or skew added to the macro clock comes out of that

@@ -20,16 +20,16 @@ lsync_top,bench_input_latency_spread_cycles,0
 lsync_top,bench_link_words_per_bx,8
 lsync_top,bench_release_latency_cycles,6
 lsync_top,bench_release_latency_spread_cycles,0
-lsync_top,cell_area_um2,12520.4
+lsync_top,cell_area_um2,12274.3
 lsync_top,core_area_um2,141073
 lsync_top,die_area_um2,141934
-lsync_top,excepted_endpoints,130
-lsync_top,exceptions,9
-lsync_top,hold_slack_ns,0.006136
+lsync_top,excepted_endpoints,136
+lsync_top,exceptions,10
+lsync_top,hold_slack_ns,0.007097
 lsync_top,max_delays_ns,0.693
 lsync_top,period_ns,0.693
-lsync_top,power_mw,600.163
-lsync_top,setup_slack_ns,0.011654
-lsync_top,synth_cells,43175
-lsync_top,timed_endpoints,75350
-lsync_top,wire_length_um,525364
+lsync_top,power_mw,567.618
+lsync_top,setup_slack_ns,0.029391
+lsync_top,synth_cells,42092
+lsync_top,timed_endpoints,75344
+lsync_top,wire_length_um,519694
