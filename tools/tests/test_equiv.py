@@ -17,6 +17,14 @@ SCRIPT = ROOT / "tools" / "equiv.py"
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 LIB_DIR = Path(FLOW_HOME) / "platforms" / "asap7" / "lib" / "NLDM"
 
+
+# the flow's dont-use list, which synthesis takes from the make files
+def dont_use_cells():
+    for line in (ROOT / "flow" / "cells.mk").read_text().splitlines():
+        if line.startswith("FLOW_DONT_USE_CELLS"):
+            return line.split("=", 1)[1].strip()
+    raise AssertionError("flow/cells.mk gives no FLOW_DONT_USE_CELLS")
+
 # a missing tool or library fails the tests rather than skipping them
 @pytest.fixture(autouse=True)
 def tools_present():
@@ -100,7 +108,7 @@ def netlist(tmp_path_factory):
     folder = tmp_path_factory.mktemp("synth")
     (folder / "pick.sv").write_text(GOOD)
     (folder / "pick.sdc").write_text("create_clock -name clk -period 1.0 [get_ports clk]\n")
-    environment = dict(os.environ, FLOW_HOME=FLOW_HOME)
+    environment = dict(os.environ, FLOW_HOME=FLOW_HOME, DONT_USE_CELLS=dont_use_cells())
     result = subprocess.run(
         ["gatesyn", str(ROOT / "tools" / "synth.tcl"), "pick", "out", "pick.sdc", "pick.sv"],
         cwd=folder, env=environment, capture_output=True, text=True)
