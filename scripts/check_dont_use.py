@@ -1,16 +1,6 @@
 #!/usr/bin/env python3
-"""No cell of the flow's dont-use list in a final DEF.
-
-The list is the make variable FLOW_DONT_USE_CELLS of flow/cells.mk (glob
-patterns), read strictly: a missing or empty variable, a value that make
-would have to expand, or an assignment under a condition is an error.
-Patterns may also be given with --pattern. Cells that the RTL instantiates
-by name behind its wrappers are allowed only on the instances named with
---allow MASTER_PATTERN=INSTANCE_PATTERN; instance patterns know '*' and '?',
-and brackets in them are literal, written plain or escaped as in the DEF.
-With --lef, components whose master is a CLASS BLOCK macro are skipped;
-without it, nothing is skipped.
-"""
+"""No cell of the flow's dont-use list in a final DEF, but the cells that the
+RTL instantiates by name behind its wrappers, on the instances named."""
 
 import argparse
 import re

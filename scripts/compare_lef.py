@@ -1,15 +1,7 @@
 #!/usr/bin/env python3
-"""Compare two abstract LEFs of one hardened block: the committed one of the
-previous release (OLD) and the hand-off LEF of the new release (NEW).
-
-The MACRO's SIZE, ORIGIN and CLASS, every PIN's name, DIRECTION, USE and
-port shapes (layer, rectangle, polygon, via and their positions), and the
-order in which the PINs appear must be equal. Obstructions change with the
-routing, so an OBS difference is information unless --obs is given; other
-statements (FOREIGN, SYMMETRY, a pin's SHAPE or ANTENNA figures, the units)
-are information only. Coordinates compare as decimal microns, so 1.50 and
-1.5 are equal, and a rectangle's corners may come in either order.
-"""
+"""Outline, pins and pin order of a block's hand-off LEF against the previous
+release's. Obstructions change with the routing, so they are reported and
+judged only with --obs."""
 
 import argparse
 import re

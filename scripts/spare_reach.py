@@ -1,12 +1,6 @@
 #!/usr/bin/env python3
-"""Reach of the spare groups on a final layout.
-
-Reads the flow's spare reach report of each level (one row a register: the
-slew that the metal-only change's model gives for a new wire from the
-register's output to the nearest spare group) and fails where a register's
-slew passes the limit, unless signoff/pending lists the level's figure as
-check_spare_reach/LEVEL/model_slew_ps.
-"""
+"""Each register's reach to its nearest spare group on a final layout, by the
+metal-only change's slew model, from the flow's stage report."""
 import argparse
 import csv
 import sys
