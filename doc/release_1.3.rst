@@ -33,10 +33,11 @@ functional mode: no setup check on with ``scan_en`` low they reach no register R
 the scan inputs                    (equivalence with the scan inputs free);
                                    flat setup was -3.8 ps there
 top layout aims outputs' hold 10   flat timing refers to the whole block's     same
-ps and paths into the partitions   mean arrival and times the partitions'
-25 ps beyond their budgets         trees without their views' rounding
-formal proof ``lane_marks_         the mutant proofs ended at the lane's glue  Release 1.3 sign-off
-unlocked`` with three controls
+ps and paths into the partitions   mean arrival and sees a path into a
+25 ps beyond their budgets         partition later than its timing view
+a formal proof of the lane's glue  the mutant proofs ended at the lane's glue  Release 1.3 sign-off
+(``lane_marks_unlocked``) with
+three controls
 the general metal-only stage       kept for a later change; the failing-frame  Release 1.3 sign-off
 (``flow/eco_spares.tcl``,          script retired
 ``tools/eco.mk``)
