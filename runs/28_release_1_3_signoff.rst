@@ -133,4 +133,9 @@ then passed at both levels::
 in 1,280 s and 3,135 s, with ``record`` comparing each run's figures with
 the ones that S17 and S18 recorded.
 
-Not run in this record: a local ``.ci/run`` on the release commit.
+The test command failed on the release commit's own tree in its first step:
+the equivalence tests run the synthesis script without the dont-use list,
+which the script now takes from the make files. The tests give it the list
+since 2f6d134, and a local ``.ci/run`` on a fresh clone of that commit, with
+an empty HOME, passed in 2,080 s with both final DEFs equal to the release
+run's. ``make signoff`` does not run those tests.
