@@ -3,14 +3,11 @@ set_clock_uncertainty -setup 21 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # derates
-# timing views are written without them, because the top derates the partition's arcs itself
-if {![info exists ::env(TIMING_VIEW)] || !$::env(TIMING_VIEW)} {
-  source [file join $constraints_dir corner_derates.tcl]
+source [file join $constraints_dir corner_derates.tcl]
 
-  # the memory has a typical view only, so it takes 10% each way with the aging derate on top
-  set_timing_derate -early -cell_delay [expr {$derate_early - 0.05}] [get_lib_cells */fakeram_256x64]
-  set_timing_derate -late -cell_delay [expr {$derate_late + 0.05}] [get_lib_cells */fakeram_256x64]
-}
+# the memory has a typical view only, so it takes 10% each way with the aging derate on top
+set_timing_derate -early -cell_delay [expr {$derate_early - 0.05}] [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_delay [expr {$derate_late + 0.05}] [get_lib_cells */fakeram_256x64]
 
 # design rules
 set_max_transition 60 [current_design]

@@ -64,15 +64,30 @@ reads the corner's SPEF and the layout constraints of the level
 (``constraints/<level>.sdc``, with the scan enable free), and the clocks are
 propagated.
 
-The models carry no port drivers and no derates:
+The models carry no port drivers. The port drivers are left out, because the
+model would otherwise count the clock port's driving cell into every arc. The
+partition's constraints have a view form without them. The top's
+constraints have none, so ``set_driving_cell`` is ignored while they are
+read.
 
-- The port drivers are left out, because the model would otherwise count the
-  clock port's driving cell into every arc. The partition's constraints have
-  a view form without them. The top's constraints have none, so
-  ``set_driving_cell`` is ignored while they are read.
-- The corner derates, and in the partition the SRAM's own derate, are
-  removed, because the level above applies its derates to the model's arcs
-  itself.
+Each model is written twice in its session, once with the corner's derates
+(and in the partition the SRAM's own derate) and once without, and
+``scripts/merge_timing_model.py`` joins the two:
+
+- The checks at the inputs (setup, hold, pulse width and period) come from
+  the derated model. A check joins the level's own late data path and early
+  clock path into one value, and a derate set by the level above acts on
+  delay arcs, never on checks. Without the level's derates in the check, the
+  partition's setup times at SS were about 0.10 times its internal data path
+  plus 0.05 times its clock latency too small (release 1.3 gave ``core_reset``
+  into the southmost partition 24 ps more slack than flat timing did).
+- The delay arcs (clock to output and the combinational arcs) come from the
+  model without derates, because the level above derates them itself, on
+  the same terms as its own cells.
+
+The level above therefore applies its usual derates to every cell, the
+models included, and adds none to the checks. This is what the top does with
+the partition's models, and what the chip must do with the top's.
 
 The models leave out exceptions given with ``-to`` or ``-through``. Where such
 an exception relaxes a port path (the clock-crossing bounds, and the top's
@@ -80,8 +95,8 @@ scan outputs in the functional mode), the model is tighter than the
 constraints.
 
 ``lsync_top`` is timed with the partition's models of the same hand-off and
-corner. The top applies the following to the partition's models, and the
-chip applies the same to the top's:
+corner. Its constraints set the following, which the chip also applies to
+the top's models:
 
 =============================== ===========================================
 item                            value

@@ -419,6 +419,13 @@ TT     0.7 V, 25 C   power, static drop, clock transition
 FF     0.77 V, 0 C   hold, with 10% early derate
 ====== ============= ============================================
 
+The top's Liberty models hold the block's own derates in their setup and
+hold checks, and none in their delay arcs. The chip applies its usual derates
+to the models' delay arcs, as it does to its own cells, and adds no derate or
+margin to their checks. A check joins the block's late data path and early
+clock path into one value that no derate of the chip can reach, so the checks
+must carry them already (the hand-off notes, section *Timing models*).
+
 The SRAMs have a typical view only and take a 10% derate for it with the
 aging derate on top, so every path through them is an estimate. The views
 that the chip reads, their files and the runs that wrote them are listed in

@@ -33,6 +33,7 @@ if {[info exists ::env(HANDOFF_MODE)]} {
   # are left to the reader, because one file serves every corner
   set mode $::env(HANDOFF_MODE)
   read_spef $view_dir/${design}_$tag.spef
+  set ::SIGNOFF_ROLE $corner
   set ::clock_tree_built 1
   read_sdc $::env(PROJECT_DIR)/constraints/${design}_$mode.sdc
   unset_timing_derate
@@ -50,21 +51,28 @@ if {[info exists ::env(HANDOFF_MODE)]} {
   read_spef $view_dir/${design}_$tag.spef
 
   # timing view without port drivers, which the model would count into
-  # every arc, and without derates, which the level above applies itself.
-  # the top's constraints have no view form, and a driving cell cannot be
-  # removed once set, so set_driving_cell does nothing while they are read
-  # and their derates are removed after; on the partition this gives the
-  # same model as its view form
+  # every arc. the top's constraints have no view form, and a driving cell
+  # cannot be removed once set, so set_driving_cell does nothing while they
+  # are read. the checks at the inputs keep this corner's derates, since a
+  # check joins its late data path and early clock path into one value that
+  # the level above cannot derate; the delay arcs go without, because the
+  # level above derates them itself
   set ::env(TIMING_VIEW) 1
+  set ::SIGNOFF_ROLE $corner
   set ::clock_tree_built 1
   rename set_driving_cell layout_set_driving_cell
   proc set_driving_cell {args} {}
   read_sdc $::env(LAYOUT_SDC)
   rename set_driving_cell {}
   rename layout_set_driving_cell set_driving_cell
-  unset_timing_derate
   set_propagated_clock [all_clocks]
-  write_timing_model -library_name ${design}_$tag $view_dir/${design}_$tag.lib
+  set model $view_dir/${design}_$tag
+  write_timing_model -library_name ${design}_$tag ${model}_checks.lib
+  unset_timing_derate
+  write_timing_model -library_name ${design}_$tag ${model}_delays.lib
+  exec python3 $::env(PROJECT_DIR)/scripts/merge_timing_model.py --delays ${model}_delays.lib \
+    --checks ${model}_checks.lib --output $model.lib
+  file delete ${model}_checks.lib ${model}_delays.lib
   stamp $view_dir/${design}_$tag.lib /* */
 
   if {$corner eq "slow"} {
