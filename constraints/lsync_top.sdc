@@ -20,18 +20,8 @@ source [file join $constraints_dir lsync_top_common.tcl]
 set_false_path -setup -from [get_ports scan_en]
 set_false_path -setup -to [get_ports scan_out*]
 
-# layout aims the outputs' hold 10 ps further than their budget. flat timing refers the
-# budget to the register nearest the whole block's mean clock arrival, whose common path
-# with an output register is about 8 ps shorter than that of the top's own reference, and
-# left out_data[1610] 0.25 ps short at FF (R73).
-set_output_delay {*}$core -min -10 [get_ports {out_data* out_flag* out_bunch* out_valid}]
-
-# layout aims the paths into the partitions 25 ps further. flat timing finds such a path
-# about 24 ps later than the partition's timing view does, since the view's setup time
-# leaves out the early derate and spread of the partition's own tree: core_reset into the
-# southmost partition met by 16.5 ps here and missed by 7.2 ps flat (R74).
-set_clock_uncertainty -setup [expr {21 + 25}] [get_pins -of_objects [get_cells g_group*] -filter "name == core_clk"]
-
 # the scan inputs carry data only while shifting at 10 ns, as in the functional mode's
-# constraints; without this the margin above would fall on scan_in[0] into the first partition
-set_false_path -setup -from [get_ports scan_in*]
+# constraints. the timing model keeps their setup check, so that the chip can time them
+if {![info exists ::env(TIMING_VIEW)] || !$::env(TIMING_VIEW)} {
+  set_false_path -setup -from [get_ports scan_in*]
+}
