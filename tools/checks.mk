@@ -23,7 +23,7 @@ export CHECKS_TIMER ?= laypnr -exit -no_init -threads $(CHECKS_TIMER_THREADS)
 export CHECKS_RTL_SIMULATOR ?= poppy sim --threads $(CHECKS_THREADS) --seed 1 --top {top} {files}
 
 .PHONY: own-checks check-spare-reach check-dont-use check-scan-shift check-reset-sim check-reset-sim-rtl check-reset-sim-synth check-vt-mix \
-  check-utilization check-flat-timing check-ir-share checks-netlists print-CHECKS_SIMULATOR print-CHECKS_TIMER \
+  check-utilization check-flat-timing check-model-timing check-ir-share checks-netlists print-CHECKS_SIMULATOR print-CHECKS_TIMER \
   print-CHECKS_RTL_SIMULATOR
 
 print-CHECKS_SIMULATOR:
@@ -118,6 +118,27 @@ check-flat-timing: $(CHECKS_FLAT_DEPENDS)
 	  --skew-clock core_clk --skew-limit 120 --macro-sinks 48 --jobs $(CHECKS_TIMER_JOBS) $(CHECKS_ESTIMATED) \
 	  --build $(CHECKS_BUILD)/flat_timing/$(CHECKS_STAGE)
 
+# the partition's models in the top against flat timing, and the top's
+# hand-off model against the top's own timing, on the final layouts only.
+# the resets enter the top's synchronizers under set_max_delay
+# -ignore_clock_latency, which a model cannot carry, so they are listed
+# and not judged
+CHECKS_PARTITION_VIEWS ?= build/flow/link_group/views
+CHECKS_HANDOFF ?= build/handoff/lsync_top
+
+check-model-timing: checks-netlists
+	@test "$(CHECKS_STAGE)" = final || (echo "check-model-timing: the final stage only"; exit 1)
+	python3 scripts/model_timing.py --top lsync_top --block link_group \
+	  $(foreach level,$(CHECKS_LEVELS),--netlist $(level)=$(call checks_netlist,$(level)) \
+	    --spef $(level)=$(call checks_results,$(level))/6_final.spef --def $(level)=$(call checks_def,$(level))) \
+	  $(foreach lib,$(call checks_libs,SS),--liberty ss $(lib)) $(foreach lib,$(call checks_libs,FF),--liberty ff $(lib)) \
+	  $(foreach corner,ss ff,--block-model $(corner)=$(CHECKS_PARTITION_VIEWS)/link_group_$(corner).lib \
+	    --top-model $(corner)=$(CHECKS_HANDOFF)/lsync_top_$(corner).lib) \
+	  $(foreach mode,func shift,--mode $(mode)=constraints/lsync_top_$(mode).sdc \
+	    --handoff-sdc $(mode)=$(CHECKS_HANDOFF)/lsync_top_$(mode).sdc) \
+	  --asynchronous core_rst_n --asynchronous ring_rst_n \
+	  --margin 3 --jobs $(CHECKS_TIMER_JOBS) --build $(CHECKS_BUILD)/model_timing
+
 # each level's drop from its own sign-off report, against its share of 3%
 check-ir-share:
 	python3 scripts/ir_share.py --total 3 \
@@ -139,7 +160,7 @@ check-dont-use:
 # every check runs, and the target fails if any failed
 own-checks:
 	@failed=""; \
-	for check in scan-shift reset-sim-rtl reset-sim-synth vt-mix utilization flat-timing ir-share spare-reach dont-use; do \
+	for check in scan-shift reset-sim-rtl reset-sim-synth vt-mix utilization flat-timing model-timing ir-share spare-reach dont-use; do \
 	  $(MAKE) --no-print-directory check-$$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks: failed:$$failed"; exit 1; fi; \

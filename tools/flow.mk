@@ -45,7 +45,7 @@ FLOW_PLACE_SCRIPTS := scan.tcl port_registers.tcl repair_place.tcl pins.tcl scan
 FLOW_REPORT_SCRIPTS := report.tcl report_timing.tcl report_clock.tcl report_spares.tcl report_stage.tcl write_def.tcl util.tcl
 FLOW_CTS_SCRIPTS := route.mk util.tcl clock_prepare.tcl scan_reorder.tcl clock_finish.tcl $(FLOW_REPORT_SCRIPTS)
 FLOW_GRT_SCRIPTS := $(FLOW_REPORT_SCRIPTS)
-FLOW_ROUTE_SCRIPTS := $(FLOW_REPORT_SCRIPTS)
+FLOW_ROUTE_SCRIPTS := leakage_recovery.tcl spare_reach_finish.tcl $(FLOW_REPORT_SCRIPTS)
 FLOW_FINAL_SCRIPTS := $(FLOW_REPORT_SCRIPTS)
 FLOW_FLOORPLAN_LEVEL := outline.tcl pins.tcl macros.tcl rows.tcl pdn.tcl layer_rc.tcl
 FLOW_PLACE_LEVEL := scan_stitch.tcl regions.tcl
@@ -144,7 +144,7 @@ endef
 FLOW_VIEWS := $(FLOW_BUILD)/link_group/views
 
 $(call flow_stamps,link_group)/views.hash: FORCE $(call flow_stamps,link_group)/gds.done
-	$(call flow_hash,$(call flow_stamps,link_group)/final.hash $(CURDIR)/flow/write_views.tcl)
+	$(call flow_hash,$(call flow_stamps,link_group)/final.hash $(CURDIR)/flow/write_views.tcl $(CURDIR)/scripts/merge_timing_model.py)
 
 $(call flow_stamps,link_group)/views.done: $(call flow_stamps,link_group)/views.hash
 	rm -rf $(FLOW_VIEWS)
