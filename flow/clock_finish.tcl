@@ -145,7 +145,10 @@ global_connect
 # the root with an output register's, so the derates' spread over the
 # rest of the tree must be made up. One more buffer between each leaf and
 # its output registers makes it up, within the spread that port registers
-# may have around the mean.
+# may have around the mean. A second buffer ahead of it (CLOCK_LATE_DELAY_BUFFER)
+# adds about 8 ps at FF: flat timing takes the late arrival of a partition
+# register as the reference for output hold, with little common path, and
+# without it the output paths needed some 1,100 hold buffers (R75).
 set late 0
 if {[llength $::env(CLOCK_LATE_REGISTERS)]} {
   set leaves [dict create]
@@ -172,13 +175,17 @@ if {[llength $::env(CLOCK_LATE_REGISTERS)]} {
     }
     set count [llength $clock_pins]
     set pins [lmap iterm $clock_pins {get_pins [[$iterm getInst] getName]/CLK}]
-    insert_buffer -buffer_cell [lindex $::env(CLOCK_BUFFERS) 0] -load_pins $pins \
-      -location [list [um [expr {$xs / $count}]] [um [expr {$ys / $count}]]] \
-      -buffer_name late_clock_$index -net_name late_clock_$index
+    set location [list [um [expr {$xs / $count}]] [um [expr {$ys / $count}]]]
+    set buffer [insert_buffer -buffer_cell [lindex $::env(CLOCK_BUFFERS) 0] -load_pins $pins \
+      -location $location -buffer_name late_clock_$index -net_name late_clock_$index]
+    if {$::env(CLOCK_LATE_DELAY_BUFFER) ne ""} {
+      insert_buffer -buffer_cell $::env(CLOCK_LATE_DELAY_BUFFER) -load_pins [get_pins [get_full_name $buffer]/A] \
+        -location $location -buffer_name late_delay_$index -net_name late_delay_$index
+    }
     incr index
     incr late $count
   }
-  puts "clock: $late registers behind $index late leaf buffers"
+  puts "clock: $late registers behind $index late leaf buffers, each behind [expr {$::env(CLOCK_LATE_DELAY_BUFFER) eq "" ? "no" : $::env(CLOCK_LATE_DELAY_BUFFER)}]"
 }
 
 # ports
@@ -344,15 +351,36 @@ foreach inst [expr {[llength $centres] ? [spare_registers] : {}}] {
 }
 
 
+# registers kept at their cell
 # the later repairs would give drive back or swap a register to a slower
 # flavour where setup has slack, which took 298 registers of a partition
-# past the limit again (R70), and an x1 output reaches no further than
-# about 10 um even on a light net (R71), so every register keeps the cell
-# that this step leaves it
-set kept [lmap inst [spare_registers] {$inst getName}]
+# past the limit again (R70), so a register whose reach needs its cell
+# keeps the cell that this step leaves it. One that would reach its group
+# within the limit less SPARE_SIZE_MARGIN even at SPARE_FREE_CELL, the
+# weakest flip-flop that the repairs may choose, stays free for them
+set weakest [lindex [get_lib_cells $::env(SPARE_FREE_CELL)] 0]
+set target [expr {$::env(SPARE_SLEW_LIMIT) - $::env(SPARE_SIZE_MARGIN)}]
+set kept {}
+set free 0
+foreach inst [expr {[llength $centres] ? [spare_registers] : {}}] {
+  set master [[$inst getMaster] getName]
+  set cell [get_cells [$inst getName]]
+  if {![string match [regsub {x[0-9]+_.*$} $::env(SPARE_FREE_CELL) {x*}] $master]} {
+    lappend kept [$inst getName]
+    continue
+  }
+  replace_cell $cell $weakest
+  set model [lindex [spare_reach_of $inst $centres] 3]
+  replace_cell $cell [lindex [get_lib_cells $master] 0]
+  if {$model <= $target} {
+    incr free
+  } else {
+    lappend kept [$inst getName]
+  }
+}
 if {[llength $kept]} {
   set_dont_touch [get_cells $kept]
 }
-puts "clock: [llength $sized] registers take a stronger drive and [llength $buffered] a buffer to reach their spare group, [llength $kept] keep their cell"
+puts "clock: [llength $sized] registers take a stronger drive and [llength $buffered] a buffer to reach their spare group, [llength $kept] keep their cell, $free reach it at any drive and stay free"
 detailed_placement
 estimate_parasitics -placement

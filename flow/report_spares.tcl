@@ -24,10 +24,23 @@ proc spare_centres {} {
   return $centres
 }
 
+# a clock gate is no such register: its output is a clock, and a reach
+# buffer there adds a stage below the balanced tree (R75: 13 gates and
+# 2,964 registers up to 40 ps late)
 proc spare_registers {} {
   set registers {}
+  set gates [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst findITerm CLK] ne "NULL" && ![[$inst getMaster] isBlock] && ![string match spare_* [$inst getName]]} {
+    set master [$inst getMaster]
+    if {[$inst findITerm CLK] eq "NULL" || [$master isBlock] || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    set name [$master getName]
+    if {![dict exists $gates $name]} {
+      set cell [lindex [get_lib_cells -quiet */$name] 0]
+      dict set gates $name [expr {$cell ne "" && [get_property $cell is_clock_gate]}]
+    }
+    if {![dict get $gates $name]} {
       lappend registers $inst
     }
   }

@@ -19,14 +19,22 @@ export CLOCK_MAX_SKEW = 30
 export CTS_ARGS = -buf_list {$(CLOCK_BUFFERS)} -root_buf BUFx24_ASAP7_75t_SL \
   -max_slew $(CLOCK_MAX_SLEW) -max_skew $(CLOCK_MAX_SKEW)
 export HOLD_SLACK_MARGIN = 10
+
+# setup margin of the repairs after the tree, in ps: sign-off asks for 15 ps
+# at SS, and the routed repair's figure stays within about 2 ps of it
+export SETUP_SLACK_MARGIN = 16
 export PORT_BUFFER = BUFx4_ASAP7_75t_L
 
 # detailed route
 # the routed design is repaired once more on its extracted wires
 export ROUTED_HOLD_MARGIN = 10
+export ROUTED_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
+export LEAKAGE_SLACK = 20
+export LEAKAGE_SLEW = 50
 export ROUTED_RCX_RULES = $(RCX_RULES)
 
 # a level's own buffers at ports that reach only a partition, placed in
 # the named row columns beside the ports; registers a clock stage late
 export PORT_BUFFER_ROWS =
 export CLOCK_LATE_REGISTERS =
+export CLOCK_LATE_DELAY_BUFFER =

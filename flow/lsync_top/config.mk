@@ -34,6 +34,7 @@ export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/layer_rc.tcl
 # and the output registers a clock stage more than the balanced tree
 export PORT_BUFFER_ROWS = west north
 export CLOCK_LATE_REGISTERS = u_out_stage.out_*
+export CLOCK_LATE_DELAY_BUFFER = BUFx12f_ASAP7_75t_SL
 
 # hold repair: sign-off already counts 8 ps of hold uncertainty, and at
 # 10 ps of margin the repair put some 5,000 buffers on scan paths that
@@ -56,3 +57,9 @@ export SCAN_ASYNC_PORTS = core_rst_n ring_rst_n
 export PLACE_DENSITY = 0.60
 # the output stage finds the east pins unaided, and a band would crowd the strip
 export PORT_REGISTER_SIDES =
+
+# spare reach: the top's registers gain more load between the clock tree
+# and the routed wires than the partition's, and at the partition's margins
+# of 8 and 2 ps five of them ended over the limit (R87)
+export SPARE_SIZE_MARGIN = 12
+export SPARE_BUFFER_MARGIN = 6
