@@ -502,3 +502,67 @@ them has been recorded yet.
      - no fault found
      - --
      - the runs above on the RTL and model with the rule
+
+Release 1.3 before chip integration
+-----------------------------------
+
+Release 1.3 was read as a block owner reads it before chip integration.
+Five cases stood in the way, and release 1.4 answers each with the run or
+check named below (run record *Timing models, margins and spare reach*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 28
+     - The Liberty models were written without the level's derates, and
+       the level above derates delay arcs only, so every setup and hold
+       check at an input was optimistic: by up to 31.7 ps at SS and
+       18.2 ps at FF at the partition pins. The top's models carried the
+       same fault to the chip.
+     - serious
+     - Checks come from a model written with the corner's derates, delay
+       arcs from one without (``scripts/merge_timing_model.py``). The
+       top's 25 ps of setup uncertainty on the partition clock pins is
+       removed.
+     - ``check-model-timing``, which fails on release 1.3's views and
+       passes on R91 and R92 within 1.3 ps
+   * - 29
+     - The partition's setup slack was +0.9 ps at SS, because every
+       register kept its cell after the spare-reach step.
+     - serious
+     - Registers that reach their group at any drive stay free, the
+       repairs after the tree aim at 16 ps, and a flavour recovery after
+       the routed repair takes back the leakage.
+     - R86, sign-off timing on it (+17.8 ps at SS, +5.9 ps at FF)
+   * - 30
+     - Flat output hold at FF was +1.7 ps, with 1,137 hold buffers on the
+       output paths, and the reference that the budgets mean was not
+       stated.
+     - serious
+     - The plan states the reference (*Output hold and its reference*).
+       The output registers' clock is later by a ``BUFx12f`` ahead of each
+       late buffer, and the 10 ps hold aim is gone.
+     - ``check-flat-timing`` on R91 and R92, the hold-buffer count of
+       the run record
+   * - 31
+     - The top's sinks spread 51.2 ps at SS, and skew through the
+       hierarchy with the SRAM clock pins was 116.1 ps.
+     - minor
+     - A clock gate is no register for the spare reach, so no reach
+       buffer lands on a gated clock.
+     - ``check-flat-timing`` on R81, R88 and R92
+   * - 32
+     - Spare reach was over the limit at both levels, and the metal-only
+       stage had never run on a group with one shared tie.
+     - minor
+     - Registers within 1 ps of the limit after the routed repair take a
+       faster flavour of the same footprint, and the top sizes and
+       buffers with wider margins. The stage ran on R86 with a trial
+       change that releases a shared tie.
+     - ``check-spare-reach`` on R91 and R92, the trial of the run record

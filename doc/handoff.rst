@@ -8,10 +8,11 @@ each level's final routed database. Each level has one layout, and
 ``build/handoff/<level>/``, lists every view in a manifest and copies the
 small views that integration reads into the committed folder ``views/``.
 
-The committed views and the manifest are those of release 1.3, hand-off run
-H7, built by the release run's clone from the layouts R73 of the partition
-and R75 of the top (run record *Release 1.3 sign-off*). Their abstracts keep
-release 1.2's outline, pins and pin order.
+The committed views and the manifest are those of release 1.4, hand-off run
+H8, built by the release run's clone from the layouts R91 of the partition
+and R92 of the top (run record *Release 1.4 sign-off*). Their abstracts keep
+release 1.3's outline, pins and pin order, and their timing models hold each
+level's derates in their checks (see `Timing models`_).
 
 Views
 -----
@@ -165,4 +166,8 @@ Run H3 built them again on the layouts of R32 and R34, 1,028 MB in all, of
 which 42.1 MB are committed and 35.2 MB of those are the top's. The
 partition's 14 views of H3 are byte-equal to those of H2, so only the top's
 views changed. The manifest gives the checksum of every view, and the DEF of
-each level equals the flow's final DEF of its run.
+each level equals the flow's final DEF of its run. Run H8, in the clone of
+the release 1.4 sign-off, built the 28 views on the layouts of R91 and R92,
+1,010 MB in all, of which 41.2 MB are committed and 34.2 MB of those are the
+top's. Its committed views are byte-equal to those that a hand-off of the
+same layouts in the working tree had built before the release run.

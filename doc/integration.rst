@@ -11,9 +11,10 @@ place, connect, clock, reset, supply and test the block. Ports and registers
 are specified in *Erfurt-LSYNC interface*, and the sizes and budgets are
 derived in *Erfurt-LSYNC plan*.
 
-Release 1.3 keeps the outline, pins, pin order, port budgets, clocks and
-modes of the earlier releases. Its layouts are runs R73 of the partition and
-R75 of the top, with the failing-frame rule of release 1.2 in the RTL.
+Release 1.4 keeps the outline, pins, pin order, port budgets, clocks,
+modes and RTL of release 1.3. Its layouts are runs R91 of the partition and
+R92 of the top. Its timing models hold each level's derates in their checks,
+and the chip derates only their delay arcs (section "Views and corners").
 Figures not marked otherwise are those of the routed layouts of
 runs R32 (``link_group``) and R34 (``lsync_top``), built from the RTL of
 commit 0b2291b. R34 differs from
@@ -397,12 +398,17 @@ divided by the driver's drive, to the slew that the driver has in the base.
 A spare far from the logic that it serves can leave a pin over the
 transition limit, which the stage report and sign-off's ``electrical``
 check show. Release 1.2 made the failing-frame rule in this way from 29
-spares of its partition, rerouting 116 nets on M1 to M6. The stage and the
-top merge in their present form have been run once, with a trial change of
-two spares as a buffer before one register on a copy of the release 1.2
-layouts, which was not kept. Those spares have a tie on each input, so the
-procedures have not been run on a group with one tie. ``make eco-registers``, the equivalence run on a
-change's netlist and sign-off of a change have not been run in this form.
+spares of its partition, rerouting 116 nets on M1 to M6. The stage has
+been run on the partition of release 1.4 with the trial change
+``eco/trial_spares.tcl``, which wires one spare of every kind of the group
+nearest the worst-reach register and moves 22 of the group's 25 inputs off
+its shared tie (run record *Timing models, margins and spare reach*). It
+routed with no marker and no antenna fault. The worst-reach register's
+net, 59.0 ps by the model, reached 60.9 ps with the four pins that the
+change added, so a change that reads a register near the limit takes it
+through a ``BUFx2`` spare (``eco_read_at``). The trial was not kept. The top
+merge, ``make eco-registers``, the equivalence run on a change's netlist and
+sign-off of a change have not been run in this form since release 1.2.
 
 Views and corners
 -----------------
@@ -429,8 +435,8 @@ must carry them already (the hand-off notes, section *Timing models*).
 The SRAMs have a typical view only and take a 10% derate for it with the
 aging derate on top, so every path through them is an estimate. The views
 that the chip reads, their files and the runs that wrote them are listed in
-*Hand-off views*. The committed views are those of hand-off run H7, built
-on the layouts of R73 and R75 (release 1.3).
+*Hand-off views*. The committed views are those of hand-off run H8, built
+on the layouts of R91 and R92 (release 1.4).
 
 Known limits
 ------------

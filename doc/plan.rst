@@ -574,13 +574,45 @@ which are about 15% faster a stage, and the targets at SS are these:
      - 360
      - 354
 
-The output registers form one group, a buffer stage later than the rest.
-Hold at an output counts from the mean arrival of the top's registers,
-whose clock path shares only the root stages with an output register's, so
-the late and early derates act on most of the latency. The late stage makes
-up that difference in the clock tree rather than in hold buffers. The group
-stays within the port registers' allowed spread of 34.65 ps (5% of the
-period) around the mean, at most 19.9 ps at SS in run R33. The SLVT clock
+The output registers form one group, a buffer stage later than the rest,
+with a ``BUFx2_ASAP7_75t_SL`` ahead of each late buffer since release 1.4.
+The group stays within the port registers' allowed spread of 34.65 ps (5% of
+the period) around the mean.
+
+Output hold and its reference
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The output budgets count from the register nearest the mean clock arrival
+(``at_mean_arrival``). Which register that is depends on how much of the
+block is seen. The top's own sign-off times the partitions as models, so its
+reference is a top register. Flat timing sees every register of the block,
+and its reference is a partition flip-flop. In release 1.3 the two gave
+``out_data[1059]`` at FF +37.9 ps and +1.7 ps. The difference has two parts,
+measured on the layouts of R73 and R75:
+
+- The references stand in different parts of the tree. A top reference
+  shares the tree down to a leaf branch with the output registers, a
+  partition reference only the root stages, so the common path credit
+  falls from 24.3 ps to 5.8 ps. Within one timer this costs 18.0 ps.
+- The timers read a reference pin differently. The place-and-route timer
+  takes the reference's late arrival for a hold check and credits the
+  common path. The sign-off timer takes its early arrival and credits
+  nothing, which on this tree comes out 18 to 19 ps more generous at FF.
+
+The chip's registers share nothing with the block below the ``core_clk``
+port, so the budget that the chip can rely on is the one counted from the
+late arrival of a reference with no common path, which is what flat timing
+in the place-and-route timer gives. The hand-off SDC writes the reference as
+a literal register pin of the top, which exists only where the chip reads
+the block's netlist. The hand-off model folds the block's whole insertion
+into its arcs from ``core_clk``.
+
+Release 1.3 closed the gap by aiming the outputs' hold 10 ps beyond the
+budget in layout, which put 1,137 hold buffers on the output paths. Release
+1.4 moves the output registers' clock about 10 ps later at FF (21 ps at SS)
+by the small buffer ahead of each late buffer, and drops the aim. The output
+setup budget has room for it, since flat setup at SS on the outputs was
++77.9 ps before. The SLVT clock
 buffers are 2,820 cells of 368,819 (309 in each partition and 966 at the
 top, runs R32 and R33), and they took the SLVT share from 5.2% to 6.3%.
 
@@ -622,6 +654,16 @@ layout of run R31 measured 121.2 ps. The first plan gave the derate difference 3
 on an uncommon path of at most 200 ps, but the flat measure counts the
 whole latency, and about 240 ps of it is uncommon between a partition
 flip-flop and a top register (run R22), so that share could not hold.
+
+In release 1.3 the top's own sinks spread 51.2 ps at SS, against 33.4 ps
+in release 1.2, and skew through the hierarchy with the SRAM clock pins
+reached 116.1 ps. The spare reach step after the tree had counted the 48
+clock gates of the error history among the registers, and where a gate's
+output could not reach its spare group it put a reach buffer on the gated
+clock. Below 13 gates, 2,964 registers then ran 20 to 40 ps late, under
+branches that the tree builder had balanced. A metal-only change never
+reads a gated clock as data, so since release 1.4 a clock gate is no
+register for the reach, and its branch keeps the builder's balance.
 
 Transitions and trunks
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -763,8 +805,7 @@ the slew on the placed wires, and it is never less than 14 um nor more than
 block and macro, and a greedy cover takes the point that brings the most
 registers within their reach until every register of the level has a group
 (a margin of 1.5 um allows for legalization). A register is every instance
-with a clock pin other than the spares, blocks and SRAMs, the clock gates
-included.
+with a clock pin other than the spares, blocks, SRAMs and clock gates.
 
 Note that at placement nearly every flip-flop is still the x1 drive that
 synthesis gave it, with an output slew that leaves less than 14 um, so the
@@ -775,33 +816,45 @@ lists every register with its nearest group and the model's slew
 layouts to 60 ps. The floorplan check measures each register's distance to
 the centre of the nearest group after placement.
 
-The figures below are those of the release 1.3 layouts (R73 of the
-partition, R75 of the top), from ``scripts/check_floorplan.py``,
+The figures below are those of the release 1.4 layouts (R91 of the
+partition, R92 of the top), from ``scripts/check_floorplan.py``,
 ``scripts/size_breakdown.py``, ``scripts/vt_leakage.py`` (leakage of the
 standard cells at SS, 0.63 V and 100 C) and ``scripts/spare_reach.py``.
 
 =============================== ============ ============ ===========
 figure                          partition    top          block
 =============================== ============ ============ ===========
-groups                          59           85           439
-gates and flip-flops            649          935          4,829
-ties                            59           85           439
-cells                           708          1,020        5,268
-share of the routed cells       1.61%        1.41%        1.57%
-share at placement              1.72%        1.69%
-area, um2                       79.1         114.0        588.6
-leakage at SS, uW               6.9          9.9          51.3
-farthest register, placed, um   12.38        14.72
-worst model slew, routed, ps    62.3         60.3
-registers over 60 ps, routed    5            1
+groups                          59           84           438
+gates and flip-flops            649          924          4,818
+ties                            59           84           438
+cells                           708          1,008        5,256
+share of the routed cells       1.61%        1.42%        1.57%
+share at placement              1.72%        1.66%
+area, um2                       79.1         112.7        587.3
+leakage at SS, uW               6.9          9.8          51.2
+farthest register, placed, um   12.38        14.27
+worst model slew, routed, ps    59.0         57.6
+registers over 60 ps, routed    0            0
 =============================== ============ ============ ===========
 
-Against release 1.2 the block holds 1,225 fewer spare cells in 288 more
-groups. The spares leak 1.0% of the block's standard-cell leakage at SS.
-After the clock tree, 4,287 of the partition's 8,088 registers were sized
-up and 815 drive a buffer beside them, and at the top 4,969 and 98 of
-16,611, so that a new wire from their outputs reaches their groups. The registers still over
-60 ps stand in ``signoff/pending``.
+After the clock tree each register whose reach is short takes the next
+drive of its kind until the model gives at most 52 ps (48 ps at the top),
+and one still beyond 58 ps (54 ps) drives a ``BUFx4`` beside it. A register
+that would reach its group within that figure even at ``SDFHx1`` RVT, the
+weakest flip-flop that the repairs may give it, stays free for the repairs;
+every other register keeps its cell. Release 1.3 kept every register, which
+left the routed repair no way to size or buffer behind one, and the
+partition ended at +0.9 ps of setup. After the routed repair
+(``flow/spare_reach_finish.tcl``) a register still within 1 ps of the limit
+takes the next faster flavour of its own size, which has the same footprint
+and pins, unless its paths would keep less than 10 ps of hold at FF. The
+top's registers gain more load between the tree and the routed wires than
+the partition's, hence its wider margins.
+
+The model is a little optimistic on a net that gains several pins. The
+trial metal-only change on R86 took the worst register, 59.0 ps by the
+model, to 60.9 ps with four pins added, so a change that reads a register
+near the limit takes it through a ``BUFx2`` spare.
 
 A metal-only change takes free spares by kind and distance, lifts their
 dont-touch flag for the edit, moves each used input off its tie (which then
@@ -825,6 +878,17 @@ a typical view, takes its 10% typical-view derate and the aging derate on top.
 The maximum transition is 60 ps on data nets and 40 ps on clock nets. Setup
 uncertainty is 21 ps and hold uncertainty 8 ps. All of these are set in the
 constraints by corner from the installed kit.
+
+Each level keeps at least 15 ps of setup slack at SS and 5 ps of hold
+slack at FF at sign-off, and flat timing through the hierarchy 10 ps and
+5 ps, so that a later metal-only change, which adds wire to a register's
+output, does not start from a spent margin. The repairs after the clock
+tree aim at 16 ps of setup slack. They reach most of it with SLVT cells, so
+after the routed repair each logic cell whose outputs keep more than 20 ps
+takes the next slower flavour of its own size, which has the same footprint
+and pins and needs no new wire (``flow/leakage_recovery.tcl``). In the
+partition of R86 that made 1,695 swaps and left 410.6 uW of leakage at SS,
+below release 1.3's 417.5 uW, at +18.4 ps in the flow.
 
 Cell rules
 ~~~~~~~~~~
@@ -1025,18 +1089,19 @@ Placed size
 The requirements estimated about 42,000 placed instances a partition and
 33,000 at the top, about 285,000 in all.
 
-The routed layouts of release 1.3, R73 of the partition and R75 of the top,
-place 43,946 cells a partition and 72,101 at the top, 335,777 in all with
-5,268 spare cells, taps, fill, decap and macros not counted. Release 1.2
-(R64) placed 44,808 and 68,205 cells, 337,053 in all with 6,493 spares,
-release 1.1 (R53 and R54) 42,188 and 68,242, 321,370 in all with no spares,
-and release 1.0 (R32 and R34) 368,627. The run records *Area recovery:
-repair buffers, scan enable trees and the error history*, *Spare cells in
-the base of both levels* and *Cell rules and spare reach in both levels*
-trace the differences.
+The routed layouts of release 1.4, R91 of the partition and R92 of the top,
+place 43,951 cells a partition and 70,893 at the top, 334,599 in all with
+5,256 spare cells, taps, fill, decap and macros not counted. Release 1.3
+(R73 and R75) placed 43,946 and 72,101 cells, 335,777 in all with 5,268
+spares, release 1.2 (R64) 44,808 and 68,205, 337,053 in all with 6,493
+spares, release 1.1 (R53 and R54) 42,188 and 68,242, 321,370 in all with no
+spares, and release 1.0 (R32 and R34) 368,627. The run records *Area
+recovery: repair buffers, scan enable trees and the error history*, *Spare
+cells in the base of both levels*, *Cell rules and spare reach in both
+levels* and *Timing models, margins and spare reach* trace the differences.
 
 The tables are the output of ``scripts/size_breakdown.py`` on the flow's
-final DEFs of R73 and R75, read with the kit's LEF, the SRAM's LEF and the
+final DEFs of R91 and R92, read with the kit's LEF, the SRAM's LEF and the
 partition's abstract. They count every cell of a level by the RTL unit that
 it serves and by its class. A register, clock gate or macro belongs to the
 unit in its instance name, and the copies of a generate loop share one row.
@@ -1054,58 +1119,57 @@ spares.
 ====================================== ========== ====== ===== ===== ====== ==== =========== ===== ======
 unit                                   flip-flops  logic clock  hold repair port scan enable spare  total
 ====================================== ========== ====== ===== ===== ====== ==== =========== ===== ======
-g_lane[*].u_lane                               16     81     0     0     10    0           0     0    107
-g_lane[*].u_lane.u_align                    1,336  4,824     0    13  1,507    0           0     0  7,680
+g_lane[*].u_lane                               16     81     0     1     10    0           0     0    108
+g_lane[*].u_lane.u_align                    1,336  4,824     0    14  1,509    0           0     0  7,683
 g_lane[*].u_lane.u_align, to the pins           0      0     0     0     12    0           0     0     12
-g_lane[*].u_lane.u_buffer                   3,384  9,052     0   589  2,108    0           0     0 15,133
+g_lane[*].u_lane.u_buffer                   3,384  9,052     0   589  2,101    0           0     0 15,126
 g_lane[*].u_lane.u_buffer, to the pins          0      1     0     0      0    0           0     0      1
-g_lane[*].u_lane.u_check                    1,296  5,503     0     5  1,350    0           0     0  8,154
+g_lane[*].u_lane.u_check                    1,296  5,503     0     6  1,348    0           0     0  8,153
 g_lane[*].u_lane.u_decode                     408  2,834     0     4    322    0           0     0  3,568
 g_lane[*].u_lane.u_gearbox                    592    954     0     0    174    0           0     0  1,720
-g_lane[*].u_lane.u_rx                         168      8     0   625     11  163           0     0    975
-link_group itself                             666    615     0   172    795   45           0     0  2,293
+g_lane[*].u_lane.u_rx                         168      8     0   630     11  163           0     0    980
+link_group itself                             666    615     0   174    795   45           0     0  2,295
 link_group itself, to the pins                  0    559     0     0    433    0           0     0    992
 u_node                                        110    356     0     0    104    0           0     0    570
 u_node, to the pins                             0      9     0     0      9    0           0     0     18
-u_regs                                        112    259     0     1     72    0           0     0    444
+u_regs                                        112    259     0     2     73    0           0     0    446
 shared by several units                         0    661     0     0    240    0           0     0    901
 clock trees                                     0      0   299     0      0    0           0     0    299
 scan enable tree                                0      0     0     0      0    0         371     0    371
 spare cells                                     0      0     0     0      0    0           0   708    708
-link_group, all                             8,088 25,716   299 1,409  7,147  208         371   708 43,946
+link_group, all                             8,088 25,716   299 1,420  7,141  208         371   708 43,951
 ====================================== ========== ====== ===== ===== ====== ==== =========== ===== ======
 
 ========================= ========== ====== ===== ===== ====== ===== =========== ===== ======
 unit                      flip-flops  logic clock  hold repair  port scan enable spare  total
 ========================= ========== ====== ===== ===== ====== ===== =========== ===== ======
-g_group[*]                         0     72     0     0    728 1,008           0     0  1,808
-g_group[*], to the pins            0      0     0     0    170     0           0     0    170
-u_bx_counter                      51    111     0     1     30     0           0     0    193
-u_error_acct                  12,757 20,991    48   663  8,968     1           0     0 43,428
-u_link_mask                      144    347     0     8    496     0           0     0    995
-u_out_stage                    3,133  3,166     0 1,630  2,997     0           0     0 10,926
-u_out_stage, to the pins           0  3,133     0 1,137  5,351     0           0     0  9,621
-u_release_ctrl                    78    242     0     0     34     0           0     0    354
-u_reset_ctrl                     104    101     0     6     28     3           0     0    242
-u_reset_ctrl, to the pins          0      0     0     0      1     0           0     0      1
-u_ring_node                      117    298     0     0    147     0           0     0    562
-u_top_regs                       179    621     0     0    274     0           0     0  1,074
-shared by several units            0     72     0     0     46     0           0     0    118
-clock trees                        0      0   856     0      0     0           0     0    856
+g_group[*]                         0     91     0   383    634 1,008           0     0  2,116
+g_group[*], to the pins            0      0     0     0    168     0           0     0    168
+u_bx_counter                      51    120     0     0     24     0           0     0    195
+u_error_acct                  12,757 22,631    48   453  8,098     2           0     0 43,989
+u_link_mask                      144    331     0    13    400     0           0     0    888
+u_out_stage                    3,133  3,182     0 1,931  1,408     0           0     0  9,654
+u_out_stage, to the pins           0  3,133     0    35  5,432     0           0     0  8,600
+u_release_ctrl                    78    262     0     1     53     0           0     0    394
+u_reset_ctrl                     104    150     0     2     26     2           0     0    284
+u_reset_ctrl, to the pins          0      0     0     0      2     0           0     0      2
+u_ring_node                      117    342     0     0    127     0           0     0    586
+u_top_regs                       179    677     0     0    435     0           0     0  1,291
+shared by several units            0     53     0     0     42     0           0     0     95
+clock trees                        0      0   890     0      0     0           0     0    890
 scan enable tree                   0      0     0     0      0     0         733     0    733
-spare cells                        0      0     0     0      0     0           0 1,020  1,020
-lsync_top, all                16,563 29,154   904 3,445 19,270 1,012         733 1,020 72,101
+spare cells                        0      0     0     0      0     0           0 1,008  1,008
+lsync_top, all                16,563 30,972   938 2,818 16,849 1,012         733 1,008 70,893
 ========================= ========== ====== ===== ===== ====== ===== =========== ===== ======
 
-On R73 and R75, flip-flops, logic and clock cells, the cells that carry the
-function, are 34,103 of a partition's cells (78%) and 46,621 of the top's
-(65%). Hold, repair and port buffers are 8,764 (20%) and 23,727 (33%), the
-scan enable trees 371 and 733, and the spares 708 and 1,020. Against release
-1.2 the partition holds 1,339 fewer repair cells and the top 1,296 more hold
-buffers:
-the top's layout aims the outputs' hold 10 ps beyond their budget (run
-record *Release 1.3 sign-off*), which puts 1,137 hold buffers between the
-output registers and ``out_*`` (90 on R64). Of the top's 1,012 port
+On R91 and R92, flip-flops, logic and clock cells, the cells that carry the
+function, are 34,103 of a partition's cells (78%) and 48,473 of the top's
+(68%). Hold, repair and port buffers are 8,769 (20%) and 20,679 (29%), the
+scan enable trees 371 and 733, and the spares 708 and 1,008. Against release
+1.3 the top holds 627 fewer hold buffers and 2,421 fewer repair cells. The
+output registers' clock is later by two buffer stages, so only 35 hold
+buffers stand between them and ``out_*`` (1,137 in release 1.3, whose layout
+aimed the outputs' hold 10 ps beyond their budget). Of the top's 1,012 port
 buffers, 1,008 stand in the ``g_group[*]`` row, the ``BUFx4`` on each of the
 1,008 link inputs in the column of rows west of the partitions.
 The error accounting still holds most of the top's cells. Its

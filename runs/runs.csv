@@ -94,3 +94,22 @@ R73,link_group,final and GDS,3.0,0.0,10.7,not recorded,0,6850.5,working tree on 
 R73,lsync_top,final and GDS,4.0,0.0,8.8,not recorded,0,12189.0,working tree on fdf58bf
 R74,lsync_top,final and GDS,1.0,0.0,7.2,not recorded,0,12216.6,working tree on 05b1a9d (outputs' hold aimed 10 ps beyond their budget in layout; the partition as R73)
 R75,lsync_top,final and GDS,25.1,0.0,8.5,not recorded,0,12274.3,7e1902b (as R74 and paths into the partitions aimed 25 ps beyond setup; scan inputs without setup in layout; the partition rebuilt equal to R73)
+R76,link_group,final and GDS,2.7,0.0,10.0,not recorded,not recorded,6844.0,working tree on f9d5742 (models with their derates in the checks; registers with less than 40 ps after the tree left free)
+R77,link_group,final and GDS,35.1,0.0,9.3,not recorded,not recorded,6957.4,working tree on f9d5742 (repairs after the tree aim at 16 ps; registers with less than 60 ps left free)
+R78,lsync_top,final and GDS,26.3,0.0,8.1,not recorded,not recorded,12487.1,working tree on f9d5742 (on R77; no 25 ps on the partition clock pins)
+R79,link_group,final and GDS,19.9,0.0,9.3,not recorded,not recorded,6957.4,working tree on f9d5742 (as R77 with the flavour recovery after the routed repair)
+R80,link_group,final and GDS,19.9,0.0,9.3,not recorded,not recorded,not recorded,working tree on f9d5742 (R79 rebuilt from the tree after a script change of the top)
+R81,lsync_top,final and GDS,-23.6,-23.6,8.0,not recorded,not recorded,12388.2,working tree on f9d5742 (on R80; no output hold aim; clock gates out of the reach; the worst path scan_in[0] without its layout false path; functional +18.9)
+R82,link_group,final and GDS,19.9,0.0,9.3,not recorded,not recorded,not recorded,working tree on f9d5742 (flavour recovery checks every output)
+R83,lsync_top,final and GDS,17.0,0.0,8.4,not recorded,not recorded,11942.9,working tree on f9d5742 (on R82)
+R84,link_group,final and GDS,19.9,0.0,9.3,not recorded,not recorded,not recorded,working tree on f9d5742 (flavour recovery checks the edges at the inputs too)
+R85,lsync_top,final and GDS,18.8,0.0,7.5,not recorded,not recorded,12056.8,working tree on f9d5742 (on R84; registers with less than 30 ps left free)
+R86,link_group,final and GDS,18.4,0.0,10.3,not recorded,0,6829.3,working tree on f9d5742 (registers that reach their group at SDFHx1 RVT left free)
+R87,lsync_top,final and GDS,19.4,0.0,7.5,not recorded,not recorded,12112.0,working tree on f9d5742 (on R86)
+R88,lsync_top,final and GDS,19.0,0.0,7.7,not recorded,not recorded,12315.0,working tree on f9d5742 (as R87 with reach margins of 12 and 6 ps)
+R89,link_group,final and GDS,18.4,0.0,10.3,not recorded,0,6829.3,working tree on f9d5742 (R86 rebuilt from the tree; DEF equal)
+R90,lsync_top,final,19.0,0.0,7.7,not recorded,not recorded,12315.0,working tree on f9d5742 (second delay buffer for early output groups; none taken; DEF equal to R88; stopped before GDS)
+R91,link_group,final and GDS,18.4,0.0,10.3,not recorded,0,6829.3,working tree on f9d5742 (R86 rebuilt from the tree; DEF equal)
+R92,lsync_top,final and GDS,18.7,0.0,8.1,not recorded,0,12312.1,caff61a (on R91; BUFx12f_ASAP7_75t_SL ahead of every late buffer of the output registers)
+R93,link_group,final and GDS,18.4,0.0,10.3,not recorded,0,6829.3,working tree on caff61a (R91 rebuilt from the tree for R94; a copy of the build folder)
+R94,lsync_top,final and GDS,18.7,0.0,8.0,not recorded,not recorded,12306.7,working tree on caff61a (BUFx12f roots behind the clock gates; port registers 35.4 ps from the mean at SS; not kept)
