@@ -7,7 +7,8 @@ testbench. Its timing models now carry each level's derates in their
 checks, setup at SS keeps at least 15 ps at each level, the output
 registers' clock rather than hold buffers carries the output hold, and every
 register reaches its spare group within the metal-only change's slew limit.
-It is built from commit caff61a (run record *Release 1.4 sign-off*).
+It is built from commit 53ce91d, the flow of caff61a with its hand-off
+views (run record *Release 1.4 sign-off*).
 
 What changed from 1.3
 ---------------------

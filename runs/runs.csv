@@ -110,6 +110,6 @@ R88,lsync_top,final and GDS,19.0,0.0,7.7,not recorded,not recorded,12315.0,worki
 R89,link_group,final and GDS,18.4,0.0,10.3,not recorded,0,6829.3,working tree on f9d5742 (R86 rebuilt from the tree; DEF equal)
 R90,lsync_top,final,19.0,0.0,7.7,not recorded,not recorded,12315.0,working tree on f9d5742 (second delay buffer for early output groups; none taken; DEF equal to R88; stopped before GDS)
 R91,link_group,final and GDS,18.4,0.0,10.3,not recorded,0,6829.3,working tree on f9d5742 (R86 rebuilt from the tree; DEF equal)
-R92,lsync_top,final and GDS,18.7,0.0,8.1,not recorded,0,12312.1,caff61a (on R91; BUFx12f_ASAP7_75t_SL ahead of every late buffer of the output registers)
+R92,lsync_top,final and GDS,18.7,0.0,8.1,not recorded,0,12312.1,working tree on 813436a with the flow that caff61a commits (on R91; BUFx12f_ASAP7_75t_SL ahead of every late buffer of the output registers)
 R93,link_group,final and GDS,18.4,0.0,10.3,not recorded,0,6829.3,working tree on caff61a (R91 rebuilt from the tree for R94; a copy of the build folder)
 R94,lsync_top,final and GDS,18.7,0.0,8.0,not recorded,not recorded,12306.7,working tree on caff61a (BUFx12f roots behind the clock gates; port registers 35.4 ps from the mean at SS; not kept)
