@@ -70,4 +70,15 @@ byte; only the manifest's run and commit columns changed.
 outline, pins and pin order (804 and 4,179 pins). ``signoff run --release``
 then ran at both levels:
 
-{{RELEASE}}
+.. code-block:: text
+
+   SIGNOFF PASS link_group: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS lsync_top: 31 passed; not applicable: frozen, antenna, faults
+
+in about 730 s and 2,070 s, with ``record`` comparing each run's figures
+with the ones that S19 and S20 recorded.
+
+On the working tree's layouts, which equal the release's, the test
+command's equivalence step found both final netlists equivalent to their
+RTL, its slack gate passed, and the 379 tests of ``make ci-tests`` passed.
+A whole ``.ci/run`` was not run locally for this release.
