@@ -80,5 +80,6 @@ with the ones that S19 and S20 recorded.
 
 On the working tree's layouts, which equal the release's, the test
 command's equivalence step found both final netlists equivalent to their
-RTL, its slack gate passed, and the 379 tests of ``make ci-tests`` passed.
+RTL, its slack gate and early sign-off passed, and the 379 tests of
+``make ci-tests`` passed.
 A whole ``.ci/run`` was not run locally for this release.
