@@ -2,6 +2,7 @@
   "top": "link_group",
   "files": [
     "rtl/lsync_pkg.sv",
+    "rtl/clock_gate.sv",
     "rtl/sync_cell.sv",
     "rtl/sram_256x64.sv",
     "rtl/ring_node.sv",
@@ -43,7 +44,6 @@
   "bench": {
     "top": "lsync_tb",
     "files": [
-      "rtl/clock_gate.sv",
       "rtl/reset_ctrl.sv",
       "rtl/bx_counter.sv",
       "rtl/release_ctrl.sv",

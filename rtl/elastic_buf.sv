@@ -17,6 +17,7 @@ module elastic_buf
   input  logic                      rel_clear,
   input  logic [SRAM_ADDR_BITS-1:0] rel_addr,
   input  logic                      mask,
+  input  logic                      scan_en,
   output logic [WORD_BITS-1:0]      rd_data,
   output logic                      rd_flag,
   output logic                      frame_stored
@@ -128,12 +129,23 @@ module elastic_buf
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (push && tail[i]) begin
-        entry_data[i] <= word_data;
-        entry_address[i] <= {frame_slot, word_index};
-      end
+  // entries, each on its own clock
+  logic [ENTRIES-1:0] entry_load;
+  logic [ENTRIES-1:0] entry_clk;
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    assign entry_load[i] = push && tail[i];
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (entry_load[i]),
+      .scan_en (scan_en),
+      .gclk    (entry_clk[i])
+    );
+
+    always_ff @(posedge entry_clk[i]) begin
+      entry_data[i] <= word_data;
+      entry_address[i] <= {frame_slot, word_index};
     end
   end
 
@@ -181,10 +193,20 @@ module elastic_buf
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      sram_wdata <= head_data;
-    end
+  logic wdata_load;
+  logic wdata_clk;
+
+  assign wdata_load = pop;
+
+  clock_gate u_wdata_gate (
+    .clk     (clk),
+    .enable  (wdata_load),
+    .scan_en (scan_en),
+    .gclk    (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk) begin
+    sram_wdata <= head_data;
   end
 
   sram_256x64 u_sram (
@@ -261,20 +283,41 @@ module elastic_buf
 
   // masked read register
   // loads only in the cycle after a read, because the macro's output is not defined otherwise.
+  logic read_done_q;
+  logic read_load;
+  logic read_clk;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       read_done <= 1'b0;
     end else begin
       read_done <= sram_enable && !sram_write;
     end
+    read_done_q <= read_done;
+  end
+
+  // the data bits open for the reads, for the zeros after the last one and for the reset
+  assign read_load = reset || read_done || read_done_q;
+
+  clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (read_load),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (reset) begin
+      rd_data <= '0;
+    end else begin
+      rd_data <= sram_rdata & {WORD_BITS{read_done && !window_flag}};
+    end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      rd_data <= '0;
       rd_flag <= 1'b0;
     end else begin
-      rd_data <= sram_rdata & {WORD_BITS{read_done && !window_flag}};
       rd_flag <= read_done && window_flag;
     end
   end
@@ -324,6 +367,18 @@ module elastic_buf
       read_write_conflict : assert (!(rel_read && slot_pending));
       failed_with_last_word : assert (!frame_failed || (push && word_index == 3'(WORDS_PER_FRAME - 1)));
       write_stage_overflow : assert (!(push && |(entry_busy & tail) && !pop));
+    end
+  end
+
+  // gate windows: an entry opens for the word that fills it, the write data for an SRAM
+  // write, and the read data two and three cycles after a release read
+  always_ff @(posedge clk) begin
+    if (!reset && !$past(reset)) begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        entry_gate_window : assert (!$past(entry_load[i]) || entry_busy[i]);
+      end
+      wdata_gate_window : assert (!$past(wdata_load) || sram_write);
+      read_gate_window : assert (!read_load || $past(rel_read, 2) || $past(rel_read, 3));
     end
   end
 

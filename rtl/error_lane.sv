@@ -80,12 +80,25 @@ module error_lane
 
   assign last_written = (written_q == $bits(written_q)'(HISTORY_ORBITS - 1));
 
+  // count clock, running for an error, the orbit start and the reset
+  logic count_load;
+  logic count_clk;
+
+  assign count_load = lane_reset_q || lane_orbit_q || errors != '0;
+
+  clock_gate u_count_gate (
+    .clk     (core_clk),
+    .enable  (count_load),
+    .scan_en (scan_en),
+    .gclk    (count_clk)
+  );
+
   for (genvar k = 0; k < ERROR_TYPES; k++) begin : g_kind
 
     // count of the current orbit
     assign count_sum[k] = {1'b0, count_q[k]} + (COUNT_BITS + 1)'(errors[k]);
 
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge count_clk) begin
       if (lane_reset_q) begin
         count_q[k] <= '0;
       end else if (lane_orbit_q) begin
@@ -133,6 +146,13 @@ module error_lane
       end
     end
 
+  end
+
+  // count window: an error report or the orbit start
+  always_ff @(posedge core_clk) begin
+    if (!lane_reset_q) begin
+      count_gate_window : assert (!count_load || lane_orbit_q || code_q != '0 || crc_q || (bunch_q && lane_aligned_q));
+    end
   end
 
 endmodule

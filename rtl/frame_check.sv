@@ -9,6 +9,7 @@ module frame_check
   input  logic                  dec_locked,
   input  logic [BUNCH_BITS-1:0] arrival_bunch,
   input  logic [OFFSET_BITS-1:0]  offset,
+  input  logic                  scan_en,
   output logic                  err_crc,
   output logic                  err_bunch
 );
@@ -74,6 +75,7 @@ module frame_check
   logic [4:0] pair;
   logic       crc_pair;
   logic       frame_end;
+  logic [3:0] step;
 
   assign start = dec_valid && dec_first && dec_locked;
   assign crc_pair = pair < 5'(CRC_PAIRS);
@@ -100,22 +102,54 @@ module frame_check
     end
   end
 
+  // per-frame register clocks
+  // the registers loaded at the frame start, with the received crc and
+  // each step of the expected bunch count, are banks of their own
+  logic       crc_low_load;
+  logic       first_clk;
+  logic       crc_low_clk;
+  logic [3:0] step_clk;
+
+  assign crc_low_load = active && dec_valid && pair == 5'(CRC_PAIRS);
+
+  clock_gate u_first_gate (
+    .clk     (clk),
+    .enable  (start),
+    .scan_en (scan_en),
+    .gclk    (first_clk)
+  );
+
+  clock_gate u_crc_low_gate (
+    .clk     (clk),
+    .enable  (crc_low_load),
+    .scan_en (scan_en),
+    .gclk    (crc_low_clk)
+  );
+
+  for (genvar k = 0; k < 4; k++) begin : g_step
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (step[k]),
+      .scan_en (scan_en),
+      .gclk    (step_clk[k])
+    );
+  end
+
   // received crc and bunch count
   logic [15:0]           crc_low;
   logic [7:0]            bunch_low;
   logic [3:0]            bunch_high;
   logic [BUNCH_BITS-1:0] bunch_received;
 
-  always_ff @(posedge clk) begin
-    if (active && dec_valid && pair == 5'(CRC_PAIRS)) begin
-      crc_low <= dec_data;
-    end
+  always_ff @(posedge crc_low_clk) begin
+    crc_low <= dec_data;
+  end
+
+  always_ff @(posedge first_clk) begin
+    bunch_low <= dec_data[15:8];
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      bunch_low <= dec_data[15:8];
-    end
     if (active && dec_valid && pair == 5'd1) begin
       bunch_high <= dec_data[3:0];
     end
@@ -128,7 +162,6 @@ module frame_check
   // wrapped into the orbit; every step ends long before the frame does.
   logic [BUNCH_BITS-1:0]  arrival_bunch_q;
   logic [OFFSET_BITS-1:0] arrival_offset;
-  logic [3:0]             step;
   logic signed [7:0]      low_sum;
   logic signed [13:0]     bunch_sum;
   logic signed [7:0]      high_sum;
@@ -139,11 +172,9 @@ module frame_check
   logic                   sum_over;
   logic [BUNCH_BITS-1:0]  bunch_expected;
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      arrival_bunch_q <= arrival_bunch;
-      arrival_offset <= offset;
-    end
+  always_ff @(posedge first_clk) begin
+    arrival_bunch_q <= arrival_bunch;
+    arrival_offset <= offset;
   end
 
   always_ff @(posedge clk) begin
@@ -154,39 +185,31 @@ module frame_check
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (step[0]) begin
-      low_sum <= $signed({2'b00, arrival_bunch_q[5:0]}) + $signed({{(8 - OFFSET_BITS){arrival_offset[OFFSET_BITS-1]}}, arrival_offset});
-    end
+  always_ff @(posedge step_clk[0]) begin
+    low_sum <= $signed({2'b00, arrival_bunch_q[5:0]}) + $signed({{(8 - OFFSET_BITS){arrival_offset[OFFSET_BITS-1]}}, arrival_offset});
   end
 
   assign high_sum = $signed({2'b00, arrival_bunch_q[BUNCH_BITS-1:6]}) + $signed({{6{low_sum[7]}}, low_sum[7:6]});
 
-  always_ff @(posedge clk) begin
-    if (step[1]) begin
-      bunch_sum <= {high_sum, low_sum[5:0]};
-    end
+  always_ff @(posedge step_clk[1]) begin
+    bunch_sum <= {high_sum, low_sum[5:0]};
   end
 
-  always_ff @(posedge clk) begin
-    if (step[2]) begin
-      bunch_same <= BUNCH_BITS'(bunch_sum);
-      bunch_up <= BUNCH_BITS'(bunch_sum + 14'(BUNCHES_PER_ORBIT));
-      bunch_down <= BUNCH_BITS'(bunch_sum - 14'(BUNCHES_PER_ORBIT));
-      sum_negative <= bunch_sum[13];
-      sum_over <= !bunch_sum[13] && bunch_sum[12:0] >= 13'(BUNCHES_PER_ORBIT);
-    end
+  always_ff @(posedge step_clk[2]) begin
+    bunch_same <= BUNCH_BITS'(bunch_sum);
+    bunch_up <= BUNCH_BITS'(bunch_sum + 14'(BUNCHES_PER_ORBIT));
+    bunch_down <= BUNCH_BITS'(bunch_sum - 14'(BUNCHES_PER_ORBIT));
+    sum_negative <= bunch_sum[13];
+    sum_over <= !bunch_sum[13] && bunch_sum[12:0] >= 13'(BUNCHES_PER_ORBIT);
   end
 
-  always_ff @(posedge clk) begin
-    if (step[3]) begin
-      if (sum_negative) begin
-        bunch_expected <= bunch_up;
-      end else if (sum_over) begin
-        bunch_expected <= bunch_down;
-      end else begin
-        bunch_expected <= bunch_same;
-      end
+  always_ff @(posedge step_clk[3]) begin
+    if (sum_negative) begin
+      bunch_expected <= bunch_up;
+    end else if (sum_over) begin
+      bunch_expected <= bunch_down;
+    end else begin
+      bunch_expected <= bunch_same;
     end
   end
 
@@ -198,6 +221,18 @@ module frame_check
     end else begin
       err_crc <= frame_end && dec_locked && ~crc != {dec_data, crc_low};
       err_bunch <= frame_end && dec_locked && bunch_received != bunch_expected;
+    end
+  end
+
+  // gate windows: the frame start, its crc pair, and the four cycles after the start
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      first_gate_window : assert (!start || (dec_valid && dec_first && dec_locked));
+      crc_low_gate_window : assert (!crc_low_load || (dec_valid && pair == 5'(CRC_PAIRS)));
+      step_0_gate_window : assert (!step[0] || $past(start, 1));
+      step_1_gate_window : assert (!step[1] || $past(start, 2));
+      step_2_gate_window : assert (!step[2] || $past(start, 3));
+      step_3_gate_window : assert (!step[3] || $past(start, 4));
     end
   end
 

@@ -7,6 +7,7 @@ module gearbox
   input  logic                 dec_valid,
   input  logic                 dec_first,
   input  logic                 dec_locked,
+  input  logic                 scan_en,
   output logic [WORD_BITS-1:0] word_data,
   output logic                 word_valid,
   output logic [2:0]           word_index
@@ -42,11 +43,21 @@ module gearbox
 
   // word assembly
   // the data slices are written on every valid pair, because only word_valid needs the lock
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
-      if (dec_valid && (dec_first ? k == 0 : pair[1:0] == 2'(k))) begin
-        word_data[16*k +: 16] <= dec_data;
-      end
+  logic [3:0] slice_load;
+  logic [3:0] slice_clk;
+
+  for (genvar k = 0; k < 4; k++) begin : g_slice
+    assign slice_load[k] = dec_valid && (dec_first ? k == 0 : pair[1:0] == 2'(k));
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (slice_load[k]),
+      .scan_en (scan_en),
+      .gclk    (slice_clk[k])
+    );
+
+    always_ff @(posedge slice_clk[k]) begin
+      word_data[16*k +: 16] <= dec_data;
     end
   end
 
@@ -61,6 +72,14 @@ module gearbox
       word_valid <= 1'b0;
     end else begin
       word_valid <= take && place[1:0] == 2'd3;
+    end
+  end
+
+  // slice window: one slice a valid pair, the first pair of a frame into slice 0
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      slice_gate_window : assert ($onehot0(slice_load) && (slice_load == '0 || dec_valid)
+                                  && (!(dec_valid && dec_first) || slice_load[0]));
     end
   end
 

@@ -26,9 +26,9 @@ module link_group
   input  logic                                 ring_in_frame,
   output logic [RING_BITS-1:0]                 ring_out_data,
   output logic                                 ring_out_frame,
+  input  logic                                 scan_en,
   // scan chains are stitched after placement, so the scan inputs are not read here
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic                                 scan_en,
   input  logic [GROUP_SCAN_CHAINS-1:0]         scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [GROUP_SCAN_CHAINS-1:0]         scan_out
@@ -162,6 +162,7 @@ module link_group
       .rel_clear     (rel_clear_q),
       .rel_addr      (rel_addr_q),
       .mask          (msk_link_q[k]),
+      .scan_en       (scan_en),
       .rd_data       (lane_rd_data[k]),
       .rd_flag       (lane_rd_flag[k]),
       .err_code      (lane_err_code[k]),
@@ -173,8 +174,47 @@ module link_group
   end
 
   // output registers
+  // a lane's read data changes only two and three cycles after its read
+  // strobe, and on its reset, so each link's word register opens one cycle
+  // later; the power-up value leaves with the core reset, since a release
+  // cycle of 36 or more brings no window
+  logic                                    core_reset_qq;
+  logic [LINKS_PER_GROUP-1:0][3:0]         read_line;
+  logic [LINKS_PER_GROUP-1:0]              word_load;
+  logic [LINKS_PER_GROUP-1:0]              word_clk;
+
   always_ff @(posedge core_clk) begin
-    rd_data <= lane_rd_data;
+    core_reset_qq <= core_reset_q;
+    for (int k = 0; k < LINKS_PER_GROUP; k++) begin
+      read_line[k] <= {read_line[k][2:0], rel_read_q[k]};
+    end
+  end
+
+  for (genvar k = 0; k < LINKS_PER_GROUP; k++) begin : g_word
+    assign word_load[k] = read_line[k][2] || read_line[k][3] || core_reset_q || core_reset_qq;
+
+    clock_gate u_gate (
+      .clk     (core_clk),
+      .enable  (word_load[k]),
+      .scan_en (scan_en),
+      .gclk    (word_clk[k])
+    );
+
+    always_ff @(posedge word_clk[k]) begin
+      rd_data[WORD_BITS*k +: WORD_BITS] <= lane_rd_data[k];
+    end
+  end
+
+  // word window: three and four cycles after the read strobe
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_q && !core_reset_qq) begin
+      for (int k = 0; k < LINKS_PER_GROUP; k++) begin
+        word_gate_window : assert (!word_load[k] || $past(rel_read_q[k], 3) || $past(rel_read_q[k], 4));
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
     rd_flag <= lane_rd_flag;
     err_code <= lane_err_code;
     err_crc <= lane_err_crc;

@@ -14,6 +14,7 @@ module link_lane
   input  logic                      rel_clear,
   input  logic [SRAM_ADDR_BITS-1:0] rel_addr,
   input  logic                      mask,
+  input  logic                      scan_en,
   output logic [WORD_BITS-1:0]      rd_data,
   output logic                      rd_flag,
   output logic [1:0]                err_code,
@@ -103,6 +104,7 @@ module link_lane
     .dec_locked    (dec_locked),
     .arrival_bunch (arrival_bunch),
     .offset        (offset),
+    .scan_en       (scan_en),
     .err_crc       (err_crc),
     .err_bunch     (err_bunch)
   );
@@ -119,6 +121,7 @@ module link_lane
     .dec_valid  (dec_valid),
     .dec_first  (dec_frame),
     .dec_locked (dec_locked),
+    .scan_en    (scan_en),
     .word_data  (word_data),
     .word_valid (word_valid),
     .word_index (word_index)
@@ -155,6 +158,7 @@ module link_lane
     .rel_clear     (rel_clear),
     .rel_addr      (rel_addr),
     .mask          (mask),
+    .scan_en       (scan_en),
     .rd_data       (rd_data),
     .rd_flag       (rd_flag),
     .frame_stored  (frame_stored)

@@ -257,6 +257,7 @@ module lsync_top
   out_stage u_out_stage (
     .core_clk    (core_clk),
     .core_reset  (core_reset),
+    .scan_en     (scan_en),
     .rd_data     (rd_data),
     .rd_flag     (rd_flag),
     .valid_early (out_valid_early),
