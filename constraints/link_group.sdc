@@ -13,3 +13,11 @@ if {![file exists [file join $constraints_dir link_group_common.tcl]]} {
   set constraints_dir [file join $::env(PROJECT_DIR) constraints]
 }
 source [file join $constraints_dir link_group_common.tcl]
+
+# the scan enable switches only around shifts at 10 ns, so it has no setup to meet on the
+# functional clock; the clock gates' test enables, which the tree reaches a stage ahead of
+# the flip-flops, missed it by 12 ps and drew a rebuffering of the whole enable tree. the
+# shift paths keep their hold, the tree its transition limit, and the timing model the check
+if {![info exists ::env(TIMING_VIEW)] || !$::env(TIMING_VIEW)} {
+  set_false_path -setup -from [get_ports scan_en]
+}

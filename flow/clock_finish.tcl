@@ -52,6 +52,47 @@ proc pin_location {iterm} {
   return [list $x $y]
 }
 
+# buffers behind the clock gates
+# a gate whose output edge still passes the build aim has its buffer
+# resized to the cell that gives the sharper of the two edges, the gate's
+# output or the buffer's slowest load
+set block [ord::get_db_block]
+set resized_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gate_pin [get_pins [$inst getName]/GCLK]
+  if {[get_property $gate_pin slew_max] <= $::env(CLOCK_BUILD_SLEW)} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    set buffer [$iterm getInst]
+    if {![$iterm isInputSignal] || [$buffer findITerm Y] eq "NULL"} {
+      continue
+    }
+    set cell [get_cells [$buffer getName]]
+    set loads {}
+    foreach load [[[$buffer findITerm Y] getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+      }
+    }
+    set best ""
+    foreach master $::env(CLOCK_GATE_BUFFERS) {
+      replace_cell $cell [lindex [get_lib_cells $master] 0]
+      set slew [tcl::mathfunc::max [get_property $gate_pin slew_max] {*}[lmap pin $loads {get_property $pin slew_max}]]
+      if {$best eq "" || $slew < $best} {
+        set best $slew
+        set choice $master
+      }
+    }
+    replace_cell $cell [lindex [get_lib_cells $choice] 0]
+    incr resized_gates
+  }
+}
+puts "clock: $resized_gates buffers behind clock gates resized for the gates' edges"
+
 # SRAM clock pins
 # each SRAM gets a buffer of its own, fed from the net one level above a
 # leaf buffer of the register tree, so it is clocked a stage ahead of the

@@ -42,3 +42,36 @@ foreach inst [macros] {
   }
 }
 puts "clock: [llength $::sram_clock_pins] macro clock pins held off the tree"
+
+# clock gates beside their banks
+# the placer leaves a gate where its enable logic pulls it, up to 190 um
+# from its registers, and the tree then runs a long branch behind the gate
+# whose path shares little with the rest. A gate stands at the middle of
+# its bank instead, so that the tree reaches it at the level of a leaf and
+# it drives its bank through one buffer beside it
+set moved_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  set xs {}
+  set ys {}
+  foreach iterm [$gated getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    lappend xs [$box xCenter]
+    lappend ys [$box yCenter]
+  }
+  if {![llength $xs]} {
+    continue
+  }
+  set x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+  set y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+  $inst setLocation [expr {$x - [[$inst getBBox] dx] / 2}] [expr {$y - [[$inst getBBox] dy] / 2}]
+  incr moved_gates
+}
+detailed_placement
+puts "clock: $moved_gates clock gates moved to the middle of their banks"

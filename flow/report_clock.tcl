@@ -99,6 +99,26 @@ proc report_clocks {summary scenes} {
     summary_put $summary "clock $name sink_slew_max_ps" [format %.1f [tcl::mathfunc::max {*}$slews]]
   }
 
+  # clock gates and the one buffer that each drives
+  set gate_slews {}
+  set buffer_slews {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lappend gate_slews [get_property [get_pins [$inst getName]/GCLK] slew_max]
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      set output [[$iterm getInst] findITerm Y]
+      if {[$iterm isInputSignal] && $output ne "NULL"} {
+        lappend buffer_slews [get_property [get_pins [[$iterm getInst] getName]/Y] slew_max]
+      }
+    }
+  }
+  if {[llength $gate_slews]} {
+    summary_put $summary clock_gates [format "%d, output slew %.1f ps at most, their buffers' %.1f ps at most" \
+      [llength $gate_slews] [tcl::mathfunc::max {*}$gate_slews] [tcl::mathfunc::max {*}$buffer_slews]]
+  }
+
   # cells of the trees and of hold repair
   set counts [dict create clock 0 hold 0]
   foreach inst [[ord::get_db_block] getInsts] {

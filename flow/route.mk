@@ -8,15 +8,21 @@ export LAYOUT_SDC = $(SDC_FILE)
 export CLOCK_WIRE_LAYER = M5
 export CLOCK_TRUNK_LAYERS = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 export CLOCK_LEAF_MACROS = fakeram_256x64
-export CLOCK_LEAF_REACH = 25
+# the banks behind clock gates take their own leaves, and the nearest leaf
+# of the free tree stood 26 to 59 um from an SRAM's clock pin (release 1.5)
+export CLOCK_LEAF_REACH = 60
 export CLOCK_LEAF_MACRO_BUFFER = BUFx16f_ASAP7_75t_SL
 export CLOCK_SRAM_BUFFER_ROWS = 2
 export CLOCK_ROW_END_KEEP = 3
 export CLOCK_BUFFERS = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+# the root of each branch behind a clock gate is picked from these by the
+# tree, which balances with them, since the gate's x1 output cannot drive
+# the strongest buffer's input within the limit on edge rate
+export CLOCK_GATE_BUFFERS = BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL $(CLOCK_BUFFERS)
 export CLOCK_MAX_SLEW = 30
 export CLOCK_BUILD_SLEW = 34
 export CLOCK_MAX_SKEW = 30
-export CTS_ARGS = -buf_list {$(CLOCK_BUFFERS)} -root_buf BUFx24_ASAP7_75t_SL \
+export CTS_ARGS = -buf_list {$(CLOCK_BUFFERS)} -root_buf {$(CLOCK_GATE_BUFFERS)} \
   -max_slew $(CLOCK_MAX_SLEW) -max_skew $(CLOCK_MAX_SKEW)
 export HOLD_SLACK_MARGIN = 10
 
