@@ -374,9 +374,7 @@ module elastic_buf
   // write, and the read data two and three cycles after a release read
   always_ff @(posedge clk) begin
     if (!reset && !$past(reset)) begin
-      for (int i = 0; i < ENTRIES; i++) begin
-        entry_gate_window : assert (!$past(entry_load[i]) || entry_busy[i]);
-      end
+      entry_gate_window : assert (($past(entry_load) & ~entry_busy) == '0);
       wdata_gate_window : assert (!$past(wdata_load) || sram_write);
       read_gate_window : assert (!read_load || $past(rel_read, 2) || $past(rel_read, 3));
     end

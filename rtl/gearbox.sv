@@ -78,7 +78,7 @@ module gearbox
   // slice window: one slice a valid pair, the first pair of a frame into slice 0
   always_ff @(posedge clk) begin
     if (!reset) begin
-      slice_gate_window : assert ($onehot0(slice_load) && (slice_load == '0 || dec_valid)
+      slice_gate_window : assert ((slice_load & (slice_load - 4'd1)) == '0 && (slice_load == '0 || dec_valid)
                                   && (!(dec_valid && dec_first) || slice_load[0]));
     end
   end

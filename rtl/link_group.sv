@@ -208,9 +208,7 @@ module link_group
   // word window: three and four cycles after the read strobe
   always_ff @(posedge core_clk) begin
     if (!core_reset_q && !core_reset_qq) begin
-      for (int k = 0; k < LINKS_PER_GROUP; k++) begin
-        word_gate_window : assert (!word_load[k] || $past(rel_read_q[k], 3) || $past(rel_read_q[k], 4));
-      end
+      word_gate_window : assert ((word_load & ~($past(rel_read_q, 3) | $past(rel_read_q, 4))) == '0);
     end
   end
 

@@ -20,6 +20,12 @@ module lane_miter
   input  logic                      mask
 );
 
+  // scan shift is covered by the scan checks, so the proof holds the gates in
+  // functional operation
+  logic scan_en;
+
+  assign scan_en = 1'b0;
+
   // each copy's ports connect by name: its inputs to the miter's, its
   // outputs to the copy's own signals
   for (genvar k = 0; k < 2; k++) begin : g_copy

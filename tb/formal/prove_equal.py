@@ -14,9 +14,10 @@ the same error counts, and drive their macros alike, the buffer's
 frame_failed term included (lane_miter, lane_marks_unlocked). The frame
 checker's step line without its reset loads the same expected bunch count
 by every frame end (check_step_unreset). Each proof runs in sby with abc pdr
-from a start of zeros with reset in the first cycle; a control case must end
-in a counterexample, and is run with OUTPUTS_ONLY defined, which leaves a
-miter's lemmas out of it.
+on the gated clocks (multiclock, the kit's clock gate as the project models
+it) from a start of zeros with reset in the first cycle and scan_en low; a
+control case must end in a counterexample, and is run with OUTPUTS_ONLY
+defined, which leaves a miter's lemmas out of it.
 """
 import argparse
 import pathlib
@@ -49,7 +50,14 @@ def align_case(changed, equal):
 CHECK_PORT = ("  input  logic                  dec_first,\n",
               "  input  logic                  dec_first,\n  input  logic                  dec_first_other,\n")
 
-CHECK_PROOF = START + """
+# the checker's gates in functional operation, since the scan checks cover the shift
+CHECK_START = START + """
+  always_comb begin
+    assume (!scan_en);
+  end
+"""
+
+CHECK_PROOF = CHECK_START + """
   // the CRC register of a checker whose frame mark is dec_first_other
   logic [31:0] crc_other;
   logic [31:0] state_part_other;
@@ -76,7 +84,7 @@ CHECK_PROOF = START + """
 """
 
 # the bunch-count steps of a checker whose step line has no reset
-STEP_PROOF = START + """
+STEP_PROOF = CHECK_START + """
   logic [3:0]            step_other;
   logic signed [7:0]     low_sum_other;
   logic signed [13:0]    bunch_sum_other;
@@ -183,9 +191,9 @@ CONTROLS = {
     "lane_marks_unlocked": ["lane_first_free", "lane_code_unmasked", "lane_failed_codes"],
 }
 
-SOURCES = ["lsync_pkg.sv", "link_rx.sv", "comma_align.sv", "dec_8b10b.sv", "frame_check.sv", "gearbox.sv",
-           "elastic_buf.sv", "sram_256x64.sv", "link_lane.sv"]
-MODELS = ["fakeram_256x64.sv"]
+SOURCES = ["lsync_pkg.sv", "clock_gate.sv", "link_rx.sv", "comma_align.sv", "dec_8b10b.sv", "frame_check.sv",
+           "gearbox.sv", "elastic_buf.sv", "sram_256x64.sv", "link_lane.sv"]
+MODELS = ["ICGx1_ASAP7_75t_L.sv", "fakeram_256x64.sv"]
 
 
 def edited_copy(name, source, edits, proof, out):
@@ -221,6 +229,7 @@ def write_case(name, case, out):
     sby_file = out / f"{name}.sby"
     sby_file.write_text(f"""[options]
 mode prove
+multiclock on
 aigsmt z3
 
 [engines]
