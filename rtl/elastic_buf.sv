@@ -146,6 +146,9 @@ module elastic_buf
     always_ff @(posedge entry_clk[i]) begin
       entry_data[i] <= word_data;
       entry_address[i] <= {frame_slot, word_index};
+      if (!scan_en) begin
+        entry_clock_open : assert (entry_load[i]);
+      end
     end
   end
 
@@ -207,6 +210,9 @@ module elastic_buf
 
   always_ff @(posedge wdata_clk) begin
     sram_wdata <= head_data;
+    if (!scan_en) begin
+      wdata_clock_open : assert (wdata_load);
+    end
   end
 
   sram_256x64 u_sram (
@@ -312,6 +318,9 @@ module elastic_buf
     end else begin
       rd_data <= sram_rdata & {WORD_BITS{read_done && !window_flag}};
     end
+    if (!scan_en) begin
+      read_clock_open : assert (read_load);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -371,7 +380,8 @@ module elastic_buf
   end
 
   // gate windows: an entry opens for the word that fills it, the write data for an SRAM
-  // write, and the read data two and three cycles after a release read
+  // write, and the read data two and three cycles after a release read; each gated
+  // clock above rises only after its enable, so a gate tied open fails there
   always_ff @(posedge clk) begin
     if (!reset && !$past(reset)) begin
       entry_gate_window : assert (($past(entry_load) & ~entry_busy) == '0);

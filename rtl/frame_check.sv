@@ -143,10 +143,16 @@ module frame_check
 
   always_ff @(posedge crc_low_clk) begin
     crc_low <= dec_data;
+    if (!scan_en) begin
+      crc_low_clock_open : assert (crc_low_load);
+    end
   end
 
   always_ff @(posedge first_clk) begin
     bunch_low <= dec_data[15:8];
+    if (!scan_en) begin
+      first_clock_open : assert (start);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -186,6 +192,9 @@ module frame_check
   end
 
   always_ff @(posedge step_clk[0]) begin
+    if (!scan_en) begin
+      step_0_clock_open : assert (step[0]);
+    end
     low_sum <= $signed({2'b00, arrival_bunch_q[5:0]}) + $signed({{(8 - OFFSET_BITS){arrival_offset[OFFSET_BITS-1]}}, arrival_offset});
   end
 
@@ -193,9 +202,15 @@ module frame_check
 
   always_ff @(posedge step_clk[1]) begin
     bunch_sum <= {high_sum, low_sum[5:0]};
+    if (!scan_en) begin
+      step_1_clock_open : assert (step[1]);
+    end
   end
 
   always_ff @(posedge step_clk[2]) begin
+    if (!scan_en) begin
+      step_2_clock_open : assert (step[2]);
+    end
     bunch_same <= BUNCH_BITS'(bunch_sum);
     bunch_up <= BUNCH_BITS'(bunch_sum + 14'(BUNCHES_PER_ORBIT));
     bunch_down <= BUNCH_BITS'(bunch_sum - 14'(BUNCHES_PER_ORBIT));
@@ -204,6 +219,9 @@ module frame_check
   end
 
   always_ff @(posedge step_clk[3]) begin
+    if (!scan_en) begin
+      step_3_clock_open : assert (step[3]);
+    end
     if (sum_negative) begin
       bunch_expected <= bunch_up;
     end else if (sum_over) begin

@@ -202,6 +202,9 @@ module link_group
 
     always_ff @(posedge word_clk[k]) begin
       rd_data[WORD_BITS*k +: WORD_BITS] <= lane_rd_data[k];
+      if (!scan_en) begin
+        word_clock_open : assert (word_load[k]);
+      end
     end
   end
 

@@ -40,6 +40,9 @@ module out_stage
         out_data[WORD_BITS*k +: WORD_BITS] <= rd_data[WORD_BITS*k +: WORD_BITS];
         out_flag[k] <= rd_flag[k];
       end
+      if (!scan_en) begin
+        link_clock_open : assert (out_load);
+      end
     end
   end
 
@@ -58,9 +61,13 @@ module out_stage
       out_bunch <= valid_early ? bunch_early : '0;
       out_valid <= valid_early;
     end
+    if (!scan_en) begin
+      bunch_clock_open : assert (out_load);
+    end
   end
 
-  // output window: a valid cycle or the one after it
+  // output window: a valid cycle or the one after it; each gated clock above
+  // rises only after its enable, so a gate tied open fails there
   always_ff @(posedge core_clk) begin
     if (!core_reset && !$past(core_reset)) begin
       out_gate_window : assert (!$past(out_load) || out_valid || $past(out_valid));
