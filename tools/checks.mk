@@ -149,8 +149,10 @@ check-ir-share:
 # final layouts; and no cell of the flow's dont-use list in the final DEFs
 # but the clock gates that the RTL names behind its wrapper and the
 # platform's filler
+# the trial change of release 1.4 routed 1.9 ps over the reach model, so
+# every register keeps 2 ps in hand
 check-spare-reach:
-	python3 scripts/spare_reach.py --limit 60 $(foreach level,$(CHECKS_LEVELS),\
+	python3 scripts/spare_reach.py --limit 60 --margin 2 $(foreach level,$(CHECKS_LEVELS),\
 	  --level $(level) build/flow/$(level)/reports/asap7/$(level)/base/6_final_spare_reach.tsv)
 
 check-dont-use:
