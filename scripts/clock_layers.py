@@ -219,7 +219,9 @@ def trunk_nets(clock, components, pins, nets, outputs, pass_through, gates):
                     if following is not None and following not in seen:
                         seen.add(following)
                         queue.append(following)
-            else:
+            # a clock gate's clock pin is a sink of the tree that feeds it, as the
+            # router's layer rule for clock nets takes it, and its own branch follows
+            if not re.match(pass_through, master):
                 sinks += 1
         if sinks:
             leaves += 1

@@ -40,6 +40,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", nargs=2, action="append", required=True, metavar=("LEVEL", "REPORT"))
     parser.add_argument("--limit", type=float, default=60.0, help="slew limit, ps")
+    parser.add_argument("--margin", type=float, default=0.0,
+                        help="ps that a change's routed wire adds over the model")
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
@@ -57,11 +59,12 @@ def main():
             print(f"spare_reach: FAIL: {level}: {error}")
             failed = True
             continue
-        over = [row for row in rows if row[3] > args.limit]
+        over = [row for row in rows if row[3] + args.margin > args.limit]
         name, master, distance, slew, group = max(rows, key=lambda row: row[3])
         verdict = "pass" if not over else ("OPEN" if item in pending else "FAIL")
         print(f"spare_reach: {level}: {len(rows)} registers, worst {slew:.1f} ps at {name} ({master}) "
-              f"{distance:.2f} um from group {group}, {len(over)} over {args.limit:g} ps: {verdict}")
+              f"{distance:.2f} um from group {group}, {len(over)} over {args.limit:g} ps "
+              f"with {args.margin:g} ps for the routed change: {verdict}")
         if over and item not in pending:
             failed = True
         if not over and item in pending:

@@ -47,6 +47,16 @@ def test_trunk_on_low_layers_fails(tmp_path):
     assert "22.1% on M5 M6" in output
 
 
+def test_net_to_a_clock_gate_is_a_leaf(tmp_path):
+    # a clock gate's clock pin is a sink of the tree that feeds it, as it is
+    # for the router's layer rules, so a net that reaches one is no trunk
+    fed = variant(tmp_path, "- trunk ( root Y ) ( left A ) ( right A ) + USE CLOCK",
+                  "- trunk ( root Y ) ( left A ) ( right A ) ( gate CLK ) + USE CLOCK")
+    code, output = run(fed)
+    assert code == 0, output
+    assert "1 trunk nets over 4 leaf nets" in output
+
+
 def test_unknown_clock_fails():
     code, output = run(DEF, clock="ring_clk")
     assert code == 1
@@ -61,11 +71,11 @@ def test_unparsed_path_fails(tmp_path):
 
 
 def test_unrouted_trunk_fails(tmp_path):
-    bare = variant(tmp_path, """( gate CLK ) + USE CLOCK
+    bare = variant(tmp_path, """( right A ) + USE CLOCK
       + ROUTED M6 ( 190000 50000 ) ( 50000 * ) VIA56
       NEW M5 ( 100000 50000 ) ( * 20000 ) RECT ( -12 -28 12 -15 )
       NEW M4 ( 100000 20000 ) ( 100500 * ) VIA34
-      NEW M2 TAPER ( 50000 50000 ) ( 50300 * ) ;""", "( gate CLK ) + USE CLOCK ;")
+      NEW M2 TAPER ( 50000 50000 ) ( 50300 * ) ;""", "( right A ) + USE CLOCK ;")
     code, output = run(bare)
     assert code == 1
     assert "not routed" in output

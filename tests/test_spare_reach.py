@@ -15,9 +15,11 @@ def write(tmp_path, name, rows, header=HEADER):
     return path
 
 
-def run(tmp_path, reports, pending=""):
+def run(tmp_path, reports, pending="", margin=None):
     (tmp_path / "pending").write_text(pending)
     command = [sys.executable, str(SCRIPT), "--pending", str(tmp_path / "pending")]
+    if margin is not None:
+        command += ["--margin", str(margin)]
     for level, path in reports:
         command += ["--level", level, str(path)]
     return subprocess.run(command, capture_output=True, text=True)
@@ -37,7 +39,14 @@ def test_within_limit_passes(tmp_path):
 def test_register_over_limit_fails(tmp_path):
     result = run(tmp_path, [("link_group", write(tmp_path, "far.tsv", FAR))])
     assert result.returncode == 1
-    assert "worst 70.0 ps at c_reg" in result.stdout and "1 over 60 ps: FAIL" in result.stdout
+    assert "worst 70.0 ps at c_reg" in result.stdout and "1 over 60 ps with 0 ps for the routed change: FAIL" in result.stdout
+
+
+def test_margin_for_the_routed_change(tmp_path):
+    # 55.4 ps by the model passes alone and fails once a change's 5 ps are added
+    result = run(tmp_path, [("link_group", write(tmp_path, "good.tsv", GOOD))], margin=5)
+    assert result.returncode == 1
+    assert "1 over 60 ps with 5 ps for the routed change: FAIL" in result.stdout
 
 
 def test_listed_miss_is_open(tmp_path):

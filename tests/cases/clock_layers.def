@@ -24,7 +24,7 @@ NETS 5 ;
     - clk ( PIN clk ) ( root A ) + USE CLOCK
       + ROUTED M6 ( 200000 50000 ) ( 190000 * )
       NEW M2 ( 190000 50000 ) ( 190100 * ) VIA12 ;
-    - trunk ( root Y ) ( left A ) ( right A ) ( gate CLK ) + USE CLOCK
+    - trunk ( root Y ) ( left A ) ( right A ) + USE CLOCK
       + ROUTED M6 ( 190000 50000 ) ( 50000 * ) VIA56
       NEW M5 ( 100000 50000 ) ( * 20000 ) RECT ( -12 -28 12 -15 )
       NEW M4 ( 100000 20000 ) ( 100500 * ) VIA34
@@ -32,7 +32,7 @@ NETS 5 ;
     - leaf_left ( left Y ) ( flop_0 CLK ) ( flop_1 CLK ) + USE CLOCK
       + ROUTED M2 ( 45000 50000 ) ( 55000 * )
       NEW M3 ( 45000 45000 ) ( * 55000 ) ;
-    - leaf_right ( right Y ) ( flop_2 CLK ) + USE CLOCK
+    - leaf_right ( right Y ) ( flop_2 CLK ) ( gate CLK ) + USE CLOCK
       + ROUTED M3 ( 150000 50000 ) ( * 55000 ) ;
     - gated ( gate GCLK ) ( flop_3 CLK ) + USE CLOCK
       + ROUTED M3 ( 100000 20000 ) ( * 25000 ) ;
