@@ -53,9 +53,10 @@ proc pin_location {iterm} {
 }
 
 # buffers behind the clock gates
-# a gate whose output edge still passes the build aim has its buffer
-# resized to the cell that gives the sharper of the two edges, the gate's
-# output or the buffer's slowest load
+# a gate whose output edge passes CLOCK_GATE_SLEW has its buffer resized to
+# the cell that gives the sharper of the two edges, the gate's output or the
+# buffer's slowest load; the routed wires add about 6 ps to the placement's
+# estimate at a gate's output, which came to 40.4 ps behind a BUFx16f (R98)
 set block [ord::get_db_block]
 set resized_gates 0
 foreach inst [$block getInsts] {
@@ -63,7 +64,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set gate_pin [get_pins [$inst getName]/GCLK]
-  if {[get_property $gate_pin slew_max] <= $::env(CLOCK_BUILD_SLEW)} {
+  if {[get_property $gate_pin slew_max] <= $::env(CLOCK_GATE_SLEW)} {
     continue
   }
   foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {

@@ -20,6 +20,7 @@ export CLOCK_BUFFERS = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75
 # the strongest buffer's input within the limit on edge rate
 export CLOCK_GATE_BUFFERS = BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL $(CLOCK_BUFFERS)
 export CLOCK_MAX_SLEW = 30
+export CLOCK_GATE_SLEW = 30
 export CLOCK_BUILD_SLEW = 34
 export CLOCK_MAX_SKEW = 30
 export CTS_ARGS = -buf_list {$(CLOCK_BUFFERS)} -root_buf {$(CLOCK_GATE_BUFFERS)} \
@@ -30,6 +31,13 @@ export HOLD_SLACK_MARGIN = 10
 # at SS, and the routed repair's figure stays within about 2 ps of it
 export SETUP_SLACK_MARGIN = 16
 export PORT_BUFFER = BUFx4_ASAP7_75t_L
+
+# global route: an output of a one-drive cell whose edge passes this, in
+# ps, drives a small buffer beside it, and a buffer whose input edge passes
+# it moves beside its driver, before the detailed route
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/slew_guard.tcl
+export SLEW_GUARD_LIMIT = 55
+export SLEW_GUARD_BUFFER = BUFx2_ASAP7_75t_SL
 
 # detailed route
 # the routed design is repaired once more on its extracted wires

@@ -63,3 +63,8 @@ export PORT_REGISTER_SIDES =
 # of 8 and 2 ps five of them ended over the limit (R87)
 export SPARE_SIZE_MARGIN = 12
 export SPARE_BUFFER_MARGIN = 6
+
+# clock nets without wide rules: at 1.5's 145 clock gates the router left
+# 13% of the trunk wire below M6 (R96), on nets that the rule's double
+# tracks kept off the upper layers
+export CTS_ARGS += -apply_ndr none
