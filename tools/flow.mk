@@ -44,7 +44,7 @@ FLOW_PLACE_SCRIPTS := scan.tcl port_registers.tcl repair_place.tcl pins.tcl scan
   spares.tcl report.tcl report_timing.tcl report_place.tcl write_def.tcl
 FLOW_REPORT_SCRIPTS := report.tcl report_timing.tcl report_clock.tcl report_spares.tcl report_stage.tcl write_def.tcl util.tcl
 FLOW_CTS_SCRIPTS := route.mk util.tcl clock_prepare.tcl scan_reorder.tcl clock_finish.tcl $(FLOW_REPORT_SCRIPTS)
-FLOW_GRT_SCRIPTS := $(FLOW_REPORT_SCRIPTS)
+FLOW_GRT_SCRIPTS := slew_guard.tcl route.mk $(FLOW_REPORT_SCRIPTS)
 FLOW_ROUTE_SCRIPTS := leakage_recovery.tcl spare_reach_finish.tcl $(FLOW_REPORT_SCRIPTS)
 FLOW_FINAL_SCRIPTS := $(FLOW_REPORT_SCRIPTS)
 FLOW_FLOORPLAN_LEVEL := outline.tcl pins.tcl macros.tcl rows.tcl pdn.tcl layer_rc.tcl
