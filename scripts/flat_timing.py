@@ -405,8 +405,15 @@ def main():
             elif item in pending:
                 faults.append(f"{item} is listed in {args.pending} but passes: {name} {figures.get(name, 0):.1f}")
         for name in ("sink_skew_ps", "sink_skew_with_macros_ps"):
-            if figures.get(name, 0) > args.skew_limit:
+            item = f"check_flat_timing/{corner}_{mode}/{name}"
+            missed = figures.get(name, 0) > args.skew_limit
+            if missed and item in pending:
+                open_items.append(f"{corner} {mode}: {name} {figures[name]:.1f} over {args.skew_limit:g} "
+                                  f"({item}: {pending[item]})")
+            elif missed:
                 faults.append(f"{corner} {mode}: {name} {figures[name]:.1f} over {args.skew_limit:g}")
+            elif item in pending:
+                faults.append(f"{item} is listed in {args.pending} but passes: {name} {figures.get(name, 0):.1f}")
         if args.clocks == "propagated" and figures.get("macros") != args.macro_sinks:
             faults.append(f"{corner} {mode}: {figures.get('macros', 'no')} macro clock pins among the sinks of "
                           f"{args.skew_clock}, {args.macro_sinks} expected")

@@ -1,3 +1,4 @@
+import re
 import json
 import os
 import shlex
@@ -70,6 +71,20 @@ def test_skew_over_limit_fails(tmp_path):
     result = run(tmp_path, *extracted("top_skewed"))
     assert result.returncode == 1
     assert "sink_skew_ps" in result.stdout and "over 120" in result.stdout
+
+
+def test_listed_skew_miss_stays_open(tmp_path):
+    # a listed miss is printed open; the corners that meet the limit stay unlisted
+    result = run(tmp_path, *extracted("top_skewed"))
+    failed = result.stdout.split("flat_timing: FAIL: ", 1)[1].splitlines()[0]
+    missed = sorted(set(re.findall(r"(ss|ff) (func|shift): (\w+) ", failed)))
+    assert any(name == "sink_skew_ps" for _, _, name in missed)
+    pending = tmp_path / "pending"
+    pending.write_text("".join(f"check_flat_timing/{corner}_{mode}/{name}  a miss listed for the test\n"
+                               for corner, mode, name in missed))
+    listed = run(tmp_path, *extracted("top_skewed"), extra=("--pending", str(pending)))
+    assert "flat_timing: OPEN: " in listed.stdout and "sink_skew_ps" in listed.stdout
+    assert listed.returncode == 0, listed.stdout
 
 
 def test_memory_clock_pins_judged_with_the_flip_flops(tmp_path):
