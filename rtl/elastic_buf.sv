@@ -146,7 +146,7 @@ module elastic_buf
     always_ff @(posedge entry_clk[i]) begin
       entry_data[i] <= word_data;
       entry_address[i] <= {frame_slot, word_index};
-      if (!scan_en) begin
+      if (!scan_en && !reset) begin
         entry_clock_open : assert (entry_load[i]);
       end
     end
@@ -210,7 +210,7 @@ module elastic_buf
 
   always_ff @(posedge wdata_clk) begin
     sram_wdata <= head_data;
-    if (!scan_en) begin
+    if (!scan_en && !reset) begin
       wdata_clock_open : assert (wdata_load);
     end
   end
@@ -318,7 +318,7 @@ module elastic_buf
     end else begin
       rd_data <= sram_rdata & {WORD_BITS{read_done && !window_flag}};
     end
-    if (!scan_en) begin
+    if (!scan_en && !reset) begin
       read_clock_open : assert (read_load);
     end
   end

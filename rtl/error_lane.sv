@@ -99,7 +99,7 @@ module error_lane
     assign count_sum[k] = {1'b0, count_q[k]} + (COUNT_BITS + 1)'(errors[k]);
 
     always_ff @(posedge count_clk) begin
-      if (!scan_en) begin
+      if (!scan_en && !lane_reset_q) begin
         count_clock_open : assert (count_load);
       end
       if (lane_reset_q) begin

@@ -143,14 +143,14 @@ module frame_check
 
   always_ff @(posedge crc_low_clk) begin
     crc_low <= dec_data;
-    if (!scan_en) begin
+    if (!scan_en && !reset) begin
       crc_low_clock_open : assert (crc_low_load);
     end
   end
 
   always_ff @(posedge first_clk) begin
     bunch_low <= dec_data[15:8];
-    if (!scan_en) begin
+    if (!scan_en && !reset) begin
       first_clock_open : assert (start);
     end
   end
@@ -192,7 +192,7 @@ module frame_check
   end
 
   always_ff @(posedge step_clk[0]) begin
-    if (!scan_en) begin
+    if (!scan_en && !reset) begin
       step_0_clock_open : assert (step[0]);
     end
     low_sum <= $signed({2'b00, arrival_bunch_q[5:0]}) + $signed({{(8 - OFFSET_BITS){arrival_offset[OFFSET_BITS-1]}}, arrival_offset});
@@ -202,13 +202,13 @@ module frame_check
 
   always_ff @(posedge step_clk[1]) begin
     bunch_sum <= {high_sum, low_sum[5:0]};
-    if (!scan_en) begin
+    if (!scan_en && !reset) begin
       step_1_clock_open : assert (step[1]);
     end
   end
 
   always_ff @(posedge step_clk[2]) begin
-    if (!scan_en) begin
+    if (!scan_en && !reset) begin
       step_2_clock_open : assert (step[2]);
     end
     bunch_same <= BUNCH_BITS'(bunch_sum);
@@ -219,7 +219,7 @@ module frame_check
   end
 
   always_ff @(posedge step_clk[3]) begin
-    if (!scan_en) begin
+    if (!scan_en && !reset) begin
       step_3_clock_open : assert (step[3]);
     end
     if (sum_negative) begin

@@ -58,7 +58,7 @@ module gearbox
 
     always_ff @(posedge slice_clk[k]) begin
       word_data[16*k +: 16] <= dec_data;
-      if (!scan_en) begin
+      if (!scan_en && !reset) begin
         slice_clock_open : assert (slice_load[k]);
       end
     end

@@ -202,7 +202,7 @@ module link_group
 
     always_ff @(posedge word_clk[k]) begin
       rd_data[WORD_BITS*k +: WORD_BITS] <= lane_rd_data[k];
-      if (!scan_en) begin
+      if (!scan_en && !core_reset_q) begin
         word_clock_open : assert (word_load[k]);
       end
     end

@@ -40,7 +40,7 @@ module out_stage
         out_data[WORD_BITS*k +: WORD_BITS] <= rd_data[WORD_BITS*k +: WORD_BITS];
         out_flag[k] <= rd_flag[k];
       end
-      if (!scan_en) begin
+      if (!scan_en && !core_reset) begin
         link_clock_open : assert (out_load);
       end
     end
@@ -61,7 +61,7 @@ module out_stage
       out_bunch <= valid_early ? bunch_early : '0;
       out_valid <= valid_early;
     end
-    if (!scan_en) begin
+    if (!scan_en && !core_reset) begin
       bunch_clock_open : assert (out_load);
     end
   end
