@@ -3,6 +3,9 @@ import argparse
 import re
 import sys
 from collections import defaultdict
+from pathlib import Path
+
+from pending_items import PendingError, read_pending
 
 
 SPARE_NAME = re.compile(r"^spare_\d+_(\d+|(\d+_\w+_)?tie)$")
@@ -135,9 +138,11 @@ def main():
     parser.add_argument("--target", type=float, required=True, help="floorplan utilization, in percent")
     parser.add_argument("--tolerance", type=float, default=1.0, help="in points")
     parser.add_argument("--settings", help="the flow's settings.txt, whose CORE_UTIL_TARGET must be the target")
+    parser.add_argument("--pending", default="signoff/pending", help="list of open items")
     args = parser.parse_args()
 
     try:
+        pending = read_pending(Path(args.pending), f"check_utilization/{args.level}/")
         masters, sites = read_lefs(args.lef)
         if args.settings:
             with open(args.settings) as stream:
@@ -148,10 +153,18 @@ def main():
                 raise CheckError(f"the floorplan was built for {found.group(1)}%, not {args.target:g}%")
 
         value, core, area = utilization(args.floorplan, masters, sites)
-        passed = abs(value - args.target) <= args.tolerance
+        met = abs(value - args.target) <= args.tolerance
+        item = f"check_utilization/{args.level}/floorplan"
+        # a miss listed in signoff/pending stays open and is printed, and a
+        # listed item that is met fails
+        if met:
+            verdict = "pass" if item not in pending else f"FAIL, but {item} is listed as open"
+        else:
+            verdict = f"OPEN ({item}: {pending[item]})" if item in pending else "FAIL"
+        passed = (met and item not in pending) or (not met and item in pending)
         print(f"utilization: {args.level} floorplan {value:.2f}% of {core:.1f} um2 "
               f"(cells {area['cell']:.1f}, taps {area['tap']:.1f}, macros {area['macro']:.1f} um2), "
-              f"target {args.target:g}% within {args.tolerance:g} point: {'pass' if passed else 'FAIL'}")
+              f"target {args.target:g}% within {args.tolerance:g} point: {verdict}")
         for stage, path in (("placed", args.placed), ("routed", args.routed)):
             if path is None:
                 print(f"utilization: {args.level} {stage}: not measured, no DEF given")
@@ -162,7 +175,7 @@ def main():
             print(f"utilization: {args.level} {stage} {value:.2f}% (cells {area['cell']:.1f}, of them spares "
                   f"{area['spare']:.1f}, taps {area['tap']:.1f}, macros {area['macro']:.1f}, "
                   f"fill and decap {area['fill']:.1f} um2)")
-    except (CheckError, OSError, ValueError, IndexError) as error:
+    except (CheckError, PendingError, OSError, ValueError, IndexError) as error:
         print(f"utilization: FAIL: {error}")
         return 1
     return 0 if passed else 1

@@ -8,6 +8,8 @@ CASES = ROOT / "tests" / "cases" / "utilization"
 
 
 def run(*args):
+    if "--pending" not in args:
+        args = (*args, "--pending", str(CASES / "no_pending"))
     command = [sys.executable, str(SCRIPT), "--level", "case", "--lef", str(CASES / "cells.lef"),
                "--target", "62", *args]
     return subprocess.run(command, capture_output=True, text=True)
@@ -57,3 +59,19 @@ def test_spares_count_as_cells_and_are_named():
     result = run("--floorplan", str(CASES / "floorplan.def"), "--placed", str(CASES / "placed_spares.def"))
     assert result.returncode == 0, result.stdout
     assert "placed 73.00% (cells 48.0, of them spares 5.0, taps 5.0" in result.stdout
+
+
+def test_listed_miss_is_open(tmp_path):
+    pending = tmp_path / "pending"
+    pending.write_text("check_utilization/case/floorplan  63.50% for a stated cause\n")
+    result = run("--floorplan", str(CASES / "floorplan_over.def"), "--pending", str(pending))
+    assert result.returncode == 0, result.stdout
+    assert "OPEN (check_utilization/case/floorplan: 63.50% for a stated cause)" in result.stdout
+
+
+def test_listed_item_that_is_met_fails(tmp_path):
+    pending = tmp_path / "pending"
+    pending.write_text("check_utilization/case/floorplan  a miss listed for the test\n")
+    result = run("--floorplan", str(CASES / "floorplan.def"), "--pending", str(pending))
+    assert result.returncode == 1
+    assert "is listed as open" in result.stdout
