@@ -11,8 +11,11 @@ CI_LEVELS := link_group lsync_top
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 ci_base = build/flow/$(1)/$(2)/asap7/$(1)/base
 
-.PHONY: ci ci-tests ci-function ci-equiv ci-early ci-slack
-ci: ci-tests check-formal ci-function ci-flow ci-equiv ci-early ci-slack
+.PHONY: ci ci-tests ci-function ci-rtl ci-equiv ci-early ci-slack
+ci: ci-tests check-formal ci-function ci-rtl ci-flow ci-equiv ci-early ci-slack
+
+# release 1.5's RTL against release 1.4's, and the bench against gates tied open
+ci-rtl: check-compare check-gate-windows
 
 # the final netlists come from the flow
 ci-equiv: ci-flow

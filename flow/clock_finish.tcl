@@ -1,14 +1,5 @@
 source $::env(FLOW_DIR)/util.tcl
 
-proc clock_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
 # buffers of a tree whose output reaches register clock pins, from its root net
 proc clock_leaf_buffers {net} {
   set leaves {}
@@ -95,44 +86,100 @@ foreach inst [$block getInsts] {
 puts "clock: $resized_gates buffers behind clock gates resized for the gates' edges"
 
 # SRAM clock pins
-# each SRAM gets a buffer of its own, fed from the net one level above a
-# leaf buffer of the register tree, so it is clocked a stage ahead of the
-# flip-flops: its inputs need 50 ps of hold at every corner, and its read
-# and write paths have the setup slack to give. The new input slows that
-# net's edge, so of the leaves near the pin the one whose feeding net has
-# the sharpest edge is taken, as timed with the SRAMs hung so far. The
-# buffer stands beside the buffer that the net feeds, so the net grows by
-# no wire; the SRAM buffer drives the rest of the way. A buffer that already
-# has an SRAM buffer beside it is taken again only where no other is in
-# reach, and the SRAM buffers of one feed stand a few rows above and below
-# it: two SRAM buffers and their feed side by side in one row of a pair
-# channel gave the partition's worst static drop (1.01% on VSS).
+# each SRAM gets a buffer of its own, hung on the free tree where the clock
+# arrives at about the flip-flops' mean less CLOCK_SRAM_LEAD: its inputs
+# need 50 ps of hold at every corner, and its read and write paths have the
+# setup slack to give. Since the banks behind clock gates take their own
+# leaves, the free tree's nearest buffers stand at every level, and hanging
+# an SRAM one level above a leaf put it anywhere from 80 ps early to level
+# with the flip-flops (R99: 152.9 to 239.8 ps at SS against a mean of
+# 230.6 ps). So the buffer is chosen by its arrival: among the free tree's
+# buffers within CLOCK_LEAF_REACH of the pin, the one whose output comes
+# nearest that aim, and of equals the one with the sharper input edge. The
+# SRAM buffer stands beside the chosen buffer and takes its input net, so
+# it arrives about as that buffer's output does. A buffer that already has
+# an SRAM buffer beside it is taken again only where no other is in reach,
+# and the SRAM buffers of one feed stand a few rows above and below it: two
+# SRAM buffers and their feed side by side in one row of a pair channel gave
+# the partition's worst static drop (1.01% on VSS).
+proc free_tree_buffers {net} {
+  set buffers {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || ![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+          continue
+        }
+        lappend buffers $inst
+        if {[$output getNet] ne "NULL"} {
+          lappend next [$output getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $buffers
+}
+
+proc rise_arrival {pin} {
+  sta::with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+  if {[regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  return ""
+}
+
 set block [ord::get_db_block]
 set reach [dbu $::env(CLOCK_LEAF_REACH)]
 set index 0
 set fed [dict create]
+set trees [dict create]
 foreach entry $::sram_clock_pins {
   lassign $entry iterm root_name
-  set leaves [clock_leaf_buffers [$block findNet $root_name]]
+  if {![dict exists $trees $root_name]} {
+    set buffers [free_tree_buffers [$block findNet $root_name]]
+    set leaves [clock_leaf_buffers [$block findNet $root_name]]
+    set leaf_times [lmap leaf $leaves {rise_arrival [get_pins [$leaf getName]/Y]}]
+    set aim [expr {[tcl::mathop::+ {*}$leaf_times] / double([llength $leaf_times]) - $::env(CLOCK_SRAM_LEAD)}]
+    set timed {}
+    foreach buffer $buffers {
+      set time [rise_arrival [get_pins [$buffer getName]/Y]]
+      if {$time ne ""} {
+        lappend timed [list $buffer $time]
+      }
+    }
+    dict set trees $root_name [list $aim $timed]
+    puts [format "clock: SRAMs on %s aim at %.1f ps at SS, %d free tree buffers" $root_name $aim [llength $timed]]
+  }
+  lassign [dict get $trees $root_name] aim timed
   lassign [pin_location $iterm] pin_x pin_y
   set choice ""
   foreach shared {0 1} {
     set best ""
-    foreach leaf $leaves {
-      set box [$leaf getBBox]
+    foreach entry_timed $timed {
+      lassign $entry_timed buffer time
+      set box [$buffer getBBox]
       set distance [expr {abs([$box xCenter] - $pin_x) + abs([$box yCenter] - $pin_y)}]
-      set upper [clock_driver [[$leaf findITerm A] getNet]]
-      if {$distance > $reach || $upper eq "" || [$upper findITerm A] eq "NULL"} {
+      if {$distance > $reach || [$buffer findITerm A] eq "NULL"} {
         continue
       }
-      if {!$shared && [dict exists $fed [$upper getName]]} {
+      if {!$shared && [dict exists $fed [$buffer getName]]} {
         continue
       }
-      set slew [get_property [get_pins [$upper getName]/A] slew_max]
-      if {$best eq "" || $slew < $best} {
-        set best $slew
-        set choice $upper
-        set choice_leaf $leaf
+      set miss [expr {abs($time - $aim)}]
+      set slew [get_property [get_pins [$buffer getName]/A] slew_max]
+      if {$best eq "" || $miss < $best - 1.0 || ($miss < $best + 1.0 && $slew < $choice_slew)} {
+        set best $miss
+        set choice $buffer
+        set choice_time $time
+        set choice_slew $slew
         set choice_distance $distance
       }
     }
@@ -141,7 +188,7 @@ foreach entry $::sram_clock_pins {
     }
   }
   if {$choice eq ""} {
-    utl::error FLW 990 "no leaf buffer of $root_name within $::env(CLOCK_LEAF_REACH) um of [[$iterm getInst] getName]"
+    utl::error FLW 990 "no buffer of $root_name within $::env(CLOCK_LEAF_REACH) um of [[$iterm getInst] getName]"
   }
   dict incr fed [$choice getName]
   set count [dict get $fed [$choice getName]]
@@ -154,8 +201,8 @@ foreach entry $::sram_clock_pins {
   set y [expr {min(max($y, [[$block getCoreArea] yMin]), [[$block getCoreArea] yMax])}]
   insert_buffer -buffer_cell $::env(CLOCK_LEAF_MACRO_BUFFER) -load_pins $pin \
     -location [list [um [$box xCenter]] [um $y]] -buffer_name sram_clock_$index -net_name sram_clock_$index
-  puts [format "clock: %s hangs beside %s, %.1f um away, on the input of %s at %.1f ps" \
-    [[$iterm getInst] getName] [$choice_leaf getName] [um $choice_distance] [$choice getName] $best]
+  puts [format "clock: %s hangs beside %s, %.1f um away, whose output arrives at %.1f ps at SS, input edge %.1f ps" \
+    [[$iterm getInst] getName] [$choice getName] [um $choice_distance] $choice_time $choice_slew]
   incr index
 }
 
@@ -228,6 +275,41 @@ if {[llength $::env(CLOCK_LATE_REGISTERS)]} {
     incr late $count
   }
   puts "clock: $late registers behind $index late leaf buffers, each behind [expr {$::env(CLOCK_LATE_DELAY_BUFFER) eq "" ? "no" : $::env(CLOCK_LATE_DELAY_BUFFER)}]"
+}
+
+# partitions' clock pins a little later
+# the tree balances a partition by its view's latest sink, while the
+# partition's flip-flops sit about 11 ps below it on average, and behind
+# the gates the top's own registers came about 10 ps after the partitions'
+# (R103), where release 1.4 had them 23 ps before. The partitions' early
+# flip-flops then set the block's skew, and the paths from their outputs
+# into the output registers met hold by 3 ps at FF. Each partition's clock
+# pin takes the buffers of CLOCK_PARTITION_DELAY in front of it, beside the
+# pin, which move the partitions' flip-flops later by about 20 ps at SS
+set delayed 0
+if {[llength $::env(CLOCK_PARTITION_DELAY)]} {
+  set clock_pins {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach name $::env(CLOCK_PARTITION_PINS) {
+      set iterm [$inst findITerm $name]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend clock_pins $iterm
+      }
+    }
+  }
+  foreach iterm $clock_pins {
+    lassign [pin_location $iterm] x y
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    foreach cell $::env(CLOCK_PARTITION_DELAY) {
+      insert_buffer -buffer_cell $cell -load_pins $pin -location [list [um $x] [um $y]] \
+        -buffer_name partition_clock_delay -net_name partition_clock_delay
+      incr delayed
+    }
+  }
+  puts "clock: [llength $clock_pins] partition clock pins behind $delayed delay buffers"
 }
 
 # ports

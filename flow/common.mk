@@ -34,13 +34,14 @@ export SPARE_STEP = 2.5
 export SPARE_REACH = 25
 export SPARE_SLEW_LIMIT = 60
 export SPARE_SLEW_MARGIN = 0
-export SPARE_SIZE_MARGIN = 8
+# the reach aims keep the 2 ps of a change's routed wire too
+export SPARE_SIZE_MARGIN = 10
 export SPARE_FREE_CELL = SDFHx1_ASAP7_75t_R
 # 2 ps for what a change's routed wire adds over the model (the 1.4 trial:
 # 59.0 ps by the model, 60.9 ps routed) and 1 ps for the extraction
 export SPARE_FINISH_MARGIN = 3
 export SPARE_FINISH_HOLD = 10
-export SPARE_BUFFER_MARGIN = 2
+export SPARE_BUFFER_MARGIN = 4
 export SPARE_REACH_BUFFER = BUFx4_ASAP7_75t_R
 export SPARE_REACH_MIN = 14
 export SPARE_TIES = group

@@ -12,6 +12,12 @@ export CLOCK_LEAF_MACROS = fakeram_256x64
 # of the free tree stood 26 to 59 um from an SRAM's clock pin (release 1.5)
 export CLOCK_LEAF_REACH = 60
 export CLOCK_LEAF_MACRO_BUFFER = BUFx16f_ASAP7_75t_SL
+# an SRAM's clock aims this much, in ps at SS, ahead of the flip-flops' mean
+# at the tree; its own buffer and wire and the routing add 10 to 25 ps
+# (R101: an aim of 5 ps gave 216.3 to 241.0 ps against a mean of 229.1 ps,
+# R102: 20 ps gave 202.6 to 221.8 ps against 229.4 ps, and 12 ps put one
+# at 253.9 ps, hung on a buffer 55 um away)
+export CLOCK_SRAM_LEAD = 20
 export CLOCK_SRAM_BUFFER_ROWS = 2
 export CLOCK_ROW_END_KEEP = 3
 export CLOCK_BUFFERS = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
@@ -32,11 +38,16 @@ export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 16
 export PORT_BUFFER = BUFx4_ASAP7_75t_L
 
-# global route: an output of a one-drive cell whose edge passes this, in
-# ps, drives a small buffer beside it, and a buffer whose input edge passes
-# it moves beside its driver, before the detailed route
+# global route: before the detailed route, an output of a one-drive cell
+# whose edge passes SLEW_GUARD_LIMIT, in ps, drives a small buffer beside
+# it, and a buffer whose input edge passes SLEW_GUARD_MOVE_LIMIT moves beside
+# its driver. A sum output that the guard passed at 54 ps reached 67.8 ps at
+# the routed repair's wire buffer (R106), and one under 48 ps 61.7 ps (R110);
+# buffers move only past 55 ps, since at 48 ps the partition moved 144 of
+# them and a clock gate's edge rose to 39.5 ps (R107)
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/slew_guard.tcl
-export SLEW_GUARD_LIMIT = 55
+export SLEW_GUARD_LIMIT = 40
+export SLEW_GUARD_MOVE_LIMIT = 55
 export SLEW_GUARD_BUFFER = BUFx2_ASAP7_75t_SL
 
 # detailed route
@@ -52,3 +63,5 @@ export ROUTED_RCX_RULES = $(RCX_RULES)
 export PORT_BUFFER_ROWS =
 export CLOCK_LATE_REGISTERS =
 export CLOCK_LATE_DELAY_BUFFER =
+export CLOCK_PARTITION_DELAY =
+export CLOCK_PARTITION_PINS = core_clk

@@ -35,6 +35,10 @@ export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/layer_rc.tcl
 export PORT_BUFFER_ROWS = west north
 export CLOCK_LATE_REGISTERS = u_out_stage.out_*
 export CLOCK_LATE_DELAY_BUFFER = BUFx12f_ASAP7_75t_SL
+# a buffer, about 10 ps at SS, ahead of each partition's core_clk pin: two
+# (R104) took the block's skew from 140.4 to 121.6 ps at SS but the output
+# registers' flat hold at FF to 3.2 ps, since the block's mean moved later
+export CLOCK_PARTITION_DELAY = BUFx12f_ASAP7_75t_SL
 
 # hold repair: sign-off already counts 8 ps of hold uncertainty, and at
 # 10 ps of margin the repair put some 5,000 buffers on scan paths that
@@ -60,9 +64,10 @@ export PORT_REGISTER_SIDES =
 
 # spare reach: the top's registers gain more load between the clock tree
 # and the routed wires than the partition's, and at the partition's margins
-# of 8 and 2 ps five of them ended over the limit (R87)
-export SPARE_SIZE_MARGIN = 12
-export SPARE_BUFFER_MARGIN = 6
+# of 8 and 2 ps five of them ended over the limit (R87); both keep the 2 ps
+# of a change's routed wire
+export SPARE_SIZE_MARGIN = 14
+export SPARE_BUFFER_MARGIN = 8
 
 # clock nets without wide rules: at 1.5's 145 clock gates the router left
 # 13% of the trunk wire below M6 (R96), on nets that the rule's double
