@@ -162,7 +162,8 @@ check-dont-use:
 # every check runs, and the target fails if any failed
 own-checks:
 	@failed=""; \
-	for check in scan-shift reset-sim-rtl reset-sim-synth vt-mix utilization flat-timing model-timing ir-share spare-reach dont-use; do \
+	for check in scan-shift reset-sim-rtl reset-sim-synth vt-mix utilization flat-timing model-timing ir-share spare-reach dont-use \
+	  compare gate-windows; do \
 	  $(MAKE) --no-print-directory check-$$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks: failed:$$failed"; exit 1; fi; \
