@@ -113,3 +113,21 @@ R91,link_group,final and GDS,18.4,0.0,10.3,not recorded,0,6829.3,working tree on
 R92,lsync_top,final and GDS,18.7,0.0,8.1,not recorded,0,12312.1,working tree on 813436a with the flow that caff61a commits (on R91; BUFx12f_ASAP7_75t_SL ahead of every late buffer of the output registers)
 R93,link_group,final and GDS,18.4,0.0,10.3,not recorded,0,6829.3,working tree on caff61a (R91 rebuilt from the tree for R94; a copy of the build folder)
 R94,lsync_top,final and GDS,18.7,0.0,8.0,not recorded,not recorded,12306.7,working tree on caff61a (BUFx12f roots behind the clock gates; port registers 35.4 ps from the mean at SS; not kept)
+R95,link_group,final and GDS,19.8,0.0,12.2,3,0,6518.0,working tree on f5396f7 with the flow that 82ace54 commits (gates at the middle of their banks; branch roots BUFx6f to BUFx24)
+R96,lsync_top,final and GDS,18.5,0.0,8.9,1,0,12839.8,working tree on 82ace54 (on R95; trunk share 86.5% by the former count; two slew violations at a full adder's sum)
+R97,lsync_top,final and GDS,19.4,0.0,8.8,1,0,12824.9,working tree on 59aa363 (on R95; no wide rules on the clock nets; buffers with slow inputs moved beside their drivers; trunk share 89.2% by the former count; the full adder's sum still at 80.6 ps)
+R98,link_group,final and GDS,19.8,0.0,12.0,3,0,6373.7,working tree on cc8797a (one-drive outputs over 55 ps behind a buffer; reach finish 3 ps below the limit; a gate output at 40.4 ps behind a BUFx16f root)
+R99,link_group,final and GDS,19.7,0.0,11.5,2,0,6364.3,working tree on cc8797a with the flow that d1a9cca commits (branch roots resized where a gate passes 30 ps; gates 37.5 ps at most; SRAMs 152.9 to 239.8 ps at SS)
+R100,lsync_top,final and GDS,19.5,0.0,8.0,1,0,13170.9,working tree on d1a9cca (on R99; 10,040 hold buffers; flat setup -18.5 ps at the outputs, flat skew 134.6 ps and 192.5 ps with the SRAM clock pins)
+R101,link_group,final and GDS,19.4,0.0,8.5,2,0,6439.2,working tree on 654fc32 (each SRAM beside the free tree buffer nearest the mean less 5 ps; SRAMs 216.3 to 241.0 ps at SS; a partition output register at 59.4 ps of reach)
+R102,link_group,final and GDS,16.4,0.0,11.7,1,0,6432.1,working tree on 654fc32 (SRAM aim 20 ps ahead; reach aims 2 ps lower; SRAMs 202.6 to 221.8 ps at SS)
+R103,lsync_top,final and GDS,18.9,0.0,5.0,1,0,13351.2,working tree on 654fc32 (on R102; flat skew 140.4 ps and 152.7 ps with the SRAM clock pins; flat hold +3.0 ps at FF into the output registers; 8,114 hold buffers)
+R104,lsync_top,final and GDS,19.1,0.0,8.3,1,0,13074.8,working tree on 654fc32 (on R102 rebuilt equal; two BUFx12f ahead of each partition clock pin; flat skew 121.6 ps and 129.4 ps; flat output hold +3.2 ps at FF)
+R105,link_group,clock tree,-12.9,not recorded,8.5,not recorded,not recorded,not recorded,working tree on 4e7fc38 (SRAM aim 12 ps ahead; an SRAM at 253.9 ps at SS; stopped after the tree)
+R106,lsync_top,final and GDS,18.9,0.0,7.7,1,0,13205.6,working tree on 4e7fc38 (on R102 rebuilt equal; one BUFx12f ahead of each partition clock pin; flat skew 127.4 ps and 139.8 ps; flat hold +6.1 ps at FF; a full adder's sum at 67.8 ps)
+R107,link_group,final and GDS,16.3,0.0,11.7,not recorded,0,not recorded,working tree on 1a38799 (one-drive outputs guarded from 48 ps and buffers moved from 48 ps: 144 moved; a clock gate at 39.5 ps; its top stopped)
+R108,lsync_top,clock tree,not recorded,not recorded,not recorded,not recorded,not recorded,not recorded,working tree on 1a38799 (on R107; stopped when the move limit was split off)
+R109,link_group,final and GDS,16.8,0.0,11.7,1,0,not recorded,working tree on 1a38799 (buffers moved only past 55 ps; gates 38.6 ps at most)
+R110,lsync_top,final and GDS,18.1,0.0,9.7,1,0,13095.3,working tree on 1a38799 (on R109; flat skew 112.8 ps and 125.1 ps with the SRAM clock pins; flat setup +5.9 ps; a full adder's sum at 61.7 ps)
+R111,link_group,final and GDS,18.4,0.0,12.2,1,0,6482.9,working tree on 1a38799 with the flow that 69be1d8 commits (one-drive outputs guarded from 40 ps: 730; gates 37.3 ps at most; reach 57.0 ps)
+R112,lsync_top,final and GDS,3.0,0.0,8.7,1,0,13140.7,working tree on 1a38799 with the flow that 69be1d8 commits (on R111; the worst path from a gated count to a total on the history clock; flat skew 131.4 ps and 143.4 ps; flat setup +3.0 ps)
