@@ -555,8 +555,11 @@ check named below (run record *Timing models, margins and spare reach*).
        hierarchy with the SRAM clock pins was 116.1 ps.
      - minor
      - A clock gate is no register for the spare reach, so no reach
-       buffer lands on a gated clock.
-     - ``check-flat-timing`` on R81, R88 and R92
+       buffer lands on a gated clock. The top's own spread fell, but the
+       delay buffer that carries flat output hold made the output
+       registers the latest sinks, and skew through the hierarchy stayed
+       at 113.9 ps, over the release's aim of 110 ps and within 120 ps.
+     - ``check-flat-timing`` on R81, R88 and R92 (113.9 ps on R92)
    * - 32
      - Spare reach was over the limit at both levels, and the metal-only
        stage had never run on a group with one shared tie.
@@ -566,3 +569,77 @@ check named below (run record *Timing models, margins and spare reach*).
        buffers with wider margins. The stage ran on R86 with a trial
        change that releases a shared tie.
      - ``check-spare-reach`` on R91 and R92, the trial of the run record
+
+Release 1.5: register clock gating
+----------------------------------
+
+The plan's section on register clock gating was reviewed before its RTL
+was written, against the requirements and the block's specification. Five
+findings came out, four of them serious. Each is fixed in the plan and the
+RTL and covered as below (run records *Register clock gating* and *Clock
+trees through the gates*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 33
+     - A clock gate cannot drive its bank: an ``ICGx1`` driving one
+       ``BUFx24`` root was already the top's worst clock pin at 39.2 ps at
+       SS, and no stronger gate is in the cell models or the cell rules.
+     - serious
+     - Each gate stands at the middle of its bank and drives one buffer
+       beside it, which the tree picks from ``BUFx6f`` to ``BUFx24`` and
+       balances with; a gate still over 30 ps at the tree has its buffer
+       resized. The gated sinks carry the gate's stage and the top
+       balances to the partitions' new timing views.
+     - ``check-clocks`` (every tree pin at every corner, gate outputs
+       included), ``check-flat-timing`` with the 48 SRAM clock pins, the
+       dont-use check, sign-off's clocks and electrical checks
+   * - 34
+     - Gating ``out_data`` alone would put a slower stage in front of
+       3,072 output registers and leave ``out_flag``, ``out_bunch`` and
+       ``out_valid`` on the old path, so the port registers would spread
+       past 34.65 ps or flat output hold fall to about -3.6 ps at FF.
+     - serious
+     - Every output register is behind a gate of one structure
+       (``out_flag[k]`` with link ``k``, ``out_bunch`` with
+       ``out_valid``), and the late and delay buffers stand below the
+       gate.
+     - sign-off's port register spread on the routed top,
+       ``check-flat-timing`` (output hold at FF on every ``out_*`` bit)
+   * - 35
+     - A mutant that widens a gate's enable is invisible at the ports for
+       banks whose input holds still outside their window (about 240
+       sites), so the change's purpose would be checked by nothing.
+     - serious
+     - Each gated module asserts that its enables are low outside their
+       windows except in reset, and that each gated clock rises only after
+       its enable. The second assertion came from the check below, on
+       which a gate tied open at its pin passed every run.
+     - ``check-gate-windows`` (an ``out_data`` and an SRAM write-data gate
+       tied open fail every run), ``gate-activity``, sign-off's mutant run
+   * - 36
+     - The two read-data registers were given one load condition, and the
+       partition's output register has no reset, so it would show word 7
+       after a window or lose word 0, and keep its power-up value after a
+       core reset with a release cycle of 36 or more.
+     - serious
+     - The partition output register opens three and four cycles after
+       its lane's read strobe, one cycle after the masked read register,
+       and on the core reset.
+     - ``check-compare``: four states from power-up, a core reset at each
+       of 36 cycles of a window, release cycles of 36, 40 and 63
+   * - 37
+     - The power estimate counted every banked flip-flop as idle on every
+       cycle.
+     - minor
+     - The plan's estimate uses the banks' rates and the gates' own power,
+       and is marked as an estimate.
+     - sign-off's power check on the routed layouts with the workload
+

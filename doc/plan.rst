@@ -665,6 +665,17 @@ branches that the tree builder had balanced. A metal-only change never
 reads a gated clock as data, so since release 1.4 a clock gate is no
 register for the reach, and its branch keeps the builder's balance.
 
+Release 1.5 does not hold the budget. Behind the clock gates the
+partition's latency is about 27 ps longer at SS and its own sinks spread
+22 ps against 11 ps, and the derate share grows with the latency. The flat
+check measures 131.4 ps for the flip-flops and 143.4 ps with the SRAM clock
+pins on R111 and R112, and three layouts that hung the SRAMs by arrival and
+delayed the partitions' clock pins ranged from 121.6 to 140.4 ps (run
+record *Clock trees through the gates*). The review's remedies, banks that
+share an enable under one gate or a gate in place of a buffer level,
+shorten the partition's tree, and are left to a later release; the item is
+open in ``signoff/pending``.
+
 Transitions and trunks
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -672,6 +683,77 @@ Every pin of a clock tree (buffers, gates, muxes and clock pins) keeps a
 transition of at most 40 ps at every corner, and the trees are built to meet
 it at SS. At least 90% of the trunk wire above the last buffer level is on
 the named layers, M5 and M6 in the partitions and M6 and M7 in the top.
+A clock gate's clock pin is a sink of the tree that feeds it, as the
+router's layer rule for clock nets takes it, so a net that reaches a gate
+is at the leaf level and is routed on the signal layers; the gate's own
+branch is a tree of its own, whose trunk counts. Without that rule the
+top's 145 gates put 11% of the trunk wire below M6 (R96, R97).
+
+Register clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+Since release 1.5 the banks below take their clock from their own
+``clock_gate`` wrapper, an ``ICGx1_ASAP7_75t_L`` with its test enable on
+``scan_en``, in place of an enable multiplexer. An enable is true in every
+cycle in which release 1.4's register could take a new value, reset
+included. For a register that loaded on every cycle this is its input's
+window, delayed as its input is, the cycle that loads the clearing zeros,
+and its reset, or the level's core reset where it has none.
+
+=============================== ======================= ======= =========== ========
+bank                            level                   bits    gates       workload
+=============================== ======================= ======= =========== ========
+write-stage entry               partition, per link     72      3           7.4%
+SRAM write data                 partition, per link     64      1           22.2%
+gearbox word slice              partition, per link     16      4           22.2%
+frame checker, per frame        partition, per link     8 to 38 6           2.8%
+masked read register            partition, per link     64      1           25.0%
+partition output register       partition, per link     64      1           25.0%
+``out_data[k]``, ``out_flag``   top, per link           65      48          25.0%
+``out_bunch``, ``out_valid``    top                     13      1           25.0%
+``count_q``                     top, per lane           24      48          orbit
+error history                   top, per lane           192     48          orbit
+=============================== ======================= ======= =========== ========
+
+The workload column is the share of cycles in which a gate opens, from the
+link format: 32 valid pairs and eight words a BX of 36 cycles, and one
+window of eight reads and a clearing cycle a BX. The count and history
+gates open at the orbit start and, for the count, on an error report. A
+bank of fewer than 8 bits, a register that loads on most cycles (aligner,
+decoder, CRC, input registers) and single-bit state stay ungated. Every
+enable comes from registers of ``core_clk`` through a few gates.
+
+The placer leaves a gate where its enable logic pulls it, which was up to
+190 um from its bank, so the clock step moves each gate to the middle of
+its bank before the tree is built. The tree then reaches the gate near its
+leaf level, and the gate drives one buffer beside it, the root of its
+branch, which the tree picks from ``BUFx6f`` to ``BUFx24`` and balances
+with. A bank of up to about 40 flip-flops hangs on that buffer; a larger
+one takes a second level of leaf buffers. Behind a ``BUFx24`` the gate's
+x1 output reached 39.2 ps at SS in release 1.4; the smaller roots, and a
+resize of the root where a gate still passes 30 ps at the tree, keep it at
+37.3 ps or less in the partition and 34.5 ps at the top (R111, R112). The
+branches are balanced against the free tree, so the gated sinks carry the
+gate's stage, and the partition's mean latency at SS grew from 201.7 ps to
+228.6 ps.
+
+The tree builder balances a partition by its view's latest sink, about
+11 ps after the mean of its flip-flops, and behind the gates the top's own
+registers came after the partitions' where release 1.4 had them before.
+The top therefore puts one ``BUFx12f`` ahead of each partition's
+``core_clk`` pin. Two moved the partitions' early flip-flops later, but the
+block's mean arrival with them, and the output registers' flat hold at FF
+fell to +3.2 ps (R104).
+
+The output registers stay one balanced group: every one of them is behind a
+gate of the same structure, and the late buffer and delay buffer that carry
+flat output hold stand below the gate, on each leaf of its branch.
+
+In shift mode ``scan_en`` opens every gate, so every chain shifts as before
+and the shift clock runs through the gates. Each gated module asserts that
+its enables are low outside their windows except in reset, and that each
+gated clock rises only after its enable; the bench fails on a gate tied
+open (run record *Register clock gating*).
 
 SRAM clocks
 ~~~~~~~~~~~
@@ -692,15 +774,20 @@ supply plan takes. The figure is an estimate, because the
 macro has no other view, and what an edge without the enable draws in the
 macro is not known.
 
-Even so, the SRAM clocks are not gated. Their pins are inside the
-120 ps skew budget through the hierarchy (`Clock skew budget`_), which
-measures 116.1 ps with the 48 SRAM clock pins (the own checks with S18).
-A clock gate in front of a macro adds its insertion delay and
-its own spread at those pins. Each SRAM read also carries its wire and the
-link mask in one cycle (`SRAM read path`_), which the requirements name as
-a risk, and any latency or skew added to the macro clock comes out of that
-path. Gating the SRAM clocks is therefore an architecture change, and it
-needs a design review before its RTL is written.
+The SRAM clocks stay ungated in release 1.5, for three reasons. The
+macro's only view charges every clock edge whether ``ce_in`` is set or not,
+and what a real macro draws on an edge without its enable is not known, so
+a gain there would be the model's. Their pins are inside the 120 ps skew
+budget through the hierarchy (`Clock skew budget`_), and a clock gate in
+front of a macro adds its insertion delay and its own spread at those pins.
+Each SRAM read also carries its wire and the link mask in one cycle (`SRAM
+read path`_), which the requirements name as a risk, and any latency or
+skew added to the macro clock comes out of that path.
+
+Since the banks behind gates take their own leaves, the nearest leaf of the
+free tree stood 26 to 59 um from an SRAM's clock pin in release 1.5, against
+at most 25 um before; an SRAM now hangs on a free leaf up to 60 um away, and
+its buffer drives the rest of the way.
 
 Resets and modes
 ----------------
@@ -1073,6 +1160,11 @@ RTL*), and in commits 91a29b3 and bab84c0, which took the synchronous clear
 out of the error history (run record *History without synchronous clear*).
 Commit e200753 brought in the rule that a frame failing its checks sets no
 slot valid bit, which release 1.2 had made in metal and via layers alone.
+Commits f5396f7, 59aa363 and cc8797a put the register banks of `Register
+clock gating`_ behind their own clock gates for power, after the review of
+that change (*Design review of the architecture plan*, section "Release
+1.5"), which sign-off's power figures of release 1.4 motivated: a
+flip-flop that holds its value drew about 1.7 uW for its clock pin.
 The outlines are fixed in the level configurations at
 232.320 x 78.336 um for ``link_group`` (18,199 um2, within the 18,200 um2
 goal) and 273.792 x 518.400 um for ``lsync_top`` (141,934 um2, within
