@@ -125,6 +125,13 @@ WIDENINGS = {
     "out_link0": ("out_stage.sv", ["begin : g_link", "clock_gate u_gate ("], "k == 0 ? 1'b1 : {old}"),
     "wdata": ("elastic_buf.sv", ["clock_gate u_wdata_gate ("], "1'b1"),
 }
+
+# enables widened where the net is made, as sign-off's mutant 24 of release
+# 1.5 does: the file, the line and the line that replaces it
+NET_WIDENINGS = {
+    "out_load": ("out_stage.sv", "assign out_load = valid_early || out_valid || core_reset;",
+                 "assign out_load = 1'b1 || core_reset;"),
+}
 ENABLE_PIN = re.compile(r"\.enable\s*\(([^()]*)\)")
 
 
@@ -162,9 +169,16 @@ def command_copy(args):
         print(f"copy: {len(files)} files from {source} to {target}, unedited")
         return 0
 
-    name, anchors, expression = WIDENINGS[args.widen]
-    before = (source / name).read_text()
-    after = widen(before, anchors, expression)
+    if args.widen in NET_WIDENINGS:
+        name, line, replacement = NET_WIDENINGS[args.widen]
+        before = (source / name).read_text()
+        if before.count(line) != 1:
+            raise ActivityError(f"{name}: the line {line!r} is found {before.count(line)} times, not once")
+        after = before.replace(line, replacement)
+    else:
+        name, anchors, expression = WIDENINGS[args.widen]
+        before = (source / name).read_text()
+        after = widen(before, anchors, expression)
     (target / name).write_text(after)
 
     # the copy is read back, so an edit that did not land fails here
@@ -302,7 +316,7 @@ def main():
     copy = commands.add_parser("copy", help="copy of the RTL, with one gate's enable tied to 1")
     copy.add_argument("--rtl", required=True)
     copy.add_argument("--out", required=True)
-    copy.add_argument("--widen", choices=sorted(WIDENINGS))
+    copy.add_argument("--widen", choices=sorted(WIDENINGS) + sorted(NET_WIDENINGS))
 
     args = parser.parse_args()
     handler = {"report": command_report, "bench": command_bench, "copy": command_copy}[args.step]
