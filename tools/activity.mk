@@ -50,7 +50,7 @@ gate-activity: $(ACTIVITY_GATES)/verilator/Vlsync_tb $(ACTIVITY_DATA) scripts/ga
 # the bench in at least one run; a run that neither passes nor fails the
 # bench, such as a time-out, fails the check
 ACTIVITY_WINDOWS = $(ACTIVITY_BUILD)/windows
-ACTIVITY_VARIANTS = unedited out_link0 wdata
+ACTIVITY_VARIANTS = unedited out_link0 wdata out_load
 
 activity_variant_files = $(addprefix $(ACTIVITY_WINDOWS)/$(1)/rtl/,$(ACTIVITY_RTL_NAMES) clock_gate.sv) $(ACTIVITY_BENCH)
 
