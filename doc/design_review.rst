@@ -623,7 +623,10 @@ trees through the gates*).
        its enable. The second assertion came from the check below, on
        which a gate tied open at its pin passed every run.
      - ``check-gate-windows`` (an ``out_data`` and an SRAM write-data gate
-       tied open fail every run), ``gate-activity``, sign-off's mutant run
+       tied open and the ``out_load`` net widened fail the bench),
+       ``gate-activity``. Sign-off's mutant run is not a cover: it
+       simulates a netlist without the RTL's assertions, and its mutant 24
+       (``out_load`` widened) survived in S22
    * - 36
      - The two read-data registers were given one load condition, and the
        partition's output register has no reset, so it would show word 7

@@ -8,11 +8,15 @@ each level's final routed database. Each level has one layout, and
 ``build/handoff/<level>/``, lists every view in a manifest and copies the
 small views that integration reads into the committed folder ``views/``.
 
-The committed views and the manifest are those of release 1.4, hand-off run
-H8, built by the release run's clone from the layouts R91 of the partition
-and R92 of the top (run record *Release 1.4 sign-off*). Their abstracts keep
-release 1.3's outline, pins and pin order, and their timing models hold each
-level's derates in their checks (see `Timing models`_).
+The committed views and the manifest are those of release 1.5, hand-off run
+H9, built in the working tree from the layouts R111 of the partition and
+R112 of the top, which the release run's clone rebuilt equal (run record
+*Release 1.5 sign-off*). Their abstracts are byte for byte release 1.4's,
+so the outline, pins and pin order are release 1.3's, and their timing
+models hold each level's derates in their checks (see `Timing models`_).
+Behind release 1.5's clock gates the partition's clock arrives about 27 ps
+later at SS than in release 1.4, which the partition's model carries in its
+clock tree path and its checks.
 
 Views
 -----
@@ -170,4 +174,7 @@ each level equals the flow's final DEF of its run. Run H8, in the clone of
 the release 1.4 sign-off, built the 28 views on the layouts of R91 and R92,
 1,010 MB in all, of which 41.2 MB are committed and 34.2 MB of those are the
 top's. Its committed views are byte-equal to those that a hand-off of the
-same layouts in the working tree had built before the release run.
+same layouts in the working tree had built before the release run. Run H9
+built the views of release 1.5 on R111 and R112 in the working tree, and
+the release run's own hand-off equalled its committed views (sign-off's
+rebuilt check).

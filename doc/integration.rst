@@ -11,10 +11,14 @@ place, connect, clock, reset, supply and test the block. Ports and registers
 are specified in *Erfurt-LSYNC interface*, and the sizes and budgets are
 derived in *Erfurt-LSYNC plan*.
 
-Release 1.4 keeps the outline, pins, pin order, port budgets, clocks,
-modes and RTL of release 1.3. Its layouts are runs R91 of the partition and
-R92 of the top. Its timing models hold each level's derates in their checks,
-and the chip derates only their delay arcs (section "Views and corners").
+Release 1.5 keeps the outline, pins, pin order, port budgets, clocks and
+modes of release 1.3, and gates the clocks of the register banks that load
+on a small share of cycles; every output is release 1.4's on every cycle.
+Its layouts are runs R111 of the partition and R112 of the top. Its timing
+models hold each level's derates in their checks, and the chip derates
+only their delay arcs (section "Views and corners"). Behind the gates the
+partition's clock arrives about 27 ps later at SS, which its model carries,
+and in shift mode ``scan_en`` opens every gate.
 Figures not marked otherwise are those of the routed layouts of
 runs R32 (``link_group``) and R34 (``lsync_top``), built from the RTL of
 commit 0b2291b. R34 differs from
@@ -240,40 +244,40 @@ VSS   84     M9    8.54 to 248.54, every 40     32.864 to 472.864, every 40
      - value
      - run
    * - power of the block, workload at TT
-     - 567.6 mW
-     - S18, on R73 and R75
+     - 507.7 mW
+     - S22, on R111 and R112
    * - power of one partition, of which its SRAMs
-     - 90.5 mW, 56.7 mW
-     - S17, on R73
+     - 82.0 mW, 56.6 mW
+     - S21, on R111
    * - power of the top's own cells, of which leakage
-     - 24.5 mW, 0.34 mW
-     - S18, on R75
+     - 15.8 mW, 0.26 mW
+     - S22, on R112
    * - current of each rail at 0.7 V
-     - 811 mA
-     - S18
+     - 725 mA
+     - S22
    * - mean current a feed point, VDD and VSS
-     - 8.91 mA and 9.65 mA
-     - S18
+     - 7.97 mA and 8.63 mA
+     - S22
    * - largest current in one grid segment, VDD and VSS
-     - 6.08 mA and 7.07 mA
-     - S18
+     - 5.48 mA and 6.35 mA
+     - S22
    * - leakage of the standard cells of all levels, SS and TT
-     - 4,941.9 uW and 685.6 uW
-     - R73 and R75
+     - 5,735.0 uW and 824.1 uW
+     - R111 and R112
    * - static drop of a partition, VDD and VSS
-     - 0.40% and 0.55%
-     - S17
+     - 0.43% and 0.55%
+     - S21
    * - static drop of the top, VDD and VSS
-     - 1.20% and 1.53%
-     - S18
+     - 1.15% and 1.34%
+     - S22
    * - share of the 3% left to the chip, VDD and VSS
-     - 1.39% and 0.92%
-     - S17, S18
+     - 1.42% and 1.11%
+     - S21, S22
 
 The power is that of the workload simulation at TT on the layouts of release
-1.3, and the top counts each partition with the 90.5 mW of the partition's
+1.5, and the top counts each partition with the 82.0 mW of the partition's
 own run. The current rows are read from the top's drop check in
-S18 by ``scripts/rail_currents.py``, from the check's segment currents of
+S22 by ``scripts/rail_currents.py``, from the check's segment currents of
 each rail (``ir/VDD.current.csv`` and ``ir/VSS.current.csv`` of the run's
 folder, column ``Current``). A feed point's current is the sum over the
 segments that leave its box, because every node inside the box is held at
@@ -287,30 +291,31 @@ check weighs each cell's leakage states by the simulated activity. The
 leakage row is the kit's leakage figures summed without activity
 (``scripts/vt_leakage.py``), fill, decap and taps left out.
 
-The top's drop check in S18 takes the power of its own cells and each
-partition's power from the partition's run S17, 567.6 mW in all, from which
-the currents follow (810.9 mA a rail). It spreads each partition's load
+The top's drop check in S22 takes the power of its own cells and each
+partition's power from the partition's run S21, 507.7 mW in all, from which
+the currents follow (725.2 mA a rail). It spreads each partition's load
 along the partition's M6 supply pins. The busiest feed points are in the
-northern row, 11.23 mA on VDD at (68.54, 492.864 um) and 13.32 mA on VSS at
+northern row, 10.11 mA on VDD at (68.54, 492.864 um) and 11.97 mA on VSS at
 (208.54, 472.864 um), and the largest segment currents lie in the M9 straps
-just north of them. Inside a partition (S17) each rail carries 129.3 mA over
-the 645 pieces of its M6 pins, and no segment more than 0.51 mA. The worst
-points of the drop are core-clock leaf buffers of the strip, at (268.6,
-145.0 um) on VDD and (256.6, 514.6 um) on VSS. VSS reads the larger drop,
-and its feed points stop 20 um further south and 20 um further west than
+just north of them. The worst points of the drop are core-clock buffers of
+the strip, at (241.4, 21.3 um) on VDD and (250.8, 517.3 um) on VSS. A
+partition's own segment currents were not read again for release 1.5; in
+release 1.3 (S17, 90.5 mW) each rail carried 129.3 mA over the 645 pieces
+of its M6 pins, and no segment more than 0.51 mA. VSS reads the larger
+drop, and its feed points stop 20 um further south and 20 um further west than
 those of VDD. A partition's drop is measured from ideal sources at its own
 pins.
 
 The static drop of each rail is limited to 3% from ideal sources at the feed
 points, 1% inside a partition and 2% in the top's grid. The two levels take
-1.61% of VDD and 2.08% of VSS (S17, S18), which leaves 1.39% (9.7 mV) on VDD
-and 0.92% (6.5 mV) on VSS to the chip for the package and the bumps. These
+1.58% of VDD and 1.89% of VSS (S21, S22), which leaves 1.42% (9.9 mV) on VDD
+and 1.11% (7.8 mV) on VSS to the chip for the package and the bumps. These
 shares are lower bounds, because the top's worst point is one of its own
 cells and not a partition pin, so no cell sees both levels' worst drop. The
 power of the SRAMs is only what the kit's model and the sign-off
 configuration state, so the currents and drops are estimates. The power of
-release 1.3 stands 5.4% below release 1.2's 600.2 mW (*Erfurt-LSYNC release
-1.3*, section "Figures").
+release 1.5 stands 10.6% below release 1.4's 567.8 mW (*Erfurt-LSYNC release
+1.5*, section "Figures").
 
 Scan
 ----

@@ -1181,6 +1181,14 @@ Placed size
 The requirements estimated about 42,000 placed instances a partition and
 33,000 at the top, about 285,000 in all.
 
+The routed layouts of release 1.5, R111 of the partition and R112 of the
+top, place 40,382 cells a partition and 78,677 at the top, 320,969 in all
+with 5,172 spare cells, taps, fill, decap and macros not counted. The
+partition lost the enable multiplexers of its gated banks and gained 730
+guard buffers; the top holds 4,410 hold buffers on its output registers'
+inputs and 476 on their paths to the pins (35 in release 1.4), whose cause
+was not traced. The tables below are release 1.4's.
+
 The routed layouts of release 1.4, R91 of the partition and R92 of the top,
 place 43,951 cells a partition and 70,893 at the top, 334,599 in all with
 5,256 spare cells, taps, fill, decap and macros not counted. Release 1.3

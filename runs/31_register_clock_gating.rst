@@ -104,7 +104,7 @@ Activity on the workload
 
 ``make gate-activity`` counts each gate's open cycles in the workload run
 with a counting model of ``clock_gate`` (913 gates, 15,147 cycles after the
-core reset). The stated rates follow from the link format: 32 valid pairs a
+core reset; on commit c03b3c0, the release's RTL). The stated rates follow from the link format: 32 valid pairs a
 BX of 36 cycles, eight words a frame, one window of eight reads a BX, and
 the workload's orbit start every 8 BX.
 
