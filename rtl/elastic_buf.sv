@@ -237,13 +237,29 @@ module elastic_buf
     end
   end
 
+  // a first word takes the set from every waiting last word of its slot, since its frame
+  // overwrites that slot and the set would otherwise land after the first word's clear
+  logic                                   first_word;
+  logic [ENTRIES-1:0]                     entry_overwritten;
+  logic                                   head_overwritten;
+
+  assign first_word = push && word_index == 3'd0;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      entry_overwritten[i] = first_word && entry_address[i][SRAM_ADDR_BITS-1:3] == frame_slot;
+    end
+  end
+
+  assign head_overwritten = |(entry_overwritten & head);
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
       if (reset) begin
         entry_set[i] <= 1'b0;
       end else if (push && tail[i]) begin
         entry_set[i] <= push_set;
-      end else if (frame_kill) begin
+      end else if (frame_kill || entry_overwritten[i]) begin
         entry_set[i] <= 1'b0;
       end
     end
@@ -266,7 +282,7 @@ module elastic_buf
     end else begin
       sram_enable <= rel_read || pop;
       sram_write <= pop;
-      sram_last <= pop && head_set && !frame_kill;
+      sram_last <= pop && head_set && !frame_kill && !head_overwritten;
     end
   end
 
@@ -342,10 +358,8 @@ module elastic_buf
   // last word.
   logic [SLOTS-1:0] slot_valid;
   logic             clear_all;
-  logic             first_word;
 
   assign clear_all = lock_clear || phase_clear || arrival_clear;
-  assign first_word = push && word_index == 3'd0;
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
