@@ -214,9 +214,7 @@ lower depth skips it, is therefore cleared or written again one round later,
 and never released with the frame of an earlier round. The frame checks end
 in the cycle in which the write stage accepts the frame's last word, so a
 failing frame's last word is accepted without setting the bit, and the slot
-stays clear from the frame's first word on. The frame before the third miss
-may or may not update ``ARRIVAL_PHASE``, and it is never released, because
-the loss of lock clears its slot.
+stays clear from the frame's first word on.
 
 The buffer's single SRAM port serves reads in the eight cycles of a release
 window and writes at all other cycles. A word accepted by the write stage in
