@@ -1,8 +1,8 @@
 # comparison of the working tree's RTL with release 1.4's, at every port of
 # lsync_top and of each link_group instance, on every cycle, in four states;
-# release 1.6's lane mends are applied to the reference as well, since they
-# change the ports wherever the stimulus reaches them; include from the
-# project's Makefile
+# the lane mends of releases 1.6 and 1.7 are applied to the reference as
+# well, since they change the ports wherever the stimulus reaches them;
+# include from the project's Makefile
 #
 #   make check-compare                      the whole run list, on rtl/
 #   make check-compare COMPARE_OLD_CHANGE=  against release 1.4 as released
@@ -19,7 +19,7 @@ COMPARE_BUILD ?= build/compare
 COMPARE_JOBS ?= 2
 COMPARE_TIMEOUT ?= 900
 COMPARE_OLD ?= c6a03a7
-COMPARE_OLD_CHANGE ?= 699da65:389d0af
+COMPARE_OLD_CHANGE ?= 699da65:305b886
 COMPARE_NEW ?=
 COMPARE_RUNS ?=
 COMPARE_BAD ?=
