@@ -214,7 +214,11 @@ lower depth skips it, is therefore cleared or written again one round later,
 and never released with the frame of an earlier round. The frame checks end
 in the cycle in which the write stage accepts the frame's last word, so a
 failing frame's last word is accepted without setting the bit, and the slot
-stays clear from the frame's first word on.
+stays clear from the frame's first word on. The bits follow the order in
+which the write stage accepts the words. Where two consecutive frames share
+a slot, after an ``OFFSET`` lowered by one, the later frame's first word
+also cancels the set of the earlier frame's last word while that word still
+waits for the SRAM port.
 
 The buffer's single SRAM port serves reads in the eight cycles of a release
 window and writes at all other cycles. A word accepted by the write stage in
