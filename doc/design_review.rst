@@ -709,3 +709,32 @@ and passes on release 1.6's.
        the gates are routed on the trunk layers.
      - ``check-clocks`` on both routed levels
 
+
+Release 1.7: a shared slot
+--------------------------
+
+After an ``OFFSET`` lowered by one, two consecutive frames share a slot. The
+row names the test that fails on the release 1.6 RTL and passes on release
+1.7's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 43
+     - A window that held the earlier frame's last word in the write stage
+       let its set land after the later frame's first word had cleared the
+       slot. Where the later frame failed its checks, its words were released
+       unflagged, for windows that start from one edge before to five edges
+       after the later frame's arrival sample.
+     - serious
+     - A first word cancels the set of every waiting last word of its slot,
+       also of one that the SRAM takes in the same cycle.
+     - ``errors``: a step of ``OFFSET`` from 0 to -1 on 36 links, one for
+       each release cycle relative to arrival, with every odd frame's CRC
+       wrong (standalone ``+test=shared_slot``)
