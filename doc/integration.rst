@@ -11,14 +11,15 @@ place, connect, clock, reset, supply and test the block. Ports and registers
 are specified in *Erfurt-LSYNC interface*, and the sizes and budgets are
 derived in *Erfurt-LSYNC plan*.
 
-Release 1.6 keeps the outline, pins, pin order, port budgets, clocks and
-modes of release 1.3 and the clock gating of release 1.5, and mends the
-lane faults that *Erfurt-LSYNC release 1.6* lists. Its layouts are runs
-R121 of the partition and R122 of the top. Its timing models hold each
-level's derates in their checks, and the chip derates only their delay arcs
-(section "Views and corners"). In shift mode ``scan_en`` opens every clock
-gate. The clock figures below are those of R121 and R122. A figure that has
-not been measured on these layouts names the earlier run that gave it.
+Release 1.7 keeps the outline, pins, pin order, port budgets, clocks and
+modes of release 1.3 and the clock gating of release 1.5, and mends the lane
+faults that *Erfurt-LSYNC release 1.6* and *Erfurt-LSYNC release 1.7* list.
+Its layouts are runs R128 of the partition and R129 of the top. Its timing
+models hold each level's derates in their checks, and the chip derates only
+their delay arcs (section "Views and corners"). In shift mode ``scan_en``
+opens every clock gate. The clock figures below are those of R128 and R129.
+A figure that has not been measured on these layouts names the earlier run
+that gave it.
 
 Outline
 -------
@@ -88,8 +89,8 @@ Port timing
 
 Port budgets count from the mean clock arrival at the block's registers, at
 every corner, and not from the clock pin. The mean arrival of ``core_clk``
-at the top's flip-flops lies 379.2 ps after the edge at the pin at SS and
-250.9 ps at FF (R122), so the chip's registers that exchange data with the
+at the top's flip-flops lies 387.6 ps after the edge at the pin at SS and
+259.4 ps at FF (R129), so the chip's registers that exchange data with the
 block are clocked close to that arrival. A budget is the time that the chip may take outside the block.
 Every input is timed with a ``BUFx4_ASAP7_75t_L`` driver and every output
 with a 5 fF load.
@@ -115,7 +116,7 @@ that edge. An output with a budget of 310 ps leaves the chip 310 ps of the
 period for its wire and the capturing register's setup, and it may change
 at its pin as early as the mean arrival of the edge that launches it. A
 link input passes its buffer in the top and is registered in the partition
-(``link_rx``), within the 245 ps (R122). A reset pin reaches only its
+(``link_rx``), within the 245 ps (R129). A reset pin reaches only its
 synchronizer, within one core cycle.
 
 Clocks
@@ -137,38 +138,38 @@ the output registers, which hang one buffer stage behind their leaves
      - FF
      - run
    * - ``core_clk``, pin to mean arrival at the top's flip-flops
-     - 379.2 ps
-     - 250.9 ps
-     - R122
+     - 387.6 ps
+     - 259.4 ps
+     - R129
    * - ``core_clk``, pin to the partitions' clock pins
-     - 164.0 to 169.6 ps
-     - 108.4 to 114.3 ps
-     - R122
+     - 155.3 to 166.5 ps
+     - 102.6 to 113.4 ps
+     - R129
    * - ``ring_clk``, pin to mean arrival at the top's flip-flops
-     - 212.3 ps
-     - 144.6 ps
-     - R122
+     - 208.7 ps
+     - 142.3 ps
+     - R129
    * - arrival spread over the top's flip-flops, latest less earliest
-     - 44.3 ps
-     - 29.9 ps
-     - R122
+     - 44.6 ps
+     - 30.8 ps
+     - R129
    * - port registers from the clock's mean
-     - within 28.0 ps
-     - within 18.5 ps
-     - R122
+     - within 28.6 ps
+     - within 18.6 ps
+     - R129
    * - skew through the hierarchy, flip-flops
-     - 121.1 ps, **over** the 120 ps limit
-     - 76.7 ps
-     - R121, R122
+     - 134.6 ps, **over** the 120 ps limit
+     - 90.0 ps
+     - R128, R129
    * - skew through the hierarchy with the 48 SRAM clock pins
-     - 129.9 ps, **over** the 120 ps limit
-     - 78.3 ps
-     - R121, R122
+     - 156.7 ps, **over** the 120 ps limit
+     - 94.9 ps
+     - R128, R129
    * - worst transition at a pin of the clock tree at any corner, top and
        partition
-     - 34.8 ps and 37.4 ps
+     - 35.2 ps and 37.6 ps
      -
-     - R122, R121
+     - R129, R128
 
 The arrivals and spreads are those of the flow's final report, which gives
 the arrival midway between the early and the late reading and reports no TT

@@ -668,14 +668,15 @@ register for the reach, and its branch keeps the builder's balance.
 Since release 1.5 the budget is not held. Behind the clock gates the
 partition's latency is about 27 ps longer at SS and its own sinks spread
 twice as wide, and the derate share grows with the latency. The flat check
-measures 121.1 ps for the flip-flops and 129.9 ps with the SRAM clock pins
-on release 1.6's R121 and R122 (131.4 ps and 143.4 ps on release 1.5's
-R111 and R112), and release 1.5's layouts that hung the SRAMs by arrival
-and delayed the partitions' clock pins ranged from 121.6 to 140.4 ps (run
-record *Clock trees through the gates*). The review's remedies, banks that
-share an enable under one gate or a gate in place of a buffer level,
-shorten the partition's tree, and are left to a later release; the item is
-open in ``signoff/pending``.
+measures 134.6 ps for the flip-flops and 156.7 ps with the SRAM clock pins
+on release 1.7's R128 and R129. On R128 the routed repair buffered seven of
+the eight SRAM clock nets, whose buffers stand 50 to 60 um from their pins,
+and the eighth SRAM arrives about 40 ps ahead of them. Release 1.5's layouts
+that hung the SRAMs by arrival and delayed the partitions' clock pins ranged
+from 121.6 to 140.4 ps (run record *Clock trees through the gates*). The
+review's remedies, banks that share an enable under one gate or a gate in
+place of a buffer level, shorten the partition's tree, and are left to a
+later release; the item is open in ``signoff/pending``.
 
 Transitions and trunks
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1173,7 +1174,8 @@ flip-flop that holds its value drew about 1.7 uW for its clock pin.
 Commits fd755be, aa16afe and 389d0af mended the lane faults that *Design
 review of the architecture plan*, section "Release 1.6: lane faults",
 lists, among them the slot valid bits that let a window release a frame
-of an earlier round.
+of an earlier round. Commit 305b886 mended the shared slot that section
+"Release 1.7: a shared slot" of that review lists.
 The outlines are fixed in the level configurations at
 232.320 x 78.336 um for ``link_group`` (18,199 um2, within the 18,200 um2
 goal) and 273.792 x 518.400 um for ``lsync_top`` (141,934 um2, within
@@ -1190,14 +1192,16 @@ Placed size
 The requirements estimated about 42,000 placed instances a partition and
 33,000 at the top, about 285,000 in all.
 
-The routed layouts of release 1.6, R121 of the partition and R122 of the
-top, place 42,158 cells a partition and 77,943 at the top, 330,891 in all
-with 5,304 spare cells, taps, fill, decap and macros not counted. The
-partition's slot valid bits take about 40 flip-flops and 180 gates a link
-more than in release 1.5 (40,382 cells a partition, 320,969 in all), and the
-top, synthesized without the full adder, holds 5,796 hold buffers on its
-output registers' inputs and 733 on their paths to the pins (35 in release
-1.4), whose cause was not traced. The tables below are release 1.4's.
+The routed layouts of release 1.7, R128 of the partition and R129 of the
+top, place 43,919 cells a partition and 77,826 at the top, 341,340 in all
+with 5,364 spare cells, taps, fill, decap and macros not counted. That is
+over the 334,599 of release 1.4, which releases 1.5 and 1.6 kept as a
+target. The partition holds 3,200 hold buffers (1,982 in release 1.6's
+R121), 1,375 of them at the SRAMs' write data pins, which come late where
+the routed repair buffered their clock nets. The top, synthesized without
+the full adder, holds 6,014 hold buffers on its output registers' inputs and
+513 on their paths to the pins (35 in release 1.4), whose cause was not
+traced. The tables below are release 1.4's.
 
 The routed layouts of release 1.4, R91 of the partition and R92 of the top,
 place 43,951 cells a partition and 70,893 at the top, 334,599 in all with

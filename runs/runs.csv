@@ -148,5 +148,5 @@ R126,lsync_top,final and GDS,6.0,0.0,7.0,not recorded,0,not recorded,fd755be in 
 R127,link_group,final and GDS,18.4,0.0,not recorded,not recorded,0,6482.9,"c03b3c0 rebuilt in a worktree of its own at 4 threads (40,382 cells and 2,168 hold buffers: R111's figures; the comparison base of release 1.6's partition)"
 R128,link_group,final and GDS,20.0,0.0,9.8,1,0,7074.9,"305b886 (the shared-slot mend; 43,919 cells and 3,200 hold buffers, 1,375 of them at the SRAM write data pins; SRAM clock pins 179.5 to 229.6 ps; trunk 96.7%)"
 R129,lsync_top,final and GDS,19.3,0.0,8.5,1,0,13174.5,"305b886 (on R128; 77,826 cells and 7,507 hold buffers; trunk 93.4%; flat setup +10.8 ps, flat skew 134.6 ps)"
-R130,link_group,final and GDS,17.7,0.0,12.3,1,0,6997.0,"working tree on 75efe09 with each SRAM's clock buffer beside its clock pin (42,923 cells and 2,211 hold buffers; SRAM clock pins 177.4 to 205.0 ps, none buffered by the routed repair); not kept"
-R131,lsync_top,final and GDS,19.1,0.0,7.2,1,0,13414.2,"working tree on 75efe09 (on R130; 80,910 cells and 9,396 hold buffers; flat setup -9.8 ps, flat hold -0.5 ps at FF, flat skew 144.7 ps); not kept"
+R130,link_group,final and GDS,17.7,0.0,12.3,1,0,6997.0,"75efe09 with flow/trials/sram_buffer_beside_pin.patch: each SRAM's clock buffer beside its clock pin (42,923 cells and 2,211 hold buffers; SRAM clock pins 177.4 to 205.0 ps, none buffered by the routed repair); not kept"
+R131,lsync_top,final and GDS,19.1,0.0,7.2,1,0,13414.2,"75efe09 with flow/trials/sram_buffer_beside_pin.patch (on R130; 80,910 cells and 9,396 hold buffers; flat setup -9.8 ps, flat hold -0.5 ps at FF, flat skew 144.7 ps); not kept"
