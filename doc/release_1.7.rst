@@ -92,6 +92,11 @@ change's slew model, with 2 ps kept for the change's routed wire.
 Open items
 ----------
 
+- The release run did not pass in full: both sign-offs and every own check
+  passed, and the formal control ``lane_failed_codes`` found no
+  counterexample within its 1,800 s (run record *Release 1.7 sign-off*).
+  It is a listed miss of ``make check-formal``.
+
 - Skew through the hierarchy at SS: 134.6 ps for the flip-flops and
   156.7 ps with the SRAM clock pins against 120 ps (``signoff/pending``).
 - Leakage at SS, 5,478.6 uW for the block against 4,387 uW.
