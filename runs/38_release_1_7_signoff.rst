@@ -137,5 +137,5 @@ Not run
   --release`` at either level.
 - A control for the lane proof's ``frame_failed`` term that ends in time.
 - The four-state run of the bench on the ``shared_slot`` test.
-- Tests for the survivors of S25 and S26. Tests for mutants 90 and 94 were
-  written in a separate tree and were not brought in.
+- Tests for survivors 21, 97, 108 and 109. Tests for 90 and 94 came in
+  after the release run (run record *Surviving mutants of release 1.7*).
