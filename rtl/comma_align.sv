@@ -203,7 +203,9 @@ module comma_align
   end
 
   // each word carries the lock state that it belongs to: the word of the third miss is still
-  // locked, and the word of the third comma is already locked
+  // locked, and the word of the third comma is already locked. Every frame position of a
+  // locked link is marked first, the third miss's too, so that the decoder checks no
+  // control character in its symbol 0.
   always_ff @(posedge clk) begin
     if (reset) begin
       al_valid <= 1'b0;
@@ -212,7 +214,7 @@ module comma_align
       lock_lost <= 1'b0;
     end else begin
       al_valid <= search_valid;
-      al_first <= restart || (at_frame && (locked_next || comma_count_next != '0));
+      al_first <= restart || (at_frame && (locked || locked_next || comma_count_next != '0));
       al_locked <= locked || locked_next;
       lock_lost <= lost;
     end
