@@ -1,6 +1,6 @@
 # comparison of the working tree's RTL with release 1.4's, at every port of
 # lsync_top and of each link_group instance, on every cycle, in four states;
-# the lane mends of releases 1.6 and 1.7 are applied to the reference as
+# the lane mends of releases 1.6, 1.7 and 1.8 are applied to the reference as
 # well, since they change the ports wherever the stimulus reaches them;
 # include from the project's Makefile
 #
@@ -19,7 +19,7 @@ COMPARE_BUILD ?= build/compare
 COMPARE_JOBS ?= 2
 COMPARE_TIMEOUT ?= 900
 COMPARE_OLD ?= c6a03a7
-COMPARE_OLD_CHANGE ?= 699da65:305b886
+COMPARE_OLD_CHANGE ?= 699da65:541164c
 COMPARE_NEW ?=
 COMPARE_RUNS ?=
 COMPARE_BAD ?=
