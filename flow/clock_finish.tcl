@@ -96,12 +96,22 @@ puts "clock: $resized_gates buffers behind clock gates resized for the gates' ed
 # 230.6 ps). So the buffer is chosen by its arrival: among the free tree's
 # buffers within CLOCK_LEAF_REACH of the pin, the one whose output comes
 # nearest that aim, and of equals the one with the sharper input edge. The
-# SRAM buffer stands beside the chosen buffer and takes its input net, so
-# it arrives about as that buffer's output does. A buffer that already has
-# an SRAM buffer beside it is taken again only where no other is in reach,
-# and the SRAM buffers of one feed stand a few rows above and below it: two
-# SRAM buffers and their feed side by side in one row of a pair channel gave
-# the partition's worst static drop (1.01% on VSS).
+# SRAM buffer takes the chosen buffer's input net, so it arrives about as
+# that buffer's output does, and stands CLOCK_SRAM_BUFFER_SHARE of the way
+# from the chosen buffer to the SRAM's clock pin. Beside the chosen buffer,
+# up to 60 um from the pin, its routed output edge reached 69 ps and the
+# routed repair buffered 7 of 8 SRAM clock nets, which made those SRAMs late
+# (R128). Beside the pin, its input edge reached 46.8 ps at the far end of
+# the feed (R134), and at 0.3 of the way the repair buffered 5 of 8 again
+# (R138). Two SRAM buffers on one feed took its edge to 42.2 ps (R136), so a
+# buffer that already feeds an SRAM is taken only where no other comes
+# within CLOCK_SRAM_SHARED_COST ps of the aim. The SRAM buffers of a pair
+# stand a few rows above and below their line: two SRAM buffers side by
+# side in one row of a pair channel gave the partition's worst static drop
+# (1.01% on VSS). An SRAM whose chosen buffer comes more than
+# CLOCK_SRAM_EARLY ps ahead of the aim takes a second buffer in series
+# beside the chosen one, since the earliest SRAM sets the skew with the SRAM
+# clock pins (lane 7 of R130 came 14 ps ahead).
 proc free_tree_buffers {net} {
   set buffers {}
   set nets [list $net]
@@ -161,46 +171,52 @@ foreach entry $::sram_clock_pins {
   lassign [dict get $trees $root_name] aim timed
   lassign [pin_location $iterm] pin_x pin_y
   set choice ""
-  foreach shared {0 1} {
-    set best ""
-    foreach entry_timed $timed {
-      lassign $entry_timed buffer time
-      set box [$buffer getBBox]
-      set distance [expr {abs([$box xCenter] - $pin_x) + abs([$box yCenter] - $pin_y)}]
-      if {$distance > $reach || [$buffer findITerm A] eq "NULL"} {
-        continue
-      }
-      if {!$shared && [dict exists $fed [$buffer getName]]} {
-        continue
-      }
-      set miss [expr {abs($time - $aim)}]
-      set slew [get_property [get_pins [$buffer getName]/A] slew_max]
-      if {$best eq "" || $miss < $best - 1.0 || ($miss < $best + 1.0 && $slew < $choice_slew)} {
-        set best $miss
-        set choice $buffer
-        set choice_time $time
-        set choice_slew $slew
-        set choice_distance $distance
-      }
+  set best ""
+  foreach entry_timed $timed {
+    lassign $entry_timed buffer time
+    set box [$buffer getBBox]
+    set distance [expr {abs([$box xCenter] - $pin_x) + abs([$box yCenter] - $pin_y)}]
+    if {$distance > $reach || [$buffer findITerm A] eq "NULL"} {
+      continue
     }
-    if {$choice ne ""} {
-      break
+    set miss [expr {abs($time - $aim)}]
+    if {[dict exists $fed [$buffer getName]]} {
+      set miss [expr {$miss + $::env(CLOCK_SRAM_SHARED_COST)}]
+    }
+    set slew [get_property [get_pins [$buffer getName]/A] slew_max]
+    if {$best eq "" || $miss < $best - 1.0 || ($miss < $best + 1.0 && $slew < $choice_slew)} {
+      set best $miss
+      set choice $buffer
+      set choice_time $time
+      set choice_slew $slew
+      set choice_distance $distance
     }
   }
   if {$choice eq ""} {
     utl::error FLW 990 "no buffer of $root_name within $::env(CLOCK_LEAF_REACH) um of [[$iterm getInst] getName]"
   }
   dict incr fed [$choice getName]
-  set count [dict get $fed [$choice getName]]
   set feed [[$choice findITerm A] getNet]
   set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   $iterm connect $feed
+  set macro_box [[$iterm getInst] getBBox]
+  set side [expr {$pin_x < [$macro_box xCenter] ? -1 : 1}]
   set box [$choice getBBox]
-  set rows [expr {($count % 2 ? 1 : -1) * (($count + 1) / 2) * $::env(CLOCK_SRAM_BUFFER_ROWS)}]
-  set y [expr {[$box yCenter] + $rows * [[site] getHeight]}]
-  set y [expr {min(max($y, [[$block getCoreArea] yMin]), [[$block getCoreArea] yMax])}]
-  insert_buffer -buffer_cell $::env(CLOCK_LEAF_MACRO_BUFFER) -load_pins $pin \
-    -location [list [um [$box xCenter]] [um $y]] -buffer_name sram_clock_$index -net_name sram_clock_$index
+  set share $::env(CLOCK_SRAM_BUFFER_SHARE)
+  set x [expr {[$box xCenter] + $share * ($pin_x + $side * [dbu $::env(CLOCK_SRAM_BUFFER_GAP)] - [$box xCenter])}]
+  set rows [expr {($index % 2 ? 1 : -1) * $::env(CLOCK_SRAM_BUFFER_ROWS)}]
+  set y [expr {[$box yCenter] + $share * ($pin_y - [$box yCenter]) + $rows * [[site] getHeight]}]
+  set core [$block getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
+  set buffer [insert_buffer -buffer_cell $::env(CLOCK_LEAF_MACRO_BUFFER) -load_pins $pin \
+    -location [list [um $x] [um $y]] -buffer_name sram_clock_$index -net_name sram_clock_$index]
+  if {$choice_time < $aim - $::env(CLOCK_SRAM_EARLY)} {
+    insert_buffer -buffer_cell $::env(CLOCK_LEAF_MACRO_BUFFER) -load_pins [get_pins [get_full_name $buffer]/A] \
+      -location [list [um [$box xCenter]] [um [expr {[$box yCenter] + $rows * [[site] getHeight]}]]] \
+      -buffer_name sram_delay_$index -net_name sram_delay_$index
+    puts [format "clock: %s takes a second buffer, %.1f ps ahead of the aim" [[$iterm getInst] getName] [expr {$aim - $choice_time}]]
+  }
   puts [format "clock: %s hangs beside %s, %.1f um away, whose output arrives at %.1f ps at SS, input edge %.1f ps" \
     [[$iterm getInst] getName] [$choice getName] [um $choice_distance] $choice_time $choice_slew]
   incr index

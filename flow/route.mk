@@ -19,6 +19,12 @@ export CLOCK_LEAF_MACRO_BUFFER = BUFx16f_ASAP7_75t_SL
 # at 253.9 ps, hung on a buffer 55 um away)
 export CLOCK_SRAM_LEAD = 20
 export CLOCK_SRAM_BUFFER_ROWS = 2
+# um from an SRAM's clock pin to its buffer, outside the macro, and the
+# share of the way from the chosen tree buffer to that point
+export CLOCK_SRAM_BUFFER_GAP = 2
+export CLOCK_SRAM_BUFFER_SHARE = 0.6
+export CLOCK_SRAM_SHARED_COST = 30
+export CLOCK_SRAM_EARLY = 7
 export CLOCK_ROW_END_KEEP = 3
 export CLOCK_BUFFERS = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 # the root of each branch behind a clock gate is picked from these by the
