@@ -150,3 +150,17 @@ R128,link_group,final and GDS,20.0,0.0,9.8,1,0,7074.9,"305b886 (the shared-slot 
 R129,lsync_top,final and GDS,19.3,0.0,8.5,1,0,13174.5,"305b886 (on R128; 77,826 cells and 7,507 hold buffers; trunk 93.4%; flat setup +10.8 ps, flat skew 134.6 ps)"
 R130,link_group,final and GDS,17.7,0.0,12.3,1,0,6997.0,"75efe09 with flow/trials/sram_buffer_beside_pin.patch: each SRAM's clock buffer beside its clock pin (42,923 cells and 2,211 hold buffers; SRAM clock pins 177.4 to 205.0 ps, none buffered by the routed repair); not kept"
 R131,lsync_top,final and GDS,19.1,0.0,7.2,1,0,13414.2,"75efe09 with flow/trials/sram_buffer_beside_pin.patch (on R130; 80,910 cells and 9,396 hold buffers; flat setup -9.8 ps, flat hold -0.5 ps at FF, flat skew 144.7 ps); not kept"
+R132,link_group,final and GDS,19.5,0.0,6.2,not recorded,0,6990.6,"541164c with release 1.7's flow (43,202 cells and 2,733 hold buffers; SRAM clock pins 173.5 to 219.9 ps)"
+R133,lsync_top,final and GDS,18.8,0.0,7.3,not recorded,0,12994.5,"541164c on R132 (75,763 cells and 5,445 hold buffers; partition clock pins 11.8 ps apart; flat skew 127.7 ps, 147.2 ps with the SRAMs, flat hold +5.0 ps)"
+R134,link_group,final and GDS,18.3,0.0,10.4,not recorded,0,6950.5,"541164c with each SRAM's buffer beside its clock pin (42,646 cells and 2,124 hold buffers; 4 SRAM buffer inputs over the 40 ps clock edge limit, up to 46.8 ps); not kept"
+R135,lsync_top,final and GDS,19.3,0.0,6.2,not recorded,0,12863.7,"541164c on R134 without the output registers' delay buffer (74,422 cells; flat skew 115.6 ps and 130.2 ps, flat output hold +1.3 ps); not kept"
+R136,link_group,final and GDS,17.8,0.0,11.8,not recorded,0,6972.1,"541164c with each SRAM's buffer 0.6 of the way to its pin (42,696 cells and 2,159 hold buffers; two SRAM buffers on one feed at 42.2 ps); not kept"
+R137,lsync_top,final and GDS,19.1,0.0,5.1,not recorded,0,13236.7,"541164c on R136, partition pins and the output registers' late leaves balanced on the global route (77,609 cells and 7,083 hold buffers; flat skew 127.3 ps and 140.8 ps); not kept"
+R138,link_group,final and GDS,16.7,0.0,8.4,not recorded,0,6994.6,"541164c with each SRAM's buffer 0.3 of the way to its pin (42,856 cells and 2,385 hold buffers; the routed repair buffered 5 of 8 SRAM clock nets); not kept"
+R139,link_group,final and GDS,19.4,0.0,11.4,not recorded,0,6965.8,"541164c with the flow of 83f5e03: 0.6 of the way, no shared feed within 30 ps of the aim (42,703 cells and 2,182 hold buffers; SRAM clock pins 179.2 to 215.0 ps, none buffered by the routed repair)"
+R140,lsync_top,final and GDS,17.8,0.0,9.6,not recorded,0,13032.5,"541164c on R139 with the partition pins balanced on the global route (76,404 cells; one balanced pin came 12 ps late once routed; flat skew 121.4 ps, flat setup +2.2 ps); not kept"
+R141,lsync_top,final and GDS,16.8,0.0,7.5,not recorded,0,13200.5,"541164c on R139 without the output delay buffer and the outputs' hold held in layout at 1.10 times the mean at FF (79,281 cells; flat skew 116.0 ps, flat setup -20.6 ps); not kept"
+R142,lsync_top,final and GDS,18.1,0.0,9.5,not recorded,0,13035.6,"541164c on R139 with release 1.7's top flow (76,434 cells and 6,056 hold buffers; flat skew 118.2 ps, 132.2 ps with the SRAMs, flat setup +18.1 ps, flat hold +8.0 ps)"
+R143,lsync_top,final and GDS,19.1,0.0,5.6,not recorded,0,12866.2,"541164c on R139 without the output delay buffer, the outputs' hold from sign-off's register and at 1.10 times the mean less 10 ps (74,988 cells; flat skew 112.5 ps, flat setup -16.3 ps, flat hold +4.2 ps); not kept"
+R144,link_group,final and GDS,16.8,0.0,7.2,not recorded,0,6950.8,"541164c with a second SRAM buffer for every 8 ps of lead (42,692 cells and 2,231 hold buffers; SRAM clock pins 185.9 to 212.9 ps); not kept"
+R145,lsync_top,final and GDS,17.2,0.0,8.5,not recorded,0,13110.3,"541164c on R144 with release 1.7's top flow (76,726 cells; top mean latency 381.2 ps at SS against 363.2 ps in R142; flat skew 127.8 ps and 136.0 ps); not kept"
