@@ -16,17 +16,17 @@ lock state after the word (``locked_next``) or from a running comma count,
 and both are clear in the word that loses lock, while ``al_locked`` still
 marks that word as locked. The first two misses were marked and counted
 nothing. Commit 541164c adds ``locked`` to the term, so that every frame
-position of a locked link is marked. Sign-off's mutant 21 made the same
-change, and the run record *Surviving mutants of release 1.7* left it open
-for this reason.
+position of a locked link is marked. Sign-off's mutant 21 also set the mark
+in that word, and the run record *Surviving mutants of release 1.7* left it
+without a test for this reason.
 
 Test
 ----
 
 ``third_miss_control`` in the ``errors`` run (a156189) sends control
-characters in place of the comma on five links, in the same BX of one
-orbit. Every other symbol of those positions is a data character, and each
-control character is encoded in the current running disparity. The
+characters in place of the comma on five links, within the same few BX of
+one orbit. Every other symbol of those positions is a data character, and
+each control character is encoded in the current running disparity. The
 expected orbit counts follow from the two sections above.
 
 ====== ========== ========================================== ======== ===========
@@ -40,18 +40,19 @@ link   bit offset symbol 0 of three positions in a row       expected release 1.
 ====== ========== ========================================== ======== ===========
 
 Link 0 runs at bit offset 0 in the ``errors`` run, so the test first stops
-it for 96 cycles, which loses lock, and starts it again at bit offset 4 with
-its arrivals at the same cycle. It locks on three commas before the orbit
-starts. An ``orb_reset`` at cycle 35 then starts an orbit, and the next one
-comes 400 BX later, also at cycle 35, so neither moves the phase. Links 0,
-17, 26 and 33 lose lock in the third position and lock again on the next
-three commas, which the model checks. The ring writes ``COUNT_LINK`` 0 and
-``COUNT_KIND`` 0, reads ``COUNT_TOTAL_LO`` and ``COUNT_ORBIT``, and then
-reads the same pair for the other four links. The readout ends some 215 BX
-into the orbit. After the orbit boundary ``COUNT_TOTAL_LO`` of link 0 must
-still read 0. The model judges every read as well. The frame builder of the
-bench gained a control character for symbol 0 of a frame without its comma,
-which it does not count as a code violation.
+it for more than 72 cycles, which loses lock, and starts it again at bit
+offset 4 with its arrivals at the same cycle. It locks on three commas
+before the orbit starts. An ``orb_reset`` at cycle 35 then starts an orbit,
+and the next one comes 400 BX later, also at cycle 35, so neither moves the
+phase. Links 0, 17, 26 and 33 lose lock in the third position and lock again
+on the next three commas, which the model checks. The ring writes
+``COUNT_LINK`` 0 and ``COUNT_KIND`` 0, reads ``COUNT_TOTAL_LO`` and
+``COUNT_ORBIT``, and then reads the same pair for the other four links. The
+readout ends about half-way through the orbit. After the orbit boundary
+``COUNT_TOTAL_LO`` of link 0 must still read 0. The model judges every read
+as well. The frame builder of the bench gained a control character for
+symbol 0 of a frame without its comma, which it does not count as a code
+violation.
 
 The invalid symbol 1 is sent at bit offset 13, where the valid word of the
 third miss holds the last bits of symbols 0 and 1, to keep it clear of the
@@ -94,8 +95,9 @@ twelve runs, edges    261,130                275,228
 twelve runs, time     77.1 s                 88.7 s
 ===================== ====================== =====================
 
-The four-state simulator ran ``+test=third_miss_control`` alone on the
-current RTL and passed.
+The four-state simulator ran ``errors``, ``release``,
+``+test=third_miss_control`` and ``+test=stale_slots`` on the current RTL
+and bench (fdc8ac9), and all four passed.
 
 A difference left open
 ----------------------
@@ -120,6 +122,54 @@ loss of lock by three misses. A test of the interface's reading fails on
 the RTL and is not in the bench. Either the RTL or the interface must
 change. Release 1.7's RTL tags the words in the same way.
 
+Mutants at the top
+------------------
+
+Sign-off's mutant check ran once at the top on 01d9524, whose bench holds
+the new test (``--only mutants -v -j 4``, 1,368 s). It caught 29 of 30 in
+the whole draw (96.7%) and 18 of 20 in control logic (90%), with four
+proved equivalent and 108 set aside by rule and redrawn. Three survived.
+
+======= ============================================= =============================
+mutant  change                                        outcome
+======= ============================================= =============================
+23      ``valid_early || out_valid`` stuck at 1 in     equivalent, as mutant 24 of
+        ``out_load``                                   *Surviving mutants of release
+                                                       1.7*
+97      the step line of ``frame_check`` without its  equivalent, as mutant 97
+        reset (link 42)                                there
+113     ``sweep_clear`` stuck at 0 as the condition    caught by ``release`` (fdc8ac9)
+        of ``sweep_slot``'s step (link 11)
+======= ============================================= =============================
+
+``out_stage.sv`` and ``frame_check.sv`` are unchanged since that record.
+The step line still starts from ``start``, which is low through core reset,
+because 541164c changes ``al_first`` only outside reset, so its reasoning
+holds for 97.
+
+With mutant 113 the sweep after a raised ``OFFSET`` clears the first
+skipped slot again and again, and the other skipped slots keep their
+frames. The *Erfurt-LSYNC interface*, section *Elastic buffer*, clears every
+slot between the furthest slot taken and the new one. Only slots whose
+windows did not run still hold a frame then, and link 11 never had its
+offset raised over such slots. ``stale_after_stop`` in ``release`` now
+raises link 11's offset from 0 to 6 as well, a BX or two after link 13's,
+in the same stop of the windows, and sets it back to 0 after the stale-slot
+cases. The write is aimed between two offset samples. A second write of
+free landing time in the stop held 243 open outcomes in the model, against
+its limit of 256, and made the run three times as long. The mutant was
+applied by hand to link 11 alone in a scratch copy of the RTL. That copy
+passes all twelve runs of the bench of a156189, as the mutant passed in
+sign-off, and fails ``release`` with the new case::
+
+  BENCH FAIL release edge 20591: outputs differ from the specification
+    window started at edge 20585, word 0: expected out_valid 1 out_bunch 509, seen 1 509
+    link 11: expected flag 1 data 0000000000000000 (frame -1), seen flag 0 data fd450b020a81ddbc
+
+On the real RTL all twelve runs pass (91.5 s together, four at a time).
+``release`` grows from 32,875 to 34,027 edges, and the model holds 90
+outcomes at most against 80 before.
+
 Not checked
 -----------
 
@@ -130,7 +180,9 @@ Not checked
   and 44 are judged by their orbit counts within the orbit.
 - Release 1.7's failing run stops before link 0's total after the orbit, so
   that read was seen only on the current RTL.
-- The four-state simulator did not run the ``errors`` run or release 1.7's
-  RTL.
+- The four-state simulator did not run release 1.7's RTL or the mutant.
 - A control character in symbol 0 while the link is not locked, where no
   error counts, is not sent.
+- Sign-off's mutant check was not run again after fdc8ac9, so mutant 113's
+  catch rests on the copy made by hand. The equivalence of 23 and 97 rests
+  on reasoning.
