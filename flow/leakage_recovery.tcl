@@ -92,3 +92,29 @@ foreach candidate [lsort -real -decreasing -index 0 $candidates] {
   }
 }
 puts "route: [llength $candidates] logic cells above $::env(LEAKAGE_SLACK) ps, $swapped swaps to a slower flavour, $undone undone"
+
+# paths that sign-off's extraction reads slower
+# on R139 sign-off's own extraction read 7.6 ps of setup at SS on the reset
+# path into g_lane[2].u_lane.u_align.window[25], where the flow read 17.4 ps
+# after this recovery had slowed its cells. The logic cells of the worst
+# path into each endpoint of ROUTED_FAST_ENDPOINTS take the SLVT flavour of
+# their footprint, which changes no wire
+set fast 0
+foreach name $::env(ROUTED_FAST_ENDPOINTS) {
+  set endpoint [get_pins -quiet $name]
+  if {[llength $endpoint] != 1} {
+    utl::error FLW 991 "ROUTED_FAST_ENDPOINTS: no pin $name"
+  }
+  foreach path_end [find_timing_paths -to $endpoint -path_delay max -group_path_count 1] {
+    foreach point [get_property $path_end points] {
+      set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects [get_property $point pin]]]]
+      set master [[$inst getMaster] getName]
+      if {[$inst findITerm CLK] ne "NULL" || ![regexp {^(.*_ASAP7_75t)_(L|R)$} $master -> stem]} {
+        continue
+      }
+      replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells ${stem}_SL] 0]
+      incr fast
+    }
+  }
+}
+puts "route: $fast cells on the paths into [llength $::env(ROUTED_FAST_ENDPOINTS)] endpoints take the SLVT flavour"

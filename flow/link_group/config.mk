@@ -39,6 +39,10 @@ export GPL_KEEP_OVERFLOW = 0
 export PLACE_REPAIR_ARGS = -skip_buffering
 export PORT_REGISTER_SIDES = west east
 
+# the routed stage gives the cells of the worst path into these endpoints
+# the SLVT flavour, where sign-off's extraction read less setup than the flow
+export ROUTED_FAST_ENDPOINTS = g_lane[2].u_lane.u_align.window[25]$$_SDFFE_PP0P_/D
+
 # views of the routed partition, one corner a session
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIB)
 
