@@ -79,6 +79,19 @@ hold buffers and 42,703 cells (R128: 3,200 and 43,919). The top places
   flat: macro_early 294.378571 g_group[2].u_group/g_lane[2].u_lane.u_buffer.u_sram.u_macro/clk
   flat: macro_late 400.232635 g_group[5].u_group/g_lane[7].u_lane.u_buffer.u_sram.u_macro/clk
 
+The release run on 537ecde signed the partition off with +7.6 ps of setup
+at SS against release 1.5's +15 ps, on one path: the synchronous reset
+from ``core_reset_q`` into ``g_lane[2].u_lane.u_align.window[25]``.
+Sign-off's own extraction read that path 10 ps slower than the flow's
+(+17.4 ps), after the leakage recovery had given five of its cells the RVT
+flavour and four the LVT one. Commit 8b6e2c4 gives the cells of the worst path
+into each endpoint listed in the partition's configuration the SLVT flavour
+of their footprint at the end of the routed stage, which changes no wire.
+Nine cells changed. The timing views, the abstract and the top's layout
+came out byte for byte those of R139 and R142, and on the same extraction
+the partition's worst setup at SS is +17.4 ps, on ``release_first`` of
+lane 0 (run record *Release 1.8 sign-off*).
+
 Without the output registers' delay buffer (R134, R135) the skew fell to
 115.6 ps, but their outputs then met hold by 1.3 ps in flat timing and by
 0.7 ps from sign-off's register at FF, because the flow's session of both
