@@ -738,3 +738,40 @@ row names the test that fails on the release 1.6 RTL and passes on release
      - ``errors``: a step of ``OFFSET`` from 0 to -1 on 36 links, one for
        each release cycle relative to arrival, with every odd frame's CRC
        wrong (standalone ``+test=shared_slot``)
+
+
+Release 1.8: the third miss and the SRAM clocks
+-----------------------------------------------
+
+The rows name the test or run that fails on release 1.7 and passes on
+release 1.8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 44
+     - A control character other than K28.5 in symbol 0 of the third missed
+       frame position counted a code violation, because the aligner did not
+       mark the word that lost lock as a frame position.
+     - minor
+     - The aligner marks every frame position of a locked link.
+     - ``errors``: K28.3, K28.4 and K28.0 in symbol 0 of missed positions
+       on five links, one of them a control (standalone
+       ``+test=third_miss_control``)
+   * - 45
+     - The routed repair buffered 7 of 8 SRAM clock nets of the partition,
+       whose buffers stood up to 60 um from their pins. Those SRAMs came
+       about 20 ps late, their write data pins took 1,375 hold buffers, and
+       the block missed its cell count and skew.
+     - minor
+     - Each SRAM's buffer stands 0.6 of the way from its tree buffer to the
+       pin, and an SRAM more than 7 ps ahead of the aim takes a second
+       buffer.
+     - R139 and R142 with ``check-flat-timing`` (run record *Skew and the
+       SRAM clocks of release 1.8*)

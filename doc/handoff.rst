@@ -8,10 +8,9 @@ each level's final routed database. Each level has one layout, and
 ``build/handoff/<level>/``, lists every view in a manifest and copies the
 small views that integration reads into the committed folder ``views/``.
 
-The committed views and the manifest are those of release 1.7, hand-off run
-H12, built in the working tree from the layouts R128 of the partition and
-R129 of the top, which the release run's clone rebuilt equal (run record
-*Release 1.7 sign-off*). Their abstracts are byte for byte release 1.5's,
+The committed views and the manifest are those of release 1.8, hand-off run
+H13, built in the working tree from the layouts R139 of the partition and
+R142 of the top (run record *Release 1.8 sign-off*). Their abstracts are byte for byte release 1.5's,
 so the outline, pins and pin order are release 1.3's, and their timing
 models hold each level's derates in their checks (see `Timing models`_).
 Behind the clock gates of release 1.5 on the partition's clock arrives
@@ -177,5 +176,6 @@ top's. Its committed views are byte-equal to those that a hand-off of the
 same layouts in the working tree had built before the release run. Run H9
 built the views of release 1.5 on R111 and R112 in the working tree, and
 the release run's own hand-off equalled its committed views (sign-off's
-rebuilt check). Runs H11 and H12 built the views of releases 1.6 and 1.7
-on R121 and R122 and on R128 and R129 in the working tree the same way.
+rebuilt check). Runs H11, H12 and H13 built the views of releases 1.6, 1.7
+and 1.8 on R121 and R122, on R128 and R129 and on R139 and R142 in the
+working tree the same way.

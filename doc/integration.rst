@@ -11,13 +11,14 @@ place, connect, clock, reset, supply and test the block. Ports and registers
 are specified in *Erfurt-LSYNC interface*, and the sizes and budgets are
 derived in *Erfurt-LSYNC plan*.
 
-Release 1.7 keeps the outline, pins, pin order, port budgets, clocks and
+Release 1.8 keeps the outline, pins, pin order, port budgets, clocks and
 modes of release 1.3 and the clock gating of release 1.5, and mends the lane
-faults that *Erfurt-LSYNC release 1.6* and *Erfurt-LSYNC release 1.7* list.
-Its layouts are runs R128 of the partition and R129 of the top. Its timing
-models hold each level's derates in their checks, and the chip derates only
-their delay arcs (section "Views and corners"). In shift mode ``scan_en``
-opens every clock gate. The clock figures below are those of R128 and R129.
+faults that *Erfurt-LSYNC release 1.6*, *Erfurt-LSYNC release 1.7* and
+*Erfurt-LSYNC release 1.8* list. Its layouts are runs R139 of the partition
+and R142 of the top. Its timing models hold each level's derates in their
+checks, and the chip derates only their delay arcs (section "Views and
+corners"). In shift mode ``scan_en`` opens every clock gate. The clock
+figures below are those of R139 and R142.
 A figure that has not been measured on these layouts names the earlier run
 that gave it.
 
@@ -89,8 +90,8 @@ Port timing
 
 Port budgets count from the mean clock arrival at the block's registers, at
 every corner, and not from the clock pin. The mean arrival of ``core_clk``
-at the top's flip-flops lies 387.6 ps after the edge at the pin at SS and
-259.4 ps at FF (R129), so the chip's registers that exchange data with the
+at the top's flip-flops lies 363.2 ps after the edge at the pin at SS and
+243.0 ps at FF (R142), so the chip's registers that exchange data with the
 block are clocked close to that arrival. A budget is the time that the chip may take outside the block.
 Every input is timed with a ``BUFx4_ASAP7_75t_L`` driver and every output
 with a 5 fF load.
@@ -116,7 +117,7 @@ that edge. An output with a budget of 310 ps leaves the chip 310 ps of the
 period for its wire and the capturing register's setup, and it may change
 at its pin as early as the mean arrival of the edge that launches it. A
 link input passes its buffer in the top and is registered in the partition
-(``link_rx``), within the 245 ps (R129). A reset pin reaches only its
+(``link_rx``), within the 245 ps (R142). A reset pin reaches only its
 synchronizer, within one core cycle.
 
 Clocks
@@ -138,45 +139,45 @@ the output registers, which hang one buffer stage behind their leaves
      - FF
      - run
    * - ``core_clk``, pin to mean arrival at the top's flip-flops
-     - 387.6 ps
-     - 259.4 ps
-     - R129
+     - 363.2 ps
+     - 243.0 ps
+     - R142
    * - ``core_clk``, pin to the partitions' clock pins
-     - 155.3 to 166.5 ps
-     - 102.6 to 113.4 ps
-     - R129
+     - 150.7 to 156.0 ps
+     - 102.9 to 107.2 ps
+     - R142
    * - ``ring_clk``, pin to mean arrival at the top's flip-flops
-     - 208.7 ps
-     - 142.3 ps
-     - R129
+     - 191.4 ps
+     - 132.4 ps
+     - R142
    * - arrival spread over the top's flip-flops, latest less earliest
-     - 44.6 ps
-     - 30.8 ps
-     - R129
+     - 41.9 ps
+     - 26.5 ps
+     - R142
    * - port registers from the clock's mean
-     - within 28.6 ps
-     - within 18.6 ps
-     - R129
+     - within 25.8 ps
+     - within 16.1 ps
+     - R142
    * - skew through the hierarchy, flip-flops
-     - 134.6 ps, **over** the 120 ps limit
-     - 90.0 ps
-     - R128, R129
+     - 118.2 ps
+     - 75.0 ps
+     - R139, R142
    * - skew through the hierarchy with the 48 SRAM clock pins
-     - 156.7 ps, **over** the 120 ps limit
-     - 94.9 ps
-     - R128, R129
+     - 132.2 ps, **over** the 120 ps limit
+     - 79.1 ps
+     - R139, R142
    * - worst transition at a pin of the clock tree at any corner, top and
        partition
-     - 35.2 ps and 37.6 ps
+     - 33.7 ps and 38.0 ps
      -
-     - R129, R128
+     - R142, R139
 
 The arrivals and spreads are those of the flow's final report, which gives
 the arrival midway between the early and the late reading and reports no TT
 corner. The skew of ``core_clk`` through the hierarchy is limited to
 120 ps and is measured by flat timing of both layouts
-(``check-flat-timing``). It misses the limit at SS by 1.1 ps for the
-flip-flops and by 9.9 ps with the SRAM clock pins, which the chip must allow
+(``check-flat-timing``). It meets the limit at SS for the flip-flops and
+misses it by 12.2 ps with the SRAM clock pins, which the chip must allow
 for at the block's registers (*Erfurt-LSYNC plan*, section "Clock skew budget").
 The chip's skew to the block's clock pin is not part of that budget. It
 enters the port budgets instead, because they count from the block's own

@@ -575,7 +575,7 @@ which are about 15% faster a stage, and the targets at SS are these:
      - 354
 
 The output registers form one group, a buffer stage later than the rest,
-with a ``BUFx2_ASAP7_75t_SL`` ahead of each late buffer since release 1.4.
+with a ``BUFx12f_ASAP7_75t_SL`` ahead of each late buffer since release 1.4.
 The group stays within the port registers' allowed spread of 34.65 ps (5% of
 the period) around the mean.
 
@@ -665,18 +665,19 @@ branches that the tree builder had balanced. A metal-only change never
 reads a gated clock as data, so since release 1.4 a clock gate is no
 register for the reach, and its branch keeps the builder's balance.
 
-Since release 1.5 the budget is not held. Behind the clock gates the
-partition's latency is about 27 ps longer at SS and its own sinks spread
-twice as wide, and the derate share grows with the latency. The flat check
-measures 134.6 ps for the flip-flops and 156.7 ps with the SRAM clock pins
-on release 1.7's R128 and R129. On R128 the routed repair buffered seven of
-the eight SRAM clock nets, whose buffers stand 50 to 60 um from their pins,
-and the eighth SRAM arrives about 40 ps ahead of them. Release 1.5's layouts
-that hung the SRAMs by arrival and delayed the partitions' clock pins ranged
-from 121.6 to 140.4 ps (run record *Clock trees through the gates*). The
-review's remedies, banks that share an enable under one gate or a gate in
-place of a buffer level, shorten the partition's tree, and are left to a
-later release; the item is open in ``signoff/pending``.
+Behind the clock gates of release 1.5 the partition's latency is about
+27 ps longer at SS and its own sinks spread twice as wide, and the derate
+share grows with the latency. On release 1.8's R139 and R142 the flat check
+measures 118.2 ps for the flip-flops, within the budget, and 132.2 ps with
+the SRAM clock pins, which misses it (134.6 and 156.7 ps in release 1.7).
+The latest sinks are the output registers and the earliest the frame
+checker's bunch-count steps in a partition, and lane 2's SRAM arrives about
+14 ps before those (run record *Skew and the SRAM clocks of release 1.8*).
+The top's tree moves by some 10 ps between layouts of nearly the same
+inputs, and the skew with it. The review's remedies, banks that share an
+enable under one gate or a gate in place of a buffer level, shorten the
+partition's tree, and are left to a later release; the item with the SRAM
+clock pins is open in ``signoff/pending``.
 
 Transitions and trunks
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -791,8 +792,12 @@ skew added to the macro clock comes out of that path.
 
 Since the banks behind gates take their own leaves, the nearest leaf of the
 free tree stood 26 to 59 um from an SRAM's clock pin in release 1.5, against
-at most 25 um before; an SRAM now hangs on a free leaf up to 60 um away, and
-its buffer drives the rest of the way.
+at most 25 um before; an SRAM now hangs on a free tree buffer up to 60 um
+away. Its own buffer stands 0.6 of the way from that buffer to the pin, so
+that neither wire is long enough for the routed repair to buffer it, and an
+SRAM whose tree buffer comes more than 7 ps ahead of the aim takes a second
+buffer in series. In R139 the SRAMs arrive at 179.2 to 215.0 ps at SS
+against the flip-flops' mean of 212.0 ps.
 
 Resets and modes
 ----------------
@@ -1175,7 +1180,9 @@ Commits fd755be, aa16afe and 389d0af mended the lane faults that *Design
 review of the architecture plan*, section "Release 1.6: lane faults",
 lists, among them the slot valid bits that let a window release a frame
 of an earlier round. Commit 305b886 mended the shared slot that section
-"Release 1.7: a shared slot" of that review lists.
+"Release 1.7: a shared slot" of that review lists, and commit 541164c the
+code violation that a control character in symbol 0 of the third miss
+counted (run record *A control character in symbol 0 of the third miss*).
 The outlines are fixed in the level configurations at
 232.320 x 78.336 um for ``link_group`` (18,199 um2, within the 18,200 um2
 goal) and 273.792 x 518.400 um for ``lsync_top`` (141,934 um2, within
@@ -1192,16 +1199,15 @@ Placed size
 The requirements estimated about 42,000 placed instances a partition and
 33,000 at the top, about 285,000 in all.
 
-The routed layouts of release 1.7, R128 of the partition and R129 of the
-top, place 43,919 cells a partition and 77,826 at the top, 341,340 in all
-with 5,364 spare cells, taps, fill, decap and macros not counted. That is
-over the 334,599 of release 1.4, which releases 1.5 and 1.6 kept as a
-target. The partition holds 3,200 hold buffers (1,982 in release 1.6's
-R121), 1,375 of them at the SRAMs' write data pins, which come late where
-the routed repair buffered their clock nets. The top, synthesized without
-the full adder, holds 6,014 hold buffers on its output registers' inputs and
-513 on their paths to the pins (35 in release 1.4), whose cause was not
-traced. The tables below are release 1.4's.
+The routed layouts of release 1.8, R139 of the partition and R142 of the
+top, place 42,703 cells a partition and 76,434 at the top, 332,652 in all,
+spare cells counted and taps, fill, decap and macros not, within the
+334,599 of release 1.4, which later releases keep as a target. The
+partition holds 2,182 hold buffers (3,200 in release 1.7's R128, where the
+routed repair buffered the SRAMs' clock nets and their write data pins
+came late). The top, synthesized without the full adder, holds 4,867 hold
+buffers on its output registers' inputs and 485 on their paths to the pins
+(35 in release 1.4). The tables below are release 1.4's.
 
 The routed layouts of release 1.4, R91 of the partition and R92 of the top,
 place 43,951 cells a partition and 70,893 at the top, 334,599 in all with
