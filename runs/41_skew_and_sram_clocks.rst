@@ -67,10 +67,11 @@ R144, second buffers by lead, one a step of 8 ps             127.8    136.0    +
 R145
 ===== ====================================================== ======== ======== ======== ======== ========
 
-The release keeps R139 and R142. Its SRAMs arrive at 179.2 to 215.0 ps, no
-repair buffer lies on an SRAM clock net, and the partition places 2,182
-hold buffers and 42,703 cells (R128: 3,200 and 43,919). The top places
-6,056 hold buffers and 76,434 cells. Flat timing lists the ends:
+The release keeps R139, as R146 with the reset path below, and R142. Its
+SRAMs arrive at 179.2 to 215.0 ps, no repair buffer lies on an SRAM clock
+net, and the partition places 2,182 hold buffers and 42,703 cells (R128:
+3,200 and 43,919). The top places 6,056 hold buffers and 76,434 cells. Flat
+timing lists the ends:
 
 ::
 
@@ -90,7 +91,8 @@ of their footprint at the end of the routed stage, which changes no wire.
 Nine cells changed. The timing views, the abstract and the top's layout
 came out byte for byte those of R139 and R142, and on the same extraction
 the partition's worst setup at SS is +17.4 ps, on ``release_first`` of
-lane 0 (run record *Release 1.8 sign-off*).
+lane 0. The partition with those cells is R146, and S29 signed it off at
++17.2 ps (run record *Release 1.8 sign-off*).
 
 Without the output registers' delay buffer (R134, R135) the skew fell to
 115.6 ps, but their outputs then met hold by 1.3 ps in flat timing and by

@@ -164,3 +164,4 @@ R142,lsync_top,final and GDS,18.1,0.0,9.5,not recorded,0,13035.6,"541164c on R13
 R143,lsync_top,final and GDS,19.1,0.0,5.6,not recorded,0,12866.2,"541164c on R139 without the output delay buffer, the outputs' hold from sign-off's register and at 1.10 times the mean less 10 ps (74,988 cells; flat skew 112.5 ps, flat setup -16.3 ps, flat hold +4.2 ps); not kept"
 R144,link_group,final and GDS,16.8,0.0,7.2,not recorded,0,6950.8,"541164c with a second SRAM buffer for every 8 ps of lead (42,692 cells and 2,231 hold buffers; SRAM clock pins 185.9 to 212.9 ps); not kept"
 R145,lsync_top,final and GDS,17.2,0.0,8.5,not recorded,0,13110.3,"541164c on R144 with release 1.7's top flow (76,726 cells; top mean latency 381.2 ps at SS against 363.2 ps in R142; flat skew 127.8 ps and 136.0 ps); not kept"
+R146,link_group,final and GDS,19.4,0.0,11.4,not recorded,0,6965.8,"8b6e2c4: R139 with the nine cells of the reset path into g_lane[2].u_lane.u_align.window[25] in the SLVT flavour (timing views and abstract byte for byte those of R139; the release layout, rebuilt by the release run)"
