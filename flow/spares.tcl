@@ -19,6 +19,25 @@ proc spare_inside {x y boxes} {
   return 0
 }
 
+# the nearest point of the rows to (x, y): global placement may leave a
+# register over a fixed block, and detailed placement then moves it to the
+# nearest free row, so the cover takes it there
+proc spare_row_point {x y boxes} {
+  set best ""
+  set best_distance 0
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set px [expr {min(max($x, $x0), $x1)}]
+    set py [expr {min(max($y, $y0), $y1)}]
+    set distance [expr {hypot($x - $px, $y - $py)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best [list $px $py]
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 proc spare_listed {name} {
   foreach pattern $::env(DONT_USE_CELLS) {
     if {[string match $pattern $name]} {
@@ -59,6 +78,7 @@ set reach_floor [dbu $::env(SPARE_REACH_MIN)]
 estimate_parasitics -placement
 set registers {}
 set floored 0
+set off_rows 0
 foreach inst [$block getInsts] {
   if {[$inst findITerm CLK] eq "NULL" || [[$inst getMaster] isBlock]} {
     continue
@@ -76,10 +96,16 @@ foreach inst [$block getInsts] {
   }
   set reach [expr {max(min($reach, $reach_cap), $reach_floor)}]
   set box [$inst getBBox]
-  lappend registers [list [$box xCenter] [$box yCenter] $reach]
+  set x [$box xCenter]
+  set y [$box yCenter]
+  if {![spare_inside $x $y $row_boxes]} {
+    lassign [spare_row_point $x $y $row_boxes] x y
+    incr off_rows
+  }
+  lappend registers [list $x $y $reach]
 }
-puts [format "spares: %d registers, %d of them covered at the least reach of %.1f um" \
-  [llength $registers] $floored [um $reach_floor]]
+puts [format "spares: %d registers, %d of them covered at the least reach of %.1f um, %d off the rows taken at the nearest row" \
+  [llength $registers] $floored [um $reach_floor] $off_rows]
 
 # candidate points on a fine grid of the rows, and the registers counted in
 # bins of the same grid
