@@ -78,7 +78,6 @@ set reach_floor [dbu $::env(SPARE_REACH_MIN)]
 estimate_parasitics -placement
 set registers {}
 set floored 0
-set off_rows 0
 foreach inst [$block getInsts] {
   if {[$inst findITerm CLK] eq "NULL" || [[$inst getMaster] isBlock]} {
     continue
@@ -96,16 +95,10 @@ foreach inst [$block getInsts] {
   }
   set reach [expr {max(min($reach, $reach_cap), $reach_floor)}]
   set box [$inst getBBox]
-  set x [$box xCenter]
-  set y [$box yCenter]
-  if {![spare_inside $x $y $row_boxes]} {
-    lassign [spare_row_point $x $y $row_boxes] x y
-    incr off_rows
-  }
-  lappend registers [list $x $y $reach]
+  lappend registers [list [$box xCenter] [$box yCenter] $reach]
 }
-puts [format "spares: %d registers, %d of them covered at the least reach of %.1f um, %d off the rows taken at the nearest row" \
-  [llength $registers] $floored [um $reach_floor] $off_rows]
+puts [format "spares: %d registers, %d of them covered at the least reach of %.1f um" \
+  [llength $registers] $floored [um $reach_floor]]
 
 # candidate points on a fine grid of the rows, and the registers counted in
 # bins of the same grid
@@ -205,9 +198,18 @@ set dropped_points [expr {[llength $points] - [llength $kept_points]}]
 set points [lreverse $kept_points]
 set cover_points [llength $points]
 
-# any register still out of reach gets a group of its own
+# any register still out of reach gets a group of its own. A register
+# that global placement left over a block is judged at the nearest point of
+# the rows, where detailed placement moves it: in R146 one such register,
+# over lane 1's SRAM, took a 63rd group although its legal place lay
+# within reach of the cover's, and put the spares at 2.02% of the cells
+set off_rows 0
 foreach register $registers {
   lassign $register x y reach
+  if {![spare_inside $x $y $row_boxes]} {
+    lassign [spare_row_point $x $y $row_boxes] x y
+    incr off_rows
+  }
   set near 0
   foreach point $points {
     lassign $point px py
@@ -296,4 +298,4 @@ global_connect
 set_dont_touch [get_cells [lmap inst $kept {$inst getName}]]
 set_dont_touch [get_nets spare_*_low]
 
-puts "spares: $group groups ($cover_points from the cover, $dropped_points dropped as covered by later points), $cells cells"
+puts "spares: $group groups ($cover_points from the cover, $dropped_points dropped as covered by later points), $cells cells; $off_rows registers off the rows judged at the nearest row"
