@@ -222,6 +222,46 @@ foreach entry $::sram_clock_pins {
   incr index
 }
 
+# the feeds of the SRAM buffers
+# an SRAM buffer taps its chosen tree buffer's input net 0.6 of the way to
+# the SRAM's clock pin, and where that net's driver already feeds seven
+# leaves the edge at the tap came to 41.1 ps at SS on the routed wires
+# (lane 3 of R147; 41.5 ps on the placement's estimate, against the limit
+# of 40). Moving the buffer to 0.5 of the way took it only to 39.1 ps and
+# let the routed repair buffer four SRAM clock nets again. So the driver of
+# such a feed takes the next stronger cell of CLOCK_BUFFERS until every
+# SRAM buffer's input edge keeps CLOCK_SRAM_FEED_SLEW on the estimate: a
+# BUFx16f for that BUFx12f took the estimate to 37.4 ps and moved its own
+# output by 0.6 ps.
+set strengthened {}
+if {$index} {
+  estimate_parasitics -placement
+  foreach inst [$block getInsts] {
+    if {![regexp {^sram_(clock|delay)_} [$inst getName]]} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/A]
+    while {[get_property $pin slew_max] > $::env(CLOCK_SRAM_FEED_SLEW)} {
+      set feed_driver [driver [[$inst findITerm A] getNet]]
+      if {$feed_driver eq ""} {
+        break
+      }
+      set feed_inst [$feed_driver getInst]
+      set at [lsearch -exact $::env(CLOCK_BUFFERS) [[$feed_inst getMaster] getName]]
+      if {$at < 0 || $at == [llength $::env(CLOCK_BUFFERS)] - 1 || [$feed_inst isDoNotTouch]} {
+        puts [format "clock: %s keeps a %.1f ps input edge behind %s" [$inst getName] \
+          [get_property $pin slew_max] [[$feed_inst getMaster] getName]]
+        break
+      }
+      replace_cell [get_cells [$feed_inst getName]] \
+        [lindex [get_lib_cells [lindex $::env(CLOCK_BUFFERS) [expr {$at + 1}]]] 0]
+      estimate_parasitics -placement
+      lappend strengthened [$feed_inst getName]
+    }
+  }
+}
+puts "clock: [llength [lsort -unique $strengthened]] SRAM buffer feeds take a stronger driver, [llength $strengthened] steps"
+
 # a clock with ten registers or fewer may be left without a tree, and
 # sign-off wants a built tree on every clock
 foreach clock [all_clocks] {
@@ -327,6 +367,45 @@ if {[llength $::env(CLOCK_PARTITION_DELAY)]} {
   }
   puts "clock: [llength $clock_pins] partition clock pins behind $delayed delay buffers"
 }
+
+# partitions' clock pins level
+# the tree reaches the six partitions' clock pins through branches of
+# unequal depth: R147's top put partition 2's pin 16.4 ps ahead of the
+# latest at SS, and partition 2's flip-flops then set the skew through the
+# hierarchy (127.4 ps against 118.2 ps on R142, whose pins lay within 5.4 ps).
+# A pin more than CLOCK_PARTITION_BALANCE ps ahead of the latest on the
+# placement's estimate takes one more buffer of the last cell of
+# CLOCK_PARTITION_DELAY beside it, about 15 ps at SS, until it is within
+# that margin; a half buffer's delay keeps the rounding to whole buffers
+# nearest.
+set levelled 0
+if {[llength $::env(CLOCK_PARTITION_DELAY)] && $::env(CLOCK_PARTITION_BALANCE) ne ""} {
+  estimate_parasitics -placement
+  set pin_times {}
+  foreach iterm $clock_pins {
+    lappend pin_times [rise_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+  }
+  if {"" in $pin_times} {
+    utl::error FLW 991 "no arrival at a partition's clock pin"
+  }
+  set latest [tcl::mathfunc::max {*}$pin_times]
+  foreach iterm $clock_pins time $pin_times {
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set start $time
+    set added 0
+    while {$latest - $time > $::env(CLOCK_PARTITION_BALANCE) && $added < 3} {
+      lassign [pin_location $iterm] x y
+      insert_buffer -buffer_cell [lindex $::env(CLOCK_PARTITION_DELAY) end] -load_pins [get_pins $name] \
+        -location [list [um $x] [um $y]] -buffer_name partition_clock_level -net_name partition_clock_level
+      incr levelled
+      incr added
+      estimate_parasitics -placement
+      set time [rise_arrival [get_pins $name]]
+    }
+    puts [format "clock: %s at %.1f ps at SS, %.1f ps after levelling, the latest %.1f ps" $name $start $time $latest]
+  }
+}
+puts "clock: $levelled buffers level the partitions' clock pins"
 
 # ports
 # sign-off wants a buffer or an inverter at every port that switches; a

@@ -25,6 +25,10 @@ export CLOCK_SRAM_BUFFER_GAP = 2
 export CLOCK_SRAM_BUFFER_SHARE = 0.6
 export CLOCK_SRAM_SHARED_COST = 30
 export CLOCK_SRAM_EARLY = 7
+# ps at SS, on the placement's estimate, that an SRAM buffer's input edge may
+# reach before its feed's driver takes a stronger clock buffer: release
+# 1.5's aim for every clock pin, 2 ps inside the limit of 40
+export CLOCK_SRAM_FEED_SLEW = 38
 export CLOCK_ROW_END_KEEP = 3
 export CLOCK_BUFFERS = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 # the root of each branch behind a clock gate is picked from these by the
@@ -77,4 +81,8 @@ export PORT_BUFFER_ROWS =
 export CLOCK_LATE_REGISTERS =
 export CLOCK_LATE_DELAY_BUFFER =
 export CLOCK_PARTITION_DELAY =
+# ps at SS by which a partition's clock pin may come ahead of the latest
+# before it takes one more delay buffer; empty leaves the pins as the tree
+# built them
+export CLOCK_PARTITION_BALANCE =
 export CLOCK_PARTITION_PINS = core_clk

@@ -39,6 +39,9 @@ export CLOCK_LATE_DELAY_BUFFER = BUFx12f_ASAP7_75t_SL
 # (R104) took the block's skew from 140.4 to 121.6 ps at SS but the output
 # registers' flat hold at FF to 3.2 ps, since the block's mean moved later
 export CLOCK_PARTITION_DELAY = BUFx12f_ASAP7_75t_SL
+# half of that buffer's delay: R147's top put one pin 16.4 ps ahead of the
+# latest, and a pin within 8 ps is nearer level without another buffer
+export CLOCK_PARTITION_BALANCE = 8
 
 # hold repair: sign-off already counts 8 ps of hold uncertainty, and at
 # 10 ps of margin the repair put some 5,000 buffers on scan paths that
