@@ -165,3 +165,11 @@ R143,lsync_top,final and GDS,19.1,0.0,5.6,not recorded,0,12866.2,"541164c on R13
 R144,link_group,final and GDS,16.8,0.0,7.2,not recorded,0,6950.8,"541164c with a second SRAM buffer for every 8 ps of lead (42,692 cells and 2,231 hold buffers; SRAM clock pins 185.9 to 212.9 ps); not kept"
 R145,lsync_top,final and GDS,17.2,0.0,8.5,not recorded,0,13110.3,"541164c on R144 with release 1.7's top flow (76,726 cells; top mean latency 381.2 ps at SS against 363.2 ps in R142; flat skew 127.8 ps and 136.0 ps); not kept"
 R146,link_group,final and GDS,19.4,0.0,11.4,not recorded,0,6965.8,"8b6e2c4: R139 with the nine cells of the reset path into g_lane[2].u_lane.u_align.window[25] in the SLVT flavour (timing views and abstract byte for byte those of R139; the release layout, rebuilt by the release run)"
+R147,link_group,final and GDS,18.3,0.0,12.3,not recorded,not recorded,6999.9,"64e3d3e: every register over a block taken at the nearest row in the spare cover (61 groups, 732 of 37,479 cells, 1.95%; 43,226 cells); an SRAM buffer's input edge 41.1 ps at SS routed, over 40; not kept"
+R148,lsync_top,final and GDS,19.4,0.0,9.2,not recorded,not recorded,12930.2,"64e3d3e on R147 (74,334 cells; partition 2's clock pin 16.4 ps ahead of the latest; flat skew 127.4 ps and 135.1 ps, flat setup +18.3 ps, flat hold +3.2 ps); not kept"
+R149,link_group,final and GDS,17.2,0.0,6.1,not recorded,not recorded,7018.2,"64e3d3e with the SRAM buffers 0.5 of the way (43,298 cells; the routed repair buffered four SRAM clock nets; worst clock edge 39.1 ps); not kept"
+R150,lsync_top,final and GDS,18.7,0.0,8.4,not recorded,not recorded,13093.1,"64e3d3e on R149 (76,694 cells; flat skew 122.6 ps and 130.1 ps, flat setup +16.7 ps, flat hold +2.2 ps); not kept"
+R151,link_group,final and GDS,18.0,0.0,11.6,not recorded,not recorded,6879.8,"64e3d3e with the stronger SRAM feeds of 81be4e3 (43,352 cells, 2,845 hold buffers against R146's 2,182; worst clock edge 38.1 ps); not kept"
+R152,lsync_top,final and GDS,17.0,0.0,8.7,not recorded,not recorded,12978.5,"64e3d3e with 81be4e3's levelling on R151 (76,032 cells; two pins took a buffer; flat skew 117.0 ps and 125.4 ps, flat setup +11.6 ps, flat hold +5.5 ps; block 336,144 cells, over 334,599); not kept"
+R153,link_group,final and GDS,7.6,0.0,11.5,not recorded,0,6995.6,"81be4e3: release 1.8's cover with the off-row register judged at the nearest row (62 groups, 744 of 37,529 cells, 1.98%; 42,606 cells; worst setup on the rd_data output ports against their budget); the release layout"
+R154,lsync_top,final and GDS,18.6,0.0,8.1,not recorded,0,13052.1,"81be4e3 on R153 (77,008 cells, no pin levelled; flat skew 120.1 ps and 136.5 ps, flat setup +17.05 ps, flat hold +6.47 ps; block 332,644 cells); the release layout"
